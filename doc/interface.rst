@@ -206,7 +206,8 @@ same cycle (section 4.2).
 
 ``INIT_DONE`` is 1 once the core has cleared its tags after the last core
 reset and has received the configuration at least once since the later of
-the two resets. It is 0 while either side is in reset.
+the two resets. It falls within three ``pclk`` cycles after either reset is
+asserted and stays 0 while either side is in reset.
 
 The counters count in the core, are cleared by the core reset, and wrap at
 2^32. A hit is a request that finds its line resident in stage S2. A miss is
@@ -345,9 +346,14 @@ engine ports is not interrupted.
 ---------------
 
 The two resets may be asserted in any order and overlap in any way. After
-both are released the block behaves as after power-up. A snapshot in
-progress when either reset is asserted is abandoned, and ``SNAP_BUSY``
-falls.
+both are released the block behaves as after power-up. At power-up,
+``rst_n`` must stay asserted until ``presetn`` has been asserted for two
+``pclk`` cycles, so that the core never samples an APB handshake register
+that its reset has not yet cleared.
+
+A snapshot in progress when ``presetn`` is asserted is abandoned. One in
+progress when only ``rst_n`` is asserted completes after the core reset with
+the counters' values at that time. In both cases ``SNAP_BUSY`` falls.
 
 7 Slice ports (``qpc_slice``)
 =============================

@@ -1,0 +1,187 @@
+.. ===========================================================================
+.. design_review.rst : review findings of Ifakara-QPC and their fixes
+.. ===========================================================================
+
+==============================
+Ifakara-QPC design review
+==============================
+
+1 Review of the plan
+====================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding in the table below gives the
+failing case, its severity, the fix as built and the run that covers it. Bench
+runs are named by their plusargs, and section numbers refer to Ifakara-QPC
+specification unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - R1
+     - Tag and miss state written in a third stage are not seen by the next
+       access to the index. A read of B then a write of A on one index loses
+       the write, and both engines missing on one line send two fills, the
+       second of which overwrites a merged write.
+     - high
+     - No third stage. Hit, miss and write-buffer insert are decided in S2.
+       Fill-pending state lives in the MSHRs, which S2 compares by bank and
+       index, and a line has at most one MSHR (section 4.4).
+     - ``+test=miss``, ``make model``
+   * - R2
+     - A write inserted late is not forwarded to a read one cycle behind, so
+       a write of A then a read of A returns old bytes.
+     - high
+     - Writes enter the buffer at the end of S2 and forward to the next
+       cycle's S2. A read beside the other engine's write in one cycle
+       returns the line without it (Ifakara-QPC interface, section 4.2).
+     - ``+test=collide``, ``make model``
+   * - R3
+     - The credit loop is six cycles with a third stage and credit taken at
+       acceptance, which gives 0.79 G lookups per second for one queue pair.
+     - high
+     - Loop of four cycles, credit taken when the request is sent, ready
+       from registered state only (section 13.1).
+     - ``+test=workload`` (``lookups_gps``)
+   * - R4
+     - A drain and an S1 read of the same macro word on one edge read
+       undefined data. A one-queue-pair stream of reads and writes does this
+       on every drain.
+     - high
+     - A drain waits while an S1 candidate addresses its bank and index, a
+       fill holds S1 of its bank, and S2 never writes the tag macro. The
+       macro model inverts such a read (sections 4.5 and 6).
+     - ``+test=workload``, ``+test=random +seed=1``
+   * - R5
+     - The eviction's dirty mask ignores pending writes, so a write then a
+       miss on one index inside the drain window loses the write.
+       Forwarding by index alone passes a victim's bytes to the new line.
+     - medium
+     - The dirty mask ORs in the fields of the victim's buffer entries,
+       which are dropped with the eviction. Every entry left at an index
+       then belongs to the resident line, and forwarding by bank and index
+       is exact (section 4.5).
+     - ``+test=miss``
+   * - R6
+     - The return from the far slice through seven multiplexers over 1.2 mm
+       takes 847 to 966 ps at the slow corner against 815 ps. The request
+       broadcast on M4 or M2 misses too.
+     - high
+     - A return register at the middle of the spine fed by two half chains
+       of four slices. Request buses on M6 with repeaters. The spine request
+       register kept as a fallback is withdrawn (R16).
+     - ``signoff run signoff/qpc_top.toml`` (timing), flat timing of
+       both levels
+   * - R7
+     - A late macro clock raises the macro input hold requirement, about
+       -56 ps at the fast corner on some 1,400 pins a slice.
+     - high
+     - Macro clocks planned 30 to 40 ps early, offset set from placed
+       slack, delay cells for the rest (section 7.1).
+     - ``signoff run signoff/qpc_slice.toml`` (hold at the fast corner)
+   * - R8
+     - The payload takes the M6 tracks over the macro row, so the macros'
+       current climbs M5 from the row's lower edge, with up to 26% drop.
+     - high
+     - M6 strap pairs continue over the macro row, and the payload takes at
+       most the tracks left between them (section 10.1).
+     - ``signoff run signoff/qpc_slice.toml`` (IR drop)
+   * - R9
+     - A 10 um macro channel carries 420 nets against 352 tracks.
+     - medium
+     - 12 um channels, and one net for the eight mask pins of a byte, which
+       leaves 154 nets a macro.
+     - slice global route (overflow in the macro channels)
+   * - R10
+     - The top estimate of 14,000 cells leaves out the spine, which counts
+       25,000 to 30,000.
+     - medium
+     - Fill requests taken by AND-OR half chains to the middle arbiter, and
+       the top's planned size corrected (section 14).
+     - ``make top-synth``, ``make top-place`` (cell counts)
+   * - R11
+     - A reset of one side leaves common state out of step, such as
+       fill-link credits after a core reset and configuration copies after
+       either reset.
+     - high
+     - Engines, CFU and payload owner share the core reset, the APB side
+       repeats the configuration transfer without end, and
+       ``STATUS.INIT_DONE`` waits for it (section 7.2).
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - R12
+     - A fill response hashed and sent 0.7 mm to an end slice in the cycle
+       of its arrival misses setup.
+     - medium
+     - ``fl_rsp_*`` is registered at the port with its one-hot slice, and
+       again at the slice input.
+     - ``signoff run signoff/qpc_top.toml`` (timing)
+
+2 Review of the decided microarchitecture
+=========================================
+
+The changes from the plan to the decided microarchitecture were reviewed in
+the same way. The cases and their outcomes are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R13
+     - Reads miss in two slices, and the fills return one cycle apart. Each
+       fill answer and the read hits behind it push into an output queue
+       that the return arbiter has not yet drained, and the queue overflows.
+     - high
+     - Fixed. A read hit that finds its output queue full replays, and a
+       fill answer waits in its MSHR and holds its engine's S1 until the
+       queue has room (sections 4.4 and 4.7).
+     - ``+test=miss``
+   * - R14
+     - A fill and a tag write from S2 need the tag macro's one write port on
+       the same edge.
+     - high
+     - Fixed. S2 never writes the tag macro. Fill-pending state lives in the
+       MSHR, and dirty bits are written when the write buffer drains
+       (section 4.1).
+     - ``+test=miss``
+   * - R15
+     - Back-to-back writes to one queue pair run at half rate, because each
+       tag write in S2 holds the next read of the bank.
+     - medium
+     - Fixed. Dirty bits travel with the write-buffer entry and are written
+       at the drain under a mask of the entry's fields (section 4.5).
+     - ``+test=collide`` (``write_stream_gps``)
+   * - R16
+     - The spine request register kept as a fallback for the broadcast
+       would stretch the credit loop to five cycles and stall a one-queue-pair
+       stream.
+     - high
+     - The fallback is withdrawn, and the broadcast is closed by wire
+       planning. A register in the loop must grow the input queue and the
+       credits with it, which the specification keeps as a rule (section
+       13.1).
+     - ``+test=workload``, ``signoff run signoff/qpc_top.toml`` (timing)
+   * - R17
+     - One held read stalls its engine for seven cycles, because every later
+       read has booked a return slot that now moves.
+     - medium
+     - Fixed. The return arbiter grants from announced responses, so no slot
+       is booked, and a hold of one cycle costs one cycle (section 3.2).
+     - ``+test=collide`` (``conflict_stall_cycles``)
+   * - R18
+     - ``FIELD_OWNER`` has no defined meaning for what is stored.
+     - medium
+     - Settled. Writes are stored whatever the owner, the register only
+       orders writes to one field in one cycle, and an APB reset alone only
+       returns that order to the default (Ifakara-QPC interface, section 3).
+     - ``+test=collide``, ``+test=random +seed=2``, ``+test=reset_apb``

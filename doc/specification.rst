@@ -1,0 +1,904 @@
+.. ===========================================================================
+.. specification.rst : specification of Ifakara-QPC
+.. ===========================================================================
+
+==============================
+Ifakara-QPC specification
+==============================
+
+1 Design
+========
+
+Ifakara-QPC is the queue-pair context cache of an 800GbE RDMA NIC. It holds
+the contexts that the transmit engine (requester) and the receive engine
+(responder) read and update for every packet, and it fills and evicts them
+over a credit link to the context fetch unit (CFU). It is built in ASAP7 for a
+core clock of 1.19 GHz, the minimum-size packet rate of one 800GbE port. What
+is seen at the ports and registers is specified in Ifakara-QPC interface.
+
+The block has two levels. Eight identical hardened slices (``qpc_slice``,
+instances ``u_slice0`` to ``u_slice7`` from west to east) hold the lines. The
+top (``qpc_top``) holds the ingress of each engine, the reorder buffers, the
+return paths, the fill-link arbiter, the APB register block, the clock-domain
+crossings and the reset synchronisers. A 1,088-bit payload bus of the
+neighbouring packet path runs through every slice with one register stage in
+each. The two levels are summarised in the table below.
+
+=============  =========  ================  =========================  =============
+Level          Instances  Cells (estimate)  Macros                     Signal layers
+=============  =========  ================  =========================  =============
+``qpc_slice``  8          22,000 each       10 ``fakeregfile_128x64``  M1 to M6
+``qpc_top``    1          25,000 to 30,000  8 slices                   M1 to M7
+=============  =========  ================  =========================  =============
+
+M8 and M9 carry only the top's power grid. Both cell estimates are derived in
+section 14. The top was first estimated at 14,000 cells, a figure that left out
+the spine, and it is corrected after trial synthesis.
+
+The RTL is plain Verilog with one module per file. Every macro, clock gate and
+synchroniser is instantiated through a wrapper (``qpc_sram_128x64``,
+``qpc_clock_gate``, ``qpc_sync`` and ``qpc_reset_sync``).
+
+2 Address mapping
+=================
+
+The functions that map a queue-pair number to a bank, slice, index and tag
+are given in Ifakara-QPC interface, section 7.3. They are used as follows.
+
+* The top computes the slice in the cycle in which it accepts a request
+  (module ``qpc_hash``) and keeps it one-hot beside the request. The slice
+  receives the whole queue-pair number and takes bank, index and tag from it
+  without logic.
+* The bank is the queue-pair parity, and consecutive queue pairs alternate
+  banks.
+* The slice hash folds the upper queue-pair bits into the lower three, so
+  queue pairs that share an index spread over all eight slices.
+* A slice builds the queue-pair number of a victim from the stored tag, the
+  index, the bank and its own slice number. It takes the slice number from the
+  hash of the request that misses. No slice needs a strap for its position,
+  and all eight share one layout.
+
+3 Request pipeline and latency
+==============================
+
+3.1 Read hit
+------------
+
+A read of the transmit engine passes the stages in the table below. The
+receive engine mirrors it from the east end. Cycle 0 is the cycle in which the
+request is accepted at the port.
+
+=====  =================  ===================================================
+Cycle  Place              Work
+=====  =================  ===================================================
+0      top, west end      handshake, slice hash, reorder-buffer tail taken
+                          as the sequence tag, request register written
+1      spine              request sent with a credit of its slice and
+                          broadcast, input queue written at the
+                          end of the cycle
+2      slice S1           candidate chosen, conflicts with the other engine
+                          resolved, read address of the bank's five macros
+3      slice S2           tag compare, hit decided, write-buffer
+                          forwarding, response written into the output
+                          queue
+4      spine middle       announce (``tx_rsp_avail``) counted by the return
+                          arbiter, grant register written
+5      spine              head popped from the granted slice through its
+                          half chain into the return register
+6      spine, west end    return register into the reorder buffer, and
+                          straight into the output register when it is the
+                          head
+7      west port          output register drives ``tx_rsp_valid`` and
+                          ``tx_rsp_data``
+=====  =================  ===================================================
+
+Every slice, near or far, takes the same path, and the latency does not
+depend on where a line lies. A write passes cycles 0 to 3 and ends in the write
+buffer.
+
+3.2 Why seven cycles
+--------------------
+
+The first plan answered in cycle 6. Its top granted each slice a return slot
+one cycle ahead, predicted from the send time of each read, so that the grant
+met the response as it entered the slice's output register. A read held in S1
+then missed its booked slot, and every later slot of its engine had to move
+with it, which stalled the engine for up to seven cycles. The return arbiter
+as built grants only responses that a slice has announced. The announcement
+costs cycle 4. In exchange nothing is predicted and no slot is booked, and a
+read held for one cycle delays its engine by one cycle.
+
+The latency therefore equals the limit, and no cycle is left for a timing
+fix. The request broadcast in cycle 1 must close in one cycle (section 10.2),
+and a request register in the spine would break both the latency and the
+credit loop of section 13.1.
+
+4 Slice microarchitecture
+=========================
+
+4.1 Storage
+-----------
+
+Each slice has two banks, selected by the bank bit. A bank has four data
+macros and one tag macro, each a register file of 128 words of 64 bits with one
+read and one write port. Data macro w holds bytes 8w to 8w+7 of the line. The
+instances are named ``u_bank<b>_data<w>`` and ``u_bank<b>_tag``, and the
+floorplan finds them by these names.
+
+The tag word is laid out as in the table below. Bits 63 to 22 are never
+written, because their mask bits are always 0.
+
+=======  ===========  ======================================================
+Bits     Field        Written by
+=======  ===========  ======================================================
+12:0     tag          fill, tag clear
+13       valid        fill, tag clear
+21:14    dirty[7:0]   fill (the fields of a parked write), tag clear, and
+                      write-buffer drain (set under a mask of the entry's
+                      fields)
+=======  ===========  ======================================================
+
+The tag word holds no fill-pending state. The state of a line that is being
+filled lives in the miss registers (MSHRs), which S2 compares by bank and
+index. S2 therefore never writes the tag macro, and the macro's one write
+port serves only the tag clear, the fill and the drain. A fill-pending state in
+the macro would need a tag write from S2, which can fall on the edge of a fill
+of another index, and it would hold the next read of the bank for one cycle.
+
+4.2 Input queues
+----------------
+
+Each engine has an input queue in each slice with one entry for each credit
+of the top. An entry holds the queue-pair number, the write flag, data, mask
+and sequence tag. The request fields are captured straight from the request
+bus into the entry registers, with only the write enable in front, because the
+bus arrives late after up to 1.2 mm of wire. Each entry's registers sit behind
+a clock gate of their own.
+
+The tail pointer names the entry written next, and the S1 pointer the next
+candidate for S1. A request stays in its entry until it completes in S2 or
+parks in an MSHR. S2 and the write buffer read the write data and mask from
+the entry, and the pipeline carries only the entry's pointer. The release is
+sent to the top as a registered ``tx_req_credit`` pulse. A replay moves the
+S1 pointer back to the replayed entry, and every younger request of that
+engine in the slice passes S1 again in order.
+
+4.3 Stage S1
+------------
+
+The S1 candidate of an engine is the entry at its S1 pointer. A candidate
+is held in S1, with no macro read, in any of these cases:
+
+* the tag clear after reset has not finished
+* a fill writes the candidate's bank in this cycle
+* the engine's MSHR holds a read answer that waits to enter the output queue
+  (section 4.7)
+* it loses a conflict with the other engine's candidate
+
+A candidate that proceeds drives the read address of its bank's five macros at
+the end of S1. Two candidates of one line share one read. When the engine's
+request in S2 replays in the same cycle, the candidate is squashed after its
+read and does not enter S2.
+
+The two candidates conflict when they address one bank but different lines,
+or one line with a field that both write. Which engine proceeds, and the
+outcome of every other case in one S1 cycle, are given in Ifakara-QPC
+interface, section 4.2. The slice keeps two registers of conflict history,
+whether the last cycle had a conflict and which engine lost it. A candidate
+held by a conflict in the previous cycle always proceeds, which keeps any
+request from being held two cycles in a row.
+
+4.4 Stage S2
+------------
+
+S2 receives the tag word and the forwarded line of each bank. A request
+hits when the stored tag equals its tag, the line is valid and no MSHR of
+either engine waits for a fill on its bank and index. The MSHR state is taken
+as registered at the start of the cycle, and an MSHR allocated at the end of
+the previous cycle counts.
+
+A request in S2 replays, and stays in its input queue, when any of these
+holds:
+
+* an MSHR waits for a fill on its bank and index
+* it misses while its engine's MSHR is busy
+* both engines miss on one line in one cycle and the other engine allocates
+* it is a write hit and the write buffer has neither a coalescing nor a free
+  entry
+* it is a read hit and its output queue is full by the registered occupancy
+
+A read hit pushes the sequence tag and the forwarded line into the engine's
+output queue. A write hit inserts into the write buffer. A miss with a free
+MSHR allocates it (section 4.6). In each of these cases the input-queue entry
+is released, and the engine's hit or miss event is registered for the
+counters.
+
+A fill answer never replays, because the read that it answers has already left
+the input queue. It waits in its MSHR and holds the engine's S1 instead
+(section 4.7).
+
+4.5 Write buffer and forwarding
+-------------------------------
+
+Each bank has a write buffer of ``WRITE_BUFFER_DEPTH`` entries, a parameter
+of ``qpc_slice`` that is legal from 2 to 8. The depth in use is given in
+Ifakara-QPC interface, section 1.1. An entry holds an index, 256 data bits and
+32 lane-mask bits, and its fields follow from its lanes.
+
+A write hit is inserted at the end of S2. It coalesces into the entry of the
+same index unless that entry drains in this cycle, and otherwise takes the
+next free entry. Writes of both engines to one line in one cycle merge lane by
+lane into one insert. They never share a field, because S1 holds one of them.
+The data registers have one clock gate for each entry and lane, and a
+coalescing write loads only its own lanes.
+
+The oldest entry of each bank drains in each cycle. It writes the four data
+macros under its lane mask, expanded to bits, and sets the dirty bits of its
+fields in the tag macro under a mask of those fields alone. A drain needs no
+read of the tag word. A drain of a bank waits while a fill writes that bank
+and while either engine's S1 candidate addresses the entry's bank and index,
+whether that candidate proceeds or not. The entry keeps forwarding while it
+waits, and no macro word is written on the edge on which it is read.
+
+Forwarding replaces, lane by lane, the macro data of an S2 read and of a
+victim read with the buffer value of the same bank and index. The buffer as
+seen by S2 holds every insert up to the end of the previous cycle, which
+returns a write in S2 to a read in the next cycle. An entry keeps no tag. Every
+entry at a bank and index belongs to the line resident there, because the
+entries of a victim are dropped when its eviction is formed and no request
+completes at that index before the fill.
+
+Since the dirty bits travel with the entry and are written at the drain, a
+write hit needs no tag write, and a stream of writes to one line from one
+engine runs at one write a cycle.
+
+4.6 Miss registers and fills
+----------------------------
+
+Each engine has one MSHR in each slice, with the states ``IDLE``,
+``WAIT_FILL`` and ``ANSWER``. A miss with a free MSHR parks the whole request
+in it. When the resident line is valid and has a dirty field, counted as the
+stored dirty bits ORed with the fields of its buffer entries, the MSHR also
+takes an eviction. The eviction carries the forwarded line and that dirty mask,
+and the victim's buffer entries are dropped in the same cycle. The tag macro
+is not written.
+
+The fill-link messages of a slice leave through one message head register.
+When the head is empty or popped by ``fl_req_grant``, the next unsent message
+is loaded, the eviction before the fill request within an MSHR and the
+transmit MSHR before the receive MSHR. Each load is announced by a registered
+``fl_req_avail`` pulse. An MSHR accepts a fill only after its fill request has
+left the slice.
+
+A fill response is registered at the slice input. In the next cycle, the fill
+cycle, it is matched by bank, index and tag to an MSHR in ``WAIT_FILL``, and it
+is dropped if none matches. In the fill cycle the four data macros are written
+with the whole line, with the lanes of a parked write in place of the fill
+data, and the tag word is written with the tag, the valid bit and the fields
+of the parked write as dirty. S1 candidates of that bank are held in the fill
+cycle, and drains of that bank wait. After the fill of a parked write the MSHR
+returns to ``IDLE``.
+
+4.7 Output queues
+-----------------
+
+Each engine has an output queue of sequence tag and 256 data bits. The head
+register drives ``tx_rsp_seq`` and ``tx_rsp_data`` directly. The slice pops the
+head at the end of a cycle with ``tx_rsp_grant``, and each push is announced
+by a registered ``tx_rsp_avail`` pulse.
+
+After the fill of a parked read, the MSHR moves to ``ANSWER`` with the filled
+line, and the engine's S1 is held. In the next cycle the engine's S2 is empty,
+and the answer is pushed when the queue has room. Otherwise the MSHR stays in
+``ANSWER`` and S1 stays held. A read hit and an answer are therefore never
+pushed in one cycle.
+
+4.8 Tag clear
+-------------
+
+After the core reset, module ``qpc_tag_clear`` writes the used bits of the tag
+word to 0 at every index of both banks, one index of each bank a cycle.
+``init_done`` is then set and stays set until the next reset. The tag clear
+uses the write port, and S1 is held while it runs.
+
+5 Top microarchitecture
+=======================
+
+5.1 Ingress and credits
+-----------------------
+
+Each engine has an ingress (module ``qpc_ingress``) at its end of the spine,
+the transmit engine's at the west end and the receive engine's at the east
+end. It holds one request register with the one-hot slice of its request, and
+one credit counter for each slice. A read takes the reorder-buffer tail as its
+sequence tag. A write takes no reorder-buffer entry, and its sequence tag is
+not used.
+
+The request in the register is sent to its slice in the first cycle in which
+that slice has a credit. The slice's decoded valid is the AND of the
+register's valid, its one-hot bit and a registered credit-available bit, which
+is registered state through one gate. The credit is taken when the request is
+sent, not at acceptance, and the slice's ``tx_req_credit`` pulse gives it
+back. The port's ready is a function of registered state alone. It is 1 when
+the core is ready and enabled, the reorder buffer has a free entry by its
+registered count, and the request register is empty or sends in this cycle.
+
+5.2 Reorder buffers
+-------------------
+
+Each engine has a reorder buffer (module ``qpc_rob``) at its end of the
+spine, with a full flag and 256 data bits for each entry and one output
+register. A response from the return register whose sequence tag is the head
+goes straight into the output register. Any other response is written into its
+entry, and a full head entry is loaded into the output register. An entry is
+freed when it is loaded into the output register, not when it leaves it
+(section 13.2). The entries' data registers sit behind clock gates.
+
+5.3 Return arbiter and chains
+-----------------------------
+
+Each engine has a return arbiter (module ``qpc_return_arbiter``) at the middle
+of the spine. For each slice it counts the responses that the slice has
+announced and that have not been granted. In each cycle it grants, round robin,
+one slice whose count is not zero, with the announce of the same cycle
+included. The one-hot grant register drives the slices' ``tx_rsp_grant``.
+
+In the granted cycle the top ANDs each slice's head with its grant bit and ORs
+the results in two half chains of four slices (``u_slice0`` to ``u_slice3``
+and ``u_slice4`` to ``u_slice7``). The half chains meet in one return register
+at the middle, which feeds the reorder buffer at the engine's end. Only one
+slice drives a chain in a cycle, and no path runs from one slice into another,
+so the far slice's response crosses at most 0.7 mm in one cycle.
+
+5.4 Fill link
+-------------
+
+The fill link (module ``qpc_fill_link``) sits at the middle of the spine. On
+the request side it counts, for each slice, the messages announced by
+``fl_req_avail`` and not yet granted. It grants one slice a cycle, round robin,
+while a request credit is available, and the grant uses the credit. The
+granted slice's message head passes an AND-OR of the slices, in two half
+chains like the return path, into a middle register and then into the
+``fl_req_*`` port registers. Messages therefore leave in grant order, which is
+the order the CFU serves (Ifakara-QPC interface, section 2.4).
+
+On the response side, ``fl_rsp_*`` is captured in a port register together
+with the one-hot slice of its queue-pair number. In the next cycle that
+register drives the queue-pair number and data to every slice and the decoded
+``fl_rsp_valid`` to one of them, and ``fl_rsp_credit`` is pulsed one cycle
+later from a register. The top never stalls a response, because every slice
+accepts one in every cycle.
+
+5.5 APB block and configuration
+-------------------------------
+
+The APB3 slave (module ``qpc_apb_regs``) runs on ``pclk`` and holds the
+registers of Ifakara-QPC interface, section 3. Read data and ``apb_pslverr``
+are registered in the setup phase. No combinational path runs from
+``apb_paddr`` to ``apb_prdata``, because the port's input and output budgets
+each take half of the period.
+
+``CTRL.ENABLE`` and ``FIELD_OWNER`` are copied to the core by module
+``qpc_config_sync``, a four-phase request and acknowledge handshake that the
+APB side repeats without end. The APB side loads a held copy of both registers
+when it raises its request and keeps it until the acknowledge has been seen.
+The core side captures the held copy when its synchronised request is high
+and its acknowledge is low, and sets a configuration-received flag on its
+first capture after the core reset. The core copy drives ``cfg_field_owner``
+of every slice and the enable of both ingresses.
+
+The core is ready when every slice reports ``init_done`` and the
+configuration has been received. ``STATUS.INIT_DONE`` is that state
+synchronised to ``pclk``, ANDed with a flag that the APB side sets when its
+first transfer after the APB reset is acknowledged.
+
+5.6 Counters and snapshot
+-------------------------
+
+Module ``qpc_counters`` registers the hit, miss and evict events of every
+slice at the top and then adds the count of the eight slices' events to each
+32-bit counter. No adder sits behind a long wire. Module
+``qpc_snapshot_sync`` copies the six counters to the APB side by a second
+four-phase handshake. The APB side raises its request only while the
+acknowledge is low. On the synchronised request the core copies the counters
+into held snapshot registers and acknowledges. The APB side loads its counter
+registers when it sees the synchronised acknowledge, while the held data are
+stable, and clears ``SNAP_BUSY`` after the acknowledge has fallen.
+
+5.7 Clock-domain crossings
+--------------------------
+
+Every crossing between ``clk`` and ``pclk`` carries single-bit controls
+through ``qpc_sync`` (two stages, no reset, not scanned). Multi-bit data cross
+only while held stable, and are captured under a synchronised control. The
+crossings are listed in the table below.
+
+=====================  ===========  =========================================
+Control                Direction    Data held and captured under it
+=====================  ===========  =========================================
+configuration request  pclk to clk  ``CTRL.ENABLE``, ``FIELD_OWNER``
+configuration ack      clk to pclk  none
+snapshot request       pclk to clk  none
+snapshot ack           clk to pclk  six 32-bit counters
+core ready             clk to pclk  none (``STATUS.INIT_DONE``)
+=====================  ===========  =========================================
+
+In the constraints each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, each with its written
+reason.
+
+6 Memories
+==========
+
+Every macro is a ``fakeregfile_128x64`` of the ASAP7 kit (128 words of 64
+bits, one read and one write port, bit-wise write mask, 8.36 by 33.6 um),
+instantiated through ``qpc_sram_128x64``. The ten macros of each slice make 80
+in the block. All signal pins lie on the west edge of an unmirrored macro, on
+M4. The supply pins are M4 strips across the full width at 0.768 um pitch over
+the full height, and the macros obstruct M1 to M4. Writes are by byte lane, so
+the eight mask pins of a byte share one net, which leaves 154 signal nets on
+each macro.
+
+The kit's Liberty view is typical only, so timing derates the macros' delays
+by 10% at every corner. The figures are listed in the table below, and all of
+them are estimates.
+
+=====================  =======  ======================  ======================
+Figure                 Typical  In timing               Bears on
+=====================  =======  ======================  ======================
+clock to read data     218 ps   196 ps early,           S2
+                                240 ps late
+input setup            50 ps    50 ps                   S1 address, writes
+input hold             50 ps    50 ps                   early macro clock
+power for IR analysis  3 mW     3 mW                    grid (section 11)
+=====================  =======  ======================  ======================
+
+The kit's behavioural model has the wrong ports, and the project keeps its own
+(``fakeregfile_128x64`` under ``rtl/macro``). For a read of a word written on
+the same edge it returns the inverted word. The design never uses such data
+(sections 4.5 and 4.6), and the model makes a violation show as wrong data in
+two-state simulation. The macros have no GDS and are black boxes in DRC and
+LVS.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The block has two clocks. ``clk`` reaches every slice and the top's core
+logic, and ``pclk`` reaches only the APB block of the top. Port names of
+clocks and resets are the same at both levels where they exist. The modes are
+listed in the table below.
+
+=========  ===========  =====================================================
+Mode       ``scan_en``  Clock periods
+=========  ===========  =====================================================
+``func``   0            as given in Ifakara-QPC interface, section 1.1
+``shift``  1            10 ns on both clocks
+=========  ===========  =====================================================
+
+Clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. Every
+timing run applies 5% derates, early and late, to cells and nets, and 10% to
+the macros.
+
+The clock enters the top at the middle of its south edge and runs as a
+balanced trunk along the spine to every slice's clock pin and to the top's
+register groups. The top groups are delayed to the slices' internal insertion
+delay, which leaves little skew on the spine paths between a top register
+and a slice register.
+
+Inside a slice the macro clock pins are planned to arrive 30 to 40 ps before
+the registers that launch into them, so that the macros' input hold is met by
+skew rather than by delay cells. The read paths gain that time, and the S1
+address path and the write paths pay for it in setup. The offset is set from
+placed slack, and delay cells cover what remains.
+
+7.2 Reset structure
+-------------------
+
+``rst_n`` enters ``qpc_reset_sync`` on ``clk``, which asserts asynchronously
+and releases after two edges. One distribution register in the top follows
+it and drives the top's core logic and every slice's ``rst_n``. Each slice
+registers ``rst_n`` once more and resets its logic from that copy.
+``presetn`` enters a second ``qpc_reset_sync`` on ``pclk``, which resets the
+APB logic and drives ``apb_pready`` low. Only the two synchronisers reset
+asynchronously. Every other register resets synchronously, because the ASAP7
+scan flops have no asynchronous reset. Registers that hold only data (queue,
+buffer, reorder-buffer and output entries, the payload stages) have no reset,
+and their valid bits have one.
+
+What each reset does at the ports is given in Ifakara-QPC interface, section
+6. Inside the block a reset of one domain leaves the other running. Each side
+of a crossing is reset by its own domain's reset, and the other side recovers
+without a lost or repeated transfer, as follows.
+
+* After a core reset alone, the core acknowledges the first request that it
+  sees. A configuration transfer in progress is captured again and sets the
+  received flag, and a snapshot in progress ends with ``SNAP_BUSY`` falling.
+* After an APB reset alone, the APB side raises no request before the
+  acknowledge is low. The core keeps its copy of the configuration until the
+  next transfer delivers the reset values.
+
+7.3 Minimum reset lengths
+-------------------------
+
+The minimum lengths of both resets are stated in Ifakara-QPC interface,
+section 6. Each must cover the registers that its reset passes through and
+the handshakes that it must clear. The release is left out of the count,
+because the synchroniser delays it by two further edges in both domains.
+
+The core reset must last until every output of the block is quiet, so that
+the engines and the CFU, which share the reset, meet no stale transfer when
+they leave it. Its steps are listed in the table below, in ``clk`` edges from
+the assertion.
+
+====  ========================================================================
+Edge  Step
+====  ========================================================================
+1     the distribution register in the top takes the reset
+2     the top's core registers and the slices' reset registers take it, so
+      ready, response valid, fill-link valid and credit outputs are 0
+3     the slices' registers take it, and the last announce, credit and
+      message pulses launched by the slices land in the top, which is held
+====  ========================================================================
+
+The count allows one more edge for a synchroniser that clears on a clock edge
+rather than at once, as it does when ``rst_n`` is already low before the first
+edge, and every step then moves one edge later. The core reset therefore needs
+four edges. The core ends of the two crossings add nothing, because their
+synchronisers have no reset and the core acknowledges any request that it sees
+after release. The minimum stated in the interface leaves four edges beyond
+this.
+
+The APB reset must last until no acknowledge from before the reset can reach
+the APB logic, so that a request raised after release is never taken as
+acknowledged by an old transfer. Its steps are listed in the table below, in
+``pclk`` edges from the assertion.
+
+====  ========================================================================
+Edge  Step
+====  ========================================================================
+1     the APB registers take the reset, and both requests fall (the core
+      sees each fall and lowers its acknowledge within three ``clk`` edges,
+      3.4 ns at most, before the next ``pclk`` edge)
+2     the first stage of each acknowledge synchroniser holds the low
+3     the second stage holds it, and the APB logic sees the true acknowledge
+====  ========================================================================
+
+With the extra edge for the synchroniser, the APB reset needs four edges,
+which is the minimum stated in the interface.
+
+8 Clock gating
+==============
+
+Clock gates are instantiated as ``qpc_clock_gate`` and mapped to
+``ICGx1_ASAP7_75t_R``. Each gate serves the data registers of one entry, or of
+one lane of a write-buffer entry, and its enable is that entry's write. Valid
+bits, pointers and control registers stay on the free clock. The gates are
+listed in the table below, for the write-buffer depth of the interface.
+
+=================================  ========  ===========  ===================
+Registers                          Level     Gates        Count
+=================================  ========  ===========  ===================
+input-queue entries                slice     1 an entry   8
+write-buffer entries               slice     1 a lane     256
+MSHR request and line              slice     2 an MSHR    4
+output-queue entries               slice     1 an entry   6
+message head, fill input register  slice     1 each       2
+request registers                  top       1 each       2
+reorder-buffer entries, output     top       9 an engine  18
+return registers                   top       1 each       2
+fill-link middle, port, response   top       1 each       3
+snapshot held and APB copies       top       1 each       2
+=================================  ========  ===========  ===================
+
+A slice has 276 gates and the top 27. The test enable of every gate is
+``scan_en``, and every gated register shifts in ``shift`` mode. The payload
+stages are not gated.
+
+9 Scan
+======
+
+Every register is a scan flop except the stages of ``qpc_sync`` and
+``qpc_reset_sync``. Synthesis maps registers to plain flops, which a script
+swaps for ``SDFHx1_ASAP7_75t_R`` after the floorplan. ``SDFHx1`` has only an
+inverted output, and a chain inverts at every flop. The chains are stitched by
+location after global placement, and no chain ends on a synchroniser's first
+stage.
+
+Each slice has eight chains, from ``scan_in[k]`` to ``scan_out[k]``. The core
+is cut into eight strips of equal flop count, and chain k climbs one half of
+strip k and comes down the other. It starts and ends at the foot of its
+strip beside its pins. At the top, chain k (0 to 7) threads slice chain k of
+``u_slice0`` to ``u_slice7`` in row order and then a segment of the top's
+``clk`` registers. Chain 8 holds the ``pclk`` registers. In the RTL the scan
+outputs are tied to 0 and the scan inputs are unread, because the flow inserts
+the chains. Shift runs at 100 MHz on both clocks, and a scan shift simulation
+through every chain checks the stitched netlists.
+
+10 Floorplan
+============
+
+10.1 Slice
+----------
+
+The slice outline follows from its area, the starting utilisation of 52% and
+the aspect of 1.75. From the estimate of section 14, 4,500 um2 of cells and
+2,809 um2 of macros need a core of 14,050 um2, which is 157 um wide and 90 um
+high. The floorplan script repeats this calculation on the synthesised
+netlist, with every plain flop counted as its scan twin. It rounds the width
+up to a multiple of 0.216 um and the height to a multiple of 2.16 um, which
+holds whole rows and keeps the macros' M4 pins on track.
+
+The ten macros stand in one row along the north edge, flush with it, as five
+pairs. Each pair holds bank 0 (west, mirrored) and bank 1 (east) of one word
+around a 12 um channel, into which both pin edges face. From west to east the
+pairs hold data word 0, data word 1, the tags, data word 2 and data word 3. A
+pair is 28.72 um wide and the row needs 143.6 um. The pairs stand at an
+equal pitch of a fifth of the core width, each centred over its column of
+logic. The pair channels, the gaps between pairs and the ends of the row are
+narrower than 14 um and are blocked for cells, because rows there would get no
+well tap.
+
+The macro channel carries the 154 nets of each of its two macros. They leave
+the macros on M4 and turn down on M3 and M5, which offer about 330 and 250
+tracks across 12 um, against 308 nets.
+
+The logic below the row is bit-sliced. Each 64-bit column of the input queues,
+write buffers, forwarding and output queues sits under the pair of its data
+word, and the control logic (S1, tag compare, MSHRs, credits) sits under the
+tag pair.
+
+The south-edge pins are listed in the table below. They take every third track
+of M3 and M5 clear of the straps, with every second track as a fallback, and
+each column spreads its pins evenly over its width.
+
+=================  ======  ================================================
+Column             Pins    Ports
+=================  ======  ================================================
+data word k (x4)   400     bits 64k to 64k+63 of the six data buses and
+                           bits 8k to 8k+7 of both masks
+tags               147     requests, responses, fill link, events, control
+strips 0 to 7      17      ``scan_in[k]``, ``scan_out[k]`` at the foot of
+                           strip k, ``scan_en``
+=================  ======  ================================================
+
+All 1,764 south pins fit, because a column of about 31 um offers about 470
+slots on every third track. The payload enters on the west edge and leaves on
+the east edge, each bit at the same height and on the same layer at both
+edges. Over the macro row only M6 is free for it. The 33.6 um row holds 525
+M6 tracks, of which the strap pairs take about 14%, and the payload takes the
+450 free tracks there. The other 638 bits run below the row on every second
+M4 and M6 track, which gives about 17 slots a micrometre and reaches about
+37 um below the row. That span is the payload band. The 1,088 payload flops
+are held inside it by a region. Each bit then runs straight across the slice
+with a short turn to its flop, and other cells may share the band.
+
+10.2 Top
+--------
+
+The eight slices stand in one row, all unmirrored so that the payload pins of
+one slice face those of the next across the channel. The channels are 12 um
+wide, and the payload crosses them straight. A row of 157 um slices is
+8 x 157 + 7 x 12 = 1,340 um long, and the die is about 1,360 um wide. The
+slices are placed by a script that finds them by query, on a grid common to
+the tracks of the routing layers. Standard-cell rows exist only in the spine.
+
+The spine runs along the south side under the row. Its height is set by the
+horizontal wires that cross it, counted in the table below at the cut beside
+the middle block, where they are most.
+
+===================================================  =======
+Wires                                                Count
+===================================================  =======
+transmit request bus, valids and credits             324
+receive request bus, valids and credits              324
+west half return chains of both engines              518
+transmit return register to the west reorder buffer  260
+announces and grants of four slices                  16
+west half of the fill message chain, with handshake  297
+fill response to four slices                         284
+counter events of four slices                        24
+configuration and ``init_done``                      12
+total                                                2,059
+===================================================  =======
+
+The horizontal layers M4 and M6 offer 36.5 tracks a micrometre. With half of
+them left to the spine's own cells, repeaters and grid, 2,059 wires need
+113 um, and the floorplan gives the spine 116.64 um (432 rows). The two
+request buses cross the whole row (1.2 mm) and take about 630 M6 tracks with
+LVT repeaters. The return chains, the fill chain and the response broadcast
+cross at most half the row (0.7 mm) and use M4 and M6.
+
+Transmit ingress and its reorder buffer stand at the west end of the spine,
+receive at the east end, and the return registers, the fill link and the APB
+block in the middle. The engine ports sit at spine height on the west and
+east edges, and the fill link, APB and scan ports on the south edge in the
+middle. The payload ports line up with the pins of the end slices.
+
+11 Power grid and IR drop
+=========================
+
+The slice grid has M1 and M2 rails under the rows, and M5 and M6 strap pairs
+at a pitch of 5.4 um across the whole core. The straps continue over the macro
+row, where M5 reaches the macros' M4 supply strips and M6 carries their current
+across. The grid's pins are the M6 straps, which the top reaches from M7.
+
+The top grid has M1 and M2 rails in the spine, M5 and M6 straps there, M7
+straps over the whole die, and a mesh of M8 and M9 fed from the bumps (see
+Ifakara-QPC integration notes, section 8). Over each slice the M7 straps drop
+onto the slice's M6 pins. The vias from M6 to M7 and from M8 to M9 are placed
+at a cut pitch wider than the tool's default, because the default breaks the
+via spacing rules.
+
+Static IR drop is limited to 3% of the supply in total, divided between the
+levels because their drops add. The shares are listed in the table below, at
+the typical corner (0.70 V), at which the drop is analysed.
+
+=====  ======  ========  ====================================================
+Level  Share   Drop      Load
+=====  ======  ========  ====================================================
+slice  1.0%    7 mV      cells, and 10 macros at 3 mW each (4.3 mA each)
+top    2.0%    14 mV     cells, and eight slices drawn through their M6 pins
+=====  ======  ========  ====================================================
+
+The macro power is an estimate, because the macros have no power model.
+
+12 Threshold voltages
+=====================
+
+Synthesis maps to LVT, RVT and SLVT cells. LVT is named first, which makes
+the flops and clock buffers LVT. SLVT cells must take at most 35% of the cells
+of each level. The share is counted by the project's own script on each
+level's placed and final databases, because the sign-off command does not
+measure it.
+
+13 Throughput
+=============
+
+13.1 Credit loop
+----------------
+
+The credit of an input-queue entry returns to the top four cycles after the
+request that used it was sent. The loop is listed in the table below, for a
+request sent in cycle 1.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+1      request sent, credit taken, input queue written
+2      S1
+3      S2, entry released at the end of the cycle
+4      ``tx_req_credit`` high, credit counter and credit-available bit
+       updated at the end of the cycle
+5      the credit is available to the next request
+=====  ==================================================================
+
+A loop of four cycles needs four entries to keep one request a cycle flowing
+into one slice, which is the input-queue depth of the interface. This is why
+one queue pair can take a whole port.
+
+Any register added to the loop must grow the input queue and the credits by
+one entry for each cycle that it adds. A request register in the spine, which
+the first plan kept as a fallback for the broadcast, would make the loop five
+cycles and needs five entries and five credits. The fallback is withdrawn, and
+the broadcast is closed by wire planning (section 10.2).
+
+13.2 Reorder buffer
+-------------------
+
+A read takes its reorder-buffer entry when it is accepted in cycle 0, and the
+entry is freed when its response enters the output register at the end of
+cycle 6. The registered count then lets a read in cycle 7 take the entry, so
+an entry is reused after seven cycles. A read in every cycle holds at most
+seven entries, and the eighth absorbs one cycle of delay at the head without a
+stall at the port. Freeing the entry when it leaves the output register would
+make the reuse distance eight and leave no margin.
+
+13.3 Output queue
+-----------------
+
+A response written into the output queue at the end of cycle 3 is announced
+in cycle 4, granted at the end of cycle 4 and popped at the end of cycle 5,
+so it occupies its entry for two cycles. S2 judges the queue by its registered
+occupancy and does not count a pop of the same cycle. A read hit in every
+cycle to one slice therefore sees two entries in use, and the third lets it
+push. When slices contend for the return chain, a slice's queue fills, its
+read hits replay, and a fill answer waits in its MSHR with its engine's S1
+held, so no response is lost.
+
+13.4 Port rate
+--------------
+
+With these three loops closed, each port accepts a request in every cycle
+when its requests hit and do not collide, one queue pair included, which is
+the rate of Ifakara-QPC interface, section 5. The sustained workload run of
+the testbench (``+test=workload``) measures it as ``lookups_gps`` for the
+worse engine.
+
+14 Main sizes and margins
+=========================
+
+The registers of a slice follow from the microarchitecture and are counted in
+the table below.
+
+=====================================  =======
+Registers                              Flops
+=====================================  =======
+input queues (2 x 4 x 316)             2,528
+write buffers (2 x 4 x 295)            2,360
+output queues (2 x 3 x 259)            1,554
+MSHRs with their messages              1,210
+message head and fill input register   571
+payload stages                         1,088
+S1 to S2, pointers, counts, control    135
+total                                  9,446
+=====================================  =======
+
+As scan flops of 0.36 um2 they take 3,440 um2. About 12,300 gates and
+buffers at an average of 0.08 um2, and 276 clock gates, bring the slice to
+about 22,000 cells and 4,500 um2. ``WRITE_BUFFER_DEPTH`` moves the size
+most, by 590 flops and 64 clock gates an entry across both banks.
+
+The top holds about 7,600 flops, of which the reorder buffers take 4,600. Its
+logic is dominated by the spine. The reorder-buffer multiplexers, the AND-OR
+chains of the return and fill paths and the counters take about 8,500 cells,
+and the repeaters of the request buses (1.2 mm) and of the half-row paths
+(0.7 mm), at one every 250 um, take about 11,000. This gives 25,000 to 30,000
+cells, where the first estimate of 14,000 left out the spine. The repeater
+spacing is an assumption, and the placed count replaces it.
+
+The main sizes and their margins are collected in the table below.
+
+===============================  ===================  ========================
+Item                             Size                 Margin
+===============================  ===================  ========================
+read-hit latency                 7 cycles             none (section 3.2)
+credit loop                      4 cycles             none, one entry a cycle
+reorder-buffer reuse             7 cycles             one entry
+output-queue occupancy           2 entries            one entry
+slice core                       about 157 x 90 um    52% utilisation at start
+macro channel                    12 um, 308 nets      about 580 vertical tracks
+south pins of a data column      400                  about 470 slots
+payload over the macro row       450 bits             525 M6 tracks less straps
+spine                            2,059 wires          116.64 um for 113 needed
+top channels                     12 um                at the limit of 12 um
+static IR drop                   slice 1.0%, top 2%   3% in total
+SLVT share                       at most 35%          counted on each database
+===============================  ===================  ========================
+
+15 Verification
+===============
+
+The self-checking testbench (``qpc_top_tb``) drives the block at its ports and
+checks it against a reference model of the cache, written from Ifakara-QPC
+interface by an author other than the RTL's. The slices are tested where they
+stand in the top. The runs are listed in the table below.
+
+=======================================  ====================================
+Run                                      Covers
+=======================================  ====================================
+``+test=workload``                       one queue pair on each engine in
+                                         every cycle, ``lookups_gps`` and
+                                         ``hit_latency_cycles``, activity
+                                         for power
+``+test=random`` (seeds 1 to 3)          mixed traffic with misses,
+                                         evictions and conflicts
+``+test=collide``                        the one-cycle cases of the
+                                         interface, forwarding, write
+                                         stream, conflict stall
+``+test=miss``                           misses, fills, evictions, replays
+                                         and fill-link credits
+``+test=apb``                            register map, reset values, errors,
+                                         snapshot
+``+test=reset_core``, ``reset_apb``,     each reset alone in mid-traffic,
+``reset_both``                           both together, at the minimum
+                                         length and from a random start
+=======================================  ====================================
+
+Every run also checks that ``pl_out_*`` follows ``pl_in_*`` by the eight
+stages of the payload bus. Two Murphi models (``make model``) check the
+fill-link messages and the slice pipeline cycle by cycle. A four-state
+simulation in Icarus (``make check-reset``) checks that no control output is
+unknown after reset.
