@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module qpc_slice #(
-  parameter WRITE_BUFFER_DEPTH = 4
+  parameter WRITE_BUFFER_DEPTH = 2
 ) (
   input  wire          clk,
   input  wire          rst_n,
