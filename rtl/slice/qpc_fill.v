@@ -5,7 +5,6 @@
 module qpc_fill (
   input  wire         clk,
   input  wire         reset_n,
-  input  wire         scan_en,
 
   input  wire         fl_rsp_valid,
   input  wire [23:0]  fl_rsp_qpn,
@@ -29,16 +28,9 @@ module qpc_fill (
   output wire [21:0]  fill_tag_word
 );
 
-  // Response register at the slice input
-  wire response_clk;
-
-  qpc_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (fl_rsp_valid),
-    .test_enable (scan_en),
-    .gated_clk   (response_clk)
-  );
-
+  // Response registers at the slice input
+  // The valid arrives late, so the response is captured in every cycle
+  // without an enable and only the valid register qualifies it.
   always @(posedge clk) begin
     if (!reset_n)
       fill_valid <= 1'b0;
@@ -46,7 +38,7 @@ module qpc_fill (
       fill_valid <= fl_rsp_valid;
   end
 
-  always @(posedge response_clk) begin
+  always @(posedge clk) begin
     fill_qpn  <= fl_rsp_qpn;
     fill_data <= fl_rsp_data;
   end

@@ -32,7 +32,8 @@ module qpc_input_queue (
 
   localparam ENTRIES = 4;
 
-  reg  [2:0]               tail_q;
+  reg  [7:0]               tail_q;
+  reg  [2:0]               head_q;
   reg  [2:0]               issue_q;
 
   wire [ENTRIES*24-1:0]    entry_qpn;
@@ -40,6 +41,16 @@ module qpc_input_queue (
   wire [ENTRIES*256-1:0]   entry_data;
   wire [ENTRIES*32-1:0]    entry_mask;
   wire [ENTRIES*3-1:0]     entry_seq;
+
+  // The request valid arrives late, so the free entry at the tail captures
+  // the request bus in every cycle and the valid only advances the tail.
+  // Entries are released in order, so the tail entry is free unless all
+  // four are held. The tail is one-hot over the eight pointer values, which
+  // leaves one multiplexer between the valid and each tail bit.
+  wire [7:0]         head_select  = 8'b0000_0001 << head_q;
+  wire [7:0]         issue_select = 8'b0000_0001 << issue_q;
+  wire               full         = |(tail_q & {head_select[3:0], head_select[7:4]});
+  wire [ENTRIES-1:0] capture      = (tail_q[7:4] | tail_q[3:0]) & {ENTRIES{!full}};
 
   // Entries
   genvar entry;
@@ -54,7 +65,7 @@ module qpc_input_queue (
 
       qpc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (req_valid & (tail_q[1:0] == entry)),
+        .enable      (capture[entry]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -78,11 +89,14 @@ module qpc_input_queue (
   // Pointers
   always @(posedge clk) begin
     if (!reset_n) begin
-      tail_q  <= 3'd0;
+      tail_q  <= 8'b0000_0001;
+      head_q  <= 3'd0;
       issue_q <= 3'd0;
     end else begin
       if (req_valid)
-        tail_q <= tail_q + 3'd1;
+        tail_q <= {tail_q[6:0], tail_q[7]};
+      if (complete)
+        head_q <= head_q + 3'd1;
       if (replay)
         issue_q <= stage2_pointer;
       else if (issue)
@@ -129,7 +143,7 @@ module qpc_input_queue (
   end
 
   // S1 candidate
-  assign candidate_valid   = issue_q != tail_q;
+  assign candidate_valid   = !(|(tail_q & issue_select));
   assign candidate_pointer = issue_q;
   assign candidate_qpn     = select_qpn;
   assign candidate_write   = select_write;

@@ -31,8 +31,9 @@ module qpc_message_queue (
 
   reg head_valid_q;
 
-  // Load when the head is empty or leaves, transmit first
-  wire load = (!head_valid_q | grant) & (tx_valid | rx_valid);
+  // The grant arrives late, so it only empties the head. The next message is
+  // loaded in a later cycle, from registered state alone.
+  wire load = !head_valid_q & (tx_valid | rx_valid);
 
   assign tx_taken = load & tx_valid;
   assign rx_taken = load & !tx_valid;

@@ -14,79 +14,105 @@ module qpc_output_queue (
 
   input  wire         grant,
   output reg          avail,
-  output reg  [2:0]   head_seq,
-  output reg  [255:0] head_data
+  output wire [2:0]   head_seq,
+  output wire [255:0] head_data
 );
 
-  // The head is always entry 0, so the outputs come straight from registers
-  reg  [1:0]   count_q;
-  reg  [2:0]   entry1_seq;
-  reg  [255:0] entry1_data;
-  reg  [2:0]   entry2_seq;
-  reg  [255:0] entry2_data;
+  localparam ENTRIES = 3;
+  localparam GROUPS  = 9;
+
+  // The grant arrives late, so it only moves the read pointer and the count.
+  // Entry data never moves, and the head is a one-hot mux of the entries.
+  reg  [1:0]         count_q;
+  reg  [ENTRIES-1:0] write_q;
 
   assign full = count_q == 2'd3;
 
-  // Push position after this cycle's pop
-  wire [1:0] slot   = grant ? count_q - 2'd1 : count_q;
-  wire       push0  = push & (slot == 2'd0);
-  wire       push1  = push & (slot == 2'd1);
-  wire       push2  = push & (slot == 2'd2);
-  wire       shift0 = grant & count_q[1];
-  wire       shift1 = grant & full;
+  // Pointers and count
+  wire [1:0] count_pushed = count_q + {1'b0, push};
+  wire [1:0] count_popped = count_q + {1'b0, push} - 2'd1;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       count_q <= 2'd0;
+      write_q <= 3'b001;
       avail   <= 1'b0;
     end else begin
-      avail <= push;
-      if (push & !grant)
-        count_q <= count_q + 2'd1;
-      else if (grant & !push)
-        count_q <= count_q - 2'd1;
+      avail   <= push;
+      count_q <= grant ? count_popped : count_pushed;
+      if (push)
+        write_q <= {write_q[1:0], write_q[2]};
     end
   end
 
-  // Entries
-  wire entry0_clk;
-  wire entry1_clk;
-  wire entry2_clk;
+  // One read pointer copy per 32 head bits keeps the select fanout small
+  // between the register and the output pins. The copies are kept apart
+  // from each other in synthesis.
+  wire [GROUPS*ENTRIES-1:0] read_q;
 
-  qpc_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (push0 | shift0),
-    .test_enable (scan_en),
-    .gated_clk   (entry0_clk)
-  );
+  genvar group_copy;
+  generate
+    for (group_copy = 0; group_copy < GROUPS; group_copy = group_copy + 1) begin : g_read
+      (* keep *) reg [ENTRIES-1:0] pointer_q;
 
-  qpc_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (push1 | shift1),
-    .test_enable (scan_en),
-    .gated_clk   (entry1_clk)
-  );
+      always @(posedge clk) begin
+        if (!reset_n)
+          pointer_q <= 3'b001;
+        else if (grant)
+          pointer_q <= {pointer_q[1:0], pointer_q[2]};
+      end
 
-  qpc_clock_gate u_entry2_gate (
-    .clk         (clk),
-    .enable      (push2),
-    .test_enable (scan_en),
-    .gated_clk   (entry2_clk)
-  );
+      assign read_q[group_copy*ENTRIES +: ENTRIES] = pointer_q;
+    end
+  endgenerate
 
-  always @(posedge entry0_clk) begin
-    head_seq  <= push0 ? push_seq : entry1_seq;
-    head_data <= push0 ? push_data : entry1_data;
+  // Entries, written only by a push
+  wire [ENTRIES*3-1:0]   entry_seq;
+  wire [ENTRIES*256-1:0] entry_data;
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+      wire         entry_clk;
+      reg  [2:0]   seq_q;
+      reg  [255:0] data_q;
+
+      qpc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push & write_q[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        seq_q  <= push_seq;
+        data_q <= push_data;
+      end
+
+      assign entry_seq[entry*3 +: 3]      = seq_q;
+      assign entry_data[entry*256 +: 256] = data_q;
+    end
+  endgenerate
+
+  // Head selection
+  reg [2:0]   select_seq;
+  reg [255:0] select_data;
+
+  integer k;
+  integer group;
+
+  always @(*) begin
+    select_seq  = 3'd0;
+    select_data = 256'd0;
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+      select_seq = select_seq | (entry_seq[k*3 +: 3] & {3{read_q[(GROUPS-1)*ENTRIES + k]}});
+      for (group = 0; group < GROUPS - 1; group = group + 1)
+        select_data[32*group +: 32] = select_data[32*group +: 32]
+                                    | (entry_data[k*256 + 32*group +: 32] & {32{read_q[group*ENTRIES + k]}});
+    end
   end
 
-  always @(posedge entry1_clk) begin
-    entry1_seq  <= push1 ? push_seq : entry2_seq;
-    entry1_data <= push1 ? push_data : entry2_data;
-  end
-
-  always @(posedge entry2_clk) begin
-    entry2_seq  <= push_seq;
-    entry2_data <= push_data;
-  end
+  assign head_seq  = select_seq;
+  assign head_data = select_data;
 
 endmodule

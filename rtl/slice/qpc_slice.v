@@ -758,7 +758,6 @@ module qpc_slice #(
   qpc_fill u_fill (
     .clk             (clk),
     .reset_n         (reset_n),
-    .scan_en         (scan_en),
     .fl_rsp_valid    (fl_rsp_valid),
     .fl_rsp_qpn      (fl_rsp_qpn),
     .fl_rsp_data     (fl_rsp_data),
