@@ -32,7 +32,9 @@ module qpc_input_queue (
 
   localparam ENTRIES = 4;
 
-  reg  [7:0]               tail_q;
+  reg  [7:0]               tail_base_q;
+  reg                      valid_q;
+  wire [7:0]               tail_q;
   reg  [2:0]               head_q;
   reg  [2:0]               issue_q;
 
@@ -45,8 +47,11 @@ module qpc_input_queue (
   // The request valid arrives late, so the free entry at the tail captures
   // the request bus in every cycle and the valid only advances the tail.
   // Entries are released in order, so the tail entry is free unless all
-  // four are held. The tail is one-hot over the eight pointer values, which
-  // leaves one multiplexer between the valid and each tail bit.
+  // four are held. The tail is one-hot over the eight pointer values. The
+  // valid goes into one register, and the tail moves one cycle later, so the
+  // late input ends at a single flop.
+  assign tail_q = valid_q ? {tail_base_q[6:0], tail_base_q[7]} : tail_base_q;
+
   wire [7:0]         head_select  = 8'b0000_0001 << head_q;
   wire [7:0]         issue_select = 8'b0000_0001 << issue_q;
   wire               full         = |(tail_q & {head_select[3:0], head_select[7:4]});
@@ -89,12 +94,13 @@ module qpc_input_queue (
   // Pointers
   always @(posedge clk) begin
     if (!reset_n) begin
-      tail_q  <= 8'b0000_0001;
-      head_q  <= 3'd0;
-      issue_q <= 3'd0;
+      tail_base_q <= 8'b0000_0001;
+      valid_q     <= 1'b0;
+      head_q      <= 3'd0;
+      issue_q     <= 3'd0;
     end else begin
-      if (req_valid)
-        tail_q <= {tail_q[6:0], tail_q[7]};
+      tail_base_q <= tail_q;
+      valid_q     <= req_valid;
       if (complete)
         head_q <= head_q + 3'd1;
       if (replay)

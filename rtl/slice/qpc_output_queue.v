@@ -19,7 +19,8 @@ module qpc_output_queue (
 );
 
   localparam ENTRIES = 3;
-  localparam GROUPS  = 9;
+  localparam GROUPS  = 33;
+  localparam SPAN    = 256 / (GROUPS - 1);
 
   // The grant arrives late, so it only moves the read pointer and the count.
   // Entry data never moves, and the head is a one-hot mux of the entries.
@@ -45,7 +46,7 @@ module qpc_output_queue (
     end
   end
 
-  // One read pointer copy per 32 head bits keeps the select fanout small
+  // One read pointer copy per byte of the head keeps the select fanout small
   // between the register and the output pins. The copies are kept apart
   // from each other in synthesis.
   wire [GROUPS*ENTRIES-1:0] read_q;
@@ -107,8 +108,8 @@ module qpc_output_queue (
     for (k = 0; k < ENTRIES; k = k + 1) begin
       select_seq = select_seq | (entry_seq[k*3 +: 3] & {3{read_q[(GROUPS-1)*ENTRIES + k]}});
       for (group = 0; group < GROUPS - 1; group = group + 1)
-        select_data[32*group +: 32] = select_data[32*group +: 32]
-                                    | (entry_data[k*256 + 32*group +: 32] & {32{read_q[group*ENTRIES + k]}});
+        select_data[SPAN*group +: SPAN] = select_data[SPAN*group +: SPAN]
+                                        | (entry_data[k*256 + SPAN*group +: SPAN] & {SPAN{read_q[group*ENTRIES + k]}});
     end
   end
 
