@@ -63,13 +63,23 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=collide",
+      "+test=miss",
+      "+test=apb",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_apb +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/qpc_tb_pkg.sv",
   "macros": [
+    "qpc_slice",
     "fakeregfile_128x64"
   ],
   "platform": "asap7",

@@ -51,7 +51,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=collide",
+      "+test=miss",
+      "+test=apb",
+      "+test=reset_core +verilator+rand+reset+2",
+      "+test=reset_apb +verilator+rand+reset+2",
+      "+test=reset_both +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
