@@ -408,7 +408,8 @@ Port                  Dir  Width  Description
 7.2 Slice protocol
 ------------------
 
-Every slice output is driven by a register. Every slice input is driven by
+Every slice output is driven by a register, or by one multiplexer of
+registers under a registered select. Every slice input is driven by
 a register of the top, through at most one gate that decodes the slice.
 
 * ``tx_req_valid`` writes the request into the slice's input queue at the

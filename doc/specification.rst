@@ -150,10 +150,11 @@ of another index, and it would hold the next read of the bank for one cycle.
 
 Each engine has an input queue in each slice with one entry for each credit
 of the top. An entry holds the queue-pair number, the write flag, data, mask
-and sequence tag. The request fields are captured straight from the request
-bus into the entry registers, with only the write enable in front, because the
-bus arrives late after up to 1.2 mm of wire. Each entry's registers sit behind
-a clock gate of their own.
+and sequence tag. The bus arrives late after up to 1.2 mm of wire, so the
+free entry at the tail captures the request bus in every cycle, with a clock
+gate enabled from registered state only. ``tx_req_valid`` goes into a single
+register, and the tail advances one cycle later. Each entry's registers sit
+behind a clock gate of their own.
 
 The tail pointer names the entry written next, and the S1 pointer the next
 candidate for S1. A request stays in its entry until it completes in S2 or
@@ -264,13 +265,14 @@ and the victim's buffer entries are dropped in the same cycle. The tag macro
 is not written.
 
 The fill-link messages of a slice leave through one message head register.
-When the head is empty or popped by ``fl_req_grant``, the next unsent message
-is loaded, the eviction before the fill request within an MSHR and the
+``fl_req_grant`` only clears the head. When the head is empty, the next
+unsent message is loaded from registered MSHR state, the eviction before the fill request within an MSHR and the
 transmit MSHR before the receive MSHR. Each load is announced by a registered
 ``fl_req_avail`` pulse. An MSHR accepts a fill only after its fill request has
 left the slice.
 
-A fill response is registered at the slice input. In the next cycle, the fill
+A fill response is registered at the slice input, the line and queue-pair
+number in every cycle without an enable. In the next cycle, the fill
 cycle, it is matched by bank, index and tag to an MSHR in ``WAIT_FILL``, and it
 is dropped if none matches. In the fill cycle the four data macros are written
 with the whole line, with the lanes of a parked write in place of the fill
@@ -282,10 +284,13 @@ returns to ``IDLE``.
 4.7 Output queues
 -----------------
 
-Each engine has an output queue of sequence tag and 256 data bits. The head
-register drives ``tx_rsp_seq`` and ``tx_rsp_data`` directly. The slice pops the
-head at the end of a cycle with ``tx_rsp_grant``, and each push is announced
-by a registered ``tx_rsp_avail`` pulse.
+Each engine has an output queue of three entries of sequence tag and 256
+data bits, kept as a circular buffer. Entries are written only by a push and
+never move. ``tx_rsp_seq`` and ``tx_rsp_data`` are the entry chosen by a
+registered one-hot read pointer, which has one copy for each byte of the head
+so that no buffer tree stands between it and the pins. ``tx_rsp_grant`` only
+advances the read pointer and the count at the end of its cycle. Each push is
+announced by a registered ``tx_rsp_avail`` pulse.
 
 After the fill of a parked read, the MSHR moves to ``ANSWER`` with the filled
 line, and the engine's S1 is held. In the next cycle the engine's S2 is empty,
