@@ -57,6 +57,7 @@
       "+test=random +seed=3",
       "+test=collide",
       "+test=miss",
+      "+test=pressure",
       "+test=apb",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_apb +verilator+rand+reset+2",

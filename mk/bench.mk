@@ -16,6 +16,7 @@ BENCH_RUNS := \
   "+test=random +seed=3" \
   "+test=collide" \
   "+test=miss" \
+  "+test=pressure" \
   "+test=apb" \
   "+test=reset_core +verilator+rand+reset+2" \
   "+test=reset_apb +verilator+rand+reset+2" \

@@ -1946,6 +1946,76 @@ module qpc_top_tb;
     end
   endtask
 
+  // A write, then a miss on its index that evicts the line while the write
+  // may still wait in the write buffer. A second read right behind the miss
+  // holds the drain in the cycle of the eviction, so the dropped entry is
+  // left as a hole at the head.
+  task automatic write_then_miss(input int slice, input int bank, input bit follow = 1'b0);
+    logic [23:0]  line;
+    logic [23:0]  cold;
+    logic [255:0] data;
+    message_t     found;
+    longint       since;
+    int           id;
+    for (int gap = 0; gap < 12; gap++) begin
+      int writer;
+      int misser;
+      writer = gap % 2;
+      misser = gap < 6 ? writer : 1 - writer;
+      line   = fresh_qpn(slice, 30, bank);
+      touch(writer, line);
+      wait_quiet("drain window setup");
+      data  = random_line();
+      since = cycle;
+      void'(write_of(writer, line, data, lanes_of_fields(writer == 0 ? 8'h02 : 8'h40)));
+      cold = fresh_qpn(slice, 30, bank);
+      void'(read_of(misser, cold, gap / 2));
+      if (follow)
+        void'(read_of(misser, cold));
+      wait_quiet("drain window");
+      if (!find_eviction(line, since, found))
+        fail($sformatf("write then miss in slice %0d, gap %0d: no eviction of the written line", slice, gap / 2));
+      else if (found.dirty != (writer == 0 ? 8'h02 : 8'h40) ||
+               found.data[32 * (writer == 0 ? 1 : 6) +: 32] !== data[32 * (writer == 0 ? 1 : 6) +: 32])
+        fail($sformatf("write then miss in slice %0d, gap %0d: eviction dirty %02h does not carry the write", slice,
+                       gap / 2, found.dirty));
+      id = read_of(1 - writer, line);
+      expect_line(id, settled_line(line), "write then miss: line read back");
+      wait_quiet("drain window");
+    end
+  endtask
+
+  // Every slice still holding messages when the credits return had them
+  // announced long before, so the round-robin grant serves each of them
+  // once before it serves any slice a second time.
+  task automatic check_round_robin(input longint since, input string what);
+    int order [$];
+    bit waiting [8];
+    int served [8];
+    int slices;
+    foreach (message_log[index])
+      if (longint'(message_log[index].cycle) >= since)
+        order.push_back(slice_of(message_log[index].qpn));
+    for (int slice = 0; slice < 8; slice++) begin
+      waiting[slice] = 1'b0;
+      served[slice]  = 0;
+    end
+    slices = 0;
+    foreach (order[index])
+      if (!waiting[order[index]]) begin
+        waiting[order[index]] = 1'b1;
+        slices++;
+      end
+    for (int index = 0; index < slices && index < order.size(); index++) begin
+      served[order[index]]++;
+      if (served[order[index]] > 1) begin
+        fail($sformatf("%s: slice %0d sent message %0d of the round while %0d slices had messages waiting", what,
+                       order[index], index + 1, slices));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_miss();
     logic [23:0]  cold_a;
     logic [23:0]  cold_b;
@@ -2013,28 +2083,7 @@ module qpc_top_tb;
     end
 
     // Write then miss on the same index inside the drain window
-    for (int gap = 0; gap < 12; gap++) begin
-      int writer;
-      int misser;
-      writer = gap % 2;
-      misser = gap < 6 ? writer : 1 - writer;
-      line   = fresh_qpn(6, 30, 0);
-      touch(writer, line);
-      wait_quiet("drain window setup");
-      data  = random_line();
-      since = cycle;
-      void'(write_of(writer, line, data, lanes_of_fields(writer == 0 ? 8'h02 : 8'h40)));
-      void'(read_of(misser, fresh_qpn(6, 30, 0), gap / 2));
-      wait_quiet("drain window");
-      if (!find_eviction(line, since, found))
-        fail($sformatf("write then miss, gap %0d: no eviction of the written line", gap / 2));
-      else if (found.dirty != (writer == 0 ? 8'h02 : 8'h40) ||
-               found.data[32 * (writer == 0 ? 1 : 6) +: 32] !== data[32 * (writer == 0 ? 1 : 6) +: 32])
-        fail($sformatf("write then miss, gap %0d: eviction dirty %02h does not carry the write", gap / 2, found.dirty));
-      id = read_of(1 - writer, line);
-      expect_line(id, settled_line(line), "write then miss: line read back");
-      wait_quiet("drain window");
-    end
+    write_then_miss(6, 0);
 
     // Both engines miss on one line in one cycle
     for (int step = 0; step < 6; step++) begin
@@ -2166,6 +2215,7 @@ module qpc_top_tb;
       logic [23:0] dirty_line [2][8];
       logic [7:0]  dirty_field [2][8];
       longint      messages_before;
+      longint      released;
       for (int engine = 0; engine < 2; engine++) begin
         for (int slice = 0; slice < 8; slice++) begin
           dirty_line[engine][slice]  = fresh_qpn(slice, 60 + engine, engine);
@@ -2186,11 +2236,13 @@ module qpc_top_tb;
         fail($sformatf("request credits: %0d messages sent with %0d credits and more waiting", message_count - messages_before,
                        FILL_REQUEST_CREDITS));
       cfu_stall_credits = 1'b0;
+      released          = cycle;
       for (int waited = 0; waited < 2000 && message_count - messages_before < 32; waited++)
         wait_cycles(1);
       wait_cycles(100);
       if (message_count - messages_before != 32)
         fail($sformatf("request credits: %0d of 32 messages after the credits returned", message_count - messages_before));
+      check_round_robin(released, "request credits");
       cfu_hold_fills = 1'b0;
       cfu_release_all(cycle + 1);
       wait_quiet("credits");
@@ -2235,6 +2287,139 @@ module qpc_top_tb;
     expect_line(id, settled_line(line), "line after stray fill responses");
     wait_quiet("stray");
     check_counters("miss");
+  endtask
+
+  // =========================================================================
+  // Test: queues and arbitration under pressure
+  // =========================================================================
+
+  // Three writes to one field of a resident line. The first two meet in S1
+  // and the field owner's write goes first. The owner's second write comes
+  // one cycle later and meets the held write, which must proceed, so the
+  // second write of the owner takes effect last.
+  task automatic held_write_goes_first(input int slice, input int holder);
+    logic [23:0]  line;
+    logic [255:0] data [3];
+    logic [31:0]  lanes;
+    int           ids [3];
+    int           id;
+    int           other;
+    other = 1 - holder;
+    line  = fresh_qpn(slice, 70 + holder, holder);
+    lanes = lanes_of_fields(holder == 0 ? 8'h10 : 8'h01);
+    touch(other, line);
+    wait_quiet("held write setup");
+    for (int index = 0; index < 3; index++)
+      data[index] = random_line();
+    ids[0] = write_of(holder, line, data[0], lanes);
+    ids[1] = write_of(other, line, data[1], lanes);
+    ids[2] = write_of(other, line, data[2], lanes);
+    wait_quiet("held write");
+    void'(accepted_together(ids[0], ids[1], "held write"));
+    if (accept_cycle_of[ids[2]] != accept_cycle_of[ids[1]] + 1)
+      fail("held write: the third write was not accepted in the next cycle");
+    id = read_of(holder, line);
+    expect_line(id, merge_line(base_of(line), data[2], lanes),
+                $sformatf("slice %0d: %s write held by a field conflict, then met by a second one", slice,
+                          holder == 1 ? "rx" : "tx"));
+    wait_quiet("held write");
+  endtask
+
+  task automatic test_pressure();
+    logic [23:0]  line;
+    logic [23:0]  other_bank;
+    logic [23:0]  lines [4];
+    logic [255:0] tx_data;
+    logic [255:0] rx_data;
+    int           tx_id;
+    int           rx_id;
+    int           id;
+
+    // Field conflicts in consecutive cycles
+    for (int slice = 0; slice < 8; slice += 3)
+      for (int holder = 0; holder < 2; holder++)
+        held_write_goes_first(slice, holder);
+
+    // Writes with no common field both proceed, in every entry of the tx queue
+    line       = fresh_qpn(0, 75, 0);
+    other_bank = fresh_qpn(0, 76, 1);
+    touch(1, line);
+    touch(1, other_bank);
+    wait_quiet("no common field setup");
+    for (int round = 0; round < 4; round++) begin
+      tx_data = random_line();
+      rx_data = random_line();
+      tx_id = write_of(0, line, tx_data, lanes_of_fields(round % 2 == 0 ? 8'h01 : 8'h08));
+      rx_id = write_of(1, line, rx_data, lanes_of_fields(8'h04));
+      id    = read_of(1, other_bank);
+      wait_quiet("no common field");
+      if (accepted_together(tx_id, rx_id, "no common field")) begin
+        if (accept_cycle_of[id] != accept_cycle_of[rx_id] + 1)
+          fail("no common field: the read was not accepted right after the write");
+        else if (latency_of(id) != HIT_LATENCY)
+          fail($sformatf("no common field, round %0d: rx read behind the rx write returned after %0d cycles", round,
+                         latency_of(id)));
+      end
+    end
+    id = read_of(0, line);
+    expect_line(id, settled_line(line), "no common field: line read back");
+    wait_quiet("no common field");
+
+    // Read hits of slice 0 meet fill answers of other slices at the rx return arbiter
+    line = fresh_qpn(0, 77, 1);
+    touch(1, line);
+    wait_quiet("output queue setup");
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      logic [23:0] cold [3];
+      cfu_hold_fills = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        cold[index] = fresh_qpn(1 + index, 78, index % 2);
+        void'(read_of(1, cold[index]));
+      end
+      for (int index = 0; index < 3; index++)
+        wait_fill_request(cold[index], "output queue");
+      cfu_hold_fills = 1'b0;
+      for (int index = 0; index < 5; index++)
+        void'(read_of(1, line));
+      for (int index = 0; index < 3; index++)
+        cfu_release(cold[index], cycle + offset + index);
+      wait_quiet("output queue");
+    end
+
+    // Both engines writing and reading a few lines of one bank, so that
+    // reads of the head index hold the drain and the write buffer fills
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    for (int slice = 0; slice < 8; slice += 3) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        profile_clear();
+        for (int index = 0; index < 4; index++) begin
+          lines[index] = fresh_qpn(slice, 80 + index, index == 3 ? 1 - bank : bank);
+          pool_add(0, lines[index], 1'b1);
+          pool_add(1, lines[index], 1'b1);
+          touch(index % 2, lines[index]);
+        end
+        wait_quiet("write buffer setup");
+        traffic_partial_pct = 30;
+        traffic_on[0] = 1'b1;
+        traffic_on[1] = 1'b1;
+        wait_cycles(300);
+        wait_quiet("write buffer");
+        for (int index = 0; index < 4; index++) begin
+          id = read_of(index % 2, lines[index]);
+          expect_line(id, settled_line(lines[index]), $sformatf("write buffer of slice %0d bank %0d", slice, bank));
+        end
+        wait_quiet("write buffer read back");
+      end
+    end
+
+    // Entries dropped by an eviction leave holes that the drain skips
+    write_then_miss(0, 0, 1'b1);
+    write_then_miss(3, 0, 1'b1);
+    wait_quiet("pressure");
+    check_counters("pressure");
   endtask
 
   // =========================================================================
@@ -2785,6 +2970,7 @@ module qpc_top_tb;
       "random":      max_cycles = 30000;
       "collide":     max_cycles = 30000;
       "miss":        max_cycles = 40000;
+      "pressure":    max_cycles = 40000;
       "apb":         max_cycles = 30000;
       "reset_core":  max_cycles = 120000;
       "reset_apb":   max_cycles = 120000;
@@ -2851,6 +3037,14 @@ module qpc_top_tb;
 
   initial begin
     @(start_test);
+    if (test_name == "pressure") begin
+      test_pressure();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_test);
     if (test_name == "apb") begin
       test_apb();
       test_finished = 1'b1;
@@ -2883,7 +3077,7 @@ module qpc_top_tb;
 
   initial begin
     @(start_test);
-    if (!(test_name inside {"workload", "random", "collide", "miss", "apb", "reset_core", "reset_apb", "reset_both"})) begin
+    if (!(test_name inside {"workload", "random", "collide", "miss", "pressure", "apb", "reset_core", "reset_apb", "reset_both"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
