@@ -23,3 +23,22 @@ check-reset-bad:
 	  $(filter-out rtl/top/qpc_ingress.v,$(RTL_FILES)) build/xcheck_bad/qpc_ingress.v
 	vvp -n build/xcheck_bad/sim.vvp | tee build/xcheck_bad/sim.log
 	grep -q "RESET XCHECK FAIL" build/xcheck_bad/sim.log
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets of the placed slice
+# ---------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan:
+	CHECK_DB=build/slice/results/asap7/qpc_slice/base/3_place.odb \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# Each case must make the check fail
+check-floorplan-bad:
+	! CHECK_DB=build/slice/results/asap7/qpc_slice/base/3_place.odb \
+	  CHECK_EDIT=tests/cases/check_floorplan/pin_on_north_edge.tcl \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+	! CHECK_DB=build/slice/results/asap7/qpc_slice/base/3_place.odb \
+	  CHECK_SETTINGS="flow/slice/config.mk tests/cases/check_floorplan/routing_to_m7.mk" \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl

@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# config.mk : ORFS settings of the hardened slice
+# ---------------------------------------------------------------------------
+
+SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+COMMON_DIR := $(SLICE_ROOT)/flow/common
+SLICE_DIR  := $(SLICE_ROOT)/flow/slice
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = qpc_slice
+export DESIGN_NICKNAME = qpc_slice
+export PLATFORM        = asap7
+
+export VERILOG_FILES  ?= $(sort $(wildcard $(SLICE_ROOT)/rtl/slice/*.v)) \
+                         $(SLICE_ROOT)/rtl/common/qpc_sram_128x64.v \
+                         $(SLICE_ROOT)/rtl/common/qpc_clock_gate.v \
+                         $(SLICE_ROOT)/rtl/common/qpc_sync.v \
+                         $(SLICE_ROOT)/rtl/common/qpc_reset_sync.v
+export SDC_FILE        = $(SLICE_ROOT)/constraints/qpc_slice.sdc
+export SCAN_ENABLE_FREE = 1
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = $(COMMON_DIR)/synth.tcl
+export SYNTH_CLOCK_GATE_MAP   = $(COMMON_DIR)/clock_gate_map.v
+export ABC_CLOCK_PERIOD_IN_PS = 840
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION  = 52
+export FLOORPLAN_ASPECT_RATIO = 1.75
+export PRE_FLOORPLAN_TCL      = $(SLICE_DIR)/floorplan.tcl
+
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORT           = scan_in
+export SCAN_OUT_PORT          = scan_out
+export SCAN_CHAIN_COUNT       = 8
+export SCAN_EXCLUDE_PATTERNS  = *sync_stage*
+export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/scan_swap.tcl
+
+export MACRO_PLACEMENT_TCL    = $(SLICE_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO       = 2 2
+export MACRO_CHANNEL_WIDTH    = 12
+export MACRO_PAIR_ORDER       = data0 data1 tag data2 data3
+export MACRO_ROW_MIN_WIDTH    = 14
+
+export TAPCELL_TCL            = $(SLICE_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_X      = 2
+export MACRO_ROWS_HALO_Y      = 2
+
+export PDN_TCL                = $(SLICE_DIR)/pdn.tcl
+
+export POST_PDN_TCL           = $(SLICE_DIR)/pins.tcl
+export PAYLOAD_MACRO_ROW_TRACKS = 450
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/place.tcl
+export PLACE_DENSITY          = 0.62

@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------------------
+# config.mk : OpenROAD flow settings of qpc_top
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME     = qpc_top
+export DESIGN_NICKNAME = qpc_top
+export PLATFORM        = asap7
+
+TOP_FLOW   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+QPC_ROOT   ?= $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW = $(QPC_ROOT)/flow/common
+export TOP_FLOW QPC_ROOT
+
+# ---------------------------------------------------------------------------
+# Sources, constraints and the slice views
+# ---------------------------------------------------------------------------
+
+TOP_RTL            ?= $(sort $(wildcard $(QPC_ROOT)/rtl/top/*.v))
+export VERILOG_FILES = $(TOP_RTL) \
+                       $(QPC_ROOT)/rtl/common/qpc_clock_gate.v \
+                       $(QPC_ROOT)/rtl/common/qpc_reset_sync.v \
+                       $(QPC_ROOT)/rtl/common/qpc_sync.v
+export SDC_FILE      = $(QPC_ROOT)/constraints/qpc_top.sdc
+export TOP_SDC       = $(SDC_FILE)
+
+# The slice is a macro here, so synthesis sees only its Liberty cell
+SLICE_VIEWS         ?= $(QPC_ROOT)/build/top/slice_views
+export SLICE_LEF     = $(SLICE_VIEWS)/qpc_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/qpc_slice_slow.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_SCRIPT           = $(COMMON_FLOW)/synth.tcl
+export SYNTH_CLOCK_GATE_MAP   = $(COMMON_FLOW)/clock_gate_map.v
+export ABC_CLOCK_PERIOD_IN_PS = 840
+export ABC_AREA               = 0
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 0
+
+# ---------------------------------------------------------------------------
+# Corners for repair and reports
+# ---------------------------------------------------------------------------
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qpc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/qpc_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Die: eight slices of 162.648 um on a 174.528 um pitch (11.88 um channels,
+# the track grid's step below 12 um) make a 1384.34 um row, with about 8.7 um
+# at each end. Height: 1.08 um margin, 116.81 um spine, 92.88 um slice row,
+# 1.08 um margin, on whole rows of 0.27 um.
+export DIE_AREA           = 0 0 1401.84 211.95
+export CORE_AREA          = 1.08 1.08 1400.76 210.87
+export SPINE_HEIGHT       = 116.64
+export SLICE_CHANNEL      = 12.0
+export MACRO_ROWS_HALO_X  = 2.16
+export MACRO_ROWS_HALO_Y  = 2.16
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export MIDDLE_FENCE_WIDTH = 100
+export MIDDLE_FENCE_CELLS = u_tx_return_arbiter.* u_rx_return_arbiter.* u_fill_link.*
+export SCAN_ENABLE_PORT   = scan_en
+export SCAN_EXCLUDE_PATTERNS = *sync_stage*
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER  = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export PLACE_DENSITY          = 0.30
+export GPL_TIMING_DRIVEN      = 1
+
+# Routability-driven placement did not converge on the sparse spine, so
+# congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : slice row, spine rows and payload pins
+# ---------------------------------------------------------------------------
+
+source $::env(QPC_ROOT)/flow/common/util.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+source $::env(QPC_ROOT)/flow/common/scan_swap.tcl
+
+# ---------------------------------------------------------------------------
+# Slices, west to east by instance number
+# ---------------------------------------------------------------------------
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {(\d+)\D*$} [$inst getName] -> number]} {
+    lappend slices [list $number $inst]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+if {[llength $slices] != 8} {
+  utl::error FLW 901 "expected 8 slices, found [llength $slices]"
+}
+
+# Slices go on a grid common to every routing layer's tracks, so that the
+# pins of a slice sit on the tracks of the top and payload wires run straight
+proc track_grid {layers} {
+  set grid 1
+  foreach name $layers {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set pitch [$layer getPitch]
+    set a $grid
+    set b $pitch
+    while {$b} {
+      lassign [list $b [expr {$a % $b}]] a b
+    }
+    set grid [expr {$grid * $pitch / $a}]
+  }
+  return $grid
+}
+set grid_x [track_grid {M1 M3 M5 M7}]
+set grid_y [track_grid {M4 M6}]
+
+set master    [[lindex $slices 0] getMaster]
+set slice_w   [$master getWidth]
+set slice_h   [$master getHeight]
+set pitch     [expr {($slice_w + round($::env(SLICE_CHANNEL) * $dbu)) / $grid_x * $grid_x}]
+set row_w     [expr {8 * $slice_w + 7 * ($pitch - $slice_w)}]
+set spine_top [expr {[$core yMin] + round($::env(SPINE_HEIGHT) * $dbu)}]
+set spine_top [expr {($spine_top + $grid_y - 1) / $grid_y * $grid_y}]
+
+# Centre the row on the die, with the spine below it
+set x [expr {([$die xMin] + [$die xMax] - $row_w) / 2}]
+set x [expr {$x - $x % $grid_x}]
+if {$x < [$core xMin] || $spine_top + $slice_h > [$core yMax]} {
+  utl::error FLW 902 "slice row of [dbu_to_um $row_w] x [dbu_to_um $slice_h] um does not fit the core"
+}
+
+# Every slice is unmirrored so that its payload pins face the next slice
+foreach inst $slices {
+  $inst setOrient R0
+  $inst setLocation $x $spine_top
+  $inst setPlacementStatus FIRM
+  utl::info FLW 903 "[$inst getName] at [dbu_to_um $x] [dbu_to_um $spine_top]"
+  set x [expr {$x + $pitch}]
+}
+
+# ---------------------------------------------------------------------------
+# Fence at the middle of the spine
+# ---------------------------------------------------------------------------
+
+# The return registers and the fill arbiter collect from all eight slices, so
+# their registers are fenced at the middle, where each half chain spans at
+# most half the row. The fence leaves room below for the fill link's port
+# buffers and above for the request buses, which pass it under the slices.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set half   [expr {round($::env(MIDDLE_FENCE_WIDTH) * $dbu / 2)}]
+set region [odb::dbRegion_create $block spine_middle]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$middle - $half}] [expr {[$core yMin] + 10 * $dbu}] \
+  [expr {$middle + $half}] [expr {$spine_top - 30 * $dbu}]
+set group [odb::dbGroup_create $region spine_middle]
+set members 0
+foreach inst [$block getInsts] {
+  if {[matches_any [$inst getName] $::env(MIDDLE_FENCE_CELLS)]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 904 "$members cells in the middle fence"
+
+# ---------------------------------------------------------------------------
+# Standard-cell rows only in the spine
+# ---------------------------------------------------------------------------
+
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] > $spine_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Payload pins level with the end slices
+# ---------------------------------------------------------------------------
+
+# Each pl_in bit enters at the height and on the layer of the west slice's
+# pin, and each pl_out bit leaves level with the east slice's pin.
+proc place_level_pins {inst pattern edge_x} {
+  set inst_y [lindex [$inst getLocation] 1]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {![string match $pattern $name]} continue
+    set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set y [expr {$inst_y + ([$shape yMin] + [$shape yMax]) / 2}]
+    place_pin -pin_name $name -layer [[$shape getTechLayer] getName] \
+      -location [list [dbu_to_um $edge_x] [dbu_to_um $y]] \
+      -pin_size [list 0.4 [dbu_to_um [expr {[$shape yMax] - [$shape yMin]}]]] \
+      -force_to_die_boundary
+  }
+}
+
+place_level_pins [lindex $slices 0] pl_in_* [$die xMin]
+place_level_pins [lindex $slices end] pl_out_* [$die xMax]

@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------------------
+# slice_views.tcl : slice abstract and timing model, one corner
+# ---------------------------------------------------------------------------
+
+# Run once per corner (SLICE_VIEW_CORNER = slow, fast or typical). With
+# several corners loaded, every model gets the slow clock-to-output, which
+# hides hold misses at the top.
+set corner  $::env(SLICE_VIEW_CORNER)
+set views   $::env(SLICE_VIEWS)
+set slice_db $::env(SLICE_DB)
+set platform $::env(PLATFORM_DIR)
+
+# ---------------------------------------------------------------------------
+# Libraries of the corner
+# ---------------------------------------------------------------------------
+
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {L R SL} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$date.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
+}
+
+# The register file has a typical view only
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+read_db $slice_db
+file mkdir $views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/qpc_slice.lef
+}
+
+# ---------------------------------------------------------------------------
+# Clock and parasitics
+# ---------------------------------------------------------------------------
+
+# The clock port gets no driving cell, because the model would count that
+# cell into every arc. Source latency is left to the top.
+create_clock -name clk -period 840 [get_ports clk]
+set_clock_latency -source 0 [get_clocks clk]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed [file rootname $slice_db].spef
+if {[file exists $routed]} {
+  read_spef $routed
+} else {
+  estimate_parasitics -placement
+}
+
+# Views of a slice without its clock tree. Its scan_en port still drives
+# every scan flop directly, because the flow leaves inputs under case
+# analysis unbuffered. The model would show that tree's 10 pF at the pin, so
+# high-fanout nets are buffered here, in this session only.
+if {[scan [file tail $slice_db] %d stage] == 1 && $stage >= 4} {
+  set_propagated_clock [get_clocks clk]
+} else {
+  repair_design
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name qpc_slice_$corner $views/qpc_slice_$corner.lib
