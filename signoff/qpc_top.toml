@@ -29,9 +29,9 @@ sdc  = ["constraints/qpc_top.sdc"]
 
 [[macro]]
 name = "qpc_slice"
-lef  = "build/slice/views/qpc_slice.lef"
+lef  = "build/top/slice_views/qpc_slice.lef"
 gds  = "build/slice/results/asap7/qpc_slice/base/6_final.gds"
-lib  = { slow = "build/slice/views/qpc_slice_slow.lib", fast = "build/slice/views/qpc_slice_fast.lib", typical = "build/slice/views/qpc_slice_typical.lib" }
+lib  = { slow = "build/top/slice_views/qpc_slice_slow.lib", fast = "build/top/slice_views/qpc_slice_fast.lib", typical = "build/top/slice_views/qpc_slice_typical.lib" }
 
 # The shipped model of this macro has other ports than its LEF and Liberty
 [[macro]]
