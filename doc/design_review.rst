@@ -175,8 +175,10 @@ the same way. The cases and their outcomes are listed in the table below.
      - One held read stalls its engine for seven cycles, because every later
        read has booked a return slot that now moves.
      - medium
-     - Fixed. The return arbiter grants from announced responses, so no slot
-       is booked, and a hold of one cycle costs one cycle (section 3.2).
+     - Open. The return arbiter grants from announced responses, so no slot
+       is booked, but its round robin lets the younger responses of other
+       slices pass the held one. The bench measures 7 stall cycles for the
+       case. A grant in order of announcement is the intended fix.
      - ``+test=collide`` (``conflict_stall_cycles``)
    * - R18
      - ``FIELD_OWNER`` has no defined meaning for what is stored.

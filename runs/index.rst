@@ -1,0 +1,52 @@
+.. ===========================================================================
+.. index.rst : table of flow runs of Ifakara-QPC
+.. ===========================================================================
+
+==========================
+Ifakara-QPC flow runs
+==========================
+
+1 Table of runs
+===============
+
+Each run of the flow that decided something is listed in the table below.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
+gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
+Hold, overflow and DRC are not reached before routing and are left blank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 10 10 8 8 8 12 18
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - Cells
+     - Record
+   * - S2
+     - slice
+     - 7b5f338
+     - placement
+     - -91.1
+     - -33.3
+     -
+     -
+     -
+     - ``s2_s3_slice_queues.rst``
+   * - S3
+     - slice
+     - e6fdb08
+     - placement
+     - -28.5
+     - -5.9
+     -
+     -
+     -
+     - ``s2_s3_slice_queues.rst``
+
+The cell count is given where the run's own floorplan check counted it.
