@@ -26,23 +26,23 @@ Every signal named in this document is active high unless its name ends in
 The sizes that the ports and the rules below depend on are listed in this
 table.
 
-======================  =======  ============================================
-Item                    Value    Note
-======================  =======  ============================================
-Core clock period       0.840 ns 1.19 GHz
-APB clock period        10 ns    asynchronous to ``clk``
-Context line            256 bit  32 byte lanes, 8 fields of 4 bytes
-Queue-pair number       24 bit
-Slices                  8        128 lines per bank, 2 banks
-Read reorder buffer     8        entries per engine, sequence tag 3 bits
-Slice input queue       4        entries per engine, one credit each
-Slice output queue      3        entries per engine
-Write buffer            4        entries per bank (``WRITE_BUFFER_DEPTH``)
-Miss registers (MSHR)   1        per engine per slice
-Fill request credits    8        CFU request buffer, held by the top
-Fill response credits   4        top response buffer, held by the CFU
-Uncontended hit latency 7        cycles, request port to response port
-======================  =======  ============================================
+========================  =========  ==================================================
+Item                      Value      Note
+========================  =========  ==================================================
+Core clock period         0.840 ns   1.19 GHz
+APB clock period          10 ns      asynchronous to ``clk``
+Context line              256 bit    32 byte lanes, 8 fields of 4 bytes
+Queue-pair number         24 bit
+Slices                    8          128 lines per bank, 2 banks
+Read reorder buffer       8          entries per engine, sequence tag 3 bits
+Slice input queue         4          entries per engine, one credit each
+Slice output queue        3          entries per engine
+Write buffer              2          entries per bank (``WRITE_BUFFER_DEPTH``, 2 to 8)
+Miss registers (MSHR)     1          per engine per slice
+Fill request credits      8          CFU request buffer, held by the top
+Fill response credits     4          top response buffer, held by the CFU
+Uncontended hit latency   7          cycles, request port to response port
+========================  =========  ==================================================
 
 2 Top-level ports (``qpc_top``)
 ===============================
@@ -156,8 +156,10 @@ Responses. The CFU holds 4 response credits after the core reset. It sends
 a response only with a credit, and the top asserts ``fl_rsp_credit`` for one
 cycle for each response that it has passed on to its slice. A fill response
 answers exactly one outstanding fill request, identified by its queue-pair
-number. Responses may come back in any order and after any delay. A
-response whose queue-pair number matches no outstanding fill is dropped.
+number. Responses may come back in any order and after any delay. The CFU
+answers each fill request that it has taken exactly once and sends no other
+response. A response whose queue-pair number matches no outstanding fill is
+dropped.
 
 2.5 APB port
 ------------

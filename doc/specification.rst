@@ -293,10 +293,12 @@ advances the read pointer and the count at the end of its cycle. Each push is
 announced by a registered ``tx_rsp_avail`` pulse.
 
 After the fill of a parked read, the MSHR moves to ``ANSWER`` with the filled
-line, and the engine's S1 is held. In the next cycle the engine's S2 is empty,
-and the answer is pushed when the queue has room. Otherwise the MSHR stays in
-``ANSWER`` and S1 stays held. A read hit and an answer are therefore never
-pushed in one cycle.
+line, and the engine's S1 is held. The answer is pushed in a cycle in which
+the engine's S2 holds no request and the queue has room. Otherwise the MSHR
+stays in ``ANSWER`` and S1 stays held. A request of the other bank can pass S1
+in the fill cycle itself and reach S2 in the first ``ANSWER`` cycle, so the
+S2 condition is needed, and a read hit and an answer are never pushed in one
+cycle.
 
 4.8 Tag clear
 -------------

@@ -40,3 +40,112 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ---------------------------------------------------------------------------
+# Port budgets, version 1 (derived in the slice budget document)
+# ---------------------------------------------------------------------------
+
+# Engine requests
+[[timing.port]]
+name = ["tx_req_valid", "tx_req_qpn*", "tx_req_write", "tx_req_data*", "tx_req_mask*", "tx_req_seq*", "rx_req_valid", "rx_req_qpn*", "rx_req_write", "rx_req_data*", "rx_req_mask*", "rx_req_seq*"]
+modes = ["func"]
+input_ns = [0.0, 0.685]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Request credits
+[[timing.port]]
+name = ["tx_req_credit", "rx_req_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.645]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Responses
+[[timing.port]]
+name = ["tx_rsp_avail", "tx_rsp_seq*", "tx_rsp_data*", "rx_rsp_avail", "rx_rsp_seq*", "rx_rsp_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Grants
+[[timing.port]]
+name = ["tx_rsp_grant", "rx_rsp_grant", "fl_req_grant"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Counter events
+[[timing.port]]
+name = ["tx_hit", "tx_miss", "tx_evict", "rx_hit", "rx_miss", "rx_evict"]
+modes = ["func"]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Fill messages
+[[timing.port]]
+name = ["fl_req_avail", "fl_req_kind", "fl_req_qpn*", "fl_req_dirty*", "fl_req_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Fill responses
+[[timing.port]]
+name = ["fl_rsp_valid", "fl_rsp_qpn*", "fl_rsp_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.635]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Configuration
+[[timing.port]]
+name = ["cfg_field_owner*"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Status
+[[timing.port]]
+name = ["init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.635]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Reset
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Payload in
+[[timing.port]]
+name = ["pl_in_data*", "pl_in_side*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Payload out
+[[timing.port]]
+name = ["pl_out_data*", "pl_out_side*"]
+modes = ["func"]
+output_ns = [0.0, 0.31]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan in func, every port in shift
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

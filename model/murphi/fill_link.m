@@ -91,7 +91,7 @@ var
   expected       : array [qp_t] of data_t;
 
 -- ===========================================================================
--- Helpers
+-- Functions
 -- ===========================================================================
 
 function slice_of(q : qp_t) : slice_t;
@@ -125,9 +125,9 @@ begin
   return exists f : field_t do d[f] = 1 end;
 end;
 
--- One write per run may carry version 1; every other write carries 0.
--- Control never depends on data, so a read of the wrong write shows up in
--- the run where that write is the marked one.
+-- One write at a time may carry version 1, and every other write carries
+-- 0. Control never depends on data, so a read of the wrong write shows up
+-- in the run where that write is the marked one.
 function mark_free() : boolean;
 begin
   for q : qp_t do

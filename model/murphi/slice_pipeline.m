@@ -6,7 +6,7 @@
 -- Sizes and options
 -- ===========================================================================
 
--- TOTAL is the number of requests both engines issue in one run.
+-- TOTAL is the number of requests both engines send in one run.
 -- ANSWER_FIX 0 is the decided design, 1 holds S1 of the answered engine in
 -- the fill cycle, 2 lets the answer wait for a cycle without an S2 push.
 const
@@ -142,7 +142,7 @@ var
   cfu_copy      : array [qp_t] of data_t;
   cfu_pending   : array [qp_t] of boolean;
   expected      : array [qp_t] of data_t;
-  issued        : array [engine_t] of 0..TOTAL;
+  sent        : array [engine_t] of 0..TOTAL;
   phase         : 0..1;
   request_in    : array [engine_t] of choice_t;
 
@@ -177,7 +177,7 @@ begin
 end;
 
 -- ===========================================================================
--- Helpers
+-- Functions
 -- ===========================================================================
 
 function mask_any(m : mask_t) : boolean;
@@ -208,7 +208,7 @@ begin
     for f : field_t do
       r.mask[f] := owner(f) = e | c = QPS + 2;
       if r.mask[f] & r.qp = QP_A then
-        r.data[f] := e * TOTAL + issued[e] + 1;
+        r.data[f] := e * TOTAL + sent[e] + 1;
       else
         r.data[f] := 0;
       end;
@@ -600,7 +600,7 @@ begin
     end;
   end;
 
-  -- victim word is unknown until its fill writes it; nothing reads it before
+  -- victim word unknown until its fill
   for e : engine_t do
     if kind[e] = MISS then
       undefine macro[line[e]];
@@ -726,8 +726,8 @@ begin
     end;
     head_valid := loaded;
   end;
-  -- the top grants every announced message; credit stalls are covered by
-  -- the fill link model
+  -- The top grants every announced message. Credit stalls are left to the
+  -- fill link model.
   msg_grant_next := msg_count > 0 | msg_avail;
   msg_count := msg_count + (msg_avail ? 1 : 0) - (msg_grant_next ? 1 : 0);
   msg_grant := msg_grant_next;
@@ -776,7 +776,7 @@ begin
       end;
       queue[e].entry[queue[e].count] := new_req;
       queue[e].count := queue[e].count + 1;
-      issued[e] := issued[e] + 1;
+      sent[e] := sent[e] + 1;
     end;
   end;
 
@@ -856,7 +856,7 @@ begin
     cfu_pending[q] := false;
   end;
   for e : engine_t do
-    issued[e] := 0;
+    sent[e] := 0;
     request_in[e] := 0;
   end;
   phase := 0;
@@ -869,23 +869,23 @@ end;
 
 -- The requests of a cycle are picked before the clock rule runs. Picking
 -- every input in one ruleset costs a state copy per combination, which
--- made the run twenty times slower.
+-- made the run several times slower.
 --
--- The top may issue into a queue entry one cycle after its release, which
+-- The top may send into a queue entry one cycle after its release, which
 -- is a cycle earlier than the credit allows, and may pop an output queue
 -- entry one cycle after its push, a cycle earlier than the grant register
 -- allows. Both only add schedules to the real ones.
-function may_issue(e : engine_t; c : choice_t) : boolean;
+function may_send(e : engine_t; c : choice_t) : boolean;
 begin
   return c = 0 |
          queue[e].count < QUEUE_DEPTH & !rob_full(e) &
-         issued[TX] + issued[RX] < TOTAL;
+         sent[TX] + sent[RX] < TOTAL;
 end;
 
 ruleset tx_choice : choice_t; rx_choice : choice_t do
   rule "requests"
-    phase = 0 & may_issue(TX, tx_choice) & may_issue(RX, rx_choice) &
-    !(tx_choice != 0 & rx_choice != 0 & issued[TX] + issued[RX] + 1 = TOTAL)
+    phase = 0 & may_send(TX, tx_choice) & may_send(RX, rx_choice) &
+    !(tx_choice != 0 & rx_choice != 0 & sent[TX] + sent[RX] + 1 = TOTAL)
   ==>
   begin
     request_in[TX] := tx_choice;
