@@ -24,6 +24,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ---------------------------------------------------------------------------
 
 $(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB) flow/top/slice_views.tcl
+	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
 	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(SLICE_DB) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
