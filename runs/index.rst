@@ -48,5 +48,17 @@ Hold, overflow and DRC are not reached before routing and are left blank.
      -
      -
      - ``s2_s3_slice_queues.rst``
+   * - S4
+     - slice
+     - e6fdb08
+     - placement
+     - -51.0
+     - -7.9
+     -
+     - 0 (trial route)
+     - 32,091
+     - ``s4_slice_payload_tracks.rst``
 
-The cell count is given where the run's own floorplan check counted it.
+The cell count is given where the run's own floorplan check counted it. S4 is
+the placement that a clean checkout of commit 374c6d8 builds with
+``make slice-place``; the same figures came from two separate builds.

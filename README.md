@@ -17,8 +17,9 @@ passes through every slice with one register stage.
 
 ![Placed slice: macros blue, flip-flops green, other cells grey](doc/figures/qpc_slice_placed.png)
 
-The picture is the placed slice of run S3 (commit e6fdb08), drawn by
-`scripts/layout_picture.py` from the placement DEF. The ten macros stand in
+The picture is the placed slice of run S4 (RTL of commit e6fdb08, flow of
+commit 374c6d8), drawn by `scripts/layout_picture.py` from the placement
+DEF. The ten macros stand in
 five pairs along the north edge, each pair facing its routing channel.
 
 ## Status
@@ -33,14 +34,16 @@ figures from the runs named in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.19 GHz (0.840 ns), SS 0.63 V 100 C | slice WNS -28.5 ps, TNS -5.9 ns at placement (placement parasitics) | S3 |
+| Core clock | 1.19 GHz (0.840 ns), SS 0.63 V 100 C; WNS at placement no worse than -42 ps | slice WNS -51.0 ps, TNS -7.9 ns at placement (placement parasitics, before repair) | S4 |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, `+test=workload` |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, `+test=workload` |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, `+test=collide` |
 | Slice cells | 22,000 estimated, 44,000 limit | 25,545 synthesised at write-buffer depth 2 (synthesis buffers aside) | trial synthesis |
 | Top cells (own) | 14,000 estimated, 28,000 limit | about 16,800 synthesised | trial synthesis |
-| Slice utilisation at start | 52% | 53.6% | S3, `make check-floorplan` |
-| SLVT share | at most 35% | 9.4% of slice cells | S3, `make check-floorplan` |
+| Slice utilisation at start | 52% | 52.2% at the floorplan, 53.6% placed | S4, `make check-floorplan` |
+| SLVT share | at most 35% | 9.4% of slice cells | S4, `make check-floorplan` |
+| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes, 0.25 to 4.0 M states | `make model` |
+| Slice global route | no overflow | 0 (trial route of S4) | S4 |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20; top 30/30 and 18/20 | `signoff --only mutants` |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches (project run, not yet in CI) | `signoff --only coverage` |
 | Static IR drop | slice 1.0%, top 2.0% | not run | |
@@ -61,6 +64,9 @@ figures from the runs named in `runs/index.rst`.
 - Surviving mutants that change nothing at the ports: slice 13 (a write-buffer
   entry out of reset valid is drained during the tag clear), top 92 and 102
   (repeated captures of held configuration data inside the handshake).
+- Slice placement misses the -42 ps allowed at placement by 9 ps (S4): the
+  response grant drives 99 read-pointer copies. A registered head with the
+  next entry prefetched is the next RTL change.
 - The slice is 16% above its cell estimate at the smallest write-buffer depth.
 
 ## Use
