@@ -82,6 +82,7 @@ export IO_PLACER_H            = M4 M6
 export IO_PLACER_V            = M5 M7
 export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
 export PLACE_DENSITY          = 0.30
 export GPL_TIMING_DRIVEN      = 1
 

@@ -81,12 +81,18 @@ foreach inst $slices {
 # their registers are fenced at the middle, where each half chain spans at
 # most half the row. The fence leaves room below for the fill link's port
 # buffers and above for the request buses, which pass it under the slices.
+# Its edges follow the rows and sites, so that no cell straddles them.
+set site   [[lindex [$block getRows] 0] getSite]
+set site_w [$site getWidth]
+set row_h  [$site getHeight]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set half   [expr {round($::env(MIDDLE_FENCE_WIDTH) * $dbu / 2)}]
+set half   [expr {round($::env(MIDDLE_FENCE_WIDTH) * $dbu / 2) / $site_w * $site_w}]
+set west   [expr {[$core xMin] + ($middle - $half - [$core xMin]) / $site_w * $site_w}]
+set low    [expr {[$core yMin] + (10 * $dbu + $row_h - 1) / $row_h * $row_h}]
+set high   [expr {[$core yMin] + ($spine_top - 30 * $dbu - [$core yMin]) / $row_h * $row_h}]
 set region [odb::dbRegion_create $block spine_middle]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {$middle - $half}] [expr {[$core yMin] + 10 * $dbu}] \
-  [expr {$middle + $half}] [expr {$spine_top - 30 * $dbu}]
+odb::dbBox_create $region $west $low [expr {$west + 2 * $half}] $high
 set group [odb::dbGroup_create $region spine_middle]
 set members 0
 foreach inst [$block getInsts] {

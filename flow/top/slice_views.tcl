@@ -57,6 +57,7 @@ if {[scan [file tail $slice_db] %d stage] == 1 && $stage >= 4} {
 } else {
   repair_design
   estimate_parasitics -placement
+  set_clock_latency 0 [get_clocks clk]
 }
 
 # ---------------------------------------------------------------------------
