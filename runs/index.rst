@@ -58,6 +58,16 @@ Hold, overflow and DRC are not reached before routing and are left blank.
      - 0 (trial route)
      - 32,091
      - ``s4_slice_payload_tracks.rst``
+   * - T1
+     - top
+     - e6fdb08
+     - placement
+     - -580.1
+     - -789.2
+     -
+     -
+     -
+     - ``t1_top_first_placement.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

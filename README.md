@@ -40,6 +40,7 @@ figures from the runs named in `runs/index.rst`.
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, `+test=collide` |
 | Slice cells | 22,000 estimated, 44,000 limit | 25,545 synthesised at write-buffer depth 2 (synthesis buffers aside) | trial synthesis |
 | Top cells (own) | 14,000 estimated, 28,000 limit | about 16,800 synthesised | trial synthesis |
+| Top spine paths at placement | WNS no worse than -42 ps | -580.1 ps, TNS -789.2 ns | T1 |
 | Slice utilisation at start | 52% | 52.2% at the floorplan, 53.6% placed | S4, `make check-floorplan` |
 | SLVT share | at most 35% | 9.4% of slice cells | S4, `make check-floorplan` |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes, 0.25 to 4.0 M states | `make model` |
@@ -54,9 +55,9 @@ figures from the runs named in `runs/index.rst`.
 - Routing, clock trees, GDS and every layout, timing and deck check of
   `signoff` have not been run at either level. `signoff/pending` is not
   written yet, so a whole `signoff run` ends in SIGNOFF FAIL.
-- The top level has been synthesised with the slice abstract from the placed
-  slice; its placement is still being brought up (RSZ-2008 in timing-driven
-  placement on the first attempt).
+- The top level places with the slice abstract (run T1), but its spine paths
+  miss by up to 580 ps at placement: the request broadcast, the return and
+  fill-message chains and the response ports have no repeater plan yet.
 - A read held one cycle by a bank conflict can wait behind younger responses
   of other slices at the return arbiter: 7 stall cycles in the bench's case
   (`conflict_stall_cycles`). A grant in order of announcement is the intended
