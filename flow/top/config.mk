@@ -21,7 +21,6 @@ export VERILOG_FILES = $(TOP_RTL) \
                        $(QPC_ROOT)/rtl/common/qpc_reset_sync.v \
                        $(QPC_ROOT)/rtl/common/qpc_sync.v
 export SDC_FILE      = $(QPC_ROOT)/constraints/qpc_top.sdc
-export TOP_SDC       = $(SDC_FILE)
 
 # The slice is a macro here, so synthesis sees only its Liberty cell
 SLICE_VIEWS         ?= $(QPC_ROOT)/build/top/slice_views
@@ -90,10 +89,3 @@ export GPL_TIMING_DRIVEN      = 1
 # congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export HOLD_SLACK_MARGIN      = 10
-export TNS_END_PERCENT        = 100
-
-# ---------------------------------------------------------------------------
-# Clock tree
-# ---------------------------------------------------------------------------
-
-export SKIP_CTS_REPAIR_TIMING = 1

@@ -48,17 +48,17 @@ if {[file exists $routed]} {
   estimate_parasitics -placement
 }
 
-# Views of a slice without its clock tree. Its scan_en port still drives
-# every scan flop directly, because the flow leaves inputs under case
-# analysis unbuffered. The model would show that tree's 10 pF at the pin, so
-# high-fanout nets are buffered here, in this session only.
-if {[scan [file tail $slice_db] %d stage] == 1 && $stage >= 4} {
-  set_propagated_clock [get_clocks clk]
-} else {
+# A slice without its clock tree gets one in this session only, because the
+# model takes the clock pin's load and the clock tree path from the
+# database. Its scan_en port still drives every scan flop directly (the flow
+# leaves inputs under case analysis unbuffered), so high-fanout nets are
+# buffered here too.
+if {[scan [file tail $slice_db] %d stage] != 1 || $stage < 4} {
   repair_design
+  clock_tree_synthesis -root_buf BUFx4_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R}
   estimate_parasitics -placement
-  set_clock_latency 0 [get_clocks clk]
 }
+set_propagated_clock [get_clocks clk]
 
 # ---------------------------------------------------------------------------
 # Views
