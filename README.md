@@ -58,7 +58,7 @@ figures from the runs named in `runs/index.rst`.
 - The top's own placed cells number 57,158 (31,641 of them long-wire
   buffers) in a later top placement with the final slice views, against
   14,000 planned and 28,000 in the limits; worst setup slack there is
-  -379 ps at the ready ports, from the flow engineer's run with M4/M5 wire
+  -379 ps at the ready ports, in that run with M4/M5 wire
   estimates (not yet recorded in `runs/`).
 - The top level places with the slice abstract (run T1), but its spine paths
   miss by up to 580 ps at placement: the request broadcast, the return and
