@@ -326,9 +326,47 @@ that slice has a credit. The slice's decoded valid is the AND of the
 register's valid, its one-hot bit and a registered credit-available bit, which
 is registered state through one gate. The credit is taken when the request is
 sent, not at acceptance, and the slice's ``tx_req_credit`` pulse gives it
-back. The port's ready is a function of registered state alone. It is 1 when
-the core is ready and enabled, the reorder buffer has a free entry by its
-registered count, and the request register is empty or sends in this cycle.
+back. The port's ready is a function of registered state at the engine's end
+alone. It is 1 when the ingress's copy of core ready and enable is 1, the
+reorder buffer has a free entry by its registered count, and the request
+register is empty or sends in this cycle.
+
+The copy is one register in each ingress, loaded with the AND of the
+core-ready register and the core copy of ``CTRL.ENABLE``, which both sit at
+the middle of the spine (section 5.5). It keeps the 0.7 mm from the middle out
+of the port path, and the port follows the core state one cycle later. The
+effects at the port are listed in the table below.
+
+===============================  ============================================
+Change at the middle             Effect at the port
+===============================  ============================================
+core-ready register set          ready rises one edge later, and the first
+                                 request is accepted on the second edge
+                                 after the register is set
+core copy of ``ENABLE`` set      the same, counted from the copy
+core copy of ``ENABLE`` cleared  ready falls one edge later, and one request
+                                 can still be accepted on that edge
+core reset                       no extra edge, ready falls with the other
+                                 core registers of the top
+===============================  ============================================
+
+After a core reset the ports therefore become ready one cycle after the
+core-ready register is set, which is still within the bound of Ifakara-QPC
+interface, section 6.1. A write of ``CTRL`` reaches the core copy within about 63 ns,
+because the configuration handshake repeats every six ``pclk`` cycles and a
+write made just after a held copy was loaded waits for the next transfer. The
+port follows one ``clk`` cycle later, well inside the 200 ns of Ifakara-QPC
+interface, section 3.
+
+No request may be accepted while any register behind the port is in reset,
+because the reset would clear it from the request register and its read
+would never be answered. The copies are therefore reset by the distribution
+register like every other core register of the top, and ready is 0 from edge
+2 of the table in section 7.3, one edge before the slices' registers take
+the reset. A copy without a reset, loaded only from the core-ready register,
+would hold ready for one more edge and must not be used. After the release
+the slices leave reset one edge after the top, and ready waits for
+``init_done`` of every slice, so no request reaches a slice in reset.
 
 5.2 Reorder buffers
 -------------------
@@ -392,10 +430,11 @@ when it raises its request and keeps it until the acknowledge has been seen.
 The core side captures the held copy when its synchronised request is high
 and its acknowledge is low, and sets a configuration-received flag on its
 first capture after the core reset. The core copy drives ``cfg_field_owner``
-of every slice and the enable of both ingresses.
+of every slice and the ready copies of both ingresses (section 5.1).
 
 The core is ready when every slice reports ``init_done`` and the
-configuration has been received. ``STATUS.INIT_DONE`` is that state
+configuration has been received. This state is held in the core-ready
+register at the middle of the spine. ``STATUS.INIT_DONE`` is that register
 synchronised to ``pclk``, ANDed with a flag that the APB side sets when its
 first transfer after the APB reset is acknowledged.
 
@@ -544,8 +583,9 @@ the assertion.
 Edge  Step
 ====  ========================================================================
 1     the distribution register in the top takes the reset
-2     the top's core registers and the slices' reset registers take it, so
-      ready, response valid, fill-link valid and credit outputs are 0
+2     the top's core registers, the ready copies of both ingresses among
+      them, and the slices' reset registers take it, so ready, response
+      valid, fill-link valid and credit outputs are 0
 3     the slices' registers take it, and the last announce, credit and
       message pulses launched by the slices land in the top, which is held
 ====  ========================================================================

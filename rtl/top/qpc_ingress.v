@@ -6,7 +6,9 @@ module qpc_ingress (
   input  wire         clk,
   input  wire         reset_n,
   input  wire         scan_en,
-  input  wire         accept_enable,
+  input  wire         core_ready,
+  input  wire         core_enable,
+  input  wire         sequence_free,
   input  wire         request_valid,
   output wire         request_ready,
   input  wire [23:0]  request_qpn,
@@ -24,6 +26,7 @@ module qpc_ingress (
   output reg  [2:0]   slice_sequence
 );
 
+  reg        local_open;
   reg        held_valid;
   reg  [7:0] held_select;
   reg  [7:0] credit_available;
@@ -32,9 +35,20 @@ module qpc_ingress (
   wire       accept;
   wire       request_clk;
 
+  // Core ready and enable, registered at this end
+  // The copy keeps the ready port off the wires from the middle of the spine
+  // and follows the core state one cycle late. Its reset drops ready on the
+  // same edge as the other core registers of the top.
+  always @(posedge clk) begin
+    if (!reset_n)
+      local_open <= 1'b0;
+    else
+      local_open <= core_ready & core_enable;
+  end
+
   // Handshake
   assign issue         = held_valid & |(held_select & credit_available);
-  assign request_ready = accept_enable & (!held_valid | issue);
+  assign request_ready = local_open & sequence_free & (!held_valid | issue);
   assign accept        = request_valid & request_ready;
   assign read_accepted = accept & !request_write;
 
