@@ -285,12 +285,21 @@ returns to ``IDLE``.
 -----------------
 
 Each engine has an output queue of three entries of sequence tag and 256
-data bits, kept as a circular buffer. Entries are written only by a push and
-never move. ``tx_rsp_seq`` and ``tx_rsp_data`` are the entry chosen by a
-registered one-hot read pointer, which has one copy for each byte of the head
-so that no buffer tree stands between it and the pins. ``tx_rsp_grant`` only
-advances the read pointer and the count at the end of its cycle. Each push is
-announced by a registered ``tx_rsp_avail`` pulse.
+data bits, with the oldest in entry 0. ``tx_rsp_grant`` is captured, with no
+logic in front, in 34 flops without reset, one for each byte of
+``tx_rsp_data``, one for ``tx_rsp_seq`` and one for the queue's control. In
+the cycle after a grant these copies select entry 1 as the head, and at the
+end of that cycle every entry takes the one above it. ``tx_rsp_seq`` and
+``tx_rsp_data`` are therefore a two-way multiplexer of entries 0 and 1 under
+a registered select. The top holds the grant low during reset, which clears
+the copies before the slice leaves reset.
+
+A push writes the entry just above the entries that remain after the shift,
+so a push and a shift can share a cycle. The queue keeps the number of
+entries it holds, the granted one included, and the occupancy seen by S2
+leaves out the granted entry. The queue is full when it holds three entries
+and none of them is granted. Each push is announced by a registered
+``tx_rsp_avail`` pulse.
 
 After the fill of a parked read, the MSHR moves to ``ANSWER`` with the filled
 line, and the engine's S1 is held. The answer is pushed in a cycle in which
@@ -848,8 +857,9 @@ make the reuse distance eight and leave no margin.
 
 A response written into the output queue at the end of cycle 3 is announced
 in cycle 4, granted at the end of cycle 4 and popped at the end of cycle 5,
-so it occupies its entry for two cycles. S2 judges the queue by its registered
-occupancy and does not count a pop of the same cycle. A read hit in every
+so it counts in the occupancy for two cycles. It leaves its entry at the end
+of cycle 6, and that cycle's push writes the entry above it. S2 judges the
+queue by its registered occupancy and does not count a pop of the same cycle. A read hit in every
 cycle to one slice therefore sees two entries in use, and the third lets it
 push. When slices contend for the return chain, a slice's queue fills, its
 read hits replay, and a fill answer waits in its MSHR with its engine's S1

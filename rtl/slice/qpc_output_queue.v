@@ -22,98 +22,96 @@ module qpc_output_queue (
   localparam GROUPS  = 33;
   localparam SPAN    = 256 / (GROUPS - 1);
 
-  // The grant arrives late, so it only moves the read pointer and the count.
-  // Entry data never moves, and the head is a one-hot mux of the entries.
-  reg  [1:0]         count_q;
-  reg  [ENTRIES-1:0] write_q;
+  // Grant copies
+  // The grant arrives late, so it only goes into flops with nothing in
+  // front of D. These have no reset because the top holds the grant low
+  // while the slice is in reset. A granted head leaves the entries one cycle
+  // later, and until then each copy shows the next entry in its byte. Keep
+  // on each process stops synthesis from merging the identical copies.
+  reg shift_q;
 
-  assign full = count_q == 2'd3;
+  wire [GROUPS-1:0] select_next;
 
-  // Pointers and count
-  wire [1:0] count_pushed = count_q + {1'b0, push};
-  wire [1:0] count_popped = count_q + {1'b0, push} - 2'd1;
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      count_q <= 2'd0;
-      write_q <= 3'b001;
-      avail   <= 1'b0;
-    end else begin
-      avail   <= push;
-      count_q <= grant ? count_popped : count_pushed;
-      if (push)
-        write_q <= {write_q[1:0], write_q[2]};
-    end
-  end
-
-  // One read pointer copy per byte of the head keeps the select fanout small
-  // between the register and the output pins. The copies are kept apart
-  // from each other in synthesis.
-  wire [GROUPS*ENTRIES-1:0] read_q;
+  (* keep *) always @(posedge clk)
+    shift_q <= grant;
 
   genvar group_copy;
   generate
-    for (group_copy = 0; group_copy < GROUPS; group_copy = group_copy + 1) begin : g_read
-      (* keep *) reg [ENTRIES-1:0] pointer_q;
+    for (group_copy = 0; group_copy < GROUPS; group_copy = group_copy + 1) begin : g_grant
+      reg grant_q;
 
-      always @(posedge clk) begin
-        if (!reset_n)
-          pointer_q <= 3'b001;
-        else if (grant)
-          pointer_q <= {pointer_q[1:0], pointer_q[2]};
-      end
+      (* keep *) always @(posedge clk)
+        grant_q <= grant;
 
-      assign read_q[group_copy*ENTRIES +: ENTRIES] = pointer_q;
+      assign select_next[group_copy] = grant_q;
     end
   endgenerate
 
-  // Entries, written only by a push
-  wire [ENTRIES*3-1:0]   entry_seq;
-  wire [ENTRIES*256-1:0] entry_data;
+  // Occupancy
+  // used_q counts the entries still held, a granted head included. The
+  // count seen by the pipeline leaves out that head.
+  reg  [1:0] used_q;
+  wire [1:0] count = used_q - {1'b0, shift_q};
+
+  assign full = used_q == 2'd3 && !shift_q;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      used_q <= 2'd0;
+      avail  <= 1'b0;
+    end else begin
+      used_q <= count + {1'b0, push};
+      avail  <= push;
+    end
+  end
+
+  // Entries
+  // Entry 0 is the oldest. On a shift every entry takes the one above it,
+  // and a push writes the entry just above the remaining count.
+  wire [ENTRIES*259-1:0] entry_q;
 
   genvar entry;
   generate
     for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
       wire         entry_clk;
-      reg  [2:0]   seq_q;
-      reg  [255:0] data_q;
+      wire         write = push && count == entry;
+      wire [258:0] above;
+      reg  [258:0] line_q;
+
+      if (entry == ENTRIES - 1) begin : g_top
+        assign above = {push_seq, push_data};
+      end else begin : g_lower
+        assign above = entry_q[(entry+1)*259 +: 259];
+      end
 
       qpc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push & write_q[entry]),
+        .enable      (write || (shift_q && entry != ENTRIES - 1)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
-      always @(posedge entry_clk) begin
-        seq_q  <= push_seq;
-        data_q <= push_data;
-      end
+      always @(posedge entry_clk)
+        line_q <= count == entry ? {push_seq, push_data} : above;
 
-      assign entry_seq[entry*3 +: 3]      = seq_q;
-      assign entry_data[entry*256 +: 256] = data_q;
+      assign entry_q[entry*259 +: 259] = line_q;
     end
   endgenerate
 
   // Head selection
-  reg [2:0]   select_seq;
-  reg [255:0] select_data;
+  // Entry 1 is the head while the granted entry 0 waits for its shift.
+  wire [258:0] entry_head = entry_q[0 +: 259];
+  wire [258:0] entry_next = entry_q[259 +: 259];
 
-  integer k;
-  integer group;
-
-  always @(*) begin
-    select_seq  = 3'd0;
-    select_data = 256'd0;
-    for (k = 0; k < ENTRIES; k = k + 1) begin
-      select_seq = select_seq | (entry_seq[k*3 +: 3] & {3{read_q[(GROUPS-1)*ENTRIES + k]}});
-      for (group = 0; group < GROUPS - 1; group = group + 1)
-        select_data[SPAN*group +: SPAN] = select_data[SPAN*group +: SPAN]
-                                        | (entry_data[k*256 + SPAN*group +: SPAN] & {SPAN{read_q[group*ENTRIES + k]}});
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS - 1; group = group + 1) begin : g_head
+      assign head_data[SPAN*group +: SPAN] = select_next[group]
+                                           ? entry_next[SPAN*group +: SPAN]
+                                           : entry_head[SPAN*group +: SPAN];
     end
-  end
+  endgenerate
 
-  assign head_seq  = select_seq;
-  assign head_data = select_data;
+  assign head_seq = select_next[GROUPS-1] ? entry_next[258:256] : entry_head[258:256];
 
 endmodule
