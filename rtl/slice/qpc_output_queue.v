@@ -25,9 +25,9 @@ module qpc_output_queue (
   // Grant copies
   // The grant arrives late, so it only goes into flops with nothing in
   // front of D. These have no reset because the top holds the grant low
-  // while the slice is in reset. A granted head leaves the entries one cycle
-  // later, and until then each copy shows the next entry in its byte. Keep
-  // on each process stops synthesis from merging the identical copies.
+  // while the slice is in reset. A granted head leaves the entries one
+  // cycle later, and until then each copy shows the next entry in its
+  // byte. Keep on each process stops synthesis from merging the copies.
   reg shift_q;
 
   wire [GROUPS-1:0] select_next;
