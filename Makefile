@@ -18,7 +18,8 @@ help:
 	@echo "ci             the checks that run on every landing"
 	@echo "signoff        every level from a clean build, then the sign-off runs"
 
--include mk/*.mk
+include mk/stamp.mk
+include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
 
 # ---------------------------------------------------------------------------
 # Sign-off

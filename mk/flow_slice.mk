@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
-# flow_slice.mk : slice flow from RTL to a placed database
+# flow_slice.mk : slice flow from RTL to GDS and hand-off views
 # ---------------------------------------------------------------------------
 
 FLOW_HOME       ?= /opt/orfs/flow
 SLICE_WORK      := $(CURDIR)/build/slice
 SLICE_RESULTS   := $(SLICE_WORK)/results/asap7/qpc_slice/base
+SLICE_LOGS      := $(SLICE_WORK)/logs/asap7/qpc_slice/base
 SLICE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -14,26 +15,51 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check
+# ---------------------------------------------------------------------------
+# Inputs of each stage
+# ---------------------------------------------------------------------------
 
+SLICE_IN_SYNTH     := $(wildcard rtl/slice/*.v) rtl/common/qpc_sram_128x64.v rtl/common/qpc_clock_gate.v \
+                      rtl/common/qpc_sync.v rtl/common/qpc_reset_sync.v flow/slice/config.mk \
+                      flow/common/synth.tcl flow/common/clock_gate_map.v constraints/qpc_slice.sdc
+SLICE_IN_FLOORPLAN := flow/slice/floorplan.tcl flow/slice/macro_place.tcl flow/slice/tapcell.tcl \
+                      flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl flow/common/util.tcl
+SLICE_IN_PLACE     := flow/slice/place.tcl flow/common/scan_stitch.tcl
+SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/macro_clock.tcl
+SLICE_IN_ROUTE     :=
+SLICE_IN_FINAL     :=
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check
+
+# ---------------------------------------------------------------------------
 # Stages
-slice-synth:
+# ---------------------------------------------------------------------------
+
+$(SLICE_RESULTS)/1_synth.odb: $(call stamp,slice-synth,$(SLICE_IN_SYNTH))
 	$(SLICE_ORFS) synth
 
-$(SLICE_RESULTS)/1_synth.odb:
-	$(SLICE_ORFS) synth
-
-slice-floorplan: $(SLICE_RESULTS)/1_synth.odb
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(call stamp,slice-floorplan,$(SLICE_IN_FLOORPLAN))
 	$(SLICE_ORFS) do-floorplan
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb
-	$(SLICE_ORFS) do-floorplan
-
-slice-place: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(call stamp,slice-place,$(SLICE_IN_PLACE))
 	$(SLICE_ORFS) do-place
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
-	$(SLICE_ORFS) do-place
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice-cts,$(SLICE_IN_CTS))
+	$(SLICE_ORFS) do-cts
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice-route,$(SLICE_IN_ROUTE))
+	$(SLICE_ORFS) do-route
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice-final,$(SLICE_IN_FINAL))
+	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-gds
+
+slice-synth:     $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place:     $(SLICE_RESULTS)/3_place.odb
+slice-cts:       $(SLICE_RESULTS)/4_cts.odb
+slice-route:     $(SLICE_RESULTS)/5_route.odb
+slice-final:     $(SLICE_RESULTS)/6_final.gds
 
 # Floorplan and scan targets
 slice-check: $(SLICE_RESULTS)/3_place.odb

@@ -87,3 +87,29 @@ export MAX_ROUTING_LAYER      = M6
 
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/place.tcl
 export PLACE_DENSITY          = 0.62
+
+# The stage reports are written by the final report and by sign-off, so the
+# per-stage metrics, about two minutes each, are left out.
+export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The macros are taken off the tree before it is built and hung back on it
+# MACRO_CLOCK_EARLY ps ahead of the registers (cts_pre.tcl, cts_post.tcl).
+# Repair runs in the post hook, after the budgets are read again on the tree.
+export PRE_CTS_TCL            = $(SLICE_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC              = $(SDC_FILE)
+export MACRO_CLOCK_EARLY      = 35
+export HOLD_SLACK_MARGIN      = 5
+
+# Small sink clusters of mixed buffer sizes: with the default clusters,
+# bounded only by the capacitance of BUFx24, the register arrivals spread
+# over 62 ps at FF, which broke hold on the scan hops and the inputs. With
+# clusters of 16 sinks within 25 um, the middle 80% lie within 23 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
+                                -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

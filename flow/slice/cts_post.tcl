@@ -1,0 +1,25 @@
+# ---------------------------------------------------------------------------
+# cts_post.tcl : early macro clocks, port budgets on the tree, repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common util.tcl]
+
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+# ===========================================================================
+# Port budgets on the tree, then repair
+# ===========================================================================
+
+# The budgets count from the registers' mean clock arrival, which exists only
+# now, so the committed constraints are read again.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# Setup first, then hold. The hold repair may need more buffers than the
+# default fifth of the design: every input has a zero minimum delay against
+# the mean clock arrival, and the macro inputs need 55 ps at every corner.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
