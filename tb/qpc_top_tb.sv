@@ -1496,12 +1496,52 @@ module qpc_top_tb;
     worse  = tx_gps < rx_gps ? tx_gps : rx_gps;
     note($sformatf("workload: tx %0d rx %0d requests accepted in %0d cycles (%0.4f and %0.4f per ns)",
                    window_accepts[0], window_accepts[1], window, tx_gps, rx_gps));
-    if (window_accepts[0] != window || window_accepts[1] != window)
-      note("workload: a hit stream was not accepted in every cycle");
+    for (int engine = 0; engine < 2; engine++)
+      if (window_accepts[engine] != window)
+        fail($sformatf("workload: %s hit stream accepted in %0d of %0d cycles, not in every cycle",
+                       engine == 1 ? "rx" : "tx", window_accepts[engine], window));
     $display("FIGURE lookups_gps %0.4f", worse);
     $display("FIGURE hit_latency_cycles %0d", window_latency_max);
     sweep_pools("workload");
+    for (int slice = 0; slice < 8; slice++)
+      read_stream(slice, 200);
     check_counters("workload");
+  endtask
+
+  // Read hits of both engines in one slice, one queue pair each, in every
+  // cycle. Even slices take both engines on one line, odd slices one line in
+  // each bank.
+  task automatic read_stream(input int slice, input int window);
+    logic [23:0] qpn [2];
+    string       what;
+    what   = $sformatf("read stream in slice %0d", slice);
+    qpn[0] = fresh_qpn(slice, 60 + slice, (slice / 2) % 2);
+    qpn[1] = slice % 2 == 0 ? qpn[0] : fresh_qpn(slice, 60 + slice, 1 - (slice / 2) % 2);
+
+    profile_clear();
+    for (int engine = 0; engine < 2; engine++) begin
+      pool_add(engine, qpn[engine], qpn[0] == qpn[1]);
+      traffic_write_pct[engine] = 0;
+      touch(engine, qpn[engine]);
+    end
+    wait_quiet({what, ": setup"});
+
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    window_start       = cycle + 4;
+    window_end         = window_start + window;
+    window_accepts[0]  = 0;
+    window_accepts[1]  = 0;
+    window_latency_max = 0;
+    wait_cycles(window + 4);
+    wait_quiet(what);
+
+    for (int engine = 0; engine < 2; engine++)
+      if (window_accepts[engine] != window)
+        fail($sformatf("%s: %s reads of qpn %06h accepted in %0d of %0d cycles, not in every cycle", what,
+                       engine == 1 ? "rx" : "tx", qpn[engine], window_accepts[engine], window));
+    if (window_latency_max != HIT_LATENCY)
+      fail($sformatf("%s: read hits returned after up to %0d cycles", what, window_latency_max));
   endtask
 
   // =========================================================================
@@ -1985,6 +2025,44 @@ module qpc_top_tb;
     end
   endtask
 
+  // A write buffered in one bank, then a miss at the same index of the other
+  // bank. A read of the written line right behind the miss holds the drain,
+  // so the entry is still buffered when the miss takes its MSHR. The miss
+  // evicts nothing of the written bank and must leave the entry in place.
+  task automatic write_then_other_bank_miss(input int slice);
+    logic [23:0]  line;
+    logic [23:0]  cold;
+    logic [255:0] data;
+    logic [7:0]   fields;
+    int           id;
+    for (int round = 0; round < 24; round++) begin
+      int bank;
+      int writer;
+      int misser;
+      int gap;
+      bank   = round % 2;
+      writer = (round / 2) % 2;
+      misser = (round / 4) % 2;
+      gap    = round / 8;
+      fields = writer == 0 ? 8'h04 : 8'h20;
+      line   = fresh_qpn(slice, 90, bank);
+      touch(writer, line);
+      wait_quiet("other bank miss setup");
+
+      data = random_line();
+      cold = fresh_qpn(slice, 90, 1 - bank);
+      void'(write_of(writer, line, data, lanes_of_fields(fields)));
+      void'(read_of(misser, cold, writer == misser ? gap : gap + 1));
+      void'(read_of(misser, line));
+      wait_quiet("other bank miss");
+
+      id = read_of(1 - misser, line);
+      expect_line(id, settled_line(line), $sformatf("write in bank %0d then %s miss in bank %0d of slice %0d, gap %0d",
+                                                    bank, misser == 1 ? "rx" : "tx", 1 - bank, slice, gap));
+      wait_quiet("other bank miss read back");
+    end
+  endtask
+
   // Every slice still holding messages when the credits return had them
   // announced long before, so the round-robin grant serves each of them
   // once before it serves any slice a second time.
@@ -2084,6 +2162,10 @@ module qpc_top_tb;
 
     // Write then miss on the same index inside the drain window
     write_then_miss(6, 0);
+
+    // Miss beside a buffered write of the other bank
+    write_then_other_bank_miss(0);
+    write_then_other_bank_miss(5);
 
     // Both engines miss on one line in one cycle
     for (int step = 0; step < 6; step++) begin
@@ -2325,6 +2407,32 @@ module qpc_top_tb;
     wait_quiet("held write");
   endtask
 
+  // Three reads wait for fills in the next slices, then five read hits of
+  // one line in the slice under test follow. The fills are released a few
+  // cycles apart, starting later in each round.
+  task automatic output_queue_contention(input int engine, input int slice, input int rounds);
+    logic [23:0] line;
+    logic [23:0] cold [3];
+    line = fresh_qpn(slice, 77, 1);
+    touch(engine, line);
+    wait_quiet("output queue setup");
+    for (int offset = 0; offset < rounds; offset++) begin
+      cfu_hold_fills = 1'b1;
+      for (int index = 0; index < 3; index++) begin
+        cold[index] = fresh_qpn((slice + 1 + index) % 8, 78, index % 2);
+        void'(read_of(engine, cold[index]));
+      end
+      for (int index = 0; index < 3; index++)
+        wait_fill_request(cold[index], "output queue");
+      cfu_hold_fills = 1'b0;
+      for (int index = 0; index < 5; index++)
+        void'(read_of(engine, line));
+      for (int index = 0; index < 3; index++)
+        cfu_release(cold[index], cycle + offset + index);
+      wait_quiet("output queue");
+    end
+  endtask
+
   task automatic test_pressure();
     logic [23:0]  line;
     logic [23:0]  other_bank;
@@ -2365,28 +2473,14 @@ module qpc_top_tb;
     expect_line(id, settled_line(line), "no common field: line read back");
     wait_quiet("no common field");
 
-    // Read hits of slice 0 meet fill answers of other slices at the rx return arbiter
-    line = fresh_qpn(0, 77, 1);
-    touch(1, line);
-    wait_quiet("output queue setup");
+    // Read hits of one slice meet fill answers of other slices at the return
+    // arbiter, so that the slice's output queue fills
     fill_delay_min = 0;
     fill_delay_max = 0;
-    for (int offset = 0; offset < 14; offset++) begin
-      logic [23:0] cold [3];
-      cfu_hold_fills = 1'b1;
-      for (int index = 0; index < 3; index++) begin
-        cold[index] = fresh_qpn(1 + index, 78, index % 2);
-        void'(read_of(1, cold[index]));
-      end
-      for (int index = 0; index < 3; index++)
-        wait_fill_request(cold[index], "output queue");
-      cfu_hold_fills = 1'b0;
-      for (int index = 0; index < 5; index++)
-        void'(read_of(1, line));
-      for (int index = 0; index < 3; index++)
-        cfu_release(cold[index], cycle + offset + index);
-      wait_quiet("output queue");
-    end
+    output_queue_contention(1, 0, 14);
+    for (int slice = 0; slice < 8; slice++)
+      for (int engine = 0; engine < 2; engine++)
+        output_queue_contention(engine, slice, 3);
 
     // Both engines writing and reading a few lines of one bank, so that
     // reads of the head index hold the drain and the write buffer fills
