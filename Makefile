@@ -6,17 +6,18 @@ SHELL       := /bin/bash
 NUM_CORES   ?= 4
 SIGNOFF_OUT ?= build/signoff-runs
 
-.PHONY: all help ci signoff signoff-slice signoff-top early clean
+.PHONY: all help ci signoff signoff-slice signoff-top signoff-top-build signoff-scripts clean
 
 all: help
 
 help:
 	@echo "model          Murphi protocol models (outside CI)"
 	@echo "bench          testbench runs on the RTL (Verilator)"
-	@echo "slice-synth slice-floorplan slice-place"
-	@echo "top-synth top-floorplan top-place"
+	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
+	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
+	@echo "check-reset check-scan-slice check-scan-top check-levels flat-timing (own checks)"
 	@echo "ci             the checks that run on every landing"
-	@echo "signoff        every level from a clean build, then the sign-off runs"
+	@echo "signoff        every level to GDS, the sign-off runs and own checks (make -k signoff)"
 
 include mk/stamp.mk
 include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
@@ -25,13 +26,28 @@ include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff-slice:
+# Every level from its committed inputs to GDS, the sign-off command at each
+# level, then the project's own checks. Run as 'make -k signoff' so that one
+# failing check does not hide the others.
+SLICE_FINAL_DB := build/slice/results/asap7/qpc_slice/base/6_final.odb
+
+signoff-slice: slice-final
 	signoff run signoff/qpc_slice.toml
 
-signoff-top:
+signoff-top-build: slice-final
+	$(MAKE) top-slice-views SLICE_DB=$(CURDIR)/$(SLICE_FINAL_DB)
+	$(MAKE) top-gds SLICE_DB=$(CURDIR)/$(SLICE_FINAL_DB)
+
+signoff-top: signoff-top-build signoff-slice
 	signoff run signoff/qpc_top.toml
 
-signoff: signoff-slice signoff-top
+signoff-scripts: signoff-top-build
+	$(MAKE) check-reset check-reset-bad
+	$(MAKE) check-scan-slice check-scan-top check-scan-slice-bad check-scan-top-bad
+	$(MAKE) check-levels check-levels-bad
+	$(MAKE) flat-timing
+
+signoff: signoff-slice signoff-top signoff-scripts
 
 ci:
 	bash .ci/run

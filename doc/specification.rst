@@ -543,11 +543,26 @@ register groups. The top groups are delayed to the slices' internal insertion
 delay, which leaves little skew on the spine paths between a top register
 and a slice register.
 
-Inside a slice the macro clock pins are planned to arrive 30 to 40 ps before
-the registers that launch into them, so that the macros' input hold is met by
-skew rather than by delay cells. The read paths gain that time, and the S1
-address path and the write paths pay for it in setup. The offset is set from
-placed slack, and delay cells cover what remains.
+Inside a slice the macro clock pins arrive about 35 ps before the mean
+clock arrival of the registers, so that most of the macros' input hold is met
+by skew rather than by delay cells. The read paths gain that time, and the S1
+address path and the write paths pay for it in setup. Delay cells cover what
+remains.
+
+The slice's register tree is built by the flow's tree builder with the
+macro clock pins disconnected. Each macro pair (both banks of one word) is
+then connected through a BUFx16f buffer of its own to the net of the
+register tree whose arrival at the four clock pins comes nearest the
+target. Each clock pin loads its net with 25 fF, so the buffer and its wire
+add about 40 ps and the tap lies one or two levels up the tree.
+
+Before the tree is built, every clock gate is cloned once for each 20 um
+square that holds its flops, and each clone stands beside its flops. A
+queue entry's gate clocks a few hundred flops across the whole slice width,
+and with one gate the tree builder put a subtree of three levels behind it.
+Those flops then arrived up to 86 ps after the mean at the fast corner, which
+no delay cell on the inputs can cover without breaking their setup at the
+slow corner. Sinks are clustered in groups of at most 16 within 25 um.
 
 7.2 Reset structure
 -------------------

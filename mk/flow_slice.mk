@@ -12,7 +12,7 @@ SLICE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
   WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=4 \
+  NUM_CORES=8 \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 # ---------------------------------------------------------------------------

@@ -104,6 +104,7 @@ export POST_CTS_TCL           = $(SLICE_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC              = $(SDC_FILE)
 export MACRO_CLOCK_EARLY      = 35
+export GATE_SPLIT_PITCH       = 20
 export HOLD_SLACK_MARGIN      = 5
 
 # Small sink clusters of mixed buffer sizes: with the default clusters,

@@ -1,6 +1,8 @@
 # ---------------------------------------------------------------------------
-# cts_pre.tcl : register-file clocks held off the register tree
+# cts_pre.tcl : macro clocks held off the tree, clock gates split
 # ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common util.tcl]
 
 # The macro clock pins leave the clock net before the tree is built and are
 # hung back on it afterwards at a chosen arrival (cts_post.tcl). Left on the
@@ -29,3 +31,78 @@ puts "cts_pre: $moved macro clock pins moved to macro_clock"
 # The tree is routed on M5, whose resistance is well below the platform's
 # clock-wire default.
 set_wire_rc -clock -layer M5
+
+# ===========================================================================
+# Clock gates split by location
+# ===========================================================================
+
+# A clock gate of a queue entry clocks a few hundred flops across the whole
+# slice width, and the tree builder gave each one a subtree of three levels
+# behind it. Its flops then arrived up to 86 ps after the mean at FF, which
+# no delay on the inputs can cover without breaking their setup at SS. Each
+# gate is therefore cloned once for every square of GATE_SPLIT_PITCH um that
+# holds its flops, so that every gate sits beside its own flops and the tree
+# reaches the gates at the leaf level. The clones share the gate's enable,
+# test enable and clock.
+set pitch [um_to_dbu $::env(GATE_SPLIT_PITCH)]
+set cloned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+
+  set squares {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares [list [expr {$x / $pitch}] [expr {$y / $pitch}]] $iterm
+  }
+  if {[dict size $squares] < 2} continue
+
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set index 0
+  set first 1
+  foreach key [dict keys $squares] {
+    set iterms [dict get $squares $key]
+    if {$first} {
+      # The gate itself keeps the flops of the first square
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      set first 0
+      continue
+    }
+    set name "[$inst getName]_split$index"
+    set clone [odb::dbInst_create $block $master $name]
+    dict for {pin net} $inputs {
+      if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $clone setPlacementStatus PLACED
+    incr index
+    incr cloned
+  }
+}
+puts "cts_pre: $cloned clock gate clones added"

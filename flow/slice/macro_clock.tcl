@@ -105,52 +105,38 @@ dict for {word iterms} $groups {
   [$buffer findITerm Y] connect $net
   set input [$buffer findITerm A]
 
-  # Candidates: a tap with the pins on it directly, or through the buffer,
-  # which adds about 80 ps with its wire and 25 fF on each clock pin. They are ranked by the expected
-  # error against the target, with 1 ps counted for each 2 um to the pins.
+  # Candidates: taps whose arrival plus the buffer and its wire (about
+  # 40 ps with 25 fF on each clock pin) comes nearest the target, with 1 ps
+  # counted for each 2 um to the pins. A tap loaded with the pins directly
+  # came out more than 100 ps late on every try, so the buffer stays.
   set candidates {}
   foreach tap $taps {
     set arrival [tap_arrival $tap]
-    if {$arrival < $target - 160 || $arrival > $target} continue
+    if {$arrival < $target - 120 || $arrival > $target - 10} continue
     set driver [$tap getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found tx ty
     set distance [dbu_to_um [expr {abs($tx - $x) + abs($ty - $y)}]]
-    lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap direct]
-    lappend candidates [list [expr {abs($arrival + 80 - $target) + $distance / 2.0}] $tap buffered]
+    lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap]
   }
   if {![llength $candidates]} { error "macro_clock: no tap for the $word macros" }
 
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-    lassign $candidate score tap mode
-    if {$mode eq "direct"} {
-      foreach iterm $iterms { $iterm disconnect; $iterm connect $tap }
-    } else {
-      $input connect $tap
-    }
+    lassign $candidate score tap
+    $input connect $tap
     estimate_parasitics -placement
     set arrival 0.0
     foreach pin $pins { set arrival [expr {$arrival + [pin_arrival $pin] / [llength $pins]}] }
     set error [expr {abs($arrival - $target)}]
-    puts [format "macro_clock: %-5s tried %s (%s), tap %.1f ps, pins %.1f ps" $word [$tap getName] $mode [tap_arrival $tap] $arrival]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $mode $arrival] }
-    if {$mode eq "direct"} {
-      foreach iterm $iterms { $iterm disconnect; $iterm connect $net }
-    } else {
-      $input disconnect
-    }
+    puts [format "macro_clock: %-5s tried %s, tap %.1f ps, pins %.1f ps" $word [$tap getName] [tap_arrival $tap] $arrival]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $arrival] }
+    $input disconnect
   }
 
-  lassign $best error tap mode arrival
-  if {$mode eq "direct"} {
-    foreach iterm $iterms { $iterm disconnect; $iterm connect $tap }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  } else {
-    $input connect $tap
-  }
-  puts [format "macro_clock: %-5s macros on %s (%s), arrival %.1f ps" $word [$tap getName] $mode $arrival]
+  lassign $best error tap arrival
+  $input connect $tap
+  puts [format "macro_clock: %-5s macros on %s, arrival %.1f ps" $word [$tap getName] $arrival]
 }
 odb::dbNet_destroy $macro_net
 estimate_parasitics -placement
