@@ -26,8 +26,11 @@ if {!([info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE))} {
   # only its own paths through the scan multiplexers and clock gates.
   set_case_analysis $shift [get_ports scan_en]
 } else {
-  # scan_en is a constant in every mode that sign-off times, so its hold
-  # paths in the flow are not real and must not get delay buffers.
+  # scan_en is a constant in every mode that sign-off times, so its paths
+  # at the functional period are not real. Left in, they led setup repair
+  # after global routing with -45 ps at the clock gates' SE pins, and their
+  # hold would get delay buffers.
+  set_false_path -setup -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
 

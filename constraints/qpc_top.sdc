@@ -84,10 +84,17 @@ if {$mode eq "func"} {
 }
 
 # Scan chains 0 to 7 shift on clk, chain 8 on pclk
-port_budget $core_clock {scan_en rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+port_budget $core_clock {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_out[0] scan_out[1] scan_out[2]
   scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} [expr {$clk_period / 2}]
-port_budget $apb_clock {presetn scan_in[8] scan_out[8]} [expr {$pclk_period / 2}]
+port_budget $apb_clock {scan_in[8] scan_out[8]} [expr {$pclk_period / 2}]
+
+# The resets are asynchronous at the ports, so their budgets count from the
+# ideal clock edge. Counted from the mean register arrival, the one-period
+# bound on the reset wires below would also have to hold the whole clock
+# latency, and it failed by up to 800 ps on the built tree.
+port_budget [list -clock clk]  {rst_n}   [expr {$clk_period / 2}]
+port_budget [list -clock pclk] {presetn} [expr {$pclk_period / 2}]
 
 # ---------------------------------------------------------------------------
 # Scan enable in the flow

@@ -187,3 +187,20 @@ the same way. The cases and their outcomes are listed in the table below.
        orders writes to one field in one cycle, and an APB reset alone only
        returns that order to the default (Ifakara-QPC interface, section 3).
      - ``+test=collide``, ``+test=random +seed=2``, ``+test=reset_apb``
+   * - R19
+     - At top placement the request broadcast (1.2 to 1.3 mm in cycle 1),
+       the return chain and the fill-message chain (grant register in the
+       middle, out to the slice and back to the middle register in one
+       cycle, about 1.4 mm) miss by up to 580 ps. For the transmit response
+       of ``u_slice7``, announce, grant and data add up to about 2.5 mm in
+       cycles 4 to 6, more than three legs of 0.7 mm, so no placement of
+       the present registers closes it.
+     - high
+     - Open. The change under study keeps the hit latency of 7 and the
+       slice ports: the 316-bit request register at the middle, loaded
+       straight from the port in cycle 0, with its control state kept in
+       step at both ends; one return arbiter for each half row with a
+       one-bit grant register beside each slice and two write ports on the
+       reorder buffer; grant copies beside each slice for the fill messages,
+       one cycle longer. It needs its own review before the RTL changes.
+     - runs T1 and T2, flat timing

@@ -114,3 +114,12 @@ export HOLD_SLACK_MARGIN      = 5
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
                                 -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Hold repair after global routing reroutes each inserted buffer and managed
+# about 50 iterations a minute against 4,200 failing endpoints. Repair is
+# left to the clock-tree stage and to an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
