@@ -12,7 +12,9 @@ Ifakara-QPC flow runs
 Each run of the flow that decided something is listed in the table below.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
 gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
-Hold, overflow and DRC are not reached before routing and are left blank.
+Clock-tree runs give setup after repair and hold at the fast corner after
+repair, both with estimated parasitics. Overflow and DRC are left blank where
+the run did not reach them.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +60,36 @@ Hold, overflow and DRC are not reached before routing and are left blank.
      - 0 (trial route)
      - 32,091
      - ``s4_slice_payload_tracks.rst``
+   * - S5
+     - slice
+     - b1c8370
+     - placement
+     - -2.0
+     - -0.015
+     -
+     -
+     - about 34,100
+     - ``s5_slice_output_queue.rst``
+   * - S6a
+     - slice
+     - 785f477
+     - clock tree
+     - -25.4
+     -
+     - -53.7 ps, -78.4 ns
+     -
+     -
+     - ``s6_slice_clock_tree.rst``
+   * - S6c
+     - slice
+     - 13d2391
+     - clock tree
+     - -3.6
+     -
+     - -43.9 ps, -57.7 ns
+     - 0 (global route)
+     - 34,152 placed
+     - ``s6_slice_clock_tree.rst``
    * - T1
      - top
      - e6fdb08

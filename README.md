@@ -24,56 +24,53 @@ five pairs along the north edge, each pair facing its routing channel.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the flow
-through placement exist at both levels at full size. Clock trees, routing,
-GDS and the sign-off runs of timing, layout and decks have not been made yet.
-
-Targets against measured results are listed in this table. "Bench" figures
-come from `signoff run --only lock,design,bench` on commit 9f0d6dd; placement
-figures from the runs named in `runs/index.rst`.
+The design is not signed off, and no level has passed a whole `signoff`
+run yet. Both levels exist at full size from RTL to placement, the slice also
+through its clock tree, routing and GDS. The top level is in its clock-tree
+stage. The figures below name the run that made them, and the runs are listed
+in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.19 GHz (0.840 ns), SS 0.63 V 100 C; WNS at placement no worse than -42 ps | slice WNS -51.0 ps, TNS -7.9 ns at placement (placement parasitics, before repair) | S4 |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, `+test=workload` |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, `+test=workload` |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, `+test=collide` |
-| Slice cells | 22,000 estimated, 44,000 limit | 25,545 synthesised at write-buffer depth 2 (synthesis buffers aside) | trial synthesis |
-| Top cells (own) | 14,000 estimated, 28,000 limit | about 16,800 synthesised | trial synthesis |
-| Top spine paths at placement | WNS no worse than -42 ps | -580.1 ps, TNS -789.2 ns | T1 |
-| Slice utilisation at start | 52% | 52.2% at the floorplan, 53.6% placed | S4, `make check-floorplan` |
-| SLVT share | at most 35% | 9.4% of slice cells | S4, `make check-floorplan` |
-| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes, 0.25 to 4.0 M states | `make model` |
-| Slice global route | no overflow | 0 (trial route of S4) | S4 |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20; top 30/30 and 18/20 | `signoff --only mutants` |
-| Line and branch coverage | 90% | 99.6% lines, 99.5% branches (project run, not yet in CI) | `signoff --only coverage` |
-| Static IR drop | slice 1.0%, top 2.0% | not run | |
-| Hold at FF, DRC, LVS, flat timing | | not run | |
+| Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
+| Core clock, slice after the clock tree | WNS at least 0 | -3.6 ps after repair (estimated parasitics) | S6c |
+| Hold at FF, slice | slack at least 0 | -43.9 ps, TNS -57.7 ns after repair: inputs captured by gated registers and macro write pins | S6c |
+| Top spine paths at placement | WNS no worse than -42 ps | -580.1 ps (T1); the paths need the RTL change of review finding R19 | T1 |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 6454b81 |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 6454b81 |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 6454b81 |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only coverage`, commit 6454b81 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only mutants`, commit b76df33 |
+| Slice cells | 22,000 estimated, 44,000 limit | 34,152 placed | S6 placement |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 57,158 placed, 31,641 of them long-wire buffers | later top placement of the last session |
+| Slice utilisation at start | 52% | 52.6% at the floorplan, 53.7% placed | `make check-levels`, `make check-floorplan` |
+| SLVT share | at most 35% | slice 12.1% placed | `make check-floorplan` |
+| Slice global route | no overflow | 0 | S6c route |
+| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
+| Static IR drop, DRC, LVS, flat timing | | not run yet | |
 
 ## Open items
 
-- Routing, clock trees, GDS and every layout, timing and deck check of
-  `signoff` have not been run at either level. `signoff/pending` is not
-  written yet, so a whole `signoff run` ends in SIGNOFF FAIL.
-- The top's own placed cells number 57,158 (31,641 of them long-wire
-  buffers) in a later top placement with the final slice views, against
-  14,000 planned and 28,000 in the limits; worst setup slack there is
-  -379 ps at the ready ports, in that run with M4/M5 wire
-  estimates (not yet recorded in `runs/`).
-- The top level places with the slice abstract (run T1), but its spine paths
-  miss by up to 580 ps at placement: the request broadcast, the return and
-  fill-message chains and the response ports have no repeater plan yet.
-- A read held one cycle by a bank conflict can wait behind younger responses
-  of other slices at the return arbiter: 7 stall cycles in the bench's case
-  (`conflict_stall_cycles`). A grant in order of announcement is the intended
-  fix.
-- Surviving mutants that change nothing at the ports: slice 13 (a write-buffer
-  entry out of reset valid is drained during the tag clear), top 92 and 102
-  (repeated captures of held configuration data inside the handshake).
-- Slice placement misses the -42 ps allowed at placement by 9 ps (S4): the
-  response grant drives 99 read-pointer copies. A registered head with the
-  next entry prefetched is the next RTL change.
-- The slice is 16% above its cell estimate at the smallest write-buffer depth.
+- The top's spine paths (request broadcast, return chain, fill-message
+  chain) cross up to 1.4 mm in one cycle and miss by up to 580 ps at
+  placement. The change under study is review finding R19 in
+  `doc/design_review.rst`. The RTL is therefore not frozen.
+- Hold in the slice: the inputs captured by gated registers need more delay
+  at FF than their setup at SS allows under the version-1 budgets and the 5%
+  derates on the whole clock latency (run S6). Clock gates split by 10 um
+  squares tightened the middle 80% of register arrivals to 9 ps in a trial
+  tree, which is the next slice tree. The macro write pins still need delay
+  cells, by an ECO on the routed database.
+- The top's own placed cells (57,158) are twice the 28,000 of the limits,
+  most of them long-wire buffers.
+- A read held one cycle by a bank conflict can wait behind younger
+  responses of other slices at the return arbiter: 7 stall cycles in the
+  bench's case (`conflict_stall_cycles`, review finding R17).
+- Surviving mutants that change nothing at the ports: slice 13 (a
+  write-buffer entry out of reset valid drains during the tag clear), top 92
+  and 104 (repeated captures of held configuration data inside the
+  handshake).
+- `signoff/pending` lists every item that a whole `signoff` run fails.
 
 ## Use
 
@@ -87,10 +84,11 @@ models.
 | `bash .ci/run` | the test command: everything that runs on every landing |
 | `make bench` | all testbench runs on the RTL (Verilator) |
 | `make model` | the two Murphi protocol models (rumur) |
-| `make slice-synth slice-floorplan slice-place` | slice flow stages |
-| `make top-slice-views top-synth top-floorplan top-place` | top flow stages |
-| `make check-reset check-floorplan` | own checks, with `-bad` twins that must reject a bad input |
-| `make signoff` | the sign-off runs of both levels |
+| `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final` | slice flow stages, each rerun when its inputs' content changes |
+| `make top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds` | top flow stages |
+| `make check-reset check-floorplan check-levels check-scan-slice check-scan-top` | own checks, each with a `-bad` twin that must reject a bad input |
+| `make flat-timing` | flat timing across the top and its eight slices (OpenSTA) |
+| `make -k signoff` | both levels rebuilt to GDS, the sign-off runs and the own checks |
 
 `build/` holds every generated file and is never committed.
 
@@ -101,6 +99,7 @@ models.
 | `doc/interface.rst` | ports, registers, ordering rules, resets |
 | `doc/specification.rst` | the plan as built: pipeline, microarchitecture, clocks, floorplan, sizes |
 | `doc/budgets.rst` | slice port budgets, version 1 |
+| `doc/flat_timing.rst` | the flat timing run and its per-port slack table |
 | `doc/design_review.rst` | review findings and their fixes |
 | `doc/protocol_models.rst` | the Murphi models and their results |
 | `doc/integration.rst` | integration notes |
