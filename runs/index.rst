@@ -83,11 +83,11 @@ the run did not reach them.
    * - S6c
      - slice
      - 13d2391
-     - clock tree
+     - detailed route, first pass (stopped)
      - -3.6
      -
      - -43.9 ps, -57.7 ns
-     - 0 (global route)
+     - 0 (global route); 17,308 DRC after the first pass
      - 34,152 placed
      - ``s6_slice_clock_tree.rst``
    * - T1

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. s6_slice_clock_tree.rst : slice clock-tree runs S6a to S6c
+.. s6_slice_clock_tree.rst : slice clock-tree and routing runs S6
 .. ===========================================================================
 
-====================================
-Runs S6a to S6c: slice clock tree
-====================================
+===============================================
+Runs S6a to S6c: slice clock tree and routing
+===============================================
 
 1 Result
 ========
@@ -78,11 +78,62 @@ target of 175.5 ps (35 ps before the registers), so they arrive 8 to 22 ps
 before the registers. A tap loaded with the 25 fF clock pins directly came
 out more than 100 ps late in every trial, and the direct option was dropped.
 
-4 Next
+4 Routing of S6c
+================
+
+The clock-tree database of S6c was routed with the flow of commit 70e808c,
+on 8 threads. Global routing found no overflow, with 531,046 um of wire and
+M6 the fullest layer:
+
+.. code-block:: text
+
+    Layer         Resource        Demand        Usage (%)
+    M2              334356        128393           38.40%
+    M3              461528        241072           52.23%
+    M4              357435        189563           53.03%
+    M5              370684         78604           21.21%
+    M6              262148        161681           61.68%
+    Total          1786151        799313           44.75%    overflow 0
+
+Hold repair after global routing was tried first and managed about 50
+iterations a minute against 4,201 failing endpoints, so it was stopped and is
+now skipped in the flow. Detailed routing then took 55 minutes for its first
+pass and left 17,308 violations, most on M2 and M3:
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0    604      0    242      0    168      0     19      0      1
+    Metal Spacing       73    460      0   1710      0    615      0     80      0    118
+    Short                0   1465     80    726     12    421     21     75     17     61
+    eolKeepOut           0   3375      0    811      0    725      0     69      0      3
+
+The second pass ran at about 10% in 7.5 minutes, which put the end of
+detailed routing beyond the time left for the run, so it was stopped. No
+routed database, GDS or hand-off view of the slice exists yet. The pin-access
+step alone took 7 minutes.
+
+5 Trial with 10 um squares
+==========================
+
+A tree built on the same placement with the clock gates split by 10 um
+squares (633 clones) and no repair was measured with estimated parasitics:
+the middle 80% of register arrivals lay within 9 ps at the fast corner
+(139.9 to 148.8 ps), and 4,754 endpoints failed hold before repair against
+6,194 with 20 um squares. The macro pairs came out only 5 to 15 ps ahead of
+the registers. The input-queue data pins still showed -33.7 ps of hold at FF
+with 11.0 ps of setup at SS before repair.
+
+6 Next
 ======
 
-The remaining hold misses need the capturing registers of the inputs clocked
-no later than the mean: a smaller split square, or clock gates of the input
-queues and the payload driven from the first levels of the tree. The routed
-slice of S6c carries them into sign-off, where they are listed with their
-figures.
+Detailed routing must come down to well under an hour before the slice can
+be routed in a working session. The first pass's violations sit mostly on
+M2 and M3, where the cells' pins are reached. Where they cluster was not
+read, because the run stopped before a violation report was written. The
+global-route layer adjustments on M2 and M3 and cell padding are the first
+candidates, to be judged on the congestion map at global route.
+
+The hold misses at the inputs need the capturing registers clocked no later
+than the mean, or budgets of version 2 that leave room for the delay. The
+macro write pins need delay cells, which an ECO on the routed database adds.
