@@ -18,7 +18,7 @@ the run did not reach them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 10 10 10 8 8 8 12 18
+   :widths: 5 7 8 12 7 7 10 9 10 9 16
 
    * - Run
      - Level
@@ -28,6 +28,7 @@ the run did not reach them.
      - TNS (ns)
      - Hold
      - Overflow
+     - DRC
      - Cells
      - Record
    * - S2
@@ -38,6 +39,7 @@ the run did not reach them.
      - -33.3
      -
      -
+     - -
      -
      - ``s2_s3_slice_queues.rst``
    * - S3
@@ -48,6 +50,7 @@ the run did not reach them.
      - -5.9
      -
      -
+     - -
      -
      - ``s2_s3_slice_queues.rst``
    * - S4
@@ -58,6 +61,7 @@ the run did not reach them.
      - -7.9
      -
      - 0 (trial route)
+     - -
      - 32,091
      - ``s4_slice_payload_tracks.rst``
    * - S5
@@ -68,6 +72,7 @@ the run did not reach them.
      - -0.015
      -
      -
+     - -
      - about 34,100
      - ``s5_slice_output_queue.rst``
    * - S6a
@@ -78,6 +83,7 @@ the run did not reach them.
      -
      - -53.7 ps, -78.4 ns
      -
+     - -
      -
      - ``s6_slice_clock_tree.rst``
    * - S6c
@@ -87,7 +93,8 @@ the run did not reach them.
      - -3.6
      -
      - -43.9 ps, -57.7 ns
-     - 0 (global route); 17,308 DRC after the first pass
+     - 0 (global route)
+     - 17,308 after the first pass
      - 34,152 placed
      - ``s6_slice_clock_tree.rst``
    * - T1
@@ -98,6 +105,7 @@ the run did not reach them.
      - -789.2
      -
      -
+     - -
      -
      - ``t1_top_first_placement.rst``
 

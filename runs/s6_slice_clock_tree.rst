@@ -17,18 +17,18 @@ of commit b2b1da9. The figures are listed in this table. Arrivals are the
 mean of the register clock pins at the slow corner, with estimated
 parasitics.
 
-=====  ===============================  ========  ==========  ===========  ============
-Run    Tree                             Register  Setup WNS   Hold, before Hold, after
-                                        arrival   after       repair       repair
-                                        (ps)      repair (ps) (endpoints)  (WNS, TNS)
-=====  ===============================  ========  ==========  ===========  ============
-S6a    default clusters, BUFx24 only    266.2     -25.4       10,444       -53.7 ps,
-                                                                           -78.4 ns
-S6b    clusters of 16 within 25 um,     244.9     not run     7,623        not run
+=====  ===============================  =========  ============  ============  ============
+Run    Tree                             Register   Setup WNS     Hold fails    Hold after
+                                        arrival    after repair  before        repair
+                                        (ps)       (ps)          repair        (WNS, TNS)
+=====  ===============================  =========  ============  ============  ============
+S6a    default clusters, BUFx24 only    266.2      -25.4         10,444        -53.7 ps,
+                                                                               -78.4 ns
+S6b    clusters of 16 within 25 um,     244.9      not run       7,623         not run
        BUFx8, BUFx12f, BUFx16f
-S6c    S6b and clock gates split        210.5     -3.6        6,194        -43.9 ps,
-       by 20 um square (268 clones)                                        -57.7 ns
-=====  ===============================  ========  ==========  ===========  ============
+S6c    S6b and clock gates split        210.5      -3.6          6,194         -43.9 ps,
+       by 20 um square (268 clones)                                            -57.7 ns
+=====  ===============================  =========  ============  ============  ============
 
 2 Diagnosis
 ===========
