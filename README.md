@@ -24,10 +24,12 @@ five pairs along the north edge, each pair facing its routing channel.
 
 ## Status
 
-The design is not signed off, and no level has passed a whole `signoff`
-run yet. Both levels exist at full size from RTL to placement, the slice also
-through its clock tree, routing and GDS. The top level is in its clock-tree
-stage. The figures below name the run that made them, and the runs are listed
+The design is not signed off, and no whole `signoff` run has been made at
+either level yet, because neither level has a routed database. Both levels
+exist at full size from RTL to placement. The slice also has its clock tree
+and a global route without overflow, but its detailed routing was stopped
+after the first pass (17,308 violations in 55 minutes, run S6c), and the top
+has a clock tree and a trial global route. The figures below name the run that made them, and the runs are listed
 in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
@@ -45,9 +47,10 @@ in `runs/index.rst`.
 | Top cells (own) | 14,000 estimated, 28,000 limit | 57,158 placed, 31,641 of them long-wire buffers | later top placement of the last session |
 | Slice utilisation at start | 52% | 52.6% at the floorplan, 53.7% placed | `make check-levels`, `make check-floorplan` |
 | SLVT share | at most 35% | slice 12.1% placed | `make check-floorplan` |
-| Slice global route | no overflow | 0 | S6c route |
+| Slice global route | no overflow | 0 | S6c |
+| Slice detailed route | no violation | 17,308 after the first pass, stopped | S6c |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
-| Static IR drop, DRC, LVS, flat timing | | not run yet | |
+| Static IR drop, DRC, LVS, flat timing, scan shift on the final netlists | | not run: no routed database | |
 
 ## Open items
 
