@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow_top.mk : top flow from RTL to a placed database
+# flow_top.mk : top flow from RTL to GDS
 # ---------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -17,13 +17,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=4 \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-slice-views top-synth top-floorplan top-place
+.PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
 
 # ---------------------------------------------------------------------------
 # Slice views, one openroad session per corner
 # ---------------------------------------------------------------------------
 
-$(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB) flow/top/slice_views.tcl
+$(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB) flow/top/slice_views.tcl flow/top/slice_access.tcl
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
 	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(SLICE_DB) \
@@ -50,5 +50,48 @@ top-floorplan: $(TOP_RESULTS)/1_synth.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
 	$(TOP_ORFS) do-floorplan
 
-top-place: $(TOP_RESULTS)/2_floorplan.odb
-	$(TOP_ORFS) do-place
+# ---------------------------------------------------------------------------
+# Placement to GDS, each from the saved database of the stage before
+# ---------------------------------------------------------------------------
+
+TOP_IN_PLACE := flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/resize.tcl \
+                flow/top/place.tcl flow/top/layer_rc.tcl
+TOP_IN_CTS   := flow/top/cts.mk flow/top/cts_pre.tcl flow/top/scan_order.tcl flow/top/cts_post.tcl \
+                flow/top/report.tcl flow/top/layer_rc.tcl constraints/qpc_top.sdc \
+                $(TOP_VIEWS)/qpc_slice_slow.lib $(TOP_VIEWS)/qpc_slice_fast.lib \
+                flow/top/slice_open.tcl flow/top/slice_access.tcl $(TOP_VIEWS)/qpc_slice.lef
+TOP_IN_GRT   := flow/top/cts.mk flow/top/route.mk flow/top/grt_pre.tcl flow/top/grt.tcl flow/top/report.tcl
+TOP_IN_ROUTE := flow/top/route.mk
+TOP_IN_FINAL := flow/top/final.mk flow/top/final.tcl flow/top/report.tcl
+TOP_IN_GDS   := flow/top/final.mk $(wildcard build/slice/results/asap7/qpc_slice/base/6_final.gds)
+
+# Each stage writes its own log, and a failed stage prints the end of it
+top_stage = $(TOP_ORFS) $(2) > $(TOP_WORK)/$(1).log 2>&1 || { tail -n 40 $(TOP_WORK)/$(1).log; exit 1; }
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place,$(TOP_IN_PLACE))
+	$(call top_stage,place,do-place)
+
+# The slice master is read again from the opened abstract before routing
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top-cts,$(TOP_IN_CTS))
+	$(call top_stage,cts,do-cts)
+	TOP_FLOW=$(CURDIR)/flow/top TOP_DB=$@ SLICE_LEF=$(TOP_VIEWS)/qpc_slice.lef \
+	  openroad -no_init -exit flow/top/slice_open.tcl >> $(TOP_WORK)/cts.log 2>&1
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-grt,$(TOP_IN_GRT))
+	$(call top_stage,grt,do-5_1_grt)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route,$(TOP_IN_ROUTE))
+	$(call top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final,$(TOP_IN_FINAL))
+	$(call top_stage,final,do-finish)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call stamp,top-gds,$(TOP_IN_GDS))
+	$(call top_stage,gds,do-gds)
+
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts:   $(TOP_RESULTS)/4_cts.odb
+top-grt:   $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds:   $(TOP_RESULTS)/6_final.gds

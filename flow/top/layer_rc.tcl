@@ -9,6 +9,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The top's nets are long and run on M4 to M7. The platform's estimate, an
-# average from M2 upwards, would put a repeater every 90 um along the spine.
-set_wire_rc -signal -layers {M4 M5}
+# Signal estimate
+# The spine's long wires run east and west on M4 and M6 and turn on M5 and
+# M7, so each direction takes the mean of its two layers (setRC.tcl values)
+# in place of the platform's average from M2 upwards.
+set_wire_rc -signal \
+  -h_resistance 1.60851e-02 -h_capacitance 1.82790e-01 \
+  -v_resistance 1.59158e-02 -v_capacitance 1.59312e-01
+
+# Clock estimate
+# Clock nets route from M4 upwards and the trunk runs on M5. The platform's
+# clock estimate (51 ohm/um) is nearly three times M5's.
+set_wire_rc -clock -layer M5

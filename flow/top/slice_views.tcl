@@ -29,6 +29,8 @@ read_db $slice_db
 file mkdir $views
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/qpc_slice.lef
+  source [file dirname [info script]]/slice_access.tcl
+  open_slice_access $views/qpc_slice.lef
 }
 
 # ---------------------------------------------------------------------------

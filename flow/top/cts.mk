@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# cts.mk : clock tree and repair settings of qpc_top
+# ---------------------------------------------------------------------------
+
+# The flops of one gated branch spread over up to 400 um of the spine. With
+# clusters of 20 sinks and 40 um, leaves drove 75 fF and 3,950 clock pins
+# had over 60 ps of slew at the slow corner; the tool's own clustering
+# leaves 190, none over 130 ps.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The port budgets follow the built tree, so repair runs after the SDC has
+# been read again in POST_CTS_TCL. The flow has dropped SDC_FILE by then.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+export TOP_SDC                = $(QPC_ROOT)/constraints/qpc_top.sdc
+
+# Repair margins, clock tree and global route
+export HOLD_SLACK_MARGIN      = 10

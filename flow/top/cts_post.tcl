@@ -1,0 +1,131 @@
+# ---------------------------------------------------------------------------
+# cts_post.tcl : slice pins, branch balance, port budgets and repair
+# ---------------------------------------------------------------------------
+
+source $::env(QPC_ROOT)/flow/common/util.tcl
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+
+# The macro branch of the tree ends on the slice clock pins with 110 to
+# 250 ps of slew at the slow corner. A buffer right below each pin drives
+# the pin alone.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [dbu_to_um $x] [expr {[dbu_to_um [$box yMin]] - 2.0}]] \
+    -buffer_name clkbuf_slice -net_name clknet_slice
+}
+
+# ---------------------------------------------------------------------------
+# Gated branches
+# ---------------------------------------------------------------------------
+
+# The tree builder balances the clock-gated branches against each other and
+# against the free one only coarsely: their mean latencies at the fast corner
+# lay 80 ps apart, and nearly every hold miss ran from one branch to
+# another. Each early branch gets delay buffers ahead of its clock gate (or
+# ahead of the free branch's root) until its mean meets the latest one.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock gate that a register's clock pin hangs from, or the clock's free root
+proc branch_head {pin clock} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_pins [get_full_name $cell]/CLK]
+    }
+    if {[get_full_name $net] eq "${clock}_regs"} {
+      return [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    }
+    set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]]
+  }
+  return ""
+}
+
+# Mean fast-corner latency in ps of each branch head of a clock
+proc branch_means {clock} {
+  set sums {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set head [branch_head $pin $clock]
+    if {$head eq ""} continue
+    dict lappend sums [get_full_name $head] [expr {[dict get $corners fast] * 1e12}]
+  }
+  return [dict map {head values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# A BUFx4 ahead of a clock gate adds about 14 ps at the fast corner. A
+# second round tops up the branches that are still short of the target.
+set delay_cell BUFx4_ASAP7_75t_L
+set step 14.0
+set added 0
+foreach clock {clk pclk} {
+  set target [tcl::mathfunc::max {*}[dict values [branch_means $clock]]]
+  for {set round 0} {$round < 2} {incr round} {
+    set means [branch_means $clock]
+    dict for {head mean} $means {
+      set count [expr {max(0, round(($target - $mean) / $step))}]
+      utl::info FLW 951 [format "%s %s mean %.1f ps, %d delay buffers" $clock $head $mean $count]
+      set pin [get_pins $head]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+          -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+          -buffer_name clkdelay_branch -net_name clknet_branch
+        incr added
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 952 "$added branch delay buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC finds only once the tree exists. The flow has dropped SDC_FILE by
+# now, so the path comes from TOP_SDC.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW)/report.tcl
+report_tree cts_tree
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+repair_timing_helper -setup
+
+# The platform bars the HB delay cells along with every *xp* cell. With
+# buffers alone, hold repair took 11,550 cells, most of them on the short
+# paths from slice status outputs (900 endpoints, down to -176 ps), so the
+# delay cells are freed for it.
+unset_dont_use [get_lib_cells */HB*]
+
+# Hold repair stops with an error once it reaches its buffer limit (20% of
+# the cells), which leaves the misses for the report.
+if {[catch {repair_timing_helper -hold} message]} {
+  utl::warn FLW 953 "hold repair stopped: $message"
+}
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage cts

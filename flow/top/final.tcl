@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# final.tcl : final timing with the SPEF read per corner
+# ---------------------------------------------------------------------------
+
+# The stock report reads the SPEF once for every corner. Read into each
+# corner on its own, hold at the fast corner matches an outside timer.
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+source $::env(TOP_FLOW)/report.tcl
+report_tree final_tree
+report_stage final

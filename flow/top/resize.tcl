@@ -1,0 +1,136 @@
+# ---------------------------------------------------------------------------
+# resize.tcl : spine repeaters at a set spacing
+# ---------------------------------------------------------------------------
+
+# repair_design buffers every long wire at its delay-optimal spacing, about
+# 90 um on the top's wire estimate, whatever the slack. The spine nets are
+# strung with repeaters here instead, every REPEATER_SPACING um along the
+# row, which costs a few percent of their wire delay. repair_design then
+# mends what is left over: slew at weak drivers and the wide nets.
+source $::env(QPC_ROOT)/flow/common/util.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+set block   [ord::get_db_block]
+set spacing [um_to_dbu $::env(REPEATER_SPACING)]
+set cell    $::env(REPEATER_CELL)
+
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Farthest load from x along the row, in the given direction
+proc reach {x loads direction} {
+  set reach 0
+  foreach load $loads {
+    set reach [expr {max($reach, ([lindex $load 0] - $x) * $direction)}]
+  }
+  return $reach
+}
+
+# Strongest of the x2 to x4 twins of a single-drive logic cell
+proc stronger {master} {
+  if {[$master isSequential] || ![regexp {^(.+)x1_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  foreach drive {4 3 2} {
+    set twin [[ord::get_db] findMaster ${base}x${drive}_$flavour]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return ""
+}
+
+# Repeaters from the source at x y towards the loads, which all lie on one
+# side of it. Loads further than the spacing move behind a new repeater,
+# which then takes the place of the source.
+proc string_repeaters {x y loads direction spacing cell} {
+  set count 0
+  if {[reach $x $loads $direction] <= $spacing} {
+    return 0
+  }
+  while 1 {
+    set far {}
+    set far_y 0
+    foreach load $loads {
+      lassign $load load_x load_y pin
+      if {($load_x - $x) * $direction > $spacing} {
+        lappend far $load
+        incr far_y $load_y
+      }
+    }
+    if {![llength $far]} break
+    set x [expr {$x + $direction * $spacing}]
+    set y [expr {($y + $far_y / [llength $far]) / 2}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 2}] \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -buffer_name spine_repeater -net_name spine_net
+    set loads $far
+    incr count
+  }
+  return $count
+}
+
+# Spine nets
+set inserted 0
+set upsized 0
+set nets 0
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [lsearch -nocase [lmap load $loads {[$load getMTerm] getName}] clk] >= 0} continue
+  if {[llength $loads] > 64} {
+    lappend wide [sta::find_pin [$driver getName]]
+    continue
+  }
+  lassign [pin_xy $driver] x y
+  set east {}
+  set west {}
+  foreach load $loads {
+    lassign [pin_xy $load] load_x load_y
+    set pin [sta::find_pin [$load getName]]
+    if {$load_x >= $x} {
+      lappend east [list $load_x $load_y $pin]
+    } else {
+      lappend west [list $load_x $load_y $pin]
+    }
+  }
+  if {max([reach $x $east 1], [reach $x $west -1]) <= $spacing} continue
+
+  # A single-drive cell at the head of a strung net gets a stronger twin
+  set twin [stronger [[$driver getInst] getMaster]]
+  if {$twin ne ""} {
+    [$driver getInst] swapMaster $twin
+    incr upsized
+  }
+
+  set count [expr {[string_repeaters $x $y $east 1 $spacing $cell] +
+                     [string_repeaters $x $y $west -1 $spacing $cell]}]
+  if {$count} {
+    incr nets
+    incr inserted $count
+  }
+}
+utl::info FLW 931 "$inserted repeaters on $nets nets, every $::env(REPEATER_SPACING) um"
+utl::info FLW 932 "$upsized net drivers upsized"
+
+# Wide nets
+# Buffered for slew alone, a register that selects a whole bus (the reorder
+# buffers' head pointers, thousands of loads) gets a chain of 80 buffers and
+# misses by 2.3 ns. These nets get the placer's timing-driven buffer trees.
+foreach pin $wide {
+  rsz::fully_rebuffer $pin
+}
+utl::info FLW 933 "[llength $wide] wide nets rebuffered"
