@@ -22,6 +22,7 @@
     "rtl/top/qpc_fill_link.v",
     "rtl/top/qpc_hash.v",
     "rtl/top/qpc_ingress.v",
+    "rtl/top/qpc_request_queue.v",
     "rtl/top/qpc_return_arbiter.v",
     "rtl/top/qpc_rob.v",
     "rtl/top/qpc_round_robin.v",

@@ -121,6 +121,7 @@ module qpc_top (
   wire          tx_read_accepted;
   wire [2:0]    tx_rob_tail;
   wire          tx_rob_not_full;
+  wire          tx_queue_popped;
   wire [7:0]    tx_slice_valid;
   wire [23:0]   tx_slice_qpn;
   wire          tx_slice_write;
@@ -136,13 +137,24 @@ module qpc_top (
   wire [2:0]    tx_return_sequence;
   wire [255:0]  tx_return_data;
 
+  // Handshake at the port, request queue at the middle
   qpc_ingress u_tx_ingress (
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .core_ready    (core_ready),
+    .core_enable   (core_enable),
+    .sequence_free (tx_rob_not_full),
+    .request_valid (tx_req_valid),
+    .request_ready (tx_req_ready),
+    .request_write (tx_req_write),
+    .read_accepted (tx_read_accepted),
+    .queue_popped  (tx_queue_popped)
+  );
+
+  qpc_request_queue u_tx_request_queue (
     .clk            (clk),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
-    .core_ready     (core_ready),
-    .core_enable    (core_enable),
-    .sequence_free  (tx_rob_not_full),
     .request_valid  (tx_req_valid),
     .request_ready  (tx_req_ready),
     .request_qpn    (tx_req_qpn),
@@ -150,7 +162,7 @@ module qpc_top (
     .request_data   (tx_req_data),
     .request_mask   (tx_req_mask),
     .read_sequence  (tx_rob_tail),
-    .read_accepted  (tx_read_accepted),
+    .popped         (tx_queue_popped),
     .slice_credit   (tx_slice_credit),
     .slice_valid    (tx_slice_valid),
     .slice_qpn      (tx_slice_qpn),
@@ -194,6 +206,7 @@ module qpc_top (
   wire          rx_read_accepted;
   wire [2:0]    rx_rob_tail;
   wire          rx_rob_not_full;
+  wire          rx_queue_popped;
   wire [7:0]    rx_slice_valid;
   wire [23:0]   rx_slice_qpn;
   wire          rx_slice_write;
@@ -209,13 +222,24 @@ module qpc_top (
   wire [2:0]    rx_return_sequence;
   wire [255:0]  rx_return_data;
 
+  // Handshake at the port, request queue at the middle
   qpc_ingress u_rx_ingress (
+    .clk           (clk),
+    .reset_n       (core_reset_n),
+    .core_ready    (core_ready),
+    .core_enable   (core_enable),
+    .sequence_free (rx_rob_not_full),
+    .request_valid (rx_req_valid),
+    .request_ready (rx_req_ready),
+    .request_write (rx_req_write),
+    .read_accepted (rx_read_accepted),
+    .queue_popped  (rx_queue_popped)
+  );
+
+  qpc_request_queue u_rx_request_queue (
     .clk            (clk),
     .reset_n        (core_reset_n),
     .scan_en        (scan_en),
-    .core_ready     (core_ready),
-    .core_enable    (core_enable),
-    .sequence_free  (rx_rob_not_full),
     .request_valid  (rx_req_valid),
     .request_ready  (rx_req_ready),
     .request_qpn    (rx_req_qpn),
@@ -223,7 +247,7 @@ module qpc_top (
     .request_data   (rx_req_data),
     .request_mask   (rx_req_mask),
     .read_sequence  (rx_rob_tail),
-    .read_accepted  (rx_read_accepted),
+    .popped         (rx_queue_popped),
     .slice_credit   (rx_slice_credit),
     .slice_valid    (rx_slice_valid),
     .slice_qpn      (rx_slice_qpn),

@@ -1,2 +1,2 @@
-# reset_xcheck_unreset.sed : drops the reset of the request-register valid
-0,/held_valid <= 1'b0;/s//held_valid <= held_valid;/
+# reset_xcheck_unreset.sed : drops the reset of the request-queue view at the port
+0,/queued <= 2'd0;/s//queued <= queued;/
