@@ -7,11 +7,9 @@ module qpc_fill_link (
   input  wire          reset_n,
   input  wire          scan_en,
   input  wire [7:0]    slice_message_avail,
-  output reg  [7:0]    slice_message_grant,
-  input  wire [7:0]    slice_message_kind,
-  input  wire [191:0]  slice_message_qpn,
-  input  wire [63:0]   slice_message_dirty,
-  input  wire [2047:0] slice_message_data,
+  output reg  [7:0]    slice_message_pick,
+  input  wire [288:0]  west_chain,
+  input  wire [288:0]  east_chain,
   output reg  [7:0]    slice_response_valid,
   output reg  [23:0]   slice_response_qpn,
   output reg  [255:0]  slice_response_data,
@@ -29,11 +27,8 @@ module qpc_fill_link (
 
   wire [7:0]    pending;
   wire [7:0]    pick;
-  wire [2311:0] granted;
-  wire [288:0]  west_half;
-  wire [288:0]  east_half;
   wire          any_pick;
-  wire          any_grant;
+  wire          any_picked;
   wire          middle_clk;
   wire          port_clk;
   wire          response_clk;
@@ -44,6 +39,7 @@ module qpc_fill_link (
   reg           credit_available;
   wire [3:0]    credit_next;
 
+  reg           copied;
   reg           middle_valid;
   reg           middle_kind;
   reg  [23:0]   middle_qpn;
@@ -66,11 +62,6 @@ module qpc_fill_link (
         else
           waiting <= waiting + {2'b00, slice_message_avail[k]} - {2'b00, pick[k]};
       end
-
-      assign granted[289*k +: 289] = {slice_message_kind[k],
-                                      slice_message_qpn[24*k +: 24],
-                                      slice_message_dirty[8*k +: 8],
-                                      slice_message_data[256*k +: 256]} & {289{slice_message_grant[k]}};
     end
   endgenerate
 
@@ -90,7 +81,7 @@ module qpc_fill_link (
     end
   end
 
-  // Grant register, one message per credit
+  // Pick register, one message per credit, copied beside the slices
   qpc_round_robin u_round_robin (
     .clk     (clk),
     .reset_n (reset_n),
@@ -100,32 +91,36 @@ module qpc_fill_link (
 
   always @(posedge clk) begin
     if (!reset_n)
-      slice_message_grant <= 8'h00;
+      slice_message_pick <= 8'h00;
     else
-      slice_message_grant <= pick;
+      slice_message_pick <= pick;
   end
 
-  // Message chains into the middle register
-  assign west_half = granted[288:0] | granted[577:289] | granted[866:578] | granted[1155:867];
-  assign east_half = granted[1444:1156] | granted[1733:1445] | granted[2022:1734] | granted[2311:2023];
-  assign any_grant = |slice_message_grant;
+  // Middle register
+  // The grant copies beside the slices drive the chains one cycle after the
+  // pick register, so the valid and the gate of this register wait for that
+  // cycle too.
+  assign any_picked = |slice_message_pick;
 
   always @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
+      copied       <= 1'b0;
       middle_valid <= 1'b0;
-    else
-      middle_valid <= any_grant;
+    end else begin
+      copied       <= any_picked;
+      middle_valid <= copied;
+    end
   end
 
   qpc_clock_gate u_middle_gate (
     .clk         (clk),
-    .enable      (any_grant),
+    .enable      (copied),
     .test_enable (scan_en),
     .gated_clk   (middle_clk)
   );
 
   always @(posedge middle_clk) begin
-    {middle_kind, middle_qpn, middle_dirty, middle_data} <= west_half | east_half;
+    {middle_kind, middle_qpn, middle_dirty, middle_data} <= west_chain | east_chain;
   end
 
   // Request port register

@@ -9,9 +9,12 @@ module qpc_rob (
   input  wire         allocate,
   output reg  [2:0]   tail,
   output wire         not_full,
-  input  wire         return_valid,
-  input  wire [2:0]   return_sequence,
-  input  wire [255:0] return_data,
+  input  wire         near_valid,
+  input  wire [2:0]   near_sequence,
+  input  wire [255:0] near_data,
+  input  wire         far_valid,
+  input  wire [2:0]   far_sequence,
+  input  wire [255:0] far_data,
   output reg          response_valid,
   output reg  [255:0] response_data
 );
@@ -21,16 +24,19 @@ module qpc_rob (
   reg  [7:0]    entry_full;
   wire [2047:0] entry_data;
   wire          head_full;
-  wire          bypass;
+  wire          near_bypass;
+  wire          far_bypass;
   wire          release_head;
   wire          response_clk;
 
   // Head selection
   // A return for the head can only arrive while the head entry is empty, so
-  // the bypass needs no check of the full flag.
+  // the bypass needs no check of the full flag. The two halves never return
+  // the same tag in one cycle, because a tag is one read in one slice.
   assign head_full    = entry_full[head];
-  assign bypass       = return_valid & (return_sequence == head);
-  assign release_head = head_full | bypass;
+  assign near_bypass  = near_valid & (near_sequence == head);
+  assign far_bypass   = far_valid & (far_sequence == head);
+  assign release_head = head_full | near_bypass | far_bypass;
   assign not_full     = !count[3];
 
   // Pointers and occupancy
@@ -46,17 +52,21 @@ module qpc_rob (
     end
   end
 
-  // Entries
+  // Entries, one write from each half
   genvar k;
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_entry
+      wire         near_written;
+      wire         far_written;
       wire         written;
       wire         at_head;
       wire         entry_clk;
       reg  [255:0] data;
 
-      assign written = return_valid & (return_sequence == k);
-      assign at_head = (head == k);
+      assign near_written = near_valid & (near_sequence == k);
+      assign far_written  = far_valid & (far_sequence == k);
+      assign written      = near_written | far_written;
+      assign at_head      = (head == k);
 
       always @(posedge clk) begin
         if (!reset_n)
@@ -75,7 +85,10 @@ module qpc_rob (
       );
 
       always @(posedge entry_clk) begin
-        data <= return_data;
+        if (near_written)
+          data <= near_data;
+        else
+          data <= far_data;
       end
 
       assign entry_data[256*k +: 256] = data;
@@ -100,8 +113,10 @@ module qpc_rob (
   always @(posedge response_clk) begin
     if (head_full)
       response_data <= entry_data[256*head +: 256];
+    else if (near_bypass)
+      response_data <= near_data;
     else
-      response_data <= return_data;
+      response_data <= far_data;
   end
 
 endmodule

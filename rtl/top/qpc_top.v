@@ -130,12 +130,19 @@ module qpc_top (
   wire [2:0]    tx_slice_sequence;
   wire [7:0]    tx_slice_credit;
   wire [7:0]    tx_slice_avail;
+  wire [7:0]    tx_slice_pick;
   wire [7:0]    tx_slice_grant;
   wire [23:0]   tx_slice_rsp_sequence;
   wire [2047:0] tx_slice_rsp_data;
-  wire          tx_return_valid;
-  wire [2:0]    tx_return_sequence;
-  wire [255:0]  tx_return_data;
+  wire [2071:0] tx_return_chain;
+  wire          tx_west_granted;
+  wire          tx_east_granted;
+  wire          tx_west_valid;
+  wire [2:0]    tx_west_sequence;
+  wire [255:0]  tx_west_data;
+  wire          tx_east_valid;
+  wire [2:0]    tx_east_sequence;
+  wire [255:0]  tx_east_data;
 
   // Handshake at the port, request queue at the middle
   qpc_ingress u_tx_ingress (
@@ -172,31 +179,60 @@ module qpc_top (
     .slice_sequence (tx_slice_sequence)
   );
 
-  qpc_return_arbiter u_tx_return_arbiter (
+  // Return arbiters and return registers, one of each per half row
+  qpc_return_arbiter u_tx_west_arbiter (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .slice_avail (tx_slice_avail[3:0]),
+    .slice_pick  (tx_slice_pick[3:0]),
+    .granted     (tx_west_granted)
+  );
+
+  qpc_return_arbiter u_tx_east_arbiter (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .slice_avail (tx_slice_avail[7:4]),
+    .slice_pick  (tx_slice_pick[7:4]),
+    .granted     (tx_east_granted)
+  );
+
+  qpc_return_register u_tx_west_return (
     .clk             (clk),
     .reset_n         (core_reset_n),
     .scan_en         (scan_en),
-    .slice_avail     (tx_slice_avail),
-    .slice_grant     (tx_slice_grant),
-    .slice_sequence  (tx_slice_rsp_sequence),
-    .slice_data      (tx_slice_rsp_data),
-    .return_valid    (tx_return_valid),
-    .return_sequence (tx_return_sequence),
-    .return_data     (tx_return_data)
+    .granted         (tx_west_granted),
+    .chain           (tx_return_chain[258:0]),
+    .return_valid    (tx_west_valid),
+    .return_sequence (tx_west_sequence),
+    .return_data     (tx_west_data)
+  );
+
+  qpc_return_register u_tx_east_return (
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
+    .granted         (tx_east_granted),
+    .chain           (tx_return_chain[1294:1036]),
+    .return_valid    (tx_east_valid),
+    .return_sequence (tx_east_sequence),
+    .return_data     (tx_east_data)
   );
 
   qpc_rob u_tx_rob (
-    .clk             (clk),
-    .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
-    .allocate        (tx_read_accepted),
-    .tail            (tx_rob_tail),
-    .not_full        (tx_rob_not_full),
-    .return_valid    (tx_return_valid),
-    .return_sequence (tx_return_sequence),
-    .return_data     (tx_return_data),
-    .response_valid  (tx_rsp_valid),
-    .response_data   (tx_rsp_data)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
+    .allocate       (tx_read_accepted),
+    .tail           (tx_rob_tail),
+    .not_full       (tx_rob_not_full),
+    .near_valid     (tx_west_valid),
+    .near_sequence  (tx_west_sequence),
+    .near_data      (tx_west_data),
+    .far_valid      (tx_east_valid),
+    .far_sequence   (tx_east_sequence),
+    .far_data       (tx_east_data),
+    .response_valid (tx_rsp_valid),
+    .response_data  (tx_rsp_data)
   );
 
   // ==========================================================================
@@ -215,12 +251,19 @@ module qpc_top (
   wire [2:0]    rx_slice_sequence;
   wire [7:0]    rx_slice_credit;
   wire [7:0]    rx_slice_avail;
+  wire [7:0]    rx_slice_pick;
   wire [7:0]    rx_slice_grant;
   wire [23:0]   rx_slice_rsp_sequence;
   wire [2047:0] rx_slice_rsp_data;
-  wire          rx_return_valid;
-  wire [2:0]    rx_return_sequence;
-  wire [255:0]  rx_return_data;
+  wire [2071:0] rx_return_chain;
+  wire          rx_west_granted;
+  wire          rx_east_granted;
+  wire          rx_west_valid;
+  wire [2:0]    rx_west_sequence;
+  wire [255:0]  rx_west_data;
+  wire          rx_east_valid;
+  wire [2:0]    rx_east_sequence;
+  wire [255:0]  rx_east_data;
 
   // Handshake at the port, request queue at the middle
   qpc_ingress u_rx_ingress (
@@ -257,31 +300,60 @@ module qpc_top (
     .slice_sequence (rx_slice_sequence)
   );
 
-  qpc_return_arbiter u_rx_return_arbiter (
+  // Return arbiters and return registers, one of each per half row
+  qpc_return_arbiter u_rx_west_arbiter (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .slice_avail (rx_slice_avail[3:0]),
+    .slice_pick  (rx_slice_pick[3:0]),
+    .granted     (rx_west_granted)
+  );
+
+  qpc_return_arbiter u_rx_east_arbiter (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .slice_avail (rx_slice_avail[7:4]),
+    .slice_pick  (rx_slice_pick[7:4]),
+    .granted     (rx_east_granted)
+  );
+
+  qpc_return_register u_rx_west_return (
     .clk             (clk),
     .reset_n         (core_reset_n),
     .scan_en         (scan_en),
-    .slice_avail     (rx_slice_avail),
-    .slice_grant     (rx_slice_grant),
-    .slice_sequence  (rx_slice_rsp_sequence),
-    .slice_data      (rx_slice_rsp_data),
-    .return_valid    (rx_return_valid),
-    .return_sequence (rx_return_sequence),
-    .return_data     (rx_return_data)
+    .granted         (rx_west_granted),
+    .chain           (rx_return_chain[1035:777]),
+    .return_valid    (rx_west_valid),
+    .return_sequence (rx_west_sequence),
+    .return_data     (rx_west_data)
+  );
+
+  qpc_return_register u_rx_east_return (
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
+    .granted         (rx_east_granted),
+    .chain           (rx_return_chain[2071:1813]),
+    .return_valid    (rx_east_valid),
+    .return_sequence (rx_east_sequence),
+    .return_data     (rx_east_data)
   );
 
   qpc_rob u_rx_rob (
-    .clk             (clk),
-    .reset_n         (core_reset_n),
-    .scan_en         (scan_en),
-    .allocate        (rx_read_accepted),
-    .tail            (rx_rob_tail),
-    .not_full        (rx_rob_not_full),
-    .return_valid    (rx_return_valid),
-    .return_sequence (rx_return_sequence),
-    .return_data     (rx_return_data),
-    .response_valid  (rx_rsp_valid),
-    .response_data   (rx_rsp_data)
+    .clk            (clk),
+    .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
+    .allocate       (rx_read_accepted),
+    .tail           (rx_rob_tail),
+    .not_full       (rx_rob_not_full),
+    .near_valid     (rx_east_valid),
+    .near_sequence  (rx_east_sequence),
+    .near_data      (rx_east_data),
+    .far_valid      (rx_west_valid),
+    .far_sequence   (rx_west_sequence),
+    .far_data       (rx_west_data),
+    .response_valid (rx_rsp_valid),
+    .response_data  (rx_rsp_data)
   );
 
   // ==========================================================================
@@ -289,11 +361,13 @@ module qpc_top (
   // ==========================================================================
 
   wire [7:0]    slice_message_avail;
+  wire [7:0]    slice_message_pick;
   wire [7:0]    slice_message_grant;
   wire [7:0]    slice_message_kind;
   wire [191:0]  slice_message_qpn;
   wire [63:0]   slice_message_dirty;
   wire [2047:0] slice_message_data;
+  wire [2311:0] message_chain;
   wire [7:0]    slice_response_valid;
   wire [23:0]   slice_response_qpn;
   wire [255:0]  slice_response_data;
@@ -303,11 +377,9 @@ module qpc_top (
     .reset_n              (core_reset_n),
     .scan_en              (scan_en),
     .slice_message_avail  (slice_message_avail),
-    .slice_message_grant  (slice_message_grant),
-    .slice_message_kind   (slice_message_kind),
-    .slice_message_qpn    (slice_message_qpn),
-    .slice_message_dirty  (slice_message_dirty),
-    .slice_message_data   (slice_message_data),
+    .slice_message_pick   (slice_message_pick),
+    .west_chain           (message_chain[1155:867]),
+    .east_chain           (message_chain[1444:1156]),
     .slice_response_valid (slice_response_valid),
     .slice_response_qpn   (slice_response_qpn),
     .slice_response_data  (slice_response_data),
@@ -321,6 +393,216 @@ module qpc_top (
     .fl_rsp_qpn           (fl_rsp_qpn),
     .fl_rsp_data          (fl_rsp_data),
     .fl_rsp_credit        (fl_rsp_credit)
+  );
+
+  // ==========================================================================
+  // Spine taps, one under each slice
+  // ==========================================================================
+
+  // Each chain runs slice by slice towards the register that collects it:
+  // transmit returns from u_slice3 west to the reorder buffer and from
+  // u_slice7 west to the middle, receive returns from u_slice0 east to the
+  // middle and from u_slice4 east to the reorder buffer, and fill messages
+  // from both ends to the middle.
+
+  qpc_spine_tap u_tap0 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[0]),
+    .tx_grant          (tx_slice_grant[0]),
+    .tx_sequence       (tx_slice_rsp_sequence[2:0]),
+    .tx_data           (tx_slice_rsp_data[255:0]),
+    .tx_chain_in       (tx_return_chain[517:259]),
+    .tx_chain_out      (tx_return_chain[258:0]),
+    .rx_pick           (rx_slice_pick[0]),
+    .rx_grant          (rx_slice_grant[0]),
+    .rx_sequence       (rx_slice_rsp_sequence[2:0]),
+    .rx_data           (rx_slice_rsp_data[255:0]),
+    .rx_chain_in       (259'd0),
+    .rx_chain_out      (rx_return_chain[258:0]),
+    .message_pick      (slice_message_pick[0]),
+    .message_grant     (slice_message_grant[0]),
+    .message_kind      (slice_message_kind[0]),
+    .message_qpn       (slice_message_qpn[23:0]),
+    .message_dirty     (slice_message_dirty[7:0]),
+    .message_data      (slice_message_data[255:0]),
+    .message_chain_in  (289'd0),
+    .message_chain_out (message_chain[288:0])
+  );
+
+  qpc_spine_tap u_tap1 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[1]),
+    .tx_grant          (tx_slice_grant[1]),
+    .tx_sequence       (tx_slice_rsp_sequence[5:3]),
+    .tx_data           (tx_slice_rsp_data[511:256]),
+    .tx_chain_in       (tx_return_chain[776:518]),
+    .tx_chain_out      (tx_return_chain[517:259]),
+    .rx_pick           (rx_slice_pick[1]),
+    .rx_grant          (rx_slice_grant[1]),
+    .rx_sequence       (rx_slice_rsp_sequence[5:3]),
+    .rx_data           (rx_slice_rsp_data[511:256]),
+    .rx_chain_in       (rx_return_chain[258:0]),
+    .rx_chain_out      (rx_return_chain[517:259]),
+    .message_pick      (slice_message_pick[1]),
+    .message_grant     (slice_message_grant[1]),
+    .message_kind      (slice_message_kind[1]),
+    .message_qpn       (slice_message_qpn[47:24]),
+    .message_dirty     (slice_message_dirty[15:8]),
+    .message_data      (slice_message_data[511:256]),
+    .message_chain_in  (message_chain[288:0]),
+    .message_chain_out (message_chain[577:289])
+  );
+
+  qpc_spine_tap u_tap2 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[2]),
+    .tx_grant          (tx_slice_grant[2]),
+    .tx_sequence       (tx_slice_rsp_sequence[8:6]),
+    .tx_data           (tx_slice_rsp_data[767:512]),
+    .tx_chain_in       (tx_return_chain[1035:777]),
+    .tx_chain_out      (tx_return_chain[776:518]),
+    .rx_pick           (rx_slice_pick[2]),
+    .rx_grant          (rx_slice_grant[2]),
+    .rx_sequence       (rx_slice_rsp_sequence[8:6]),
+    .rx_data           (rx_slice_rsp_data[767:512]),
+    .rx_chain_in       (rx_return_chain[517:259]),
+    .rx_chain_out      (rx_return_chain[776:518]),
+    .message_pick      (slice_message_pick[2]),
+    .message_grant     (slice_message_grant[2]),
+    .message_kind      (slice_message_kind[2]),
+    .message_qpn       (slice_message_qpn[71:48]),
+    .message_dirty     (slice_message_dirty[23:16]),
+    .message_data      (slice_message_data[767:512]),
+    .message_chain_in  (message_chain[577:289]),
+    .message_chain_out (message_chain[866:578])
+  );
+
+  qpc_spine_tap u_tap3 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[3]),
+    .tx_grant          (tx_slice_grant[3]),
+    .tx_sequence       (tx_slice_rsp_sequence[11:9]),
+    .tx_data           (tx_slice_rsp_data[1023:768]),
+    .tx_chain_in       (259'd0),
+    .tx_chain_out      (tx_return_chain[1035:777]),
+    .rx_pick           (rx_slice_pick[3]),
+    .rx_grant          (rx_slice_grant[3]),
+    .rx_sequence       (rx_slice_rsp_sequence[11:9]),
+    .rx_data           (rx_slice_rsp_data[1023:768]),
+    .rx_chain_in       (rx_return_chain[776:518]),
+    .rx_chain_out      (rx_return_chain[1035:777]),
+    .message_pick      (slice_message_pick[3]),
+    .message_grant     (slice_message_grant[3]),
+    .message_kind      (slice_message_kind[3]),
+    .message_qpn       (slice_message_qpn[95:72]),
+    .message_dirty     (slice_message_dirty[31:24]),
+    .message_data      (slice_message_data[1023:768]),
+    .message_chain_in  (message_chain[866:578]),
+    .message_chain_out (message_chain[1155:867])
+  );
+
+  qpc_spine_tap u_tap4 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[4]),
+    .tx_grant          (tx_slice_grant[4]),
+    .tx_sequence       (tx_slice_rsp_sequence[14:12]),
+    .tx_data           (tx_slice_rsp_data[1279:1024]),
+    .tx_chain_in       (tx_return_chain[1553:1295]),
+    .tx_chain_out      (tx_return_chain[1294:1036]),
+    .rx_pick           (rx_slice_pick[4]),
+    .rx_grant          (rx_slice_grant[4]),
+    .rx_sequence       (rx_slice_rsp_sequence[14:12]),
+    .rx_data           (rx_slice_rsp_data[1279:1024]),
+    .rx_chain_in       (259'd0),
+    .rx_chain_out      (rx_return_chain[1294:1036]),
+    .message_pick      (slice_message_pick[4]),
+    .message_grant     (slice_message_grant[4]),
+    .message_kind      (slice_message_kind[4]),
+    .message_qpn       (slice_message_qpn[119:96]),
+    .message_dirty     (slice_message_dirty[39:32]),
+    .message_data      (slice_message_data[1279:1024]),
+    .message_chain_in  (message_chain[1733:1445]),
+    .message_chain_out (message_chain[1444:1156])
+  );
+
+  qpc_spine_tap u_tap5 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[5]),
+    .tx_grant          (tx_slice_grant[5]),
+    .tx_sequence       (tx_slice_rsp_sequence[17:15]),
+    .tx_data           (tx_slice_rsp_data[1535:1280]),
+    .tx_chain_in       (tx_return_chain[1812:1554]),
+    .tx_chain_out      (tx_return_chain[1553:1295]),
+    .rx_pick           (rx_slice_pick[5]),
+    .rx_grant          (rx_slice_grant[5]),
+    .rx_sequence       (rx_slice_rsp_sequence[17:15]),
+    .rx_data           (rx_slice_rsp_data[1535:1280]),
+    .rx_chain_in       (rx_return_chain[1294:1036]),
+    .rx_chain_out      (rx_return_chain[1553:1295]),
+    .message_pick      (slice_message_pick[5]),
+    .message_grant     (slice_message_grant[5]),
+    .message_kind      (slice_message_kind[5]),
+    .message_qpn       (slice_message_qpn[143:120]),
+    .message_dirty     (slice_message_dirty[47:40]),
+    .message_data      (slice_message_data[1535:1280]),
+    .message_chain_in  (message_chain[2022:1734]),
+    .message_chain_out (message_chain[1733:1445])
+  );
+
+  qpc_spine_tap u_tap6 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[6]),
+    .tx_grant          (tx_slice_grant[6]),
+    .tx_sequence       (tx_slice_rsp_sequence[20:18]),
+    .tx_data           (tx_slice_rsp_data[1791:1536]),
+    .tx_chain_in       (tx_return_chain[2071:1813]),
+    .tx_chain_out      (tx_return_chain[1812:1554]),
+    .rx_pick           (rx_slice_pick[6]),
+    .rx_grant          (rx_slice_grant[6]),
+    .rx_sequence       (rx_slice_rsp_sequence[20:18]),
+    .rx_data           (rx_slice_rsp_data[1791:1536]),
+    .rx_chain_in       (rx_return_chain[1553:1295]),
+    .rx_chain_out      (rx_return_chain[1812:1554]),
+    .message_pick      (slice_message_pick[6]),
+    .message_grant     (slice_message_grant[6]),
+    .message_kind      (slice_message_kind[6]),
+    .message_qpn       (slice_message_qpn[167:144]),
+    .message_dirty     (slice_message_dirty[55:48]),
+    .message_data      (slice_message_data[1791:1536]),
+    .message_chain_in  (message_chain[2311:2023]),
+    .message_chain_out (message_chain[2022:1734])
+  );
+
+  qpc_spine_tap u_tap7 (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .tx_pick           (tx_slice_pick[7]),
+    .tx_grant          (tx_slice_grant[7]),
+    .tx_sequence       (tx_slice_rsp_sequence[23:21]),
+    .tx_data           (tx_slice_rsp_data[2047:1792]),
+    .tx_chain_in       (259'd0),
+    .tx_chain_out      (tx_return_chain[2071:1813]),
+    .rx_pick           (rx_slice_pick[7]),
+    .rx_grant          (rx_slice_grant[7]),
+    .rx_sequence       (rx_slice_rsp_sequence[23:21]),
+    .rx_data           (rx_slice_rsp_data[2047:1792]),
+    .rx_chain_in       (rx_return_chain[1812:1554]),
+    .rx_chain_out      (rx_return_chain[2071:1813]),
+    .message_pick      (slice_message_pick[7]),
+    .message_grant     (slice_message_grant[7]),
+    .message_kind      (slice_message_kind[7]),
+    .message_qpn       (slice_message_qpn[191:168]),
+    .message_dirty     (slice_message_dirty[63:56]),
+    .message_data      (slice_message_data[2047:1792]),
+    .message_chain_in  (289'd0),
+    .message_chain_out (message_chain[2311:2023])
   );
 
   // ==========================================================================
