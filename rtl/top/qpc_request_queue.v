@@ -23,8 +23,8 @@ module qpc_request_queue (
   output wire [2:0]   slice_sequence
 );
 
-  reg  [1:0]   head;
-  reg  [1:0]   tail;
+  reg  [2:0]   head;
+  reg  [2:0]   tail;
   reg  [1:0]   count;
   reg  [7:0]   credit_available;
   wire [947:0] entries;
@@ -49,7 +49,7 @@ module qpc_request_queue (
 
       qpc_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (request_ready & (tail == k)),
+        .enable      (request_ready & tail[k]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -63,7 +63,8 @@ module qpc_request_queue (
   endgenerate
 
   // Head, broadcast to every slice
-  assign head_entry = head[1] ? entries[947:632] : (head[0] ? entries[631:316] : entries[315:0]);
+  // The pointers are one-hot, so the head is one AND-OR of the entries.
+  assign head_entry = (entries[315:0] & {316{head[0]}}) | (entries[631:316] & {316{head[1]}}) | (entries[947:632] & {316{head[2]}});
   assign head_valid = |count;
 
   assign {slice_qpn, slice_write, slice_data, slice_mask, slice_sequence} = head_entry;
@@ -80,15 +81,15 @@ module qpc_request_queue (
   // Pointers and occupancy
   always @(posedge clk) begin
     if (!reset_n) begin
-      head   <= 2'd0;
-      tail   <= 2'd0;
+      head   <= 3'b001;
+      tail   <= 3'b001;
       count  <= 2'd0;
       popped <= 1'b0;
     end else begin
       if (issue)
-        head <= (head == 2'd2) ? 2'd0 : head + 2'd1;
+        head <= {head[1:0], head[2]};
       if (accept)
-        tail <= (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+        tail <= {tail[1:0], tail[2]};
       count  <= count + {1'b0, accept} - {1'b0, issue};
       popped <= issue;
     end

@@ -85,10 +85,7 @@ module qpc_rob (
       );
 
       always @(posedge entry_clk) begin
-        if (near_written)
-          data <= near_data;
-        else
-          data <= far_data;
+        data <= (near_data & {256{near_written}}) | (far_data & {256{far_written}});
       end
 
       assign entry_data[256*k +: 256] = data;
