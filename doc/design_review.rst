@@ -177,8 +177,9 @@ the same way. The cases and their outcomes are listed in the table below.
      - medium
      - Open. The return arbiter grants from announced responses, so no slot
        is booked, but its round robin lets the younger responses of other
-       slices pass the held one. The bench measures 7 stall cycles for the
-       case. A grant in order of announcement is the intended fix.
+       slices pass the held one. The bench measures 1 stall cycle for the
+       case since each half row has its own arbiter (R19), and 7 before. A
+       grant in order of announcement is the intended fix.
      - ``+test=collide`` (``conflict_stall_cycles``)
    * - R18
      - ``FIELD_OWNER`` has no defined meaning for what is stored.
@@ -196,11 +197,48 @@ the same way. The cases and their outcomes are listed in the table below.
        cycles 4 to 6, more than three legs of 0.7 mm, so no placement of
        the present registers closes it.
      - high
-     - Open. The change under study keeps the hit latency of 7 and the
-       slice ports: the 316-bit request register at the middle, loaded
-       straight from the port in cycle 0, with its control state kept in
-       step at both ends; one return arbiter for each half row with a
-       one-bit grant register beside each slice and two write ports on the
-       reorder buffer; grant copies beside each slice for the fill messages,
-       one cycle longer. It needs its own review before the RTL changes.
-     - runs T1 and T2, flat timing
+     - Fixed in the RTL, placement open. The request queue of three
+       entries and the slice credits stand at the middle, written from the
+       port in cycle 0 (section 5.1). Each half row has its own return
+       arbiter and return register, and a tap under each slice holds the
+       grant copies, the AND gates and one stage of each chain (sections 5.3
+       and 5.4). The hit latency stays at 7 and the slice ports are
+       unchanged, and fill messages leave one cycle later. The review of the
+       change raised nine points, handled as follows.
+
+       1. The star of run T2 would come back if the copies lived in the
+          arbiters. The taps are modules with kept hierarchy, ``u_tap0`` to
+          ``u_tap7``, and each chain runs tap by tap to its register. The
+          flow's regions for the taps are not yet written.
+       2. A near return register at the arbiter loads the outer quarter.
+          It stands beside the reorder buffer, and the wire table counts the
+          quarter cut (2,343 wires, 128.52 um of spine) as well as the middle
+          (2,104).
+       3. An end copy of the credit counters needs the far credit over
+          1.31 mm, 886 ps against 815 (846 on M7). The queue at the middle
+          replaces the copied control state, and no credit runs more than
+          0.7 mm.
+       4. The receive cycle 0 keeps about 71 ps on ideal clocks. The
+          receive queue stands 100 to 150 um east of the middle (section
+          10.2). Its timing on the built clock tree is open.
+       5. Two copies of the control state could part for good. Only the
+          queue holds that state, and the port's count of queued requests is
+          never below the queue's occupancy, so there is no copy to compare.
+       6. The cell count was not set against the limit. The change adds
+          about 11,700 cells of logic and saves about 2,100 repeaters, about
+          65,600 placed cells on the basis of run T2 against a plan of
+          28,000. The trial mapping (28,200 cells) stays under the
+          synthesis bar of 42,000 (section 14).
+       7. The middle register would load an empty chain. The fill link and
+          each return arbiter hold the OR of their pick one cycle late as
+          the valid and gate enable of the register.
+       8. The geometry was 3% short. Section 10.2 and the legs of section
+          5.3 use the floorplan's 174.528 um pitch and the middle at
+          x = 700.9 um.
+       9. Two claims were stale or optimistic. The gain for the removed
+          pointer-rotate path is dropped, and the request valid, hashed after
+          the queue head, takes about 535 ps outside the slice, which is
+          left to budget version 2.
+     - ``make bench`` (every run, ``hit_latency_cycles`` 7,
+       ``lookups_gps`` 1.19), coverage and mutants of the top, ``make
+       check-reset``. Placement and flat timing are open.

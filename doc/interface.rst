@@ -35,6 +35,7 @@ Context line              256 bit    32 byte lanes, 8 fields of 4 bytes
 Queue-pair number         24 bit
 Slices                    8          128 lines per bank, 2 banks
 Read reorder buffer       8          entries per engine, sequence tag 3 bits
+Request queue             3          entries per engine, in the top
 Slice input queue         4          entries per engine, one credit each
 Slice output queue        3          entries per engine
 Write buffer              2          entries per bank (``WRITE_BUFFER_DEPTH``, 2 to 8)
@@ -91,8 +92,9 @@ stay stable until the request is accepted.
 
 * the core is in reset or initialising (section 6);
 * ``CTRL.ENABLE`` is 0 in the core's copy of the configuration;
-* the engine's request register holds a request that cannot be issued in
-  this cycle because its slice has no free input-queue entry;
+* the engine's request queue (3 entries) is full by the count kept at the
+  engine's port, which learns one cycle late that a request has left for its
+  slice;
 * the engine's reorder buffer has no free entry (checked for every request,
   read or write).
 
@@ -411,8 +413,12 @@ Port                  Dir  Width  Description
 ------------------
 
 Every slice output is driven by a register, or by one multiplexer of
-registers under a registered select. Every slice input is driven by
-a register of the top, through at most one gate that decodes the slice.
+registers under a registered select. Every slice input is driven by a
+register of the top. The request fields pass one AND-OR of the top's request
+queue under a registered one-hot head, and ``tx_req_valid`` passes the slice
+hash of the head's queue-pair number and one decode gate. The grants come
+straight from one-bit registers beside the slice, and the other inputs pass at
+most one gate that decodes the slice.
 
 * ``tx_req_valid`` writes the request into the slice's input queue at the
   end of the cycle. The top sends only with a credit. It starts with 4

@@ -28,12 +28,13 @@ each. The two levels are summarised in the table below.
 Level          Instances  Cells (estimate)  Macros                     Signal layers
 =============  =========  ================  =========================  =============
 ``qpc_slice``  8          22,000 each       10 ``fakeregfile_128x64``  M1 to M6
-``qpc_top``    1          25,000 to 30,000  8 slices                   M1 to M7
+``qpc_top``    1          about 39,000      8 slices                   M1 to M7
 =============  =========  ================  =========================  =============
 
 M8 and M9 carry only the top's power grid. Both cell estimates are derived in
 section 14. The top was first estimated at 14,000 cells, a figure that left out
-the spine, and it is corrected after trial synthesis.
+the spine, and it is corrected after trial synthesis and the spine of
+section 10.2.
 
 The RTL is plain Verilog with one module per file. Every macro, clock gate and
 synchroniser is instantiated through a wrapper (``qpc_sram_128x64``,
@@ -45,10 +46,10 @@ synchroniser is instantiated through a wrapper (``qpc_sram_128x64``,
 The functions that map a queue-pair number to a bank, slice, index and tag
 are given in Ifakara-QPC interface, section 7.3. They are used as follows.
 
-* The top computes the slice in the cycle in which it accepts a request
-  (module ``qpc_hash``) and keeps it one-hot beside the request. The slice
-  receives the whole queue-pair number and takes bank, index and tag from it
-  without logic.
+* The top computes the slice of the request at the head of each engine's
+  request queue (module ``qpc_hash``), in the cycle in which it is sent. The
+  slice receives the whole queue-pair number and takes bank, index and tag
+  from it without logic.
 * The bank is the queue-pair parity, and consecutive queue pairs alternate
   banks.
 * The slice hash folds the upper queue-pair bits into the lower three, so
@@ -71,23 +72,25 @@ request is accepted at the port.
 =====  =================  ===================================================
 Cycle  Place              Work
 =====  =================  ===================================================
-0      top, west end      handshake, slice hash, reorder-buffer tail taken
-                          as the sequence tag, request register written
-1      spine              request sent with a credit of its slice and
-                          broadcast, input queue written at the
-                          end of the cycle
+0      west end, middle   handshake at the port, reorder-buffer tail taken
+                          as the sequence tag, request queue at the middle
+                          written straight from the port bus
+1      spine              head of the queue hashed and sent with a credit of
+                          its slice, broadcast at most 0.7 mm, input queue
+                          written at the end of the cycle
 2      slice S1           candidate chosen, conflicts with the other engine
                           resolved, read address of the bank's five macros
 3      slice S2           tag compare, hit decided, write-buffer
                           forwarding, response written into the output
                           queue
-4      spine middle       announce (``tx_rsp_avail``) counted by the return
-                          arbiter, grant register written
-5      spine              head popped from the granted slice through its
-                          half chain into the return register
-6      spine, west end    return register into the reorder buffer, and
-                          straight into the output register when it is the
-                          head
+4      spine, half row    announce (``tx_rsp_avail``) counted by the half
+                          row's return arbiter, grant copy beside the slice
+                          written
+5      spine              head popped from the granted slice through the
+                          taps of its half into the half's return register
+6      spine, west end    both return registers into the reorder buffer, and
+                          straight into the output register when one holds
+                          the head
 7      west port          output register drives ``tx_rsp_valid`` and
                           ``tx_rsp_data``
 =====  =================  ===================================================
@@ -109,9 +112,11 @@ costs cycle 4. In exchange nothing is predicted and no slot is booked, and a
 read held for one cycle delays its engine by one cycle.
 
 The latency therefore equals the limit, and no cycle is left for a timing
-fix. The request broadcast in cycle 1 must close in one cycle (section 10.2),
-and a request register in the spine would break both the latency and the
-credit loop of section 13.1.
+fix. No leg of a wide bus may be longer than about 0.7 mm. The request queue
+therefore stands at the middle and is written from the port in cycle 0, and
+each half row has its own return arbiter and return register (sections 5.1
+and 5.3). A request register in the spine that is loaded from one at the
+port would break both the latency and the credit loop of section 13.1.
 
 4 Slice microarchitecture
 =========================
@@ -150,7 +155,7 @@ of another index, and it would hold the next read of the bank for one cycle.
 
 Each engine has an input queue in each slice with one entry for each credit
 of the top. An entry holds the queue-pair number, the write flag, data, mask
-and sequence tag. The bus arrives late after up to 1.2 mm of wire, so the
+and sequence tag. The bus arrives late after up to 0.7 mm of wire, so the
 free entry at the tail captures the request bus in every cycle, with a clock
 gate enabled from registered state only. ``tx_req_valid`` goes into a single
 register, and the tail advances one cycle later. Each entry's registers sit
@@ -320,25 +325,46 @@ uses the write port, and S1 is held while it runs.
 5 Top microarchitecture
 =======================
 
-5.1 Ingress and credits
------------------------
+5.1 Ingress, request queue and credits
+--------------------------------------
 
 Each engine has an ingress (module ``qpc_ingress``) at its end of the spine,
 the transmit engine's at the west end and the receive engine's at the east
-end. It holds one request register with the one-hot slice of its request, and
-one credit counter for each slice. A read takes the reorder-buffer tail as its
+end, and a request queue (module ``qpc_request_queue``) at the middle. The
+port bus runs straight to the queue, which is written at the end of the cycle
+in which the request is accepted. A read takes the reorder-buffer tail as its
 sequence tag. A write takes no reorder-buffer entry, and its sequence tag is
 not used.
 
-The request in the register is sent to its slice in the first cycle in which
-that slice has a credit. The slice's decoded valid is the AND of the
-register's valid, its one-hot bit and a registered credit-available bit, which
-is registered state through one gate. The credit is taken when the request is
-sent, not at acceptance, and the slice's ``tx_req_credit`` pulse gives it
-back. The port's ready is a function of registered state at the engine's end
+The queue has three entries with one-hot head and tail pointers, and one
+credit counter for each slice. The head is sent to its slice in the first
+cycle in which that slice has a credit. The slice's decoded valid is the AND
+of the queue's valid, the hash of the head's queue-pair number and a
+registered credit-available bit. The credit is taken when the request is sent,
+not at acceptance, and the slice's ``tx_req_credit`` pulse gives it back.
+Requests leave the queue in the order in which they were accepted. The entry
+at the tail loads the port bus in every cycle in which ready is 1, and the
+tail moves on only when valid is 1 as well, so the port's valid reaches the
+pointers but never a clock gate.
+
+The port's ready is a function of registered state at the engine's end
 alone. It is 1 when the ingress's copy of core ready and enable is 1, the
-reorder buffer has a free entry by its registered count, and the request
-register is empty or sends in this cycle.
+reorder buffer has a free entry by its registered count, and the ingress's
+count of queued requests is below three. The count rises with each accept and
+falls with each send, which the queue reports through a register one cycle
+late. It is therefore never below the queue's own occupancy, and ready never
+overfills the queue. A stream of one queue pair into one slice holds one
+request in the queue and two in the count, and the third entry keeps the port
+accepting in every cycle.
+
+The credit counters stand beside the queue because they must see each credit
+pulse in the cycle in which the slice launches it (section 13.1). A copy of
+them at the engine's end, which would keep a single request register there,
+needs the pulse of the far slice over about 1.31 mm in one cycle. Its
+outside part is 617 ps of repeated M6, 70 ps of counter and 31 ps of net
+derate, and with the slice's 168 ps the path needs 886 ps of the 815 ps
+window. M7 has 6% less delay per length when repeated and still needs about
+846 ps. At the middle no credit pulse runs more than 0.7 mm.
 
 The copy is one register in each ingress, loaded with the AND of the
 core-ready register and the core copy of ``CTRL.ENABLE``, which both sit at
@@ -368,7 +394,7 @@ port follows one ``clk`` cycle later, well inside the 200 ns of Ifakara-QPC
 interface, section 3.
 
 No request may be accepted while any register behind the port is in reset,
-because the reset would clear it from the request register and its read
+because the reset would clear it from the request queue and its read
 would never be answered. The copies are therefore reset by the distribution
 register like every other core register of the top, and ready is 0 from edge
 2 of the table in section 7.3, one edge before the slices' registers take
@@ -382,39 +408,92 @@ the slices leave reset one edge after the top, and ready waits for
 
 Each engine has a reorder buffer (module ``qpc_rob``) at its end of the
 spine, with a full flag and 256 data bits for each entry and one output
-register. A response from the return register whose sequence tag is the head
-goes straight into the output register. Any other response is written into its
-entry, and a full head entry is loaded into the output register. An entry is
-freed when it is loaded into the output register, not when it leaves it
-(section 13.2). The entries' data registers sit behind clock gates.
+register. It takes one response from each of its two return registers in a
+cycle. Their sequence tags always differ, because a tag is one read in one
+slice. A response whose sequence tag is the head goes straight into the output
+register. Any other response is written into its entry, which selects between
+the two returns by their decoded tags, and a full head entry is loaded into
+the output register. An entry is freed when it is loaded into the output
+register, not when it leaves it (section 13.2). The entries' data registers
+sit behind clock gates.
 
-5.3 Return arbiter and chains
------------------------------
+5.3 Return arbiters and taps
+----------------------------
 
-Each engine has a return arbiter (module ``qpc_return_arbiter``) at the middle
-of the spine. For each slice it counts the responses that the slice has
-announced and that have not been granted. In each cycle it grants, round robin,
-one slice whose count is not zero, with the announce of the same cycle
-included. The one-hot grant register drives the slices' ``tx_rsp_grant``.
+Each engine has a return arbiter (module ``qpc_return_arbiter``) for each
+half row, ``u_slice0`` to ``u_slice3`` (west) and ``u_slice4`` to
+``u_slice7`` (east), placed at the centre of its half. For each slice it
+counts the responses that the slice has announced and that have not been
+picked. In each cycle it picks, round robin, one slice of its half whose count
+is not zero, with the announce of the same cycle included. The pick is written
+into a one-bit grant copy beside the slice, which drives the slice's
+``tx_rsp_grant``.
 
-In the granted cycle the top ANDs each slice's head with its grant bit and ORs
-the results in two half chains of four slices (``u_slice0`` to ``u_slice3``
-and ``u_slice4`` to ``u_slice7``). The half chains meet in one return register
-at the middle, which feeds the reorder buffer at the engine's end. Only one
-slice drives a chain in a cycle, and no path runs from one slice into another,
-so the far slice's response crosses at most 0.7 mm in one cycle.
+Under each slice stands a tap (module ``qpc_spine_tap``, instances
+``u_tap0`` to ``u_tap7``). It holds the slice's grant copies of both engines
+and of the fill link, the AND of each of the slice's heads with its grant
+copy, and one OR stage of each chain. Each chain runs tap by tap towards the
+register that collects it, as listed in the table below.
+
+========================  ==================  ======================  ============
+Chain                     Taps in order       Register                Place
+========================  ==================  ======================  ============
+transmit, west half       ``u_tap3`` to 0     ``u_tx_west_return``    west end
+transmit, east half       ``u_tap7`` to 4     ``u_tx_east_return``    middle
+receive, west half        ``u_tap0`` to 3     ``u_rx_west_return``    middle
+receive, east half        ``u_tap4`` to 7     ``u_rx_east_return``    east end
+fill messages, west half  ``u_tap0`` to 3     fill-link middle        middle
+fill messages, east half  ``u_tap7`` to 4     fill-link middle        middle
+========================  ==================  ======================  ============
+
+The return registers (module ``qpc_return_register``) of the near half stand
+beside the reorder buffer and those of the far half at the middle. The valid
+and clock gate of each come from a flop in its arbiter that holds the OR of
+the pick one cycle late, the cycle in which the grant copy drives the chain.
+
+The taps keep their hierarchy through synthesis (``keep_hierarchy``), so that
+the flow can place each one under its own slice with a region. When they are
+folded into the top, the placer pulls the gates of every slice to the middle
+and the paths become a star, which is what run T2 placed. Only one slice of a
+half drives a chain in a cycle, and no path runs from one slice into another.
+The legs are listed in the table below, with the distances of the top
+floorplan.
+
+=====  ===============================================  ========
+Cycle  Leg                                              Longest
+=====  ===============================================  ========
+4      announce into the half's arbiter                 0.26 mm
+4      pick into the grant copy beside the slice        0.26 mm
+5      grant copy, AND and chain into its register      0.69 mm
+6      far half's register into the reorder buffer      0.70 mm
+=====  ===============================================  ========
+
+Two responses of one engine can arrive in one cycle, one from each half, and
+the reorder buffer takes both. At most eight reads are outstanding, so the
+entries absorb every burst and no arbiter needs back-pressure. Arbitration is
+round robin inside a half, and the order across slices is left to the
+reorder buffer, as before.
 
 5.4 Fill link
 -------------
 
 The fill link (module ``qpc_fill_link``) sits at the middle of the spine. On
 the request side it counts, for each slice, the messages announced by
-``fl_req_avail`` and not yet granted. It grants one slice a cycle, round robin,
-while a request credit is available, and the grant uses the credit. The
-granted slice's message head passes an AND-OR of the slices, in two half
-chains like the return path, into a middle register and then into the
-``fl_req_*`` port registers. Messages therefore leave in grant order, which is
-the order the CFU serves (Ifakara-QPC interface, section 2.4).
+``fl_req_avail`` and not yet granted. It picks one slice a cycle, round robin,
+while a request credit is available, and the pick uses the credit. The
+one-hot pick register at the middle is copied one cycle later into the grant
+copy of the slice's tap, which drives ``fl_req_grant``. The granted slice's
+message head passes the taps of its half into a middle register and then into
+the ``fl_req_*`` port registers. The middle register's valid and clock gate
+come from a flop that holds the OR of the pick register one cycle late.
+Messages therefore leave in grant order, which is the order the CFU serves
+(Ifakara-QPC interface, section 2.4).
+
+Every message leaves one cycle later than it would with the grant driven from
+the middle, and a request credit comes back after 7 cycles at the earliest
+with no delay in the CFU, which the 8 credits cover at one message a cycle. A
+slice never announces a message between the pick and its grant copy, because
+its message head loads only after ``fl_req_grant``.
 
 On the response side, ``fl_rsp_*`` is captured in a port register together
 with the one-hot slice of its queue-pair number. In the next cycle that
@@ -657,14 +736,14 @@ write-buffer entries               slice     1 a lane     256
 MSHR request and line              slice     2 an MSHR    4
 output-queue entries               slice     1 an entry   6
 message head, fill input register  slice     1 each       2
-request registers                  top       1 each       2
+request-queue entries              top       1 an entry   6
 reorder-buffer entries, output     top       9 an engine  18
-return registers                   top       1 each       2
+return registers                   top       1 each       4
 fill-link middle, port, response   top       1 each       3
 snapshot held and APB copies       top       1 each       2
 =================================  ========  ===========  ===================
 
-A slice has 276 gates and the top 27. The test enable of every gate is
+A slice has 276 gates and the top 33. The test enable of every gate is
 ``scan_en``, and every gated register shifts in ``shift`` mode. The payload
 stages are not gated.
 
@@ -751,42 +830,56 @@ with a short turn to its flop, and other cells may share the band.
 
 The eight slices stand in one row, all unmirrored so that the payload pins of
 one slice face those of the next across the channel. The channels are 12 um
-wide, and the payload crosses them straight. A row of 157 um slices is
-8 x 157 + 7 x 12 = 1,340 um long, and the die is about 1,360 um wide. The
-slices are placed by a script that finds them by query, on a grid common to
-the tracks of the routing layers. Standard-cell rows exist only in the spine.
+wide, and the payload crosses them straight. The slices of 162.648 um stand
+on a pitch of 174.528 um, which gives a row of 1,384 um, a die 1,401.84 um wide
+and the middle at x = 700.9 um. The slices are placed by a script that finds
+them by query, on a grid common to the tracks of the routing layers.
+Standard-cell rows exist only in the spine.
 
 The spine runs along the south side under the row. Its height is set by the
-horizontal wires that cross it, counted in the table below at the cut beside
-the middle block, where they are most.
+horizontal wires that cross it. They are counted in the table below at two
+cuts of the west half, the quarter cut at x = 250 um (inside ``u_slice1``) and
+the cut beside the middle block, with every tap under its slice and every
+return arbiter at the centre of its half. The east half mirrors the counts.
 
-===================================================  =======
-Wires                                                Count
-===================================================  =======
-transmit request bus, valids and credits             324
-receive request bus, valids and credits              324
-west half return chains of both engines              518
-transmit return register to the west reorder buffer  260
-announces and grants of four slices                  16
-west half of the fill message chain, with handshake  297
-fill response to four slices                         284
-counter events of four slices                        24
-configuration and ``init_done``                      12
-total                                                2,059
-===================================================  =======
+==========================================================  =======  ======
+Wires                                                       Quarter  Middle
+==========================================================  =======  ======
+transmit port bus to the queue, ready, tail, send report     319      319
+transmit broadcast from the queue, valids and credits        320      324
+receive broadcast from the queue, valids and credits         320      324
+transmit west return chain                                   259      0
+receive west return chain                                    259      259
+transmit east return register to the west reorder buffer     260      260
+announces, picks and register valids of the west arbiters    9        1
+west fill message chain, announces and picks                 293      297
+fill response                                                282      284
+counter events                                               12       24
+configuration and ``init_done``                              10       12
+total                                                        2,343    2,104
+==========================================================  =======  ======
 
-The horizontal layers M4 and M6 offer 36.5 tracks a micrometre. With half of
-them left to the spine's own cells, repeaters and grid, 2,059 wires need
-113 um, and the floorplan gives the spine 116.64 um (432 rows). The two
-request buses cross the whole row (1.2 mm) and take about 630 M6 tracks with
-LVT repeaters. The return chains, the fill chain and the response broadcast
-cross at most half the row (0.7 mm) and use M4 and M6.
+The quarter cut carries the most, because the near engine's request crosses
+it twice, on the way to the queue and back to the near slices. The horizontal
+layers M4 and M6 offer 36.5 tracks a micrometre. With half of them left to the
+spine's own cells, repeaters and grid, 2,343 wires need 128.4 um, so the spine
+must be 476 rows (128.52 um) high, 44 rows more than the 116.64 um of run T2.
+By the same count the middle cut held 2,059 wires before the request queues
+and taps. Run T2, whose return and fill gates the placer pulled to the middle,
+crossed it with about 4,480.
 
-Transmit ingress and its reorder buffer stand at the west end of the spine,
-receive at the east end, and the return registers, the fill link and the APB
-block in the middle. The engine ports sit at spine height on the west and
-east edges, and the fill link, APB and scan ports on the south edge in the
-middle. The payload ports line up with the pins of the end slices.
+No wide bus runs more than 0.7 mm in one cycle. The port buses, the
+broadcasts, the chains and the fill response use M4 and M6 with repeaters.
+
+The transmit ingress, its reorder buffer and its west return register stand
+at the west end of the spine, and the receive ones at the east end. The
+request queues, the far halves' return registers, the fill link and the APB
+block stand in the middle. The receive queue stands 100 to 150 um east of the
+centre, because the receive port leaves 80 ps less of cycle 0 than the
+transmit port. The return arbiters stand at the centres of their halves, and
+each tap under its own slice. The engine ports sit at spine height on the
+west and east edges, and the fill link, APB and scan ports on the south edge
+in the middle. The payload ports line up with the pins of the end slices.
 
 11 Power grid and IR drop
 =========================
@@ -851,10 +944,12 @@ into one slice, which is the input-queue depth of the interface. This is why
 one queue pair can take a whole port.
 
 Any register added to the loop must grow the input queue and the credits by
-one entry for each cycle that it adds. A request register in the spine, which
-the first plan kept as a fallback for the broadcast, would make the loop five
-cycles and needs five entries and five credits. The fallback is withdrawn, and
-the broadcast is closed by wire planning (section 10.2).
+one entry for each cycle that it adds. A request register in the spine loaded
+from one at the port, which the first plan kept as a fallback for the
+broadcast, would make the loop five cycles and needs five entries and five
+credits. The request queue at the middle is written from the port in cycle 0
+and keeps the credit counters beside it, so the loop stays at four cycles and
+no credit pulse runs more than 0.7 mm (section 5.1).
 
 13.2 Reorder buffer
 -------------------
@@ -913,13 +1008,40 @@ buffers at an average of 0.08 um2, and 276 clock gates, bring the slice to
 about 22,000 cells and 4,500 um2. ``WRITE_BUFFER_DEPTH`` moves the size
 most, by 590 flops and 64 clock gates an entry across both banks.
 
-The top holds about 7,600 flops, of which the reorder buffers take 4,600. Its
-logic is dominated by the spine. The reorder-buffer multiplexers, the AND-OR
-chains of the return and fill paths and the counters take about 8,500 cells,
-and the repeaters of the request buses (1.2 mm) and of the half-row paths
-(0.7 mm), at one every 250 um, take about 11,000. This gives 25,000 to 30,000
-cells, where the first estimate of 14,000 left out the spine. The repeater
-spacing is an assumption, and the placed count replaces it.
+The top holds about 9,400 flops, of which the reorder buffers take 4,600,
+the request queues 1,900 and the return registers 1,040. Its logic is
+dominated by the spine. A trial mapping of the top's RTL onto the kit's RVT
+cells, with the slices as black boxes and without repeaters or timing repair,
+gives 28,200 cells. The taps take 6,500 of them, one AND-OR cell for each bit
+of each chain at each slice, and the second write port of the reorder buffers
+takes 4,100. The same mapping gives 16,500 cells for the previous top, with
+one return arbiter for each engine and the grant registers at the middle.
+
+The repeaters are counted by length at one every 200 um, as listed in the
+table below. Before the change the request buses ran 1.3 mm and the return
+and fill paths ran as stars to the middle. Now the request runs 0.7 mm into
+the queue and 1.4 mm out of it, and the return and fill paths run as chains,
+with the far return registers 0.7 mm from the reorder buffers. Run T2 placed
+12,611 repeaters where this count gives 19,140 for its spine, and the same
+ratio gives about 10,500 for the present spine.
+
+=============  ======  =======
+Paths          Before  Present
+=============  ======  =======
+request buses   4,110    6,620
+return paths    9,050    5,390
+fill messages   4,030    1,990
+fill response   1,950    1,950
+total          19,140   15,950
+=============  ======  =======
+
+This gives about 39,000 cells before timing repair and the clock tree. The
+first estimate of 14,000 left out the spine. The present spine adds about
+11,700 cells of logic and saves about 2,100 repeaters, so on the basis of run
+T2 (56,055 cells) it would place about 65,600. The sign-off limit of 28,000
+planned cells bounds the synthesised netlist at 1.5 times that, 42,000, which
+the trial mapping meets. The placed count is more than twice the plan, and
+the plan must be raised before release.
 
 The main sizes and their margins are collected in the table below.
 
@@ -928,13 +1050,14 @@ Item                             Size                 Margin
 ===============================  ===================  ========================
 read-hit latency                 7 cycles             none (section 3.2)
 credit loop                      4 cycles             none, one entry a cycle
+request queue                    3 entries            none, one request a cycle
 reorder-buffer reuse             7 cycles             one entry
 output-queue occupancy           2 entries            one entry
 slice core                       about 157 x 90 um    52% utilisation at start
 macro channel                    12 um, 308 nets      about 580 vertical tracks
 south pins of a data column      400                  about 470 slots
 payload over the macro row       450 bits             525 M6 tracks less straps
-spine                            2,059 wires          116.64 um for 113 needed
+spine (quarter cut)              2,343 wires          128.52 um for 128.4 needed
 top channels                     12 um                at the limit of 12 um
 static IR drop                   slice 1.0%, top 2%   3% in total
 SLVT share                       at most 35%          counted on each database
