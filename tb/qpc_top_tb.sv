@@ -2407,9 +2407,11 @@ module qpc_top_tb;
     wait_quiet("held write");
   endtask
 
-  // Three reads wait for fills in the next slices, then five read hits of
-  // one line in the slice under test follow. The fills are released a few
-  // cycles apart, starting later in each round.
+  // Three reads wait for fills in the other slices of the half row, then
+  // five read hits of one line in the slice under test follow. The fills
+  // are released a few cycles apart, starting later in each round. Each
+  // half row has its own return arbiter, so only slices of the same half
+  // compete with the slice under test and fill its output queue.
   task automatic output_queue_contention(input int engine, input int slice, input int rounds);
     logic [23:0] line;
     logic [23:0] cold [3];
@@ -2419,7 +2421,7 @@ module qpc_top_tb;
     for (int offset = 0; offset < rounds; offset++) begin
       cfu_hold_fills = 1'b1;
       for (int index = 0; index < 3; index++) begin
-        cold[index] = fresh_qpn((slice + 1 + index) % 8, 78, index % 2);
+        cold[index] = fresh_qpn((slice & 4) | ((slice + 1 + index) % 4), 78, index % 2);
         void'(read_of(engine, cold[index]));
       end
       for (int index = 0; index < 3; index++)
