@@ -42,7 +42,7 @@ in `runs/index.rst`.
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 6454b81 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 6454b81 |
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only coverage`, commit 6454b81 |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only mutants`, commit b76df33 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only mutants`, commit eabacf0 |
 | Slice cells | 22,000 estimated, 44,000 limit | 34,152 placed | S6 placement |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 57,158 placed, 31,641 of them long-wire buffers | later top placement of the last session |
 | Slice utilisation at start | 52% | 52.6% at the floorplan, 53.7% placed | `make check-levels`, `make check-floorplan` |
@@ -69,10 +69,25 @@ in `runs/index.rst`.
 - A read held one cycle by a bank conflict can wait behind younger
   responses of other slices at the return arbiter: 7 stall cycles in the
   bench's case (`conflict_stall_cycles`, review finding R17).
-- Surviving mutants that change nothing at the ports: slice 13 (a
-  write-buffer entry out of reset valid drains during the tag clear), top 92
-  and 104 (repeated captures of held configuration data inside the
-  handshake).
+- Four mutants survive, and none changes a port behaviour that the
+  interface fixes.
+  - Top 9 drops the reset of the receive grant copy beside `u_slice1`. The
+    copy follows the arbiter's pick, which the same reset clears one edge
+    later, and the slice stays in reset until well after the copy is 0.
+  - Top 91 (`!request` stuck at 1 in `qpc_config_sync`) reloads the held
+    configuration while a transfer waits for its acknowledge, so a write
+    made during a core reset reaches the core at its release instead of one
+    transfer (about 60 ns) later, inside the 128-cycle tag clear. Only an
+    APB reset in those 60 ns makes the difference last until the ports are
+    ready, and the interface then allows either value, because the write
+    had less than its 200 ns to reach the core.
+  - Top 103 (`!acknowledge` stuck at 1 in `qpc_config_sync`) makes the core
+    capture in every cycle of a transfer, but the held value does not change
+    while the request is seen, so the core's copy is the same.
+  - Slice 13 (write-buffer entry 0 valid out of reset) drains in the first
+    cycle after reset, when the tag clear owns the write port. The entry
+    lands at the cleared index with its valid bit at 0, and the fill that
+    later makes a line resident there rewrites the whole line and tag word.
 - `signoff/pending` lists every item that a whole `signoff` run fails.
 
 ## Use
