@@ -22,8 +22,9 @@ module qpc_ingress (
   // Core ready and enable, registered at this end
   // The copy keeps the ready port off the wires from the middle of the spine
   // and follows the core state one cycle late. Its reset drops ready on the
-  // same edge as the other core registers of the top.
-  always @(posedge clk) begin
+  // same edge as the other core registers of the top. Keep stops synthesis
+  // from merging it with the other end's copy, which holds the same value.
+  (* keep *) always @(posedge clk) begin
     if (!reset_n)
       local_open <= 1'b0;
     else
