@@ -72,11 +72,17 @@ set budget(payload_in)      {510  5000}
 set budget(payload_out)     {310  5000}
 set budget(scan)            {420  5000}
 
+# Every input is launched by a register, at the top or in the neighbouring
+# slice, whose clock the top balances to this mean. The earliest arrival
+# outside is that register's clock-to-output at the fast corner (an LVT scan
+# flop gives 26.8 ps at its smallest load), less the 5% early derate.
+set input_min 25
+
 # Engine requests from the ends of the spine
 set ports [get_ports {tx_req_valid tx_req_qpn* tx_req_write tx_req_data* tx_req_mask* tx_req_seq*
                       rx_req_valid rx_req_qpn* rx_req_write rx_req_data* rx_req_mask* rx_req_seq*}]
 set_input_delay {*}$outside -max [lindex $budget(request) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {tx_req_credit rx_req_credit}]
 set_output_delay {*}$outside -max [lindex $budget(credit) $shift] $ports
@@ -89,7 +95,7 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {tx_rsp_grant rx_rsp_grant}]
 set_input_delay {*}$outside -max [lindex $budget(grant) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 # Counter events
 set ports [get_ports {tx_hit tx_miss tx_evict rx_hit rx_miss rx_evict}]
@@ -103,16 +109,16 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {fl_req_grant}]
 set_input_delay {*}$outside -max [lindex $budget(grant) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {fl_rsp_valid fl_rsp_qpn* fl_rsp_data*}]
 set_input_delay {*}$outside -max [lindex $budget(fill_response) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 # Configuration, status and reset
 set ports [get_ports {cfg_field_owner*}]
 set_input_delay {*}$outside -max [lindex $budget(configuration) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {init_done}]
 set_output_delay {*}$outside -max [lindex $budget(status) $shift] $ports
@@ -120,12 +126,12 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {rst_n}]
 set_input_delay {*}$outside -max [lindex $budget(reset) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 # Payload bus from and to the neighbouring slices
 set ports [get_ports {pl_in_data* pl_in_side*}]
 set_input_delay {*}$outside -max [lindex $budget(payload_in) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {pl_out_data* pl_out_side*}]
 set_output_delay {*}$outside -max [lindex $budget(payload_out) $shift] $ports
@@ -134,7 +140,7 @@ set_output_delay {*}$outside -min 0 $ports
 # Scan
 set ports [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [lindex $budget(scan) $shift] $ports
-set_input_delay {*}$outside -min 0 $ports
+set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {scan_out*}]
 set_output_delay {*}$outside -max [lindex $budget(scan) $shift] $ports

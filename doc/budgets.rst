@@ -18,8 +18,17 @@ is taken from the placement that is farthest from the other end of the path.
 
 This is version 1, derived from estimates before any flat timing exists. The
 budgets are set in the slice constraints for the functional mode. In the
-shift mode every port has half the 10 ns period. The minimum delay of every
-port is 0 ps, so hold is closed inside the slice without credit from the top.
+shift mode every port has half the 10 ns period.
+
+The minimum delay of every input is 25 ps in both modes. Each input is
+launched by a register, at the top or in the neighbouring slice, whose clock
+the top balances to the slice's mean arrival. The earliest that such a
+register's output can change is its clock-to-output at the fast corner,
+26.8 ps for an LVT scan flop at its smallest load, less the 5% early derate.
+The first placement of the slice used 0 ps. Hold at the inputs then needed
+about 2,500 delay buffers on the input-queue and fill registers, whose
+setup at the slow corner they spent again, since the same wire carries both
+checks. The minimum delay of every output is 0 ps.
 
 The budgets of version 1 are listed in this table (ps, functional mode).
 

@@ -49,7 +49,7 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 [[timing.port]]
 name = ["tx_req_valid", "tx_req_qpn*", "tx_req_write", "tx_req_data*", "tx_req_mask*", "tx_req_seq*", "rx_req_valid", "rx_req_qpn*", "rx_req_write", "rx_req_data*", "rx_req_mask*", "rx_req_seq*"]
 modes = ["func"]
-input_ns = [0.0, 0.685]
+input_ns = [0.025, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -73,7 +73,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["tx_rsp_grant", "rx_rsp_grant", "fl_req_grant"]
 modes = ["func"]
-input_ns = [0.0, 0.59]
+input_ns = [0.025, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -97,7 +97,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fl_rsp_valid", "fl_rsp_qpn*", "fl_rsp_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.635]
+input_ns = [0.025, 0.635]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -105,7 +105,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["cfg_field_owner*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]
+input_ns = [0.025, 0.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -121,7 +121,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.66]
+input_ns = [0.025, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -129,7 +129,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["pl_in_data*", "pl_in_side*"]
 modes = ["func"]
-input_ns = [0.0, 0.51]
+input_ns = [0.025, 0.51]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -141,11 +141,33 @@ output_ns = [0.0, 0.31]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan in func, every port in shift
+# Scan in func
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.025, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clock
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Every port in shift
 [[timing.port]]
 name = ["*"]
-modes = ["func", "shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
