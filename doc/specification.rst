@@ -629,11 +629,15 @@ address path and the write paths pay for it in setup. Delay cells cover what
 remains.
 
 The slice's register tree is built by the flow's tree builder with the
-macro clock pins disconnected. Each macro pair (both banks of one word) is
-then connected through a BUFx16f buffer of its own to the net of the
-register tree whose arrival at the four clock pins comes nearest the
-target. Each clock pin loads its net with 25 fF, so the buffer and its wire
-add about 40 ps and the tap lies one or two levels up the tree.
+macro clock pins disconnected. Each clock pin then gets a BUFx12f buffer of
+its own in the first legal row below the macro row, and both buffers of a
+macro are connected to the net of the register tree whose arrival at the
+macro's clock pins comes nearest the target. The clock pins sit 34 um
+above that row, at the top of the macro, and load their wire with 25 fF
+each, so the buffer and its wire add about 40 ps and the tap lies one or
+two levels up the tree. One buffer for the four pins of a pair was tried
+first: at global route its wire ran on M3 and added 124 ps with 285 ps of
+slew at the slow corner.
 
 Before the tree is built, every clock gate is cloned once for each 20 um
 square that holds its flops, and each clone stands beside its flops. A
@@ -830,11 +834,14 @@ with a short turn to its flop, and other cells may share the band.
 
 The eight slices stand in one row, all unmirrored so that the payload pins of
 one slice face those of the next across the channel. The channels are 12 um
-wide, and the payload crosses them straight. The slices of 162.648 um stand
-on a pitch of 174.528 um, which gives a row of 1,384 um, a die 1,401.84 um wide
-and the middle at x = 700.9 um. The slices are placed by a script that finds
-them by query, on a grid common to the tracks of the routing layers.
-Standard-cell rows exist only in the spine.
+wide at most, and the payload crosses them straight. The slices of
+166.536 um stand on a pitch of 177.984 um (11.448 um channels, the step of
+the vertical track grid below 12 um), which gives a row of 1,412.4 um, a die
+of 1,431.36 x 227.88 um and the middle at x = 715.7 um. The slices are placed
+by a script that finds them by query, on a grid common to the tracks of the
+routing layers. Standard-cell rows exist only in the spine, and they stop
+one macro halo (2.16 um) below the slice row across the whole width, because
+row pieces left in the gaps between slices get no strap.
 
 The spine runs along the south side under the row. Its height is set by the
 horizontal wires that cross it. They are counted in the table below at two
@@ -877,7 +884,29 @@ request queues, the far halves' return registers, the fill link and the APB
 block stand in the middle. The receive queue stands 100 to 150 um east of the
 centre, because the receive port leaves 80 ps less of cycle 0 than the
 transmit port. The return arbiters stand at the centres of their halves, and
-each tap under its own slice. The engine ports sit at spine height on the
+each tap under its own slice.
+
+The flow holds these places with regions, which are listed in the table
+below. An exclusive region admits only its members. An inclusive one
+admits other cells too, because the port buffers and the buses to the
+middle pass through it.
+
+=====================  ==========  ==========================================
+Region                 Kind        Place
+=====================  ==========  ==========================================
+``spine_middle``       exclusive   100 um wide at the centre: fill link,
+                                   transmit request queue, far return
+                                   registers
+``receive_queue``      exclusive   60 um wide, centred 125 um east of the
+                                   centre
+``west_end``           inclusive   the first 70 um: transmit ingress, reorder
+                                   buffer and west return register
+``east_end``           inclusive   the last 70 um: the receive ones
+``tap0`` to ``tap7``   inclusive   the top 21.6 um of the rows under each
+                                   slice, to the middle of each channel
+=====================  ==========  ==========================================
+
+The engine ports sit at spine height on the
 west and east edges, and the fill link, APB and scan ports on the south edge
 in the middle. The payload ports line up with the pins of the end slices.
 

@@ -123,3 +123,14 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # about 50 iterations a minute against 4,200 failing endpoints. Repair is
 # left to the clock-tree stage and to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_pre.tcl
+
+# The first pass took 42 minutes on ten threads and left 14,794 violations,
+# and the second ran longer than the first. Routing stops after three
+# passes, so that the layout reaches GDS and sign-off in one working day;
+# the violations left stand in the sign-off's pending list.
+export DETAILED_ROUTE_END_ITERATION = 3
+
+# Hold left after the tree (inputs and macro write pins) is repaired on the
+# routed layout with extracted parasitics, by eco.tcl.
+export ECO_HOLD_MARGIN = 2

@@ -65,50 +65,47 @@ proc tap_arrival {net} {
 # Macro clock drivers
 # ===========================================================================
 
-# Each macro pair (bank 0 and bank 1 of one word) is hung on the tap whose
-# arrival at its clock pins comes nearest the target, directly or through a
-# buffer of its own below the pins. Both clock pins of a macro share it.
+# Each clock pin gets a buffer of its own right below the macro row, where
+# the channel's first legal rows begin. The pins sit at the top of the
+# macro, 34 um above that row, and one buffer for the four pins of a pair
+# left 124 ps of wire delay and 285 ps of slew at global route. Both pins
+# of a macro share the tap whose arrival at the pins comes nearest the
+# target.
 set macro_net [$block findNet macro_clock]
-set groups {}
+set macros {}
 foreach iterm [$macro_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if {![regexp {_(data[0-3]|tag)([./]|$)} $name -> word]} { error "macro_clock: macro $name has no word" }
-  dict lappend groups $word $iterm
+  dict lappend macros [[$iterm getInst] getName] $iterm
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 
-dict for {word iterms} $groups {
-  set x 0
-  set y 0
+dict for {name iterms} $macros {
+  set macro [$block findInst $name]
+  set macro_bottom [[$macro getBBox] yMin]
+  set short [string map {. _ / _} $name]
   set pins {}
+  set inputs {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found px py
-    incr x $px
-    incr y $py
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-
-  set net [odb::dbNet_create $block macro_clock_$word]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$word]
-  $buffer setLocation $x [expr {$y - 4 * $row_height}]
-  $buffer setPlacementStatus PLACED
-  foreach iterm $iterms {
+    set pin_name [[$iterm getMTerm] getName]
+    set net [odb::dbNet_create $block macro_clock_${short}_$pin_name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_${short}_$pin_name]
+    $buffer setLocation $px [expr {$macro_bottom - 2 * $row_height}]
+    $buffer setPlacementStatus PLACED
     $iterm disconnect
     $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    lappend inputs [$buffer findITerm A]
+    lappend pins [get_pins $name/$pin_name]
   }
-  [$buffer findITerm Y] connect $net
-  set input [$buffer findITerm A]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
 
   # Candidates: taps whose arrival plus the buffer and its wire (about
-  # 40 ps with 25 fF on each clock pin) comes nearest the target, with 1 ps
-  # counted for each 2 um to the pins. A tap loaded with the pins directly
-  # came out more than 100 ps late on every try, so the buffer stays.
+  # 40 ps) comes nearest the target, with 1 ps counted for each 2 um to the
+  # pins
   set candidates {}
   foreach tap $taps {
     set arrival [tap_arrival $tap]
@@ -119,24 +116,24 @@ dict for {word iterms} $groups {
     set distance [dbu_to_um [expr {abs($tx - $x) + abs($ty - $y)}]]
     lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap]
   }
-  if {![llength $candidates]} { error "macro_clock: no tap for the $word macros" }
+  if {![llength $candidates]} { error "macro_clock: no tap for $name" }
 
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
     lassign $candidate score tap
-    $input connect $tap
+    foreach input $inputs { $input connect $tap }
     estimate_parasitics -placement
     set arrival 0.0
     foreach pin $pins { set arrival [expr {$arrival + [pin_arrival $pin] / [llength $pins]}] }
     set error [expr {abs($arrival - $target)}]
-    puts [format "macro_clock: %-5s tried %s, tap %.1f ps, pins %.1f ps" $word [$tap getName] [tap_arrival $tap] $arrival]
+    puts [format "macro_clock: %-24s tried %s, tap %.1f ps, pins %.1f ps" $name [$tap getName] [tap_arrival $tap] $arrival]
     if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $arrival] }
-    $input disconnect
+    foreach input $inputs { $input disconnect }
   }
 
   lassign $best error tap arrival
-  $input connect $tap
-  puts [format "macro_clock: %-5s macros on %s, arrival %.1f ps" $word [$tap getName] $arrival]
+  foreach input $inputs { $input connect $tap }
+  puts [format "macro_clock: %-24s on %s, arrival %.1f ps" $name [$tap getName] $arrival]
 }
 odb::dbNet_destroy $macro_net
 estimate_parasitics -placement
