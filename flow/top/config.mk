@@ -59,19 +59,26 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Die: eight slices of 162.648 um on a 174.528 um pitch (11.88 um channels,
-# the track grid's step below 12 um) make a 1384.34 um row, with about 8.7 um
-# at each end. Height: 1.08 um margin, 116.81 um spine, 92.88 um slice row,
-# 1.08 um margin, on whole rows of 0.27 um.
-export DIE_AREA           = 0 0 1401.84 211.95
-export CORE_AREA          = 1.08 1.08 1400.76 210.87
-export SPINE_HEIGHT       = 116.64
+# Die: eight slices of 166.536 um on a 177.984 um pitch (11.448 um
+# channels, the step of the vertical track grid below 12 um) make a
+# 1412.42 um row, with about 8.4 um at each end. Height: 1.08 um margin,
+# 128.52 um spine (the wire count at its quarter cuts, in the
+# specification), 97.2 um slice row, 1.08 um margin.
+export DIE_AREA           = 0 0 1431.36 227.88
+export CORE_AREA          = 1.08 1.08 1430.28 226.80
+export SPINE_HEIGHT       = 128.52
 export SLICE_CHANNEL      = 12.0
 export MACRO_ROWS_HALO_X  = 2.16
 export MACRO_ROWS_HALO_Y  = 2.16
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export MIDDLE_FENCE_WIDTH = 100
-export MIDDLE_FENCE_CELLS = u_tx_return_arbiter.* u_rx_return_arbiter.* u_fill_link.*
+export MIDDLE_FENCE_CELLS = u_fill_link.* u_tx_request_queue.* u_tx_east_return.* u_rx_west_return.*
+export RECEIVE_QUEUE_CELLS  = u_rx_request_queue.*
+export RECEIVE_QUEUE_OFFSET = 125
+export TAP_BAND_HEIGHT      = 21.6
+export END_FENCE_WIDTH      = 70
+export WEST_END_CELLS       = u_tx_ingress.* u_tx_rob.* u_tx_west_return.*
+export EAST_END_CELLS       = u_rx_ingress.* u_rx_rob.* u_rx_east_return.*
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_EXCLUDE_PATTERNS = *sync_stage*
 export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
@@ -87,7 +94,12 @@ export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
 export PLACE_DENSITY          = 0.30
-export GPL_TIMING_DRIVEN      = 1
+
+# The timing-driven placer's trial buffering stopped on a port buffer of the
+# request bus (RSZ-2008, no wire step options) once that bus ran from the
+# port to the queue at the middle. The fences and tap bands fix where the
+# spine's logic goes, so the placer minimises wire length only.
+export GPL_TIMING_DRIVEN      = 0
 
 # Routability-driven placement did not converge on the sparse spine, so
 # congestion is judged at global route instead.

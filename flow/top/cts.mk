@@ -4,8 +4,8 @@
 
 # The flops of one gated branch spread over up to 400 um of the spine. With
 # clusters of 20 sinks and 40 um, leaves drove 75 fF and 3,950 clock pins
-# had over 60 ps of slew at the slow corner; the tool's own clustering
-# leaves 190, none over 130 ps.
+# had over 60 ps of slew at the slow corner. With the tool's own clustering
+# 188 do, none over 130 ps.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # The port budgets follow the built tree, so repair runs after the SDC has

@@ -114,9 +114,9 @@ report_tree cts_tree
 repair_timing_helper -setup
 
 # The platform bars the HB delay cells along with every *xp* cell. With
-# buffers alone, hold repair took 11,550 cells, most of them on the short
-# paths from slice status outputs (900 endpoints, down to -176 ps), so the
-# delay cells are freed for it.
+# buffers alone, hold repair took 11,550 cells, 900 of its endpoints being
+# short paths from slice status outputs that missed by up to 176 ps, so the
+# delay cells are freed for it (5,050 cells).
 unset_dont_use [get_lib_cells */HB*]
 
 # Hold repair stops with an error once it reaches its buffer limit (20% of

@@ -2,8 +2,8 @@
 # final.tcl : final timing with the SPEF read per corner
 # ---------------------------------------------------------------------------
 
-# The stock report reads the SPEF once for every corner. Read into each
-# corner on its own, hold at the fast corner matches an outside timer.
+# The stock report reads the SPEF once for all corners. It is read into
+# each corner as well, as sign-off reads it, before the summaries.
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 

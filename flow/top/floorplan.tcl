@@ -90,25 +90,77 @@ set half   [expr {round($::env(MIDDLE_FENCE_WIDTH) * $dbu / 2) / $site_w * $site
 set west   [expr {[$core xMin] + ($middle - $half - [$core xMin]) / $site_w * $site_w}]
 set low    [expr {[$core yMin] + (10 * $dbu + $row_h - 1) / $row_h * $row_h}]
 set high   [expr {[$core yMin] + ($spine_top - 30 * $dbu - [$core yMin]) / $row_h * $row_h}]
-set region [odb::dbRegion_create $block spine_middle]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $west $low [expr {$west + 2 * $half}] $high
-set group [odb::dbGroup_create $region spine_middle]
-set members 0
-foreach inst [$block getInsts] {
-  if {[matches_any [$inst getName] $::env(MIDDLE_FENCE_CELLS)]} {
-    $group addInst $inst
-    incr members
+proc fence {name type box patterns} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[matches_any [$inst getName] $patterns]} {
+      $group addInst $inst
+      incr members
+    }
   }
+  utl::info FLW 904 "$members cells in $name"
 }
-utl::info FLW 904 "$members cells in the middle fence"
+
+fence spine_middle EXCLUSIVE [list $west $low [expr {$west + 2 * $half}] $high] $::env(MIDDLE_FENCE_CELLS)
+
+# The receive engine's port delay is 80 ps longer than the transmit
+# engine's, so its request queue stands east of the middle. Its cycle-0 leg
+# from the east port then gets the margin back, and its broadcast to the
+# west end stays under 0.8 mm.
+set queue_half [expr {round(30 * $dbu) / $site_w * $site_w}]
+set queue_x    [expr {$middle + round($::env(RECEIVE_QUEUE_OFFSET) * $dbu)}]
+set queue_x    [expr {[$core xMin] + ($queue_x - $queue_half - [$core xMin]) / $site_w * $site_w}]
+fence receive_queue EXCLUSIVE [list $queue_x $low [expr {$queue_x + 2 * $queue_half}] $high] $::env(RECEIVE_QUEUE_CELLS)
+
+# Each engine's ingress, reorder buffer and near-half return register stand
+# at its end of the spine, beside its ports. Placed freely they drifted
+# towards the middle, and the port valid reached the reorder buffer's count
+# 1.2 ns after the edge. Port buffers and the buses to the middle pass
+# through these bands, so they admit other cells.
+set end_w [expr {round($::env(END_FENCE_WIDTH) * $dbu) / $site_w * $site_w}]
+fence west_end INCLUSIVE [list [$core xMin] $low [expr {[$core xMin] + $end_w}] $high] $::env(WEST_END_CELLS)
+fence east_end INCLUSIVE [list [expr {[$core xMax] - $end_w}] $low [$core xMax] $high] $::env(EAST_END_CELLS)
+
+# ---------------------------------------------------------------------------
+# Taps under their slices
+# ---------------------------------------------------------------------------
+
+# Each tap takes the responses and fill message from its slice's lower edge
+# and passes the return and message chains on to the next tap. Held in a
+# band right below its slice, the chains pass each point of the spine once.
+# The band admits other cells too, since the request buses reach the same
+# pins.
+set band [expr {round($::env(TAP_BAND_HEIGHT) * $dbu) / $row_h * $row_h}]
+set band_top [expr {[$core yMin] + ($spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - [$core yMin]) / $row_h * $row_h}]
+# Neighbouring bands meet in the middle of each channel, and the end bands
+# reach the core's edges, so that the legaliser finds a legal site for
+# every tap cell.
+set gap    [expr {($pitch - $slice_w) / 2 / $site_w * $site_w}]
+set number 0
+foreach inst $slices {
+  lassign [$inst getLocation] slice_x
+  set west [expr {$number == 0 ? [$core xMin] : $slice_x - $gap}]
+  set east [expr {$number == 7 ? [$core xMax] : $slice_x + $slice_w + $gap}]
+  set box  [list $west [expr {$band_top - $band}] $east $band_top]
+  fence tap$number INCLUSIVE $box [list u_tap$number/* u_tap$number.*]
+  incr number
+}
 
 # ---------------------------------------------------------------------------
 # Standard-cell rows only in the spine
 # ---------------------------------------------------------------------------
 
+# The rows stop one macro halo below the slice row across the whole width.
+# Cut only under the slices, they left short pieces in the gaps between
+# slices whose rails no strap reaches (PDN-0179).
+set row_limit [expr {$spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] > $spine_top} {
+  if {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] > $row_limit} {
     odb::dbRow_destroy $row
   }
 }

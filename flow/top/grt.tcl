@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# grt.tcl : global route summary and congestion picture
+# grt.tcl : global route timing and cell summary
 # ---------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/report.tcl

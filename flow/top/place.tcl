@@ -4,7 +4,9 @@
 
 # Repair buffers join no group, and the legaliser cannot push those that
 # land inside the middle fence far enough out. Each one inside a fence joins
-# it, since it serves the logic there.
+# it, since it serves the logic there. The legaliser keeps every region to
+# its group's members, inclusive ones too, so port buffers and repeaters in
+# the end bands and tap bands join them in the same way.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
@@ -22,4 +24,23 @@ foreach region [$block getRegions] {
     }
   }
   utl::info FLW 921 "$joined cells joined [$region getName]"
+}
+
+# Tap cells that global placement left outside their band are moved to its
+# nearest edge, so that the legaliser keeps them inside.
+foreach region [$block getRegions] {
+  if {[$region getRegionType] ne "INCLUSIVE"} continue
+  set box [lindex [$region getBoundaries] 0]
+  set moved 0
+  foreach inst [[lindex [$region getGroups] 0] getInsts] {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set x_in [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set y_in [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+    if {$x_in != $x || $y_in != $y} {
+      $inst setLocation $x_in $y_in
+      incr moved
+    }
+  }
+  utl::info FLW 922 "$moved cells moved into [$region getName]"
 }

@@ -16,6 +16,38 @@ set block   [ord::get_db_block]
 set spacing [um_to_dbu $::env(REPEATER_SPACING)]
 set cell    $::env(REPEATER_CELL)
 
+# ===========================================================================
+# Port buffers at their pins
+# ===========================================================================
+
+# The placer pulls each port buffer towards its logic, which left up to
+# 600 um of unbuffered wire between a buffer and its pin (477 ps at the
+# ready ports). Each one is moved to its pin, so that the long wire lies
+# behind the buffer, where the repeaters below reach it.
+# The payload pins sit beside the slice row, above the last row. Their
+# buffers stay where the placer put them, since moved to the rows' edge they
+# piled up beyond the legaliser's reach.
+set rows_top 0
+foreach row [$block getRows] {
+  set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}]
+}
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] >= $rows_top} continue
+  set master [$inst getMaster]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), $rows_top - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 930 "$moved port buffers moved to their pins"
+
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -5,9 +5,8 @@
 # write_abstract_lef covers each occupied layer of the slice with one block,
 # which also covers the signal pins on the slice's edges, so the router
 # finds no access point (DRT-0073). The block is redrawn as a core and a
-# ring along the edges, and the ring leaves a notch at each pin: the pin's
-# width plus a spacing on each side, from outside the edge to a spacing
-# beyond the pin's inner end.
+# ring along the edges, and the ring leaves a notch at each pin, as wide as
+# the pin plus a spacing on each side and as deep as the ring.
 
 set ::slice_access_ring    0.3
 set ::slice_access_spacing 0.1
