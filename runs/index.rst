@@ -13,8 +13,9 @@ Each run of the flow that decided something is listed in the table below.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
 gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
 Clock-tree runs give setup after repair and hold at the fast corner after
-repair, both with estimated parasitics. Overflow and DRC are left blank where
-the run did not reach them.
+repair, both with estimated parasitics. S7 gives the sign-off's figures on
+the routed layout with extracted parasitics. Overflow and DRC are left blank
+where the run did not reach them.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +109,50 @@ the run did not reach them.
      - -
      -
      - ``t1_top_first_placement.rst``
+   * - T2
+     - top
+     - e8fdfe2
+     - global route (first route kept)
+     - -1,229.1
+     - -2,690.1
+     - -69.8 ps, -18.7 ns
+     - 3,998,792
+     - -
+     - 56,055 own
+     - ``t2_top_route.rst``
+   * - T3
+     - top
+     - 0ef35a6
+     - placement (ideal clocks, before repair)
+     - -598.0
+     - -122.6
+     -
+     -
+     - -
+     -
+     - ``t3_top_spine.rst``
+   * - T3b
+     - top
+     - e498f95
+     - placement (ideal clocks, before repair), trial global route
+     - -616.5
+     - -199.8
+     -
+     - 1,308,817 (trial)
+     - -
+     -
+     - ``t3_top_spine.rst``
+   * - S7
+     - slice
+     - 13d2391
+     - GDS
+     - -107.6
+     - -29.3
+     - -31.9 ps (SS), -21.0 ps (FF)
+     - 0 (global route)
+     - 27 rule violations, 5 shorts (sign-off's routing check)
+     - 40,484
+     - ``s7_slice_route.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

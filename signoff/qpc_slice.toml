@@ -32,6 +32,17 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.v"]
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# The top sends a fill response only to the slice that these three bits of
+# the queue-pair number select, so the slice never reads them.
+[[allow]]
+what = "unread_input"
+names = ["fl_rsp_qpn[1]", "fl_rsp_qpn[2]", "fl_rsp_qpn[3]"]
+reason = "slice-select bits of the fill response's queue-pair number, fixed by the slice that receives it"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

@@ -126,9 +126,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_pre.tcl
 
 # The first pass took 42 minutes on ten threads and left 14,794 violations,
-# and the second ran longer than the first. Routing stops after three
-# passes, so that the layout reaches GDS and sign-off in one working day;
-# the violations left stand in the sign-off's pending list.
+# the second 65 minutes (1,823 left) and the third 50 (1,154 left). Routing
+# stops after the fourth pass (passes 0 to 3), so that the layout reaches
+# GDS and sign-off in one working day; the violations left stand in the
+# sign-off's pending list.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # Hold left after the tree (inputs and macro write pins) is repaired on the

@@ -15,60 +15,73 @@ evictions over a credit link to the context fetch unit, and holds an APB3
 register block on its own clock. A 1,088-bit payload bus of the packet path
 passes through every slice with one register stage.
 
-![Placed slice: macros blue, flip-flops green, other cells grey](doc/figures/qpc_slice_placed.png)
+![Routed slice: macros blue, flip-flops green, other cells and fill grey](doc/figures/qpc_slice_final.png)
 
-The picture is the placed slice of run S4 (RTL of commit e6fdb08, flow of
-commit 374c6d8), drawn by `scripts/layout_picture.py` from the placement
-DEF. The ten macros stand in
-five pairs along the north edge, each pair facing its routing channel.
+The picture is the routed slice of run S7 (RTL of commit 13d2391, flow of
+commit 9c45a84), drawn by `scripts/layout_picture.py` from its final DEF.
+The ten macros stand in five pairs along the north edge, each pair facing
+its routing channel.
 
 ## Status
 
-The design is not signed off, and no whole `signoff` run has been made at
-either level yet, because neither level has a routed database. Both levels
-exist at full size from RTL to placement. The slice also has its clock tree
-and a global route without overflow, but its detailed routing was stopped
-after the first pass (17,308 violations in 55 minutes, run S6c), and the top
-has a clock tree and a trial global route. The figures below name the run that made them, and the runs are listed
-in `runs/index.rst`.
+The design is not signed off. The slice has been taken to GDS (run S7) and
+through one whole `signoff` run, whose misses stand in `signoff/pending`
+with their figures. The top has the restructured spine of review finding
+R19 in its RTL and has been placed with it (run T3b), but it has no clock
+tree, route or GDS on that RTL yet, so no whole `signoff` run of the top and
+no flat timing exist. The RTL is not frozen. The figures below name the run
+that made them, and the runs are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
-| Core clock, slice after the clock tree | WNS at least 0 | -3.6 ps after repair (estimated parasitics) | S6c |
-| Hold at FF, slice | slack at least 0 | -43.9 ps, TNS -57.7 ns after repair: inputs captured by gated registers and macro write pins | S6c |
-| Top spine paths at placement | WNS no worse than -42 ps | -580.1 ps (T1); the paths need the RTL change of review finding R19 | T1 |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 6454b81 |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 6454b81 |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 6454b81 |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only coverage`, commit 6454b81 |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only mutants`, commit eabacf0 |
-| Slice cells | 22,000 estimated, 44,000 limit | 34,152 placed | S6 placement |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 57,158 placed, 31,641 of them long-wire buffers | later top placement of the last session |
-| Slice utilisation at start | 52% | 52.6% at the floorplan, 53.7% placed | `make check-levels`, `make check-floorplan` |
-| SLVT share | at most 35% | slice 12.1% placed | `make check-floorplan` |
-| Slice global route | no overflow | 0 | S6c |
-| Slice detailed route | no violation | 17,308 after the first pass, stopped | S6c |
+| Core clock, routed slice | setup slack at least 0 at SS | -107.6 ps, 1,272 endpoints (tag macro read into the miss registers) | S7, `signoff` |
+| Hold, routed slice | slack at least 0 at every corner | -31.9 ps at SS, -21.0 ps at FF: input-queue data registers against the 25 ps input minimum | S7, `signoff` |
+| Top spine paths at placement | WNS no worse than -42 ps | -616.5 ps before repair (ready copy to the middle request queue) | T3b |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit e498f95 |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit e498f95 |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit e498f95 |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | CI, commit b51e0b9 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | CI, commit b51e0b9 |
+| Slice cells | 22,000 estimated, 44,000 limit | 40,484 routed, taps and fill aside | S7 final database |
+| Top cells (own) | 14,000 estimated, 28,000 limit | not counted on the new spine; about 65,600 projected from a trial mapping of 28,170 cells | specification, section 14 |
+| Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels` |
+| SLVT share | at most 35% | slice 11.5% of those 40,484 cells (counted on the S7 final database; `make check-levels` also needs the top's final database and was not run) | S7 |
+| Slice routing | no overflow, no violation | global route 0 overflow; 45 violations left after four detailed-route passes | S7 |
+| Static IR drop, slice | 1.0% | S7_IR | S7, `signoff` |
+| DRC and LVS, slice | clean | S7_DRCLVS | S7, `signoff` |
+| Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S7 netlist |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
-| Static IR drop, DRC, LVS, flat timing, scan shift on the final netlists | | not run: no routed database | |
+| Flat timing | | not run: the top has no routed database | |
 
 ## Open items
 
-- The top's spine paths (request broadcast, return chain, fill-message
-  chain) cross up to 1.4 mm in one cycle and miss by up to 580 ps at
-  placement. The change under study is review finding R19 in
-  `doc/design_review.rst`. The RTL is therefore not frozen.
-- Hold in the slice: the inputs captured by gated registers need more delay
-  at FF than their setup at SS allows under the version-1 budgets and the 5%
-  derates on the whole clock latency (run S6). Clock gates split by 10 um
-  squares tightened the middle 80% of register arrivals to 9 ps in a trial
-  tree, which is the next slice tree. The macro write pins still need delay
-  cells, by an ECO on the routed database.
-- The top's own placed cells (57,158) are twice the 28,000 of the limits,
-  most of them long-wire buffers.
-- A read held one cycle by a bank conflict can wait behind younger
-  responses of other slices at the return arbiter: 7 stall cycles in the
-  bench's case (`conflict_stall_cycles`, review finding R17).
+- The routed slice misses setup by 107.6 ps at SS on the read of the tag
+  macro into the miss registers, and 132 response outputs miss their
+  600 ps budget by up to 17 ps (S7). Hold misses by up to 32 ps on the
+  input-queue data registers: the registers that capture the inputs are
+  clocked up to 33 ps after the reference register at the fast corner, so
+  the 25 ps minimum input delay of budget version 1 does not cover them,
+  and delay there spends the inputs' setup. Budget version 2, from flat
+  timing, and the tree are the two ways out.
+- The scan-enable pins of the cloned clock gates have up to 569 ps of slew
+  (527 pins over the 320 ps limit), because the clones are made after
+  placement's repair, and the eight `scan_out` ports are driven straight by
+  the last flop of their chain. Both need repair in the flow.
+- Two shorts in the slice's LVS come from the 45 routing violations left
+  after four detailed-route passes.
+- A hold ECO on the routed slice (`flow/slice/eco.tcl`) is chained in
+  `make slice-route` but was run only on a copy of the S7 route, not on the
+  database that `signoff` judged.
+- The top's spine RTL is new. Its placement (T3b) misses by 616.5 ps before
+  any repair, and its trial global route still overflows by 1.31 M track
+  units, against 4.0 M on the old spine. One reset distribution register
+  drives the whole top, and the payload buffers crowd the die's margins.
+  The top has no clock tree, route or GDS on this RTL.
+- The top's own cells are projected at about 65,600, over the 28,000 of the
+  limits.
+- Flat timing across the eight slices, slice budget version 2, the top's
+  `signoff` run and the RTL freeze are still to come.
 - Four mutants survive, and none changes a port behaviour that the
   interface fixes.
   - Top 9 drops the reset of the receive grant copy beside `u_slice1`. The
