@@ -26,7 +26,7 @@ SLICE_IN_FLOORPLAN := flow/slice/floorplan.tcl flow/slice/macro_place.tcl flow/s
                       flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl flow/common/util.tcl
 SLICE_IN_PLACE     := flow/slice/place.tcl flow/common/scan_stitch.tcl
 SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/macro_clock.tcl
-SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl flow/slice/eco.tcl
+SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl
 SLICE_IN_FINAL     :=
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check
@@ -54,10 +54,6 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice-rout
 	$(SLICE_ORFS) do-5_1_grt
 	$(SLICE_ORFS) NUM_CORES=10 do-5_2_route
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_3_route_before_eco.odb
-	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/5_route.odb
-	cp $(SLICE_RESULTS)/5_4_eco.sdc $(SLICE_RESULTS)/5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice-final,$(SLICE_IN_FINAL))
 	$(SLICE_ORFS) do-finish

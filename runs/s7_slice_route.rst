@@ -136,13 +136,16 @@ eight chains of 1,042 or 1,043 flops and no scan flop off a chain.
 6 Hold ECO
 ==========
 
-``flow/slice/eco.tcl`` was run on a copy of the routed database. With
-extracted parasitics and the budgets read again, hold repair found 1,864
-endpoints under its 2 ps margin, inserted 250 buffers (468 cells in all)
-and stopped at -32.1 ps on the input-queue data registers, where more
-delay would break setup (RSZ-0064). Its incremental detailed route had not
-finished when the session's runs stopped, so its result is not part of
-the database above.
+A hold ECO script (commit 9c45a84, since taken out of the flow) was run on
+a copy of the routed database. With extracted parasitics and the budgets
+read again, hold repair found 1,864 endpoints under its 2 ps margin,
+inserted 250 buffers (468 cells in all) and stopped at -32.1 ps on the
+input-queue data registers, where more delay would break setup (RSZ-0064).
+Its incremental detailed route, after the fill cells had been removed and
+the touched nets' wires destroyed, reported 694,081 violations at 30% of
+its first pass, so the routing of the whole block had been lost, and it
+was stopped. The script left the flow. An ECO on the routed slice needs
+the fill and the untouched wiring kept intact, as the next attempt.
 
 7 Not run
 =========

@@ -131,7 +131,3 @@ export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_pre.tcl
 # GDS and sign-off in one working day; the violations left stand in the
 # sign-off's pending list.
 export DETAILED_ROUTE_END_ITERATION = 3
-
-# Hold left after the tree (inputs and macro write pins) is repaired on the
-# routed layout with extracted parasitics, by eco.tcl.
-export ECO_HOLD_MARGIN = 2

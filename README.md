@@ -48,8 +48,8 @@ that made them, and the runs are listed in `runs/index.rst`.
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels` |
 | SLVT share | at most 35% | slice 11.5% of those 40,484 cells (counted on the S7 final database; `make check-levels` also needs the top's final database and was not run) | S7 |
 | Slice routing | no overflow, no violation | global route 0 overflow; 45 violations left after four detailed-route passes | S7 |
-| Static IR drop, slice | 1.0% | S7_IR | S7, `signoff` |
-| DRC and LVS, slice | clean | S7_DRCLVS | S7, `signoff` |
+| Static IR drop, slice | 1.0% | 1.16% on VDD, 1.14% on VSS, worst at the macros | S7, `signoff` |
+| DRC and LVS, slice | clean | DRC: 2 M4 spacing markers; LVS: 2 shorts, both at routing violations | S7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S7 netlist |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
 | Flat timing | | not run: the top has no routed database | |
@@ -70,9 +70,10 @@ that made them, and the runs are listed in `runs/index.rst`.
   the last flop of their chain. Both need repair in the flow.
 - Two shorts in the slice's LVS come from the 45 routing violations left
   after four detailed-route passes.
-- A hold ECO on the routed slice (`flow/slice/eco.tcl`) is chained in
-  `make slice-route` but was run only on a copy of the S7 route, not on the
-  database that `signoff` judged.
+- A first hold ECO on a copy of the routed slice lost the block's routing
+  in its incremental detailed route (694,081 violations at 30% of the first
+  pass) and was taken out of the flow (run S7, section 6). No ECO stage
+  exists yet.
 - The top's spine RTL is new. Its placement (T3b) misses by 616.5 ps before
   any repair, and its trial global route still overflows by 1.31 M track
   units, against 4.0 M on the old spine. One reset distribution register
