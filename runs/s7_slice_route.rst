@@ -125,6 +125,12 @@ structure     ``fl_rsp_qpn[3:1]`` unread (listed under ``[[allow]]`` since
               the one that these bits select)
 ============  ==============================================================
 
+The checks sdc, constrained, exceptions, clocks, levels, goals, faults and
+record were still running, after 45 minutes, when the session's work
+stopped, so their results are not known. The other checks passed: lock,
+design, placement, size, grid, crossings, equiv, macros, bench, coverage,
+parasitics, corners, rtl, power, mutants and gatesim.
+
 The scan-enable slew comes from the clock-gate clones of the tree stage,
 which are connected to ``scan_en`` after placement's repair has buffered
 that net. The ``scan_out`` ports are driven by the last flop of each chain,

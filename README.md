@@ -25,8 +25,10 @@ its routing channel.
 ## Status
 
 The design is not signed off. The slice has been taken to GDS (run S7) and
-through one whole `signoff` run, whose misses stand in `signoff/pending`
-with their figures. The top has the restructured spine of review finding
+through a whole `signoff` run, whose misses stand in `signoff/pending` with
+their figures. Eight of its checks (sdc, constrained, exceptions, clocks,
+levels, goals, faults, record) had not reported when the session's work
+stopped, so they have no rows there yet. The top has the restructured spine of review finding
 R19 in its RTL and has been placed with it (run T3b), but it has no clock
 tree, route or GDS on that RTL yet, so no whole `signoff` run of the top and
 no flat timing exist. The RTL is not frozen. The figures below name the run
