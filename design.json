@@ -23,6 +23,7 @@
     "rtl/top/qpc_hash.v",
     "rtl/top/qpc_ingress.v",
     "rtl/top/qpc_request_queue.v",
+    "rtl/top/qpc_reset_copy.v",
     "rtl/top/qpc_return_arbiter.v",
     "rtl/top/qpc_return_register.v",
     "rtl/top/qpc_rob.v",

@@ -39,10 +39,14 @@
       "rtl/top/qpc_fill_link.v",
       "rtl/top/qpc_hash.v",
       "rtl/top/qpc_ingress.v",
+      "rtl/top/qpc_request_queue.v",
+      "rtl/top/qpc_reset_copy.v",
       "rtl/top/qpc_return_arbiter.v",
+      "rtl/top/qpc_return_register.v",
       "rtl/top/qpc_rob.v",
       "rtl/top/qpc_round_robin.v",
       "rtl/top/qpc_snapshot_sync.v",
+      "rtl/top/qpc_spine_tap.v",
       "rtl/top/qpc_top.v",
       "tb/qpc_tb_pkg.sv",
       "tb/qpc_top_tb.sv"

@@ -109,5 +109,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   drive_port $scan_out $previous
+
+  # A port that was tied in the RTL has no output buffer, so the last flop
+  # would drive the pin and the wire to it. It gets one beside that flop.
+  if {[$scan_out getNet] eq $previous} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+    $scan_out disconnect
+    $scan_out connect $port_net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    global_connect
+  }
   puts "Scan chain $chain: [llength $order] flops"
 }

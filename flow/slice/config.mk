@@ -60,6 +60,7 @@ export SCAN_ENABLE_PORT       = scan_en
 export SCAN_IN_PORT           = scan_in
 export SCAN_OUT_PORT          = scan_out
 export SCAN_CHAIN_COUNT       = 8
+export SCAN_OUT_BUFFER        = BUFx4_ASAP7_75t_R
 export SCAN_EXCLUDE_PATTERNS  = *sync_stage*
 export POST_FLOORPLAN_TCL     = $(COMMON_DIR)/scan_swap.tcl
 

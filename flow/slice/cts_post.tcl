@@ -16,6 +16,10 @@ set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 estimate_parasitics -placement
 
+# The tree builder clones clock gates after placement's repair, and the
+# clones' test enables hang unbuffered on scan_en (569 ps of slew in S7).
+repair_design
+
 # Setup first, then hold. The hold repair may need more buffers than the
 # default fifth of the design: every input has a zero minimum delay against
 # the mean clock arrival, and the macro inputs need 55 ps at every corner.

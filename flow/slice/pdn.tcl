@@ -34,4 +34,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+
+# Each macro draws its current through the M4 strips of its supply pins.
+# With only the core's two M5 pairs over it, they ran up to 4 um along the
+# strips, and the macros had the worst drop of the block (1.16% in S7).
+# Straps every 1.08 um over the macro take the core's place there.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

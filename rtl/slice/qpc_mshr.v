@@ -113,6 +113,8 @@ module qpc_mshr (
   end
 
   // Write data, replaced by the fill data for a read
+  // The select is the registered state and not allocate, whose miss decision
+  // arrives late. Allocate needs an idle register, so the two never meet.
   wire data_clk;
   wire fill_read = fill_match & !write;
 
@@ -124,6 +126,6 @@ module qpc_mshr (
   );
 
   always @(posedge data_clk)
-    data <= allocate ? request_data : fill_data;
+    data <= waiting ? fill_data : request_data;
 
 endmodule

@@ -9,6 +9,7 @@
 module qpc_spine_tap (
   input  wire         clk,
   input  wire         reset_n,
+  output reg          slice_reset_n,
 
   input  wire         tx_pick,
   output reg          tx_grant,
@@ -34,11 +35,18 @@ module qpc_spine_tap (
   output wire [288:0] message_chain_out
 );
 
+  // Reset copy for this slice and its grant copies
+  // It loads the synchronizer's output on the same edge as the other copies
+  // of the top.
+  (* keep *) always @(posedge clk) begin
+    slice_reset_n <= reset_n;
+  end
+
   // Grant copies
   // They are reset with the rest of the top, so the slice sees its grants
   // low through its own reset one edge later.
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!slice_reset_n) begin
       tx_grant      <= 1'b0;
       rx_grant      <= 1'b0;
       message_grant <= 1'b0;

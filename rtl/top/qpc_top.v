@@ -60,7 +60,6 @@ module qpc_top (
   // ==========================================================================
 
   wire          core_reset_sync_n;
-  reg           core_reset_n;
   wire          apb_reset_n;
   wire [7:0]    slice_init_done;
   wire          config_received;
@@ -72,10 +71,49 @@ module qpc_top (
     .sync_rst_n  (core_reset_sync_n)
   );
 
-  // Distribution register, drives the spine and every slice
-  always @(posedge clk) begin
-    core_reset_n <= core_reset_sync_n;
-  end
+  // Distribution registers, one for each region of the spine
+  // Each tap holds the copy for its slice.
+  wire          reset_west_n;
+  wire          reset_east_n;
+  wire          reset_middle_n;
+  wire          reset_receive_n;
+  wire [3:0]    reset_arbiter_n;
+  wire [7:0]    slice_reset_n;
+
+  qpc_reset_copy u_reset_west (
+    .clk         (clk),
+    .reset_in_n  (core_reset_sync_n),
+    .reset_out_n (reset_west_n)
+  );
+
+  qpc_reset_copy u_reset_east (
+    .clk         (clk),
+    .reset_in_n  (core_reset_sync_n),
+    .reset_out_n (reset_east_n)
+  );
+
+  qpc_reset_copy u_reset_middle (
+    .clk         (clk),
+    .reset_in_n  (core_reset_sync_n),
+    .reset_out_n (reset_middle_n)
+  );
+
+  qpc_reset_copy u_reset_receive (
+    .clk         (clk),
+    .reset_in_n  (core_reset_sync_n),
+    .reset_out_n (reset_receive_n)
+  );
+
+  genvar arbiter;
+  generate
+    for (arbiter = 0; arbiter < 4; arbiter = arbiter + 1) begin : g_arbiter_reset
+      qpc_reset_copy u_reset_arbiter (
+        .clk         (clk),
+        .reset_in_n  (core_reset_sync_n),
+        .reset_out_n (reset_arbiter_n[arbiter])
+      );
+    end
+  endgenerate
 
   qpc_reset_sync u_apb_reset_sync (
     .clk         (pclk),
@@ -85,7 +123,7 @@ module qpc_top (
 
   // Tags cleared and configuration received
   always @(posedge clk) begin
-    if (!core_reset_n)
+    if (!reset_middle_n)
       core_ready <= 1'b0;
     else
       core_ready <= (&slice_init_done) & config_received;
@@ -108,7 +146,7 @@ module qpc_top (
     .apb_field_owner  (apb_field_owner),
     .config_sent      (config_sent),
     .clk              (clk),
-    .core_reset_n     (core_reset_n),
+    .core_reset_n     (reset_middle_n),
     .core_enable      (core_enable),
     .core_field_owner (core_field_owner),
     .config_received  (config_received)
@@ -147,7 +185,7 @@ module qpc_top (
   // Handshake at the port, request queue at the middle
   qpc_ingress u_tx_ingress (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (reset_west_n),
     .core_ready    (core_ready),
     .core_enable   (core_enable),
     .sequence_free (tx_rob_not_full),
@@ -160,7 +198,7 @@ module qpc_top (
 
   qpc_request_queue u_tx_request_queue (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (reset_middle_n),
     .scan_en        (scan_en),
     .request_valid  (tx_req_valid),
     .request_ready  (tx_req_ready),
@@ -182,7 +220,7 @@ module qpc_top (
   // Return arbiters and return registers, one of each per half row
   qpc_return_arbiter u_tx_west_arbiter (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (reset_arbiter_n[0]),
     .slice_avail (tx_slice_avail[3:0]),
     .slice_pick  (tx_slice_pick[3:0]),
     .granted     (tx_west_granted)
@@ -190,7 +228,7 @@ module qpc_top (
 
   qpc_return_arbiter u_tx_east_arbiter (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (reset_arbiter_n[1]),
     .slice_avail (tx_slice_avail[7:4]),
     .slice_pick  (tx_slice_pick[7:4]),
     .granted     (tx_east_granted)
@@ -198,7 +236,7 @@ module qpc_top (
 
   qpc_return_register u_tx_west_return (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (reset_west_n),
     .scan_en         (scan_en),
     .granted         (tx_west_granted),
     .chain           (tx_return_chain[258:0]),
@@ -209,7 +247,7 @@ module qpc_top (
 
   qpc_return_register u_tx_east_return (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (reset_middle_n),
     .scan_en         (scan_en),
     .granted         (tx_east_granted),
     .chain           (tx_return_chain[1294:1036]),
@@ -220,7 +258,7 @@ module qpc_top (
 
   qpc_rob u_tx_rob (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (reset_west_n),
     .scan_en        (scan_en),
     .allocate       (tx_read_accepted),
     .tail           (tx_rob_tail),
@@ -268,7 +306,7 @@ module qpc_top (
   // Handshake at the port, request queue at the middle
   qpc_ingress u_rx_ingress (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (reset_east_n),
     .core_ready    (core_ready),
     .core_enable   (core_enable),
     .sequence_free (rx_rob_not_full),
@@ -281,7 +319,7 @@ module qpc_top (
 
   qpc_request_queue u_rx_request_queue (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (reset_receive_n),
     .scan_en        (scan_en),
     .request_valid  (rx_req_valid),
     .request_ready  (rx_req_ready),
@@ -303,7 +341,7 @@ module qpc_top (
   // Return arbiters and return registers, one of each per half row
   qpc_return_arbiter u_rx_west_arbiter (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (reset_arbiter_n[2]),
     .slice_avail (rx_slice_avail[3:0]),
     .slice_pick  (rx_slice_pick[3:0]),
     .granted     (rx_west_granted)
@@ -311,7 +349,7 @@ module qpc_top (
 
   qpc_return_arbiter u_rx_east_arbiter (
     .clk         (clk),
-    .reset_n     (core_reset_n),
+    .reset_n     (reset_arbiter_n[3]),
     .slice_avail (rx_slice_avail[7:4]),
     .slice_pick  (rx_slice_pick[7:4]),
     .granted     (rx_east_granted)
@@ -319,7 +357,7 @@ module qpc_top (
 
   qpc_return_register u_rx_west_return (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (reset_middle_n),
     .scan_en         (scan_en),
     .granted         (rx_west_granted),
     .chain           (rx_return_chain[1035:777]),
@@ -330,7 +368,7 @@ module qpc_top (
 
   qpc_return_register u_rx_east_return (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (reset_east_n),
     .scan_en         (scan_en),
     .granted         (rx_east_granted),
     .chain           (rx_return_chain[2071:1813]),
@@ -341,7 +379,7 @@ module qpc_top (
 
   qpc_rob u_rx_rob (
     .clk            (clk),
-    .reset_n        (core_reset_n),
+    .reset_n        (reset_east_n),
     .scan_en        (scan_en),
     .allocate       (rx_read_accepted),
     .tail           (rx_rob_tail),
@@ -374,7 +412,7 @@ module qpc_top (
 
   qpc_fill_link u_fill_link (
     .clk                  (clk),
-    .reset_n              (core_reset_n),
+    .reset_n              (reset_middle_n),
     .scan_en              (scan_en),
     .slice_message_avail  (slice_message_avail),
     .slice_message_pick   (slice_message_pick),
@@ -407,7 +445,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap0 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[0]),
     .tx_pick           (tx_slice_pick[0]),
     .tx_grant          (tx_slice_grant[0]),
     .tx_sequence       (tx_slice_rsp_sequence[2:0]),
@@ -432,7 +471,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap1 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[1]),
     .tx_pick           (tx_slice_pick[1]),
     .tx_grant          (tx_slice_grant[1]),
     .tx_sequence       (tx_slice_rsp_sequence[5:3]),
@@ -457,7 +497,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap2 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[2]),
     .tx_pick           (tx_slice_pick[2]),
     .tx_grant          (tx_slice_grant[2]),
     .tx_sequence       (tx_slice_rsp_sequence[8:6]),
@@ -482,7 +523,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap3 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[3]),
     .tx_pick           (tx_slice_pick[3]),
     .tx_grant          (tx_slice_grant[3]),
     .tx_sequence       (tx_slice_rsp_sequence[11:9]),
@@ -507,7 +549,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap4 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[4]),
     .tx_pick           (tx_slice_pick[4]),
     .tx_grant          (tx_slice_grant[4]),
     .tx_sequence       (tx_slice_rsp_sequence[14:12]),
@@ -532,7 +575,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap5 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[5]),
     .tx_pick           (tx_slice_pick[5]),
     .tx_grant          (tx_slice_grant[5]),
     .tx_sequence       (tx_slice_rsp_sequence[17:15]),
@@ -557,7 +601,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap6 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[6]),
     .tx_pick           (tx_slice_pick[6]),
     .tx_grant          (tx_slice_grant[6]),
     .tx_sequence       (tx_slice_rsp_sequence[20:18]),
@@ -582,7 +627,8 @@ module qpc_top (
 
   qpc_spine_tap u_tap7 (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (core_reset_sync_n),
+    .slice_reset_n     (slice_reset_n[7]),
     .tx_pick           (tx_slice_pick[7]),
     .tx_grant          (tx_slice_grant[7]),
     .tx_sequence       (tx_slice_rsp_sequence[23:21]),
@@ -622,7 +668,7 @@ module qpc_top (
 
   qpc_counters u_counters (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (reset_middle_n),
     .slice_events ({rx_slice_evict, rx_slice_miss, rx_slice_hit, tx_slice_evict, tx_slice_miss, tx_slice_hit}),
     .counters     (core_counters)
   );
@@ -634,7 +680,7 @@ module qpc_top (
     .busy          (snapshot_busy),
     .apb_counters  (apb_counters),
     .clk           (clk),
-    .core_reset_n  (core_reset_n),
+    .core_reset_n  (reset_middle_n),
     .scan_en       (scan_en),
     .core_counters (core_counters)
   );
@@ -673,7 +719,7 @@ module qpc_top (
 
   qpc_slice u_slice0 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:0]),
     .scan_out        (scan_link[7:0]),
@@ -724,7 +770,7 @@ module qpc_top (
 
   qpc_slice u_slice1 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[7:0]),
     .scan_out        (scan_link[15:8]),
@@ -775,7 +821,7 @@ module qpc_top (
 
   qpc_slice u_slice2 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[15:8]),
     .scan_out        (scan_link[23:16]),
@@ -826,7 +872,7 @@ module qpc_top (
 
   qpc_slice u_slice3 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[23:16]),
     .scan_out        (scan_link[31:24]),
@@ -877,7 +923,7 @@ module qpc_top (
 
   qpc_slice u_slice4 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[31:24]),
     .scan_out        (scan_link[39:32]),
@@ -928,7 +974,7 @@ module qpc_top (
 
   qpc_slice u_slice5 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[5]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[39:32]),
     .scan_out        (scan_link[47:40]),
@@ -979,7 +1025,7 @@ module qpc_top (
 
   qpc_slice u_slice6 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[6]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[47:40]),
     .scan_out        (scan_link[55:48]),
@@ -1030,7 +1076,7 @@ module qpc_top (
 
   qpc_slice u_slice7 (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (slice_reset_n[7]),
     .scan_en         (scan_en),
     .scan_in         (scan_link[55:48]),
     .scan_out        (scan_out[7:0]),
