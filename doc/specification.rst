@@ -396,7 +396,7 @@ interface, section 3.
 No request may be accepted while any register behind the port is in reset,
 because the reset would clear it from the request queue and its read
 would never be answered. The copies are therefore reset by the distribution
-register like every other core register of the top, and ready is 0 from edge
+registers like every other core register of the top, and ready is 0 from edge
 2 of the table in section 7.3, one edge before the slices' registers take
 the reset. A copy without a reset, loaded only from the core-ready register,
 would hold ready for one more edge and must not be used. After the release
@@ -651,8 +651,13 @@ slow corner. Sinks are clustered in groups of at most 16 within 25 um.
 -------------------
 
 ``rst_n`` enters ``qpc_reset_sync`` on ``clk``, which asserts asynchronously
-and releases after two edges. One distribution register in the top follows
-it and drives the top's core logic and every slice's ``rst_n``. Each slice
+and releases after two edges. The distribution register that follows it
+is copied once for each region of the spine (``qpc_reset_copy``): one at
+each end, one at the middle, one beside the receive request queue, one for
+each return arbiter, and one in each tap, which drives its slice's
+``rst_n``. All copies load the synchroniser's output on the same edge, so
+the top leaves reset as if from one register, and no reset wire runs
+further than from the synchroniser to a copy in one cycle. Each slice
 registers ``rst_n`` once more and resets its logic from that copy.
 ``presetn`` enters a second ``qpc_reset_sync`` on ``pclk``, which resets the
 APB logic and drives ``apb_pready`` low. Only the two synchronisers reset
@@ -689,7 +694,7 @@ the assertion.
 ====  ========================================================================
 Edge  Step
 ====  ========================================================================
-1     the distribution register in the top takes the reset
+1     the distribution registers in the top take the reset
 2     the top's core registers, the ready copies of both ingresses among
       them, and the slices' reset registers take it, so ready, response
       valid, fill-link valid and credit outputs are 0

@@ -2,6 +2,10 @@
 // qpc_ingress.v : request handshake at the engine's end of the spine
 // ---------------------------------------------------------------------------
 
+// The hierarchy is kept so that synthesis cannot share this end's handshake
+// gates with the equal ones of the request queue at the middle of the
+// spine. Shared, the port valid ran to the middle and back (T4).
+(* keep_hierarchy *)
 module qpc_ingress (
   input  wire       clk,
   input  wire       reset_n,

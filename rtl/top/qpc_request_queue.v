@@ -28,6 +28,7 @@ module qpc_request_queue (
   reg  [1:0]   count;
   reg  [7:0]   credit_available;
   wire [947:0] entries;
+  wire [23:0]  selects;
   wire [315:0] head_entry;
   wire [7:0]   head_select;
   wire         head_valid;
@@ -59,6 +60,12 @@ module qpc_request_queue (
       end
 
       assign entries[316*k +: 316] = entry;
+
+      // Slice select of the entry, ready before it reaches the head
+      qpc_hash u_hash (
+        .qpn          (entry[315:292]),
+        .slice_select (selects[8*k +: 8])
+      );
     end
   endgenerate
 
@@ -69,10 +76,9 @@ module qpc_request_queue (
 
   assign {slice_qpn, slice_write, slice_data, slice_mask, slice_sequence} = head_entry;
 
-  qpc_hash u_hash (
-    .qpn          (slice_qpn),
-    .slice_select (head_select)
-  );
+  // Each entry hashes its own number, so the broadcast valid waits only for
+  // the head pointer and not for the hash behind the 316-bit head select.
+  assign head_select = (selects[7:0] & {8{head[0]}}) | (selects[15:8] & {8{head[1]}}) | (selects[23:16] & {8{head[2]}});
 
   // Broadcast valid, one decode gate per slice after the hash
   assign slice_valid = {8{head_valid}} & head_select & credit_available;
