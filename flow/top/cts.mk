@@ -17,3 +17,8 @@ export TOP_SDC                = $(QPC_ROOT)/constraints/qpc_top.sdc
 
 # Repair margins, clock tree and global route
 export HOLD_SLACK_MARGIN      = 10
+
+# Mean internal clock delay of the slice from its timing views (S7: 178 to
+# 266 ps at the slow corner, 117 to 172 ps at the fast one). The slice pins
+# are clocked that much before the top's registers.
+export SLICE_CLOCK_INTERNAL   = 183

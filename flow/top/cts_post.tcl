@@ -7,22 +7,6 @@ source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Slice clock pins
-# ---------------------------------------------------------------------------
-
-# The macro branch of the tree ends on the slice clock pins with 110 to
-# 250 ps of slew at the slow corner. A buffer right below each pin drives
-# the pin alone.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [[$inst findITerm clk] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [dbu_to_um $x] [expr {[dbu_to_um [$box yMin]] - 2.0}]] \
-    -buffer_name clkbuf_slice -net_name clknet_slice
-}
-
-# ---------------------------------------------------------------------------
 # Gated branches
 # ---------------------------------------------------------------------------
 
@@ -90,6 +74,12 @@ foreach clock {clk pclk} {
   }
 }
 utl::info FLW 952 "$added branch delay buffers"
+
+# ---------------------------------------------------------------------------
+# Slice clock pins
+# ---------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/slice_clock.tcl
 detailed_placement
 estimate_parasitics -placement
 

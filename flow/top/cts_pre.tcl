@@ -25,3 +25,25 @@ foreach region [$block getRegions] {
 # ---------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/scan_order.tcl
+
+# ---------------------------------------------------------------------------
+# Slice clock pins off the tree
+# ---------------------------------------------------------------------------
+
+# The tree builder puts the slice pins on one tree with the clock gates and
+# balances the registers against the slices' internal delay, which left
+# the gated registers 320 ps before the free ones at the slow corner (T4).
+# The slice pins wait on a net of their own, so that registers and gates
+# share one tree, and are hung on it by cts_post.tcl.
+set clock_net [$block findNet clk]
+set slice_net [odb::dbNet_create $block slice_clock]
+$slice_net setSigType CLOCK
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] eq $clock_net} {
+    $iterm disconnect
+    $iterm connect $slice_net
+  }
+}
+utl::info FLW 942 "[llength [$slice_net getITerms]] slice clock pins off the tree"

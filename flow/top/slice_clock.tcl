@@ -1,0 +1,115 @@
+# ---------------------------------------------------------------------------
+# slice_clock.tcl : slice clock pins hung on the register tree
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set internal [expr {$::env(SLICE_CLOCK_INTERNAL)}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean of the late and early arrival, which with both corners loaded are the
+# slow and the fast one
+proc mean_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+proc register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} continue
+    set sum [expr {$sum + [mean_arrival $pin]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Each slice's registers then meet the top's registers
+set registers [register_arrival]
+set target [expr {$registers - $internal}]
+utl::info FLW 961 [format "register clock arrival %.1f ps, slice pin target %.1f ps" $registers $target]
+
+# ===========================================================================
+# Taps
+# ===========================================================================
+
+# Nets of clk reached through buffers and inverters only, none behind a gate
+set taps {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend taps $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && $output ni $taps && $output ni $pending} {
+      lappend pending $output
+    }
+  }
+}
+
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  return [mean_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+# ===========================================================================
+# One driver for each slice pin
+# ===========================================================================
+
+# A BUFx12f two rows below the pin drives it alone. Its input goes to the
+# tap whose arrival, plus about 40 ps for the buffer and its wire, comes
+# nearest the target, with 1 ps counted for each 2 um from the tap's driver.
+# The best six by that estimate are tried and timed.
+set slice_net [$block findNet slice_clock]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row yMax] - [$row yMin]}]
+
+foreach iterm [$slice_net getITerms] {
+  set slice [$iterm getInst]
+  set name [$slice getName]
+  lassign [$iterm getAvgXY] found x y
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$name]
+  $buffer setLocation $x [expr {[[$slice getBBox] yMin] - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  set input [$buffer findITerm A]
+  set pin [get_pins $name/clk]
+
+  set candidates {}
+  foreach tap $taps {
+    set arrival [driver_arrival $tap]
+    if {$arrival < $target - 200 || $arrival > $target - 10} continue
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found tx ty
+    set distance [dbu_to_um [expr {abs($tx - $x) + abs($ty - $y)}]]
+    lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap]
+  }
+  if {![llength $candidates]} { error "slice_clock: no tap for $name" }
+
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+    set tap [lindex $candidate 1]
+    $input connect $tap
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pin]
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $arrival] }
+    $input disconnect
+  }
+  lassign $best error tap arrival
+  $input connect $tap
+  utl::info FLW 962 [format "%s on %s, pin arrival %.1f ps" $name [$tap getName] $arrival]
+}
+odb::dbNet_destroy $slice_net
+estimate_parasitics -placement
