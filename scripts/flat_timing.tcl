@@ -183,15 +183,16 @@ set slice_netlist [setting FLAT_SLICE_NETLIST $slice_dir/6_final.v]
 set top_netlist [setting FLAT_TOP_NETLIST $top_dir/6_final.v]
 set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 
-# A file named in the environment, else the flow's extraction, else
-# sign-off's when the flow wrote none
+# A file named in the environment (%CORNER% becomes SS or FF), else
+# sign-off's extraction at the corner's RC, else the flow's single one
 proc parasitics {variable level dir corner} {
-  set given [setting $variable ""]
+  set tag [dict get {slow SS fast FF} $corner]
+  set given [string map [list %CORNER% $tag] [setting $variable ""]]
   if {$given ne ""} {
     if {![file exists $given]} { error "flat_timing: no parasitics file $given" }
     return $given
   }
-  set candidates [list $dir/6_final.spef build/signoff/$level/parasitics/$corner.spef]
+  set candidates [list build/signoff/$level/parasitics/$tag.spef $dir/6_final.spef]
   foreach file $candidates {
     if {[file exists $file]} { return $file }
   }

@@ -19,7 +19,8 @@ export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
-# Detailed routing stops after its first pass and reports the violations
-# left. The slice's first pass alone took 55 minutes, and the top's global
-# route keeps its overflow.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing stops after its first pass (pass 0) and reports the
+# violations left. The slice's first pass alone took 42 minutes on ten
+# threads, and the top's global route keeps its overflow (1.31 M track
+# units in T4), so each further pass would take hours.
+export DETAILED_ROUTE_END_ITERATION = 0
