@@ -17,7 +17,7 @@ proc register_arrival {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock} continue
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set sum [expr {$sum + [mean_arrival $pin]}]
     incr count
   }
