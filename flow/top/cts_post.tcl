@@ -80,6 +80,16 @@ utl::info FLW 952 "$added branch delay buffers"
 # ---------------------------------------------------------------------------
 
 source $::env(TOP_FLOW)/slice_clock.tcl
+
+# ---------------------------------------------------------------------------
+# Rewired scan hops
+# ---------------------------------------------------------------------------
+
+# scan_order.tcl joins the chains again by clock branch after placement's
+# repair, and some hops run 600 um unbuffered. One of them hung 113 fF on
+# the output of the middle return register and made its path to the
+# reorder buffer the worst of T5 (1.39 ns of slew).
+repair_design
 detailed_placement
 estimate_parasitics -placement
 
