@@ -153,6 +153,28 @@ where the run did not reach them.
      - 27 rule violations, 5 shorts (sign-off's routing check)
      - 40,484
      - ``s7_slice_route.rst``
+   * - T4
+     - top
+     - 3a7bddd
+     - global route; detailed route stopped in its first pass
+     - -1,075.3
+     - -4,879.3
+     - -262.2 ps (FF, after the tree: -358.9 ps)
+     - 1,313,527
+     - -
+     - 66,976 own
+     - ``t4_t6_top_clock.rst``
+   * - T5
+     - top
+     - 27b705e (flow 5832c88)
+     - global route
+     - -1,215.9
+     - -4,695.0
+     - -223.9 ps (FF, after the tree: -213.6 ps)
+     - 1,329,177
+     - -
+     - 67,608 own
+     - ``t4_t6_top_clock.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
