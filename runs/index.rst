@@ -175,6 +175,17 @@ where the run did not reach them.
      - -
      - 67,608 own
      - ``t4_t6_top_clock.rst``
+   * - T6
+     - top
+     - 27b705e (flow 431ef84)
+     - global route
+     - -867.3
+     - -4,228.7
+     - -187.7 ps (FF, after the tree: -205.4 ps)
+     - 1,329,044
+     - -
+     - 67,896 own
+     - ``t4_t6_top_clock.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

@@ -137,6 +137,24 @@ Hold (fast)                 -213.6 ps             -205.4 ps
 Own cells                   67,098                67,892
 ==========================  ====================  ====================
 
+The failing endpoints of T6 after the tree, timed again with ``scan_en``
+at 0, are listed in this table. Scan inputs are still timed, because the
+scan flop's arcs from SI carry no condition on SE.
+
+==================  =========  ============================================
+Endpoint            Count      Worst
+==================  =========  ============================================
+Flop D              7,956      -362.7 ps, ``u_tx_rob.response_data``
+Slice inputs        2,925      -298.1 ps, ``u_slice0/rx_req_data``
+Clock-gate enables  25         -480.5 ps, request-queue entry gate
+Scan inputs         13         -507.1 ps, a 1.4 mm hop from the transmit
+                               reorder buffer to the receive one
+Output ports        22
+==================  =========  ============================================
+
+The global route of T6 kept 1,329,044 track units of overflow, and read
+-867.3 ps of setup and -187.7 ps of hold (fast).
+
 5 Open
 ======
 
@@ -145,5 +163,9 @@ Own cells                   67,098                67,892
 - The spine's upper edge has no room for the slices' pins. A pin escape
   band between the spine and the slice row, or fewer horizontal spine wires
   at the slice edge, is needed before the top can be routed.
-- No top GDS, no top sign-off run and no flat timing were made in this
-  session, for the reasons above.
+- The chains are joined by clock branch after placement, which leaves
+  hops across the die. In the functional mode sign-off holds ``scan_en``
+  at 0, but the scan inputs stay timed at the functional period, so the
+  chain order must keep hops short.
+- No top GDS, no top sign-off run and no flat timing were made, for the
+  reasons above.
