@@ -126,8 +126,12 @@ structure     ``fl_rsp_qpn[3:1]`` unread (listed under ``[[allow]]`` since
 ============  ==============================================================
 
 The checks sdc, constrained, exceptions, clocks, levels, goals, faults and
-record were still running, after 45 minutes, when the session's work
-stopped, so their results are not known. The other checks passed: lock,
+record were still running after 45 minutes and were stopped. They were run
+again on the same files with ``--only`` (38 minutes): sdc, constrained,
+exceptions and clocks passed, levels, goals and faults had nothing to judge
+(no hardened block inside, no goal with a bound, no fault listed), and
+record failed, because ``runs/signoff.csv`` has no row for the slice yet.
+The other checks of the first run passed: lock,
 design, placement, size, grid, crossings, equiv, macros, bench, coverage,
 parasitics, corners, rtl, power, mutants and gatesim.
 

@@ -24,72 +24,76 @@ its routing channel.
 
 ## Status
 
-The design is not signed off. The slice has been taken to GDS (run S7) and
-through a whole `signoff` run, whose misses stand in `signoff/pending` with
-their figures. Eight of its checks (sdc, constrained, exceptions, clocks,
-levels, goals, faults, record) had not reported when the session's work
-stopped, so they have no rows there yet. The top has the restructured spine of review finding
-R19 in its RTL and has been placed with it (run T3b), but it has no clock
-tree, route or GDS on that RTL yet, so no whole `signoff` run of the top and
-no flat timing exist. The RTL is not frozen. The figures below name the run
-that made them, and the runs are listed in `runs/index.rst`.
+The design is not signed off, and the RTL is not frozen, because the top
+still needs RTL and floorplan work (see below).
+
+The slice has been taken to GDS (run S7), and every check of `signoff` has
+been run on it, in two parts: the misses stand in `signoff/pending` with
+their figures. Run S8 carries the fixes that S7 called for (the miss
+registers' data select, M5 straps over each macro, repair after the clock
+gates are cloned, a buffer on each `scan_out`); its figures are in
+`runs/s8_slice_fixes.rst`.
+
+The top has been taken through its clock tree and global route three times
+(T4 to T6, `runs/t4_t6_top_clock.rst`). Its global route keeps 1.33 M
+track units of overflow along the upper edge of the spine, where the
+slices' 14,100 pins come down, and its first detailed-route pass was
+stopped unfinished at 24 GB. The top therefore has no GDS, no `signoff` run
+and no flat timing yet. The figures below name the run that made them, and
+the runs are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -107.6 ps, 1,272 endpoints (tag macro read into the miss registers) | S7, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -31.9 ps at SS, -21.0 ps at FF: input-queue data registers against the 25 ps input minimum | S7, `signoff` |
-| Top spine paths at placement | WNS no worse than -42 ps | -616.5 ps before repair (ready copy to the middle request queue) | T3b |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit e498f95 |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit e498f95 |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit e498f95 |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | CI, commit b51e0b9 |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | CI, commit b51e0b9 |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -507.1 ps (a scan hop); functional paths -480.5 ps at a request-queue gate enable, -362.7 ps at flop inputs, -298.1 ps at slice inputs (estimated parasitics) | T6 |
+| Top global route | no overflow | 1,329,044 track units | T6 |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only ...,coverage`, commit 5832c88 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
 | Slice cells | 22,000 estimated, 44,000 limit | 40,484 routed, taps and fill aside | S7 final database |
-| Top cells (own) | 14,000 estimated, 28,000 limit | not counted on the new spine; about 65,600 projected from a trial mapping of 28,170 cells | specification, section 14 |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 67,896 at global route, 31,848 of them buffers | T6 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels` |
 | SLVT share | at most 35% | slice 11.5% of those 40,484 cells (counted on the S7 final database; `make check-levels` also needs the top's final database and was not run) | S7 |
 | Slice routing | no overflow, no violation | global route 0 overflow; 45 violations left after four detailed-route passes | S7 |
 | Static IR drop, slice | 1.0% | 1.16% on VDD, 1.14% on VSS, worst at the macros | S7, `signoff` |
 | DRC and LVS, slice | clean | DRC: 2 M4 spacing markers; LVS: 2 shorts, both at routing violations | S7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S7 netlist |
+| Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
 | Flat timing | | not run: the top has no routed database | |
 
 ## Open items
 
-- The routed slice misses setup by 107.6 ps at SS on the read of the tag
-  macro into the miss registers, and 132 response outputs miss their
-  600 ps budget by up to 17 ps (S7). Hold misses by up to 32 ps on the
-  input-queue data registers: the registers that capture the inputs are
-  clocked up to 33 ps after the reference register at the fast corner, so
-  the 25 ps minimum input delay of budget version 1 does not cover them,
-  and delay there spends the inputs' setup. Budget version 2, from flat
-  timing, and the tree are the two ways out.
-- The scan-enable pins of the cloned clock gates have up to 569 ps of slew
-  (527 pins over the 320 ps limit), because the clones are made after
-  placement's repair, and the eight `scan_out` ports are driven straight by
-  the last flop of their chain. Both need repair in the flow.
-- Two shorts in the slice's LVS come from the 45 routing violations left
-  after four detailed-route passes.
+- Top clock tree. The stock builder leaves 466 ps between the earliest
+  and the latest register at the slow corner (T5, T6): most units lie
+  between 773 and 976 ps, but the west end's leaf is a chain of wire
+  buffers that reaches 1,273 ps. A designed trunk along the spine is
+  needed. The slice pins are already hung at the register mean less the
+  slice's internal delay.
+- Top routing. The spine's upper edge has no horizontal room for the
+  slices' pins. A pin escape band between spine and slice row, or fewer
+  spine wires at the slice edge, has to come before the top can be
+  routed, and with it the top's GDS, `signoff` run and flat timing.
+- Top scan order. The chains are joined again by clock branch after
+  placement, which leaves hops across the die (1.4 mm in T6). Sign-off
+  holds `scan_en` at 0 in the functional mode, but the scan inputs stay
+  timed at the functional period.
+- Top size. The top's own cells are 67,896 (T6), against the limit of
+  28,000; 31,848 of them are buffers on the spine.
+- Slice. The misses of S7 stand in `signoff/pending`. S8 addresses the
+  setup of the miss registers, the slew of the cloned gates' scan enables,
+  the `scan_out` buffers and the drop at the macros. Hold at the inputs
+  waits for budget version 2, which needs flat timing.
 - A first hold ECO on a copy of the routed slice lost the block's routing
   in its incremental detailed route (694,081 violations at 30% of the first
   pass) and was taken out of the flow (run S7, section 6). No ECO stage
   exists yet.
-- The top's spine RTL is new. Its placement (T3b) misses by 616.5 ps before
-  any repair, and its trial global route still overflows by 1.31 M track
-  units, against 4.0 M on the old spine. One reset distribution register
-  drives the whole top, and the payload buffers crowd the die's margins.
-  The top has no clock tree, route or GDS on this RTL.
-- The top's own cells are projected at about 65,600, over the 28,000 of the
-  limits.
-- Flat timing across the eight slices, slice budget version 2, the top's
-  `signoff` run and the RTL freeze are still to come.
-- Four mutants survive, and none changes a port behaviour that the
+- Three mutants survive, and none changes a port behaviour that the
   interface fixes.
-  - Top 9 drops the reset of the receive grant copy beside `u_slice1`. The
-    copy follows the arbiter's pick, which the same reset clears one edge
-    later, and the slice stays in reset until well after the copy is 0.
   - Top 91 (`!request` stuck at 1 in `qpc_config_sync`) reloads the held
     configuration while a transfer waits for its acknowledge, so a write
     made during a core reset reaches the core at its release instead of one
@@ -97,14 +101,15 @@ that made them, and the runs are listed in `runs/index.rst`.
     APB reset in those 60 ns makes the difference last until the ports are
     ready, and the interface then allows either value, because the write
     had less than its 200 ns to reach the core.
-  - Top 103 (`!acknowledge` stuck at 1 in `qpc_config_sync`) makes the core
+  - Top 104 (`!acknowledge` stuck at 1 in `qpc_config_sync`) makes the core
     capture in every cycle of a transfer, but the held value does not change
     while the request is seen, so the core's copy is the same.
   - Slice 13 (write-buffer entry 0 valid out of reset) drains in the first
     cycle after reset, when the tag clear owns the write port. The entry
     lands at the cleared index with its valid bit at 0, and the fill that
     later makes a line resident there rewrites the whole line and tag word.
-- `signoff/pending` lists every item that a whole `signoff` run fails.
+- `signoff/pending` lists every item that a whole `signoff` run of the
+  slice fails. The top has had no whole run.
 
 ## Use
 
