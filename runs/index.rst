@@ -153,6 +153,17 @@ where the run did not reach them.
      - 27 rule violations, 5 shorts (sign-off's routing check)
      - 40,484
      - ``s7_slice_route.rst``
+   * - S8
+     - slice
+     - 3a7bddd
+     - GDS
+     - -94.0
+     - -10.65
+     - -17.0 ps (SS), -20.5 ps (FF)
+     - 0 (global route)
+     - 29 rule violations, 4 shorts (sign-off's routing check)
+     - 40,058
+     - ``s8_slice_fixes.rst``
    * - T4
      - top
      - 3a7bddd

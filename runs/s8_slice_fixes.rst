@@ -54,3 +54,48 @@ Hold repair after the tree stopped at 360 buffers with 4,387 failing
 endpoints at the start: the input-queue registers, whose setup from the
 685 ps input budget leaves no room for delay. These wait for budget
 version 2.
+
+The fourth pass left 35 violations (S7: 45). The final database has
+40,058 cells with taps and fill aside, 12.8% of them SLVT, counted as for
+S7 (40,484, 11.5%). The scan shift simulation on the final netlist passed
+on all eight chains (1,042 or 1,043 flops each, none off a chain).
+
+3 Sign-off
+==========
+
+Every check of ``signoff`` was run on S8, in four parts with ``--only``
+(function checks, layout and timing checks, DRC and LVS, the SDC checks).
+The figures of the checks that failed in S7 or S8 are listed in this table.
+
+=======================  ===================  =============================
+Check                    S7                   S8
+=======================  ===================  =============================
+Setup, func, SS          -107.6 ps, 1,272     -94.0 ps, 705 endpoints
+                         endpoints
+Output setup, func, SS   -16.9 ps, 132        -22.1 ps, 246 outputs
+Hold, SS / FF            -31.9 / -21.0 ps     -17.0 / -20.5 ps
+Slew, SS                 527 pins, 569 ps     164 pins, 486 ps
+Port buffers             8 scan_out ports     pass
+Routing                  27 rules, 5 shorts   29 rules, 4 shorts
+LVS                      2 shorts             3 shorts
+DRC, M4.S.1              2 markers            4 markers
+IR drop, VDD             1.16%                0.63%
+IR drop, VSS             1.14%                3.75%
+=======================  ===================  =============================
+
+The miss registers no longer limit setup. The worst path now runs from the
+stage-1 pointer register to a write-buffer lane's clock-gate enable. The
+scan-enable slew is gone. The pins still over the slew limit are the wires
+from the ports to their input buffers (486 ps at ``input732/A``).
+
+The straps over the macros brought VDD to 0.63%, but VSS rose to 3.75%.
+The worst nodes lie on the top row's VSS rail at the west edge (26.2 mV at
+``input542``, y = 59.4 um). That rail runs inside the macro grid's 2 um
+halo, where the core grid's straps and their vias to the rail are now left
+out, so the rail is fed only along its length. The own estimate before the
+run counted only the macros' current and did not see it. The next slice
+run needs the macro grid's halo taken off the rows below the macros.
+
+The other checks passed, or had nothing to judge: lock, design, bench,
+coverage, mutants (29 of 30 and 20 of 20), size, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, corners, parasitics, power.

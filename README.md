@@ -17,8 +17,8 @@ passes through every slice with one register stage.
 
 ![Routed slice: macros blue, flip-flops green, other cells and fill grey](doc/figures/qpc_slice_final.png)
 
-The picture is the routed slice of run S7 (RTL of commit 13d2391, flow of
-commit 9c45a84), drawn by `scripts/layout_picture.py` from its final DEF.
+The picture is the routed slice of run S8 (RTL and flow of commit
+3a7bddd), drawn by `scripts/layout_picture.py` from its final DEF.
 The ten macros stand in five pairs along the north edge, each pair facing
 its routing channel.
 
@@ -27,12 +27,14 @@ its routing channel.
 The design is not signed off, and the RTL is not frozen, because the top
 still needs RTL and floorplan work (see below).
 
-The slice has been taken to GDS (run S7), and every check of `signoff` has
-been run on it, in two parts: the misses stand in `signoff/pending` with
-their figures. Run S8 carries the fixes that S7 called for (the miss
-registers' data select, M5 straps over each macro, repair after the clock
-gates are cloned, a buffer on each `scan_out`); its figures are in
-`runs/s8_slice_fixes.rst`.
+The slice has been taken to GDS twice (runs S7 and S8), and every check of
+`signoff` has been run on S8, in four parts with `--only`. Its misses stand
+in `signoff/pending` with their figures. S8 carries the fixes that S7
+called for (the miss registers' data select, M5 straps over each macro,
+repair after the clock gates are cloned, a buffer on each `scan_out`):
+setup, hold, slew and the port buffers improved, VDD drop fell to 0.63%,
+but the new macro grid cut the straps of the top row's VSS rail, which now
+drops 3.75% (`runs/s8_slice_fixes.rst`).
 
 The top has been taken through its clock tree and global route three times
 (T4 to T6, `runs/t4_t6_top_clock.rst`). Its global route keeps 1.33 M
@@ -45,8 +47,8 @@ the runs are listed in `runs/index.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
-| Core clock, routed slice | setup slack at least 0 at SS | -107.6 ps, 1,272 endpoints (tag macro read into the miss registers) | S7, `signoff` |
-| Hold, routed slice | slack at least 0 at every corner | -31.9 ps at SS, -21.0 ps at FF: input-queue data registers against the 25 ps input minimum | S7, `signoff` |
+| Core clock, routed slice | setup slack at least 0 at SS | -94.0 ps, 705 endpoints (stage-1 pointer to a write-buffer gate enable); S7: -107.6 ps | S8, `signoff` |
+| Hold, routed slice | slack at least 0 at every corner | -17.0 ps at SS, -20.5 ps at FF: input-queue and payload registers against the 25 ps input minimum | S8, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -507.1 ps (a scan hop); functional paths -480.5 ps at a request-queue gate enable, -362.7 ps at flop inputs, -298.1 ps at slice inputs (estimated parasitics) | T6 |
 | Top global route | no overflow | 1,329,044 track units | T6 |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
@@ -54,14 +56,14 @@ the runs are listed in `runs/index.rst`.
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only ...,coverage`, commit 5832c88 |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
-| Slice cells | 22,000 estimated, 44,000 limit | 40,484 routed, taps and fill aside | S7 final database |
+| Slice cells | 22,000 estimated, 44,000 limit | 40,058 routed, taps and fill aside | S8 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 67,896 at global route, 31,848 of them buffers | T6 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels` |
-| SLVT share | at most 35% | slice 11.5% of those 40,484 cells (counted on the S7 final database; `make check-levels` also needs the top's final database and was not run) | S7 |
-| Slice routing | no overflow, no violation | global route 0 overflow; 45 violations left after four detailed-route passes | S7 |
-| Static IR drop, slice | 1.0% | 1.16% on VDD, 1.14% on VSS, worst at the macros | S7, `signoff` |
-| DRC and LVS, slice | clean | DRC: 2 M4 spacing markers; LVS: 2 shorts, both at routing violations | S7, `signoff` |
-| Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S7 netlist |
+| SLVT share | at most 35% | slice 12.8% of those 40,058 cells (counted on the S8 final database; `make check-levels` also needs the top's final database and was not run) | S8 |
+| Slice routing | no overflow, no violation | global route 0 overflow; 35 violations left after four detailed-route passes (S7: 45) | S8 |
+| Static IR drop, slice | 1.0% | VDD 0.63%; VSS 3.75% on the top row's rail at the west edge, inside the macro grid's halo (S7: 1.16% and 1.14%) | S8, `signoff` |
+| DRC and LVS, slice | clean | DRC: 4 M4 spacing markers; LVS: 3 shorts, all at routing violations | S8, `signoff` |
+| Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S8 netlist |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
 | Flat timing | | not run: the top has no routed database | |
@@ -84,10 +86,12 @@ the runs are listed in `runs/index.rst`.
   timed at the functional period.
 - Top size. The top's own cells are 67,896 (T6), against the limit of
   28,000; 31,848 of them are buffers on the spine.
-- Slice. The misses of S7 stand in `signoff/pending`. S8 addresses the
-  setup of the miss registers, the slew of the cloned gates' scan enables,
-  the `scan_out` buffers and the drop at the macros. Hold at the inputs
-  waits for budget version 2, which needs flat timing.
+- Slice. The misses of S8 stand in `signoff/pending`: setup -94.0 ps over
+  705 endpoints, outputs -22.1 ps, hold at the inputs (waiting for budget
+  version 2, which needs flat timing), slew on the port wires, 33 routing
+  violations, VSS drop 3.75% (the macro grid's halo must leave the rows'
+  straps in place), DRC and LVS at the routing violations, and the
+  sign-off record, which is written once the rest passes.
 - A first hold ECO on a copy of the routed slice lost the block's routing
   in its incremental detailed route (694,081 violations at 30% of the first
   pass) and was taken out of the flow (run S7, section 6). No ECO stage
