@@ -93,8 +93,10 @@ The worst nodes lie on the top row's VSS rail at the west edge (26.2 mV at
 ``input542``, y = 59.4 um). That rail runs inside the macro grid's 2 um
 halo, where the core grid's straps and their vias to the rail are now left
 out, so the rail is fed only along its length. The own estimate before the
-run counted only the macros' current and did not see it. The next slice
-run needs the macro grid's halo taken off the rows below the macros.
+run counted only the macros' current and did not see it. The grid of the
+following commit builds the macro grid without a halo. Built again on the
+S8 database, that grid gives the rail 91 vias to M5 along the slice, where
+the 2 um halo left 19. No routed run has been made with it yet.
 
 The other checks passed, or had nothing to judge: lock, design, bench,
 coverage, mutants (29 of 30 and 20 of 20), size, gatesim, equiv, rtl,

@@ -32,8 +32,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register files
 # ===========================================================================
 
+# The core's straps stop at the macro grid's halo. With a 2 um halo the top
+# row's VSS rail, 2 um below the macros, kept 19 vias to M5 along the row
+# and dropped 3.75% in S8; with none it keeps 91.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -halo {0 0 0 0}
 
 # Each macro draws its current through the M4 strips of its supply pins.
 # With only the core's two M5 pairs over it, they ran up to 4 um along the
