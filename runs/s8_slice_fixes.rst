@@ -63,8 +63,13 @@ on all eight chains (1,042 or 1,043 flops each, none off a chain).
 3 Sign-off
 ==========
 
-Every check of ``signoff`` was run on S8, in four parts with ``--only``
+Every check of ``signoff`` was started on S8, in four parts with ``--only``
 (function checks, layout and timing checks, DRC and LVS, the SDC checks).
+The SDC checks (sdc, constrained, exceptions) had finished their functional
+mode and were still in the shift mode when the session's work stopped, so
+they have no S8 result; on S7, with the same constraints, they passed. The
+record check failed, because ``runs/signoff.csv`` has no row for the slice
+yet, and it stands in the pending list.
 The figures of the checks that failed in S7 or S8 are listed in this table.
 
 =======================  ===================  =============================
@@ -100,4 +105,6 @@ the 2 um halo left 19. No routed run has been made with it yet.
 
 The other checks passed, or had nothing to judge: lock, design, bench,
 coverage, mutants (29 of 30 and 20 of 20), size, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, corners, parasitics, power.
+structure, crossings, placement, macros, grid, corners, parasitics, power,
+clocks. Levels, goals, faults, frozen, antenna and rebuilt had nothing to
+judge.

@@ -27,8 +27,9 @@ its routing channel.
 The design is not signed off, and the RTL is not frozen, because the top
 still needs RTL and floorplan work (see below).
 
-The slice has been taken to GDS twice (runs S7 and S8), and every check of
-`signoff` has been run on S8, in four parts with `--only`. Its misses stand
+The slice has been taken to GDS twice (runs S7 and S8). Every check of
+`signoff` was started on S8 in four parts with `--only`, and all but the
+three SDC checks reported (those passed on S7 with the same constraints). Its misses stand
 in `signoff/pending` with their figures. S8 carries the fixes that S7
 called for (the miss registers' data select, M5 straps over each macro,
 repair after the clock gates are cloned, a buffer on each `scan_out`):
