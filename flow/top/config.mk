@@ -61,11 +61,12 @@ export SKIP_REPORT_METRICS = 1
 
 # Die: eight slices of 166.536 um on a 177.984 um pitch (11.448 um
 # channels, the step of the vertical track grid below 12 um) make a
-# 1412.42 um row, with about 8.4 um at each end. Height: 1.08 um margin,
-# 128.52 um spine (the wire count at its quarter cuts, in the
-# specification), 97.2 um slice row, 1.08 um margin.
-export DIE_AREA           = 0 0 1431.36 227.88
-export CORE_AREA          = 1.08 1.08 1430.28 226.80
+# 1412.42 um row. Each end keeps about 21 um beside the row, where rows of
+# cells at slice-row height hold the payload port buffers level with their
+# pins. Height: 1.08 um margin, 128.52 um spine (the wire count at its
+# quarter cuts, in the specification), 97.2 um slice row, 1.08 um margin.
+export DIE_AREA           = 0 0 1454.4 227.88
+export CORE_AREA          = 1.08 1.08 1453.32 226.80
 export SPINE_HEIGHT       = 128.52
 export SLICE_CHANNEL      = 12.0
 export MACRO_ROWS_HALO_X  = 2.16
@@ -76,7 +77,7 @@ export MIDDLE_FENCE_CELLS = u_fill_link.* u_tx_request_queue.* u_tx_east_return.
                             u_reset_middle.* u_reset_middle/*
 export RECEIVE_QUEUE_CELLS  = u_rx_request_queue.* u_reset_receive.* u_reset_receive/*
 export RECEIVE_QUEUE_OFFSET = 125
-export TAP_BAND_HEIGHT      = 21.6
+export TAP_BAND_HEIGHT      = 28.08
 export END_FENCE_WIDTH      = 70
 export WEST_END_CELLS       = u_tx_ingress.* u_tx_ingress/* u_tx_rob.* u_tx_west_return.* u_reset_west.* u_reset_west/*
 export EAST_END_CELLS       = u_rx_ingress.* u_rx_ingress/* u_rx_rob.* u_rx_east_return.* u_reset_east.* u_reset_east/*
@@ -121,6 +122,7 @@ export GPL_KEEP_OVERFLOW      = 0
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
 export REPEATER_SPACING       = 200
 export REPEATER_CELL          = BUFx12f_ASAP7_75t_L
+export LANE_MARGIN            = 8
 
 # ---------------------------------------------------------------------------
 # Later stages

@@ -152,18 +152,43 @@ foreach inst $slices {
 }
 
 # ---------------------------------------------------------------------------
-# Standard-cell rows only in the spine
+# Standard-cell rows in the spine and the end strips
 # ---------------------------------------------------------------------------
 
 # The rows stop one macro halo below the slice row across the whole width.
 # Cut only under the slices, they left short pieces in the gaps between
-# slices whose rails no strap reaches (PDN-0179).
-set row_limit [expr {$spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+# slices whose rails no strap reaches (PDN-0179). Above that line, rows
+# remain only in the strips between the die's ends and the end slices, for
+# the payload port buffers. Placed in the spine, those buffers took every
+# payload bit down the end strips and back up to the slice row, 2,176 wires
+# in 8 um of vertical tracks at each end.
+set row_limit  [expr {$spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set halo_x     [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set strip_west [expr {[lindex [[lindex $slices 0] getLocation] 0] - $halo_x}]
+set strip_east [expr {[lindex [[lindex $slices end] getLocation] 0] + $slice_w + $halo_x}]
+set strip_rows 0
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] + [[$row getSite] getHeight] > $row_limit} {
-    odb::dbRow_destroy $row
+  lassign [$row getOrigin] row_x row_y
+  set row_site [$row getSite]
+  if {$row_y + [$row_site getHeight] <= $row_limit} continue
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites   [$row getSiteCount]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($strip_west - $row_x) / $spacing}]
+  set east_x     [expr {$row_x + (($strip_east - $row_x + $spacing - 1) / $spacing) * $spacing}]
+  set east_sites [expr {$sites - ($east_x - $row_x) / $spacing}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $row_site $row_x $row_y $orient HORIZONTAL $west_sites $spacing
+    incr strip_rows
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $spacing
+    incr strip_rows
   }
 }
+utl::info FLW 905 "$strip_rows rows in the end strips"
 
 # ---------------------------------------------------------------------------
 # Payload pins level with the end slices

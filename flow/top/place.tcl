@@ -7,17 +7,31 @@
 # it, since it serves the logic there. The legaliser keeps every region to
 # its group's members, inclusive ones too, so port buffers and repeaters in
 # the end bands and tap bands join them in the same way.
+# Repair buffers on the wires to the slices' pins land above the tap bands,
+# where no row exists, and the legaliser cannot move them across a band of
+# more than its 100 rows, so each tap band also takes the cells above it
+# within the slice row's width. The end strips' rows lie outside it.
 set block [ord::get_db_block]
+set core_top [[$block getCoreArea] yMax]
+set row_west [[$block getCoreArea] xMax]
+set row_east 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set row_west [expr {min($row_west, [[$inst getBBox] xMin])}]
+  set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
+}
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
   set joined 0
   foreach box [$region getBoundaries] {
+    set top [expr {[string match tap* [$region getName]] ? $core_top : [$box yMax]}]
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       set bbox [$inst getBBox]
       set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
       set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$y >= [$box yMax] && ($x < $row_west || $x > $row_east)} continue
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < $top} {
         $group addInst $inst
         incr joined
       }

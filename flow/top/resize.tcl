@@ -24,9 +24,8 @@ set cell    $::env(REPEATER_CELL)
 # 600 um of unbuffered wire between a buffer and its pin (477 ps at the
 # ready ports). Each one is moved to its pin, so that the long wire lies
 # behind the buffer, where the repeaters below reach it.
-# The payload pins sit beside the slice row, above the last row. Their
-# buffers stay where the placer put them, since moved to the rows' edge they
-# piled up beyond the legaliser's reach.
+# The payload buffers go to the rows of the end strips, level with their
+# pins and with the end slices' payload pins.
 set rows_top 0
 foreach row [$block getRows] {
   set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}]
@@ -39,7 +38,6 @@ foreach bterm [$block getBTerms] {
   set inst [[lindex [$net getITerms] 0] getInst]
   if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
   set box [$bterm getBBox]
-  if {[$box yMin] >= $rows_top} continue
   set master [$inst getMaster]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), $rows_top - [$master getHeight])}]
@@ -76,9 +74,9 @@ proc stronger {master} {
   return ""
 }
 
-# Repeaters from the source at x y towards the loads, which all lie on one
-# side of it. Loads further than the spacing move behind a new repeater,
-# which then takes the place of the source.
+# Repeaters from the source at x towards the loads, which all lie on one
+# side of it, along the lane at height y. Loads further than the spacing
+# move behind a new repeater, which then takes the place of the source.
 proc string_repeaters {x y loads direction spacing cell} {
   set count 0
   if {[reach $x $loads $direction] <= $spacing} {
@@ -86,17 +84,14 @@ proc string_repeaters {x y loads direction spacing cell} {
   }
   while 1 {
     set far {}
-    set far_y 0
     foreach load $loads {
       lassign $load load_x load_y pin
       if {($load_x - $x) * $direction > $spacing} {
         lappend far $load
-        incr far_y $load_y
       }
     }
     if {![llength $far]} break
     set x [expr {$x + $direction * $spacing}]
-    set y [expr {($y + $far_y / [llength $far]) / 2}]
     insert_buffer -buffer_cell $cell -load_pins [lmap load $far {lindex $load 2}] \
       -location [list [dbu_to_um $x] [dbu_to_um $y]] \
       -buffer_name spine_repeater -net_name spine_net
@@ -106,7 +101,55 @@ proc string_repeaters {x y loads direction spacing cell} {
   return $count
 }
 
+# ===========================================================================
+# Tap cells over their band
+# ===========================================================================
+
+# Each tap passes about 800 chain wires on to its neighbour, one for each
+# bit of the return and message chains. Placed by wire length, the tap's
+# cells lay in a strip along the slice's pins, and the chains between taps
+# took all of its horizontal tracks. Each cell keeps its x and is given a
+# height over the whole band, spread by the golden ratio over the cells in
+# x order, so that neighbouring bits take different tracks and a bit's
+# stages in successive taps stand at about one height.
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach region [$block getRegions] {
+  if {![string match tap* [$region getName]]} continue
+  set box   [lindex [$region getBoundaries] 0]
+  set cells {}
+  foreach inst [[lindex [$region getGroups] 0] getInsts] {
+    lappend cells [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set rows [expr {([$box yMax] - [$box yMin]) / $row_h}]
+  set rank 0
+  foreach entry [lsort -integer -index 0 $cells] {
+    lassign $entry x inst
+    set row [expr {int(fmod($rank * 0.6180339887, 1.0) * $rows)}]
+    $inst setLocation $x [expr {[$box yMin] + $row * $row_h}]
+    incr rank
+  }
+  utl::info FLW 934 "$rank cells spread over [$region getName]"
+}
+
+# ===========================================================================
 # Spine nets
+# ===========================================================================
+
+# Every strung net gets a lane, a height in the spine below the tap bands,
+# and its repeaters stand on it. Strung towards their loads, the repeaters
+# of all buses ended up along the slices' lower edge, where the first
+# global route found four times the horizontal capacity in demand. The
+# lanes are spread by the golden ratio over the nets in database order.
+set band_low [[$block getCoreArea] yMax]
+foreach region [$block getRegions] {
+  if {[string match tap* [$region getName]]} {
+    set band_low [expr {min($band_low, [[lindex [$region getBoundaries] 0] yMin])}]
+  }
+}
+set lane_low  [expr {[$core yMin] + [um_to_dbu $::env(LANE_MARGIN)]}]
+set lane_high [expr {$band_low - [um_to_dbu $::env(LANE_MARGIN)]}]
+set lane_fraction 0.0
+
 set inserted 0
 set upsized 0
 set nets 0
@@ -148,8 +191,10 @@ foreach net [$block getNets] {
     incr upsized
   }
 
-  set count [expr {[string_repeaters $x $y $east 1 $spacing $cell] +
-                     [string_repeaters $x $y $west -1 $spacing $cell]}]
+  set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
+  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  set count [expr {[string_repeaters $x $lane $east 1 $spacing $cell] +
+                     [string_repeaters $x $lane $west -1 $spacing $cell]}]
   if {$count} {
     incr nets
     incr inserted $count
