@@ -622,6 +622,20 @@ register groups. The top groups are delayed to the slices' internal insertion
 delay, which leaves little skew on the spine paths between a top register
 and a slice register.
 
+The trunk is a binary tree of BUFx12f buffers at a height of 50 um in the
+spine. From the root at the middle, each of its four levels halves the
+distance to its children (363, 182, 91 and 45 um), and each edge has a
+buffer every 90 um or less, so every leaf lies at the same wire length and
+buffer count from the root. Each of the 16 leaves serves one sixteenth of
+the width over the spine's whole height and drives two buffers, one for the
+free registers and one for the clock gates of its part. The tree builder
+grows the local trees below them and behind each clock gate. Delay buffers
+ahead of the early branches then bring the branch means together at the
+fast corner, and each slice clock pin gets a BUFx12f of its own, fed from
+the trunk or tree net whose arrival comes nearest the register mean less
+the slice's internal delay (193 ps, the mean of the slice views'
+clock-tree paths).
+
 Inside a slice the macro clock pins arrive about 35 ps before the mean
 clock arrival of the registers, so that most of the macros' input hold is met
 by skew rather than by delay cells. The read paths gain that time, and the S1
@@ -842,11 +856,17 @@ one slice face those of the next across the channel. The channels are 12 um
 wide at most, and the payload crosses them straight. The slices of
 166.536 um stand on a pitch of 177.984 um (11.448 um channels, the step of
 the vertical track grid below 12 um), which gives a row of 1,412.4 um, a die
-of 1,431.36 x 227.88 um and the middle at x = 715.7 um. The slices are placed
+of 1,454.4 x 227.88 um and the middle at x = 727.2 um. The slices are placed
 by a script that finds them by query, on a grid common to the tracks of the
-routing layers. Standard-cell rows exist only in the spine, and they stop
-one macro halo (2.16 um) below the slice row across the whole width, because
-row pieces left in the gaps between slices get no strap.
+routing layers. Standard-cell rows in the spine stop one macro halo
+(2.16 um) below the slice row across the whole width, because row pieces
+left in the gaps between slices get no strap. Above that line, rows exist
+only in the strips of about 18.6 um between each end of the die and the
+halo of the end slice. The payload port buffers stand there, level with
+their pins and with the end slices' payload pins, so that each payload bit
+runs straight from its port to its slice. With the buffers in the spine,
+every payload bit ran down an 8 um strip and back up, 2,176 wires at each
+end.
 
 The spine runs along the south side under the row. Its height is set by the
 horizontal wires that cross it. They are counted in the table below at two
@@ -883,6 +903,16 @@ crossed it with about 4,480.
 No wide bus runs more than 0.7 mm in one cycle. The port buses, the
 broadcasts, the chains and the fill response use M4 and M6 with repeaters.
 
+Each net that is strung with repeaters gets a lane, a height between 8 um
+above the core's lower edge and 8 um below the tap bands, and its repeaters
+stand on it. The lanes are spread over the nets by the golden ratio. Strung
+towards their loads instead, the repeaters of every bus ended up along the
+slices' lower edge, where the first global route of the spine found four
+times the horizontal tracks in demand. In the same way the cells of each tap
+keep their x and are spread over the whole height of the tap band, so that
+the 800 chain wires between neighbouring taps use the band's tracks rather
+than a strip along the slice's pins.
+
 The transmit ingress, its reorder buffer and its west return register stand
 at the west end of the spine, and the receive ones at the east end. The
 request queues, the far halves' return registers, the fill link and the APB
@@ -907,7 +937,7 @@ Region                 Kind        Place
 ``west_end``           inclusive   the first 70 um: transmit ingress, reorder
                                    buffer and west return register
 ``east_end``           inclusive   the last 70 um: the receive ones
-``tap0`` to ``tap7``   inclusive   the top 21.6 um of the rows under each
+``tap0`` to ``tap7``   inclusive   the top 28.08 um of the rows under each
                                    slice, to the middle of each channel
 =====================  ==========  ==========================================
 

@@ -56,7 +56,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
 
 TOP_IN_PLACE := flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/resize.tcl \
                 flow/top/place.tcl flow/top/layer_rc.tcl
-TOP_IN_CTS   := flow/top/cts.mk flow/top/cts_pre.tcl flow/top/scan_order.tcl flow/top/cts_post.tcl flow/top/slice_clock.tcl \
+TOP_IN_CTS   := flow/top/cts.mk flow/top/cts_pre.tcl flow/top/clock_trunk.tcl flow/top/scan_order.tcl flow/top/cts_post.tcl flow/top/slice_clock.tcl \
                 flow/top/report.tcl flow/top/layer_rc.tcl constraints/qpc_top.sdc \
                 $(TOP_VIEWS)/qpc_slice_slow.lib $(TOP_VIEWS)/qpc_slice_fast.lib \
                 flow/top/slice_open.tcl flow/top/slice_access.tcl $(TOP_VIEWS)/qpc_slice.lef

@@ -8,6 +8,16 @@
 # 188 do, none over 130 ps.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# Trunk: 16 leaves, each over 91 um of the spine, a BUFx12f every 90 um or
+# less along each edge, at the height of the spine's lanes. On the T6
+# placement its leaves arrived within 37 ps of each other (444 to 481 ps at
+# the slow corner) and the registers between 505 and 708 ps, against 773
+# to 1,273 ps with the stock tree.
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING    = 90
+export CLOCK_TRUNK_HEIGHT     = 50
+export CLOCK_TRUNK_LEVELS     = 4
+
 # The port budgets follow the built tree, so repair runs after the SDC has
 # been read again in POST_CTS_TCL. The flow has dropped SDC_FILE by then.
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
@@ -18,7 +28,7 @@ export TOP_SDC                = $(QPC_ROOT)/constraints/qpc_top.sdc
 # Repair margins, clock tree and global route
 export HOLD_SLACK_MARGIN      = 10
 
-# Mean internal clock delay of the slice from its timing views (S7: 178 to
-# 266 ps at the slow corner, 117 to 172 ps at the fast one). The slice pins
+# Mean internal clock delay of the slice from its timing views (S8: 180 to
+# 292 ps at the slow corner, 119 to 193 ps at the fast one). The slice pins
 # are clocked that much before the top's registers.
-export SLICE_CLOCK_INTERNAL   = 183
+export SLICE_CLOCK_INTERNAL   = 193

@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock gate that a register's clock pin hangs from, or the clock's free root
+# Clock gate that a register's clock pin hangs from, or the root of the
+# clock's free registers
 proc branch_head {pin clock} {
   set net [get_nets -of_objects $pin]
   for {set depth 0} {$depth < 100} {incr depth} {
@@ -28,7 +29,8 @@ proc branch_head {pin clock} {
     if {[string match ICG* [get_property $cell ref_name]]} {
       return [get_pins [get_full_name $cell]/CLK]
     }
-    if {[get_full_name $net] eq "${clock}_regs"} {
+    set name [get_full_name $net]
+    if {$name eq "${clock}_regs" || [string match "${clock}_trunk_regs_*" $name]} {
       return [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
     }
     set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]]

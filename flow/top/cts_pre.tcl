@@ -47,3 +47,9 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 942 "[llength [$slice_net getITerms]] slice clock pins off the tree"
+
+# ---------------------------------------------------------------------------
+# Trunk along the spine
+# ---------------------------------------------------------------------------
+
+source $::env(TOP_FLOW)/clock_trunk.tcl
