@@ -2,7 +2,8 @@
 # qpc_top.toml : sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include  = "signoff/qpc_top.limits.toml"
+# The bump feed points come from scripts/bump_sources.py
+include  = ["signoff/qpc_top.limits.toml", "signoff/qpc_top.power.toml"]
 design   = "design.json"
 patience = 4
 

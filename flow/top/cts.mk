@@ -28,6 +28,11 @@ export TOP_SDC                = $(QPC_ROOT)/constraints/qpc_top.sdc
 # Repair margins, clock tree and global route
 export HOLD_SLACK_MARGIN      = 10
 
+# Setup repair works on the worst 5% of the failing endpoints. On all of
+# them it was still at -309 ps after 2,250 rounds and 40 minutes, with only
+# the total creeping down.
+export TNS_END_PERCENT        = 5
+
 # Mean internal clock delay of the slice from its timing views (S8: 180 to
 # 292 ps at the slow corner, 119 to 193 ps at the fast one). The slice pins
 # are clocked that much before the top's registers.

@@ -40,11 +40,18 @@ foreach region [$block getRegions] {
   utl::info FLW 921 "$joined cells joined [$region getName]"
 }
 
-# Tap cells that global placement left outside their band are moved to its
-# nearest edge, so that the legaliser keeps them inside.
+# Cells that global placement left outside their band are moved into it,
+# so that the legaliser keeps them inside. The end bands take them at their
+# nearest edge. In a tap band they come from above, along the slice's pins,
+# and at its upper edge the first global route found 93 wires in a gcell
+# row of 24 tracks, so they are spread over the band's height as the tap
+# cells are in resize.tcl.
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach region [$block getRegions] {
   if {[$region getRegionType] ne "INCLUSIVE"} continue
-  set box [lindex [$region getBoundaries] 0]
+  set box  [lindex [$region getBoundaries] 0]
+  set rows [expr {([$box yMax] - [$box yMin]) / $row_h}]
+  set tap  [string match tap* [$region getName]]
   set moved 0
   foreach inst [[lindex [$region getGroups] 0] getInsts] {
     lassign [$inst getLocation] x y
@@ -52,6 +59,10 @@ foreach region [$block getRegions] {
     set x_in [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
     set y_in [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
     if {$x_in != $x || $y_in != $y} {
+      if {$tap && $y_in != $y} {
+        set row  [expr {int(fmod(($moved + 1) * 0.6180339887, 1.0) * $rows)}]
+        set y_in [expr {[$box yMin] + $row * $row_h}]
+      }
       $inst setLocation $x_in $y_in
       incr moved
     }
