@@ -5,10 +5,11 @@
 # The eight slices bring 14,100 pins down to the upper edge of the spine.
 # With the buses' repeaters on lanes, the tap cells spread over their bands
 # and the payload buffers in the end strips, the first route of the
-# placement kept 176,081 track units of overflow, against 1.33 M before
-# (T6), and rounds to remove it take about a minute each. Timing was
-# repaired after the tree.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -allow_congestion -verbose
+# placement kept 112,120 track units of overflow, against 1.33 M before
+# (T6), and six rounds took it to 4,058 in 14 minutes. After the tree, ten
+# rounds left 4,823 (T7), the last four taking 35 of 56 minutes, so six
+# rounds are run. Timing was repaired after the tree.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 6 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ASAP7 has no antenna rules, and the repair's own incremental route drops
@@ -16,3 +17,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
+
+# Detailed routing stops after 15 passes and reports the violations left,
+# which then stand in the sign-off's routing and DRC results.
+export DETAILED_ROUTE_END_ITERATION = 15

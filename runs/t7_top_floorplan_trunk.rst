@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. t7_top_floorplan_trunk.rst : top run T7, routable spine and clock trunk
+.. ===========================================================================
+
+=====================================================
+Run T7: a routable spine and a balanced clock trunk
+=====================================================
+
+1 Cause
+=======
+
+Runs T4 to T6 kept 1.33 M track units of global-route overflow, and the
+first detailed-route pass of T4 did not finish. The congestion report of
+T6 was read by position and by net. Three causes stood out.
+
+- The payload port buffers stood in the spine, because rows existed only
+  there. Every payload bit ran from its port at slice-row height down the
+  8 um strip beside the end slice to its buffer, and back up to the slice's
+  west or east pin: 2,176 wires at each end, in about 380 vertical tracks.
+  The overflow reached 60 um into the end slices.
+- ``resize.tcl`` stood each bus repeater halfway between the one before and
+  its loads, so the repeaters of every bus converged on the slices' lower
+  edge. In the gcell row at y = 126 um, a row of 24 horizontal tracks
+  carried up to 99 wires.
+- The tap cells lay in a strip along their slice's pins, and the return
+  and message chains, about 800 wires between neighbouring taps, ran in
+  that strip.
+
+The stock clock tree had its first branch 300 um east of the middle, and
+its west leaf was a chain of wire buffers (1,273 ps, against a register
+mean of 947 ps).
+
+2 Changes
+=========
+
+=====================  =====================================================
+Commit                 Change
+=====================  =====================================================
+667f520                die 1,454.4 um wide, with rows beside the slice row at
+                       each end for the payload port buffers, which are
+                       placed level with their pins; each strung bus on a
+                       lane between 8 um above the core's edge and 8 um below
+                       the tap bands; tap cells spread over a band of
+                       28.08 um by the golden ratio in x order; global route
+                       with rounds, detailed route to the end
+34c39d4                a binary clock trunk of four levels along the spine
+                       (16 leaves, a BUFx12f every 90 um or less), the tree
+                       builder below the leaves and the clock gates only;
+                       slice internal delay 193 ps from the S8 views
+286f996                repair buffers that land above a tap band are spread
+                       over the band too; setup repair after the tree on
+                       the worst 5% of endpoints; bump feed points for the
+                       drop analysis
+=====================  =====================================================
+
+T7 is the run of commit 286f996 with the slice views of run S8 (written
+from its ``6_final.odb``, one OpenROAD session for each corner). A first
+attempt at commit 34c39d4 stopped in detailed placement (DPL-0036), because
+842 repair buffers on the wires to the slices' pins lay above the tap
+bands, more than the legaliser's 100 rows from a free row. ``place.tcl``
+now adds such cells to the band below them.
+
+3 Global route of the placement
+===============================
+
+Each change was judged by a global route of the placed database with the
+slice's opened abstract, before the clock tree. The figures are track
+units of overflow as the router reports them.
+
+==============================================  ===========  ==========
+Placement                                       No rounds    Six rounds
+==============================================  ===========  ==========
+T6 (after the tree)                             1,329,044    not run
+End strips and lanes (commit 34c39d4)           176,081      not run
+T7: repair buffers spread over the tap bands    112,120      4,058
+==============================================  ===========  ==========
+
+Six rounds took 14 minutes on T7's placement. Of the 112,120 units
+before the rounds, most lay in the gcell row that holds the slices' pins
+(y = 129.39 to 129.96 um), which the slice obstruction leaves with three
+horizontal tracks, and in the lanes at mid-height. CUGR (``-use_cugr``) on
+the placement of commit 34c39d4 still reported 43,677 nets with overflow
+after 6.4 minutes and was not used.
+
+4 Clock tree
+============
+
+The figures below are at the slow corner unless marked, with placement
+parasitics, after the tree stage of each run.
+
+==========================  ====================  ====================
+Figure                      T6                    T7
+==========================  ====================  ====================
+Register clock latency      mean 947.0 ps,        mean 728.4 ps,
+                            spread 466.4 ps (T5)  spread 86.6 ps
+Register spread (fast)                            68.4 ps
+Slice clock pins            661.3 to 709.3 ps     434.7 to 487.6 ps
+Setup after repair          -507.1 ps             -271.6 ps
+Setup TNS                   -1,303.5 ns           -1,104.3 ns
+Hold after repair (fast)    -205.4 ps             -27.5 ps
+Hold buffers                1,196 (T5)            868
+Own cells                   67,892                69,243
+==========================  ====================  ====================
+
+The trunk's 16 leaves arrive within 37 ps of each other. The leaves drive
+566 sinks, most of them clock gates, and 132 delay buffers bring the
+branch means together at the fast corner.
+
+The failing endpoints after the tree are 7,787 register inputs, 2,433
+slice inputs, 25 clock-gate enables and 8 scan inputs. The worst of each
+kind are listed in the table below.
+
+========  ==========================================================  ======
+Slack     Path                                                        Kind
+========  ==========================================================  ======
+-271.6    receive request queue head to ``u_slice0/rx_req_data``:     slice
+          select, then four spine repeaters of 120 to 155 ps, each    input
+          driving 200 um of lane and two drops to slice pins
+-261.7    ``u_tap7`` message grant through four AND-OR stages of      D
+          150 to 160 ps (unbuffered, 178 um each) to the middle's
+          fill register, which is clocked 99 ps before the tap
+-235.1    west return register to a receive reorder-buffer entry's    ENA
+          gate, whose clock pin comes 242 ps before the register's
+========  ==========================================================  ======
+
+5 Routing
+=========
+
+The flow's global route of the clock-tree database (ten rounds, 56
+minutes) kept 4,823 track units of overflow, against 1,329,044 in T6. The
+layers are listed in the table below.
+
+=====  ==========  ==========  ========
+Layer  Resource    Usage       Overflow
+=====  ==========  ==========  ========
+M2     5,553,989   59.6%       3,032
+M3     7,155,490   27.1%       1
+M4     5,446,179   40.0%       1,262
+M5     5,323,612   10.6%       3
+M6     3,525,756   22.0%       498
+M7     3,302,459   1.2%        27
+=====  ==========  ==========  ========
+
+Rounds 7 to 10 took 35 of the 56 minutes and left the overflow about where
+six rounds had left it on the placement. With global-route parasitics,
+setup read -939.8 ps (TNS -4,420 ns) and hold -27.4 ps at the fast corner,
+against -867.3 ps and -187.7 ps in T6. The wire length is 5,221,552 um.
+
+6 Open
+======
+
+- The broadcast, the message chain and the reorder buffer's gate enables
+  miss by 235 to 272 ps. The chains need repeaters between the taps'
+  AND-OR stages, the lanes' drops load each repeater with two slice pins,
+  and the middle's fill registers need their branch delayed to the taps'.
+- Setup repair on all endpoints ran for 40 minutes and stayed at -309 ps
+  on a scan hop. It now works on the worst 5%.
