@@ -81,7 +81,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-grt,$(TOP_
 	$(call top_stage,grt,do-5_1_grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route,$(TOP_IN_ROUTE))
-	$(call top_stage,route,NUM_CORES=6 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,NUM_CORES=10 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final,$(TOP_IN_FINAL))
 	$(call top_stage,final,do-finish)

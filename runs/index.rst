@@ -197,6 +197,17 @@ where the run did not reach them.
      - -
      - 67,896 own
      - ``t4_t6_top_clock.rst``
+   * - T7
+     - top
+     - 27b705e (flow 286f996)
+     - global route
+     - -939.8
+     - -4,420.2
+     - -27.4 ps (FF, after the tree: -27.5 ps)
+     - 4,823
+     - -
+     - 69,243 own
+     - ``t7_top_floorplan_trunk.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

@@ -18,6 +18,8 @@ export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
-# Detailed routing stops after 15 passes and reports the violations left,
-# which then stand in the sign-off's routing and DRC results.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed routing stops after four passes and reports the violations
+# left, which then stand in the sign-off's routing and DRC results. On six
+# threads beside a slice route, the first pass of T7 took about 10 minutes
+# for each tenth of the die and grew to 26 GB.
+export DETAILED_ROUTE_END_ITERATION = 3
