@@ -208,6 +208,17 @@ where the run did not reach them.
      - -
      - 69,243 own
      - ``t7_top_floorplan_trunk.rst``
+   * - S9
+     - slice
+     - 3a7bddd (flow fe04232)
+     - GDS
+     - -98.1
+     - -10.91
+     - -17.2 ps (SS), -21.7 ps (FF)
+     - 0 (global route)
+     - 17 rule violations, 4 shorts (sign-off's routing check)
+     - 40,068
+     - ``s9_slice_grid.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
