@@ -123,6 +123,14 @@ Slack     Path                                                        Kind
           gate, whose clock pin comes 242 ps before the register's
 ========  ==========================================================  ======
 
+The placement after the tree is drawn below by ``scripts/layout_picture.py``
+(slices grey at the top, flip-flops green). The columns of cells in the
+spine are the bus repeaters, 200 um apart along each lane; the reorder
+buffers stand at the ends and the request queues and fill link in the
+middle.
+
+.. image:: ../doc/figures/qpc_top_t7_cts.png
+
 5 Routing
 =========
 
@@ -145,6 +153,13 @@ Rounds 7 to 10 took 35 of the 56 minutes and left the overflow about where
 six rounds had left it on the placement. With global-route parasitics,
 setup read -939.8 ps (TNS -4,420 ns) and hold -27.4 ps at the fast corner,
 against -867.3 ps and -187.7 ps in T6. The wire length is 5,221,552 um.
+
+Detailed routing was started on the global-route database, first on six
+threads beside the slice route of S9. After 35 minutes it had reached 30%
+of its first pass at 26 GB, which would have taken more than four hours
+for 15 passes, so it was started again with four passes on ten threads.
+That run reached 70% of its first pass with 22,685 violations after an
+hour. The top has no routed database from this run yet.
 
 6 Open
 ======
