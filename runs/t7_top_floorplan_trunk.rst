@@ -170,3 +170,12 @@ hour. The top has no routed database from this run yet.
   and the middle's fill registers need their branch delayed to the taps'.
 - Setup repair on all endpoints ran for 40 minutes and stayed at -309 ps
   on a scan hop. It now works on the worst 5%.
+- Global-route parasitics read 668 ps worse than placement's (-939.8
+  against -271.6 ps). The paths behind that gap were not read yet.
+- The slew repair after placement adds 11,910 buffers, and the top has
+  69,243 cells of its own against the limit of 28,000.
+- Hanging the eight slice clock pins takes about four minutes a slice,
+  because each of six candidate taps is timed with fresh parasitics of the
+  whole top.
+- The top's routed database, GDS, sign-off run and flat timing are still to
+  come, and with them budget version 2.
