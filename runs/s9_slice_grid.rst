@@ -20,8 +20,10 @@ S9 is the slice of commit fe04232 (the RTL of S8 with that grid), built
 from synthesis to GDS with the committed flow in a build of its own. The
 sign-off command was run on it in three parts (``--only layout``,
 ``--only decks`` and the timing checks ``corners``, ``parasitics``,
-``slack``, ``clocks`` and ``electrical``). The function checks, the SDC
-checks and the record were not run on S9.
+``slack``, ``clocks`` and ``electrical``). The clocks check was still in
+its shift-mode audit after an hour and had not reported when this record
+was written (it passed on S8). The function checks, the SDC checks and the
+record were not run on S9.
 
 2 Result
 ========
