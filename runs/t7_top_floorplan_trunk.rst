@@ -158,8 +158,9 @@ Detailed routing was started on the global-route database, first on six
 threads beside the slice route of S9. After 35 minutes it had reached 30%
 of its first pass at 26 GB, which would have taken more than four hours
 for 15 passes, so it was started again with four passes on ten threads.
-That run reached 70% of its first pass with 22,685 violations after an
-hour. The top has no routed database from this run yet.
+That run finished its first pass after 88 minutes with 40,535
+violations and went on to the second. The top has no routed database from
+this run yet.
 
 6 Open
 ======

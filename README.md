@@ -42,9 +42,9 @@ port buffers in rows beside the slice row, strings each bus on a lane of
 its own, spreads the tap cells over their bands and clocks the spine from
 a balanced binary trunk. Its global route keeps 4,823 track units of
 overflow, and the register clock spread fell from 466 ps to 87 ps.
-Its detailed route (four passes on ten threads) had reached 60% of its
-first pass with 20,356 violations when these figures were written, so the
-top still has no GDS, no `signoff` run and no flat timing.
+Its detailed route (four passes on ten threads) finished its first pass
+with 40,535 violations and was in its second when these figures were
+written, so the top still has no GDS, no `signoff` run and no flat timing.
 The figures below name the run that made them, and the runs are listed in
 `runs/index.rst`.
 
