@@ -13,6 +13,7 @@ FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/6_final.v
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/6_final.v
 FLAT_SLICE_SPEF    ?=
 FLAT_TOP_SPEF      ?=
+FLAT_SOURCE        ?= the final layouts of both levels
 
 FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -23,7 +24,7 @@ FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(
 
 # One sta session for each mode and corner; make -j2 runs two at once
 flat-timing: $(FLAT_RUNS:%=$(FLAT_DIR)/%/ports.tsv)
-	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) tclsh scripts/flat_timing.tcl
+	FLAT_STEP=table FLAT_DIR=$(FLAT_DIR) FLAT_SOURCE="$(FLAT_SOURCE)" tclsh scripts/flat_timing.tcl
 	@for run in $(FLAT_RUNS); do \
 	  printf '%-12s %s\n' $$run "$$(grep -h '^flat_timing: .* WNS' $(FLAT_DIR)/$$run.log | sed 's/^flat_timing: //')"; \
 	done
