@@ -14,6 +14,7 @@ FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/6_final.v
 FLAT_SLICE_SPEF    ?=
 FLAT_TOP_SPEF      ?=
 FLAT_SOURCE        ?= the final layouts of both levels
+FLAT_THREADS       ?= 4
 
 FLAT_ENV = FLAT_DIR=$(FLAT_DIR) FLAT_SLICE_DIR=$(FLAT_SLICE_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -33,7 +34,7 @@ $(FLAT_DIR)/%/ports.tsv: flat-force
 	mkdir -p $(FLAT_DIR)
 	rm -f $@
 	$(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
 	  { grep -v '^Warning' $(FLAT_DIR)/$*.log | tail -n 20; exit 1; }
 	test -s $@
 
