@@ -157,12 +157,58 @@ against -867.3 ps and -187.7 ps in T6. The wire length is 5,221,552 um.
 Detailed routing was started on the global-route database, first on six
 threads beside the slice route of S9. After 35 minutes it had reached 30%
 of its first pass at 26 GB, which would have taken more than four hours
-for 15 passes, so it was started again with four passes on ten threads.
-That run finished its first pass after 88 minutes with 40,535
-violations and went on to the second. The top has no routed database from
-this run yet.
+for 15 passes, so it was limited to four passes. A run on ten threads
+ended with its session after the first pass, and the route was made again
+on twelve threads, which gave the same first pass. Its figures are listed
+in the table below.
 
-6 Open
+=====  ===========  ==========
+Pass   Violations   Time (min)
+=====  ===========  ==========
+0      40,535       63
+1      9,278        94
+2      6,185        27
+3      966          16
+=====  ===========  ==========
+
+The whole route took 3 h 27 min at a peak of 32.1 GB. Of the 966
+violations left, 267 are shorts, 410 end-of-line keep-outs, 97 metal
+spacing and 77 cut spacing, on M2 to M4 for the most part. The wire length
+is 5,039,553 um with 1,114,647 vias. By layer it is 1,870,345 um on M2,
+1,117,038 on M3, 1,260,338 on M4, 322,804 on M5, 445,500 on M6 and 23,526
+on M7.
+
+6 Final layout
+==============
+
+The flow's final stage extracted the routed layout (87,026 nets, one RC
+corner from the kit's extraction rules) and wrote the GDS with the slice
+GDS of S8 merged. Its figures are listed in the table below.
+
+==========================  ==========================================
+Figure                      Final stage of T7
+==========================  ==========================================
+Setup (SS)                  -784.5 ps, TNS -3,741.6 ns
+Hold (FF)                   -30.7 ps, TNS -5.1 ns
+Hold (SS)                   -10.1 ps
+Register clock latency      mean 738.9 ps, spread 112.2 ps (SS);
+                            mean 471.8 ps, spread 88.8 ps (FF)
+Slice clock pins            425.8 to 489.7 ps (SS)
+Clock-pin slew              61.8 ps at most (SS)
+Flow's own drop analysis    VDD 3.68%, VSS 3.54% (all M9 straps fed)
+Own cells                   69,243 (33,198 buffers, 868 hold cells)
+==========================  ==========================================
+
+The worst setup path runs from a transmit request-queue entry to
+``u_slice7/tx_req_data[211]``. Its select takes 249 ps behind a register
+output of 393 ps slew, and then a wire buffer and three spine repeaters
+take 184, 117, 224 and 248 ps, with a last wire of 121 ps into the slice
+pin at a slew of 366 ps. The router laid the buses on M2 to M4, where the
+placement estimate assumed the mean of M4 and M6 on the long runs. Only
+23,526 um of wire is on M7. The setup figure with placement parasitics,
+-271.6 ps, therefore rested on wiring that the router did not give.
+
+7 Open
 ======
 
 - The broadcast, the message chain and the reorder buffer's gate enables
