@@ -40,6 +40,38 @@ name  = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.v"]
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready_reg", "u_config_sync.request_reg", "u_config_sync.acknowledge_reg",
+          "u_snapshot_sync.request_reg", "u_snapshot_sync.acknowledge_reg"]
+reason = "core ready flag, and request and acknowledge of the configuration and counter-snapshot handshakes, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.sync_stage1_reg", "u_core_reset_sync.sync_stage2_reg"]
+reason = "core reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.sync_stage1_reg", "u_apb_reset_sync.sync_stage2_reg"]
+reason = "APB reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.hold_enable_reg", "u_config_sync.hold_field_owner[*]_reg"]
+reason = "configuration held on the APB side for the whole transfer and loaded in the core when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_snapshot_sync.held_counters[*]_reg"]
+reason = "counter snapshot held in the core until the APB side has copied it under the synchronised acknowledge"
+
+# ---------------------------------------------------------------------------
 # Unread inputs
 # ---------------------------------------------------------------------------
 
