@@ -48,10 +48,10 @@ Variable                  Default
 ========================  ======================================================
 ``FLAT_SLICE_NETLIST``    ``build/slice/results/asap7/qpc_slice/base/6_final.v``
 ``FLAT_TOP_NETLIST``      ``build/top/results/asap7/qpc_top/base/6_final.v``
-``FLAT_SLICE_SPEF``       ``6_final.spef`` beside the slice netlist, else
-                          ``build/signoff/qpc_slice/parasitics/<corner>.spef``
-``FLAT_TOP_SPEF``         ``6_final.spef`` beside the top netlist, else
-                          ``build/signoff/qpc_top/parasitics/<corner>.spef``
+``FLAT_SLICE_SPEF``       ``build/signoff/qpc_slice/parasitics/<corner>.spef``,
+                          else ``6_final.spef`` beside the slice netlist
+``FLAT_TOP_SPEF``         ``build/signoff/qpc_top/parasitics/<corner>.spef``,
+                          else ``6_final.spef`` beside the top netlist
 ========================  ======================================================
 
 The parasitics of the top are read first and then those of the slice, once
@@ -141,5 +141,9 @@ table.
 5 Figures
 =========
 
-The figures of the routed layout are entered in this section once both levels
-are routed. No flat run of the routed layout has been made yet.
+The first flat run of the routed layout is run F1 (the top of run T7 with
+the slices of run S8). Its figures, the slice clock arrivals and the
+per-port tables are in the run records (Ifakara-QPC flow runs, run F1).
+With ``%CORNER%`` in a file name (``FLAT_SLICE_SPEF`` or
+``FLAT_TOP_SPEF``), each session reads the file of its corner (``SS`` or
+``FF``).

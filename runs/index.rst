@@ -223,3 +223,29 @@ where the run did not reach them.
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
 ``make slice-place``; the same figures came from two separate builds.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit 27b705e, the RTL of runs S8, S9 and T7. The
+testbench passes on it at both levels with 100% of lines and branches
+covered, and CI runs the coverage and mutant checks on every landing. The misses
+that the routed runs left were read back to their causes, and none of them
+calls for an RTL change.
+
+=====================================  ==============================================
+Miss                                   Cause and fix, in the flow
+=====================================  ==============================================
+Slice setup at the write-buffer lane   the tree builder puts two buffer levels under
+gate enables (S9)                      gates of four to eight registers, so the gate
+                                       is clocked about 90 ps early
+Slice outputs and port-wire slew (S9)  grant copies on a slow clock leaf, and port
+                                       buffers placed far from their pins
+Top setup on the spine (T7)            spine wires routed on M2 to M4, and repeaters
+                                       loaded with a lane and two slice drops
+Top hold at the inputs (T7, F1)        budget version 1, rebudgeted from flat timing
+Top equivalence at u_slice0's scan     the top's own scan segment stitched ahead of
+inputs (T7)                            the first slice
+=====================================  ==============================================
+
+A later change to the RTL is made as an ECO, with its patch in ``eco/``.
