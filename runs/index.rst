@@ -13,9 +13,10 @@ Each run of the flow that decided something is listed in the table below.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
 gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
 Clock-tree runs give setup after repair and hold at the fast corner after
-repair, both with estimated parasitics. S7 gives the sign-off's figures on
-the routed layout with extracted parasitics. Overflow and DRC are left blank
-where the run did not reach them.
+repair, both with estimated parasitics. Runs that reached GDS (S7 to S9,
+T7) give the sign-off's figures on the routed layout with extracted
+parasitics, and F1 the figures of flat timing across both levels. Overflow
+and DRC are left blank where the run did not reach them.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +201,25 @@ where the run did not reach them.
    * - T7
      - top
      - 27b705e (flow 286f996)
-     - global route
-     - -939.8
-     - -4,420.2
-     - -27.4 ps (FF, after the tree: -27.5 ps)
-     - 4,823
-     - -
+     - GDS
+     - -784.5 (global route: -939.8)
+     - -3,718
+     - -34.9 ps (FF), -18.2 ps (SS)
+     - 4,823 (global route)
+     - 966 after detailed route
      - 69,243 own
      - ``t7_top_floorplan_trunk.rst``
+   * - F1
+     - flat
+     - T7 with S8
+     - flat timing
+     - -847.3
+     - -7,170.9
+     - -63.8 ps (FF)
+     -
+     -
+     -
+     - ``f1_flat_timing.rst``
    * - S9
      - slice
      - 3a7bddd (flow fe04232)
