@@ -208,21 +208,73 @@ placement estimate assumed the mean of M4 and M6 on the long runs. Only
 23,526 um of wire is on M7. The setup figure with placement parasitics,
 -271.6 ps, therefore rested on wiring that the router did not give.
 
-7 Open
+7 Sign-off
+==========
+
+The sign-off command was run on T7 in parts with ``--only`` (function and
+logic, layout, timing, decks), with the slice as its Liberty view of S8
+and the slice GDS of S8 merged. The results are listed in the table below.
+A check that fails is listed in ``signoff/pending`` with its figure.
+
+==================  ========================================================
+Check               Result
+==================  ========================================================
+lock, design        pass
+goals               pass (bench figures)
+levels              fail: the slice has no whole passing run
+bench, coverage,    pass (15 bench runs, 100% of lines and branches, 30/30
+mutants, gatesim    and 18/20 mutants, gate-level runs 22 of 22)
+size                pass
+structure           pass once APB write data above bit 7 was listed as
+                    unread (the first run found those 24 inputs unlisted)
+crossings           pass once the crossings were listed by scheme (the first
+                    run found 210 unlisted)
+equiv, rtl          fail: ``u_slice0/scan_in[0]`` to ``[7]`` differ, because
+                    the top's own scan segment stands ahead of the first
+                    slice on each chain
+placement, grid,    pass
+macros, power
+ir                  fail: VDD 3.04%, VSS 2.66% against 2.0%, at the west
+                    end's port-buffer strip
+parasitics,         pass
+corners
+slack               fail: setup -784.5 ps (SS), output setup -207.9 ps
+                    (``scan_out`` in the functional mode), hold -34.9 ps
+                    (FF) and -18.2 ps (SS)
+electrical          fail: slew over 320 ps on 9,032 pins at SS, worst 795 ps
+routing             not reported: the check reads the top tile by tile
+                    and had finished two strips of the die (18 tiles) after
+                    100 minutes
+clocks, sdc,        not reported: the shift mode's audit was still running
+constrained,        after 35 minutes
+exceptions
+lvs                 not reported: the first attempt ran out of memory
+                    (18 GB) beside the other checks, and the second was
+                    still running
+drc                 stopped: the deck splits the top into 672 windows of
+                    about 3.7 minutes each, and after 45 minutes on two
+                    cores 23 were done
+==================  ========================================================
+
+The flow's drop analysis of the final stage (3.68% on VDD) fed every M9
+strap. The sign-off's figure of 3.04% is fed at the 369 bump points of
+``signoff/qpc_top.power.toml``, with the slices' power taken from their
+Liberty view only.
+
+8 Open
 ======
 
-- The broadcast, the message chain and the reorder buffer's gate enables
-  miss by 235 to 272 ps. The chains need repeaters between the taps'
-  AND-OR stages, the lanes' drops load each repeater with two slice pins,
-  and the middle's fill registers need their branch delayed to the taps'.
-- Setup repair on all endpoints ran for 40 minutes and stayed at -309 ps
-  on a scan hop. It now works on the worst 5%.
-- Global-route parasitics read 668 ps worse than placement's (-939.8
-  against -271.6 ps). The paths behind that gap were not read yet.
-- The slew repair after placement adds 11,910 buffers, and the top has
-  69,243 cells of its own against the limit of 28,000.
-- Hanging the eight slice clock pins takes about four minutes a slice,
-  because each of six candidate taps is timed with fresh parasitics of the
-  whole top.
-- The top's routed database, GDS, sign-off run and flat timing are still to
-  come, and with them budget version 2.
+- Setup on the spine, -784.5 ps routed against -271.6 ps after the tree.
+  The long buses must be routed on M4 to M7 as the estimate assumed, and
+  the lanes' repeaters must drive lighter drops. The fill message chain
+  needs repeaters between the taps' AND-OR stages, and the middle's fill
+  registers need their branch delayed to the taps'.
+- Slew on the same wires (9,032 pins at SS).
+- The top's own cells, 69,243 against the limit of 28,000, 11,910 of them
+  added by the slew repair after placement.
+- The drop at the ends of the die (3.04% against 2.0%).
+- The stitching order at ``u_slice0``'s scan inputs, and the scan
+  outputs' timing in the functional mode.
+- The 966 routing violations, and the DRC of the top, which needs a run of
+  several hours on most of the machine's cores.
+- Hanging the eight slice clock pins takes about four minutes a slice.

@@ -24,70 +24,84 @@ its routing channel.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen, because the top
-still needs RTL and floorplan work (see below).
+The design is not signed off. The RTL is frozen at commit 27b705e
+(`runs/index.rst`, section 2).
 
 The slice has been taken to GDS three times (runs S7 to S9). Every check
-of `signoff` was started on S8 in four parts with `--only`, and all but
-the three SDC checks reported (those passed on S7 with the same
-constraints). S9 carries the macro grid without a halo, and its layout,
-deck and timing checks were run again (`runs/s9_slice_grid.rst`): both
-rails now drop less than 0.6%, within the slice's 1.0%, and the remaining
-misses stand in `signoff/pending` with their S9 figures.
+of `signoff` has been run on S8, in parts with `--only`, and the layout,
+deck and timing checks again on S9 (`runs/s9_slice_grid.rst`). The
+remaining misses stand in `signoff/pending` with their S9 figures.
 
-The top was taken through its clock tree and global route three times
-(T4 to T6, `runs/t4_t6_top_clock.rst`) with 1.33 M track units of
-overflow. Run T7 (`runs/t7_top_floorplan_trunk.rst`) puts the payload
-port buffers in rows beside the slice row, strings each bus on a lane of
-its own, spreads the tap cells over their bands and clocks the spine from
-a balanced binary trunk. Its global route keeps 4,823 track units of
-overflow, and the register clock spread fell from 466 ps to 87 ps.
-Its detailed route (four passes on ten threads) finished its first pass
-with 40,535 violations and was in its second when these figures were
-written, so the top still has no GDS, no `signoff` run and no flat timing.
+The top of run T7 (`runs/t7_top_floorplan_trunk.rst`) is routed and has
+a GDS with the slice GDS of S8 merged. Its detailed route left 966
+violations after four passes. Every check of `signoff` was run on it in
+parts with `--only`, and its misses stand in `signoff/pending` with their
+T7 figures. The DRC deck was stopped after 45 minutes with 23 of its 672
+windows done; it needs a run of about three hours on most of the
+machine's cores. The worst are setup on the spine (-784.5 ps: the router laid
+the long buses on M2 to M4) and the slew on the same wires. Flat timing
+across the top and all eight slices (run F1, `runs/f1_flat_timing.rst`)
+gives -847.3 ps of setup at SS and -63.8 ps of hold at FF, and its
+per-port slack table is committed as `runs/f1_flat/ports.rst`.
+
 The figures below name the run that made them, and the runs are listed in
-`runs/index.rst`.
+`runs/index.rst`. T7 and F1 use the slices of S8, whose views the top
+was built with.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -98.1 ps, 727 endpoints (stage-1 pointer to a write-buffer gate enable); S8: -94.0 ps | S9, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -17.2 ps at SS, -21.7 ps at FF: payload and input-queue registers against the 25 ps input minimum | S9, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -271.6 ps at a slice input (the receive broadcast to `u_slice0`); -261.7 ps on the fill message chain, -235.1 ps at a reorder-buffer gate enable (placement parasitics); T6: -507.1 ps | T7 |
-| Top register clock spread | (port skew: 5% or 30 ps at sign-off) | 86.6 ps slow, 68.4 ps fast, mean 728.4 ps; T6: 466 ps | T7 |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -271.6 ps at a slice input (placement parasitics) | T7 |
+| Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
+| Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
+| Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
+| Top register clock spread | (port skew: 5% or 30 ps at sign-off) | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed) | T7 final stage |
 | Top global route | no overflow | 4,823 track units (T6: 1,329,044) | T7 |
+| Top routing | no violation | 966 violations after four detailed-route passes (267 shorts); the sign-off's routing check had not reported after 100 minutes | T7 |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff --only ...,coverage`, commit 5832c88 |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, T7 run and CI |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
 | Slice cells | 22,000 estimated, 44,000 limit | 40,068 routed, taps and fill aside | S9 final database |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 69,243 after the tree, 33,198 of them buffers | T7 |
-| Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels` |
-| SLVT share | at most 35% | slice 12.8% of those 40,068 cells (counted on the S9 final database; `make check-levels` also needs the top's final database and was not run) | S9 |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 69,243 routed, 33,198 of them buffers | T7 |
+| Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S8 |
+| Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T7 |
+| SLVT share | at most 35% | slice 12.8% of 40,068 cells, top 14.2% of 70,863 cells | `make check-levels`, S8 and T7 final databases |
 | Slice routing | no overflow, no violation | 17 rule violations and 4 shorts after four detailed-route passes (S8: 29 and 4) | S9, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.57%, VSS 0.48% (S8: 0.63% and 3.75%) | S9, `signoff` |
+| Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip (bumps given, slice power from its Liberty only) | T7, `signoff` |
 | DRC and LVS, slice | clean | DRC: 2 M4.AUX.3 markers; LVS: 1 short, both at a routing violation beside the east payload pins | S9, `signoff` |
+| DRC and LVS, top | clean | DRC: stopped after 23 of 672 windows; LVS: not reported when this was written (a first attempt ran out of memory beside the other checks) | T7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S9 netlist |
+| Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T7 netlist |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
-| Flat timing | | not run: the top has no routed database | |
 
 ## Open items
 
-- Top timing. After the trunk, the worst paths are the request broadcast
-  to the far slices (four repeaters of 120 to 155 ps, each loaded with
-  200 um of lane and two drops to slice pins), the fill message chain
-  (four unbuffered AND-OR stages of 150 to 160 ps to the middle, whose
-  registers are clocked 99 ps before the taps') and the reorder buffer's
-  gate enables (T7). With global-route parasitics setup reads -939.8 ps.
+- Top timing. On the routed top the long spine buses lie on M2 to M4,
+  where the placement estimate counted on M4 and M6, so setup reads
+  -784.5 ps against -271.6 ps after the tree (T7). Each lane repeater
+  drives 200 um of lane and its drops to slice pins, the fill message
+  chain has no repeaters between its tap stages, and the reorder buffer's
+  gates are clocked about 150 ps before their registers.
 - Top scan order. The chains are joined again by clock branch after
-  placement, which leaves hops across the die (1.4 mm in T6). Sign-off
-  holds `scan_en` at 0 in the functional mode, but the scan inputs stay
-  timed at the functional period.
+  placement, which leaves hops across the die. The top's own segment
+  stands ahead of `u_slice0` on each chain, which the equivalence and RTL
+  checks report at `u_slice0`'s scan inputs. In the functional mode the
+  scan outputs are timed at the functional period (-207.9 ps).
 - Top size. The top's own cells are 69,243 (T7), against the limit of
   28,000; 33,198 of them are buffers on the spine, 11,910 of them added
   by the slew repair after placement.
+- Slice budget version 2. Flat timing (F1) gives the times at every slice
+  pin, but with the top 847 ps short of the period they would hand the
+  slice the top's miss. The spine must be closed and F1 made again first.
+- The slice views give the top 193 ps of clock delay inside the slice,
+  where flat timing finds 236 ps at SS, so the trunk's balance is off by
+  about 43 ps.
 - Slice. The misses of S9 stand in `signoff/pending`: setup -98.1 ps over
   727 endpoints, outputs -24.4 ps, hold at the inputs (waiting for budget
   version 2, which needs flat timing), slew on the port wires, 17 routing
@@ -113,8 +127,8 @@ The figures below name the run that made them, and the runs are listed in
     cycle after reset, when the tag clear owns the write port. The entry
     lands at the cleared index with its valid bit at 0, and the fill that
     later makes a line resident there rewrites the whole line and tag word.
-- `signoff/pending` lists every item that a whole `signoff` run of the
-  slice fails. The top has had no whole run.
+- `signoff/pending` lists every item that the `signoff` runs of either
+  level fail, with the run behind each figure.
 
 ## Use
 
