@@ -158,7 +158,7 @@ Detailed routing was started on the global-route database, first on six
 threads beside the slice route of S9. After 35 minutes it had reached 30%
 of its first pass at 26 GB, which would have taken more than four hours
 for 15 passes, so it was limited to four passes. A run on ten threads
-ended with its session after the first pass, and the route was made again
+was stopped after the first pass, and the route was made again
 on twelve threads, which gave the same first pass. Its figures are listed
 in the table below.
 
