@@ -248,9 +248,10 @@ routing             not reported: the check reads the top tile by tile
 clocks, sdc,        not reported: the shift mode's audit was still running
 constrained,        after 35 minutes
 exceptions
-lvs                 not reported: the first attempt ran out of memory
-                    (18 GB) beside the other checks, and the second was
-                    still running
+lvs                 fail: 105 shorts, at the shorts that the detailed route
+                    left (the first attempt ran out of memory at 18 GB
+                    beside the other checks, the second took 25 minutes
+                    alone)
 drc                 stopped: the deck splits the top into 672 windows of
                     about 3.7 minutes each, and after 45 minutes on two
                     cores 23 were done

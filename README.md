@@ -74,7 +74,7 @@ was built with.
 | Static IR drop, slice | 1.0% | VDD 0.57%, VSS 0.48% (S8: 0.63% and 3.75%) | S9, `signoff` |
 | Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip (bumps given, slice power from its Liberty only) | T7, `signoff` |
 | DRC and LVS, slice | clean | DRC: 2 M4.AUX.3 markers; LVS: 1 short, both at a routing violation beside the east payload pins | S9, `signoff` |
-| DRC and LVS, top | clean | DRC: stopped after 23 of 672 windows; LVS: not reported when this was written (a first attempt ran out of memory beside the other checks) | T7, `signoff` |
+| DRC and LVS, top | clean | DRC: stopped after 23 of 672 windows; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S9 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T7 netlist |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
