@@ -242,9 +242,8 @@ slack               fail: setup -784.5 ps (SS), output setup -207.9 ps
                     (``scan_out`` in the functional mode), hold -34.9 ps
                     (FF) and -18.2 ps (SS)
 electrical          fail: slew over 320 ps on 9,032 pins at SS, worst 795 ps
-routing             not reported: the check reads the top tile by tile
-                    and had finished two strips of the die (18 tiles) after
-                    100 minutes
+routing             not reported: the check reads the top tile by tile,
+                    and it was stopped after two hours with 23 tiles done
 clocks, sdc,        not reported: the shift mode's audit was still running
 constrained,        after 35 minutes
 exceptions

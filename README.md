@@ -59,7 +59,7 @@ was built with.
 | Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
 | Top register clock spread | (port skew: 5% or 30 ps at sign-off) | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed) | T7 final stage |
 | Top global route | no overflow | 4,823 track units (T6: 1,329,044) | T7 |
-| Top routing | no violation | 966 violations after four detailed-route passes (267 shorts); the sign-off's routing check had not reported after 100 minutes | T7 |
+| Top routing | no violation | 966 violations after four detailed-route passes (267 shorts); the sign-off's routing check reads the top tile by tile and was stopped after two hours (23 tiles) | T7 |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
