@@ -244,9 +244,10 @@ slack               fail: setup -784.5 ps (SS), output setup -207.9 ps
 electrical          fail: slew over 320 ps on 9,032 pins at SS, worst 795 ps
 routing             not reported: the check reads the top tile by tile,
                     and it was stopped after two hours with 23 tiles done
-clocks, sdc,        not reported: the shift mode's audit was still running
-constrained,        after 35 minutes
+sdc, constrained,   pass
 exceptions
+clocks              fail: port skew 63.0 ps at SS against 42 ps, one
+                    reorder-buffer register of 3,009 port registers
 lvs                 fail: 105 shorts, at the shorts that the detailed route
                     left (the first attempt ran out of memory at 18 GB
                     beside the other checks, the second took 25 minutes

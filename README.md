@@ -57,7 +57,7 @@ was built with.
 | Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
-| Top register clock spread | (port skew: 5% or 30 ps at sign-off) | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed) | T7 final stage |
+| Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
 | Top global route | no overflow | 4,823 track units (T6: 1,329,044) | T7 |
 | Top routing | no violation | 966 violations after four detailed-route passes (267 shorts); the sign-off's routing check reads the top tile by tile and was stopped after two hours (23 tiles) | T7 |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
