@@ -124,6 +124,12 @@ export REPEATER_SPACING       = 200
 export REPEATER_CELL          = BUFx12f_ASAP7_75t_L
 export LANE_MARGIN            = 8
 
+# Each slice pin of a strung net hangs on a drop buffer at the lane, and
+# each hop of the chains between taps gets repeaters in the tap bands.
+export DROP_CELL              = BUFx4f_ASAP7_75t_L
+export CHAIN_REPEATER_CELL    = BUFx4f_ASAP7_75t_L
+export CHAIN_REPEATER_LENGTH  = 100
+
 # ---------------------------------------------------------------------------
 # Later stages
 # ---------------------------------------------------------------------------

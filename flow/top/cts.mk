@@ -18,6 +18,12 @@ export CLOCK_TRUNK_SPACING    = 90
 export CLOCK_TRUNK_HEIGHT     = 50
 export CLOCK_TRUNK_LEVELS     = 4
 
+# Branch heads held later than the balanced branches, in ps
+export CLOCK_BRANCH_LAG       = u_fill_link.u_middle_gate*/CLK 75
+
+# Clock gates are cloned for each square of this size that holds their flops
+export GATE_SPLIT_PITCH       = 20
+
 # The port budgets follow the built tree, so repair runs after the SDC has
 # been read again in POST_CTS_TCL. The flow has dropped SDC_FILE by then.
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl

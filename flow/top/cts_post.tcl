@@ -15,6 +15,11 @@ set block [ord::get_db_block]
 # lay 80 ps apart, and nearly every hold miss ran from one branch to
 # another. Each early branch gets delay buffers ahead of its clock gate (or
 # ahead of the free branch's root) until its mean meets the latest one.
+# The means are taken at the slow corner, where setup is checked. A chain
+# of delay buffers gains 1.85 times its delay from the fast corner to the
+# slow one, the gated branches about 1.55 times, so branches balanced at
+# the fast corner left the free branches with long delay chains late at the
+# slow one. Hold repair at the fast corner takes up the spread there.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -38,28 +43,41 @@ proc branch_head {pin clock} {
   return ""
 }
 
-# Mean fast-corner latency in ps of each branch head of a clock
+# Mean slow-corner latency in ps of each branch head of a clock
 proc branch_means {clock} {
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     set head [branch_head $pin $clock]
     if {$head eq ""} continue
-    dict lappend sums [get_full_name $head] [expr {[dict get $corners fast] * 1e12}]
+    dict lappend sums [get_full_name $head] [expr {[dict get $corners slow] * 1e12}]
   }
   return [dict map {head values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
-# A BUFx4 ahead of a clock gate adds about 14 ps at the fast corner. A
+# A BUFx4 ahead of a clock gate adds about 26 ps at the slow corner. A
 # second round tops up the branches that are still short of the target.
+#
+# The branches named in CLOCK_BRANCH_LAG (a pattern of branch heads and a
+# time) are held that much later. The fill link's middle register takes the
+# message chain from the taps, whose grant copies are clocked from the
+# other half of the trunk, so that the derates of the whole clock path
+# count against it (70 ps at 720 ps of latency). Its outputs go to the port
+# registers beside it only.
 set delay_cell BUFx4_ASAP7_75t_L
-set step 14.0
+set step 26.0
 set added 0
+proc branch_lag {head} {
+  foreach {pattern lag} $::env(CLOCK_BRANCH_LAG) {
+    if {[string match $pattern $head]} { return $lag }
+  }
+  return 0.0
+}
 foreach clock {clk pclk} {
   set target [tcl::mathfunc::max {*}[dict values [branch_means $clock]]]
   for {set round 0} {$round < 2} {incr round} {
     set means [branch_means $clock]
     dict for {head mean} $means {
-      set count [expr {max(0, round(($target - $mean) / $step))}]
+      set count [expr {max(0, round(($target + [branch_lag $head] - $mean) / $step))}]
       utl::info FLW 951 [format "%s %s mean %.1f ps, %d delay buffers" $clock $head $mean $count]
       set pin [get_pins $head]
       set box [[sta::sta_to_db_pin $pin] getBBox]

@@ -49,6 +49,75 @@ foreach inst [$block getInsts] {
 utl::info FLW 942 "[llength [$slice_net getITerms]] slice clock pins off the tree"
 
 # ---------------------------------------------------------------------------
+# Clock gates split by location
+# ---------------------------------------------------------------------------
+
+# A reorder-buffer entry's gate clocks 260 flops over the whole end band,
+# and the tree builder put three levels behind it, so the gate's clock pin
+# came 242 ps before its registers' and its enable missed by 235 ps (T7).
+# Each gate is cloned once for every square of GATE_SPLIT_PITCH um that
+# holds its flops, and each clone stands beside them. The clones share the
+# gate's enable, test enable and clock.
+source $::env(QPC_ROOT)/flow/common/util.tcl
+set pitch  [um_to_dbu $::env(GATE_SPLIT_PITCH)]
+set cloned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+
+  set squares {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend squares [list [expr {$x / $pitch}] [expr {$y / $pitch}]] $iterm
+  }
+  if {[dict size $squares] < 2} continue
+
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    dict set inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set index 0
+  dict for {square iterms} $squares {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+
+    # The gate itself keeps the flops of the first square
+    if {$index == 0} {
+      $inst setLocation $x $y
+      incr index
+      continue
+    }
+    set name "[$inst getName]_split$index"
+    set clone [odb::dbInst_create $block $master $name]
+    dict for {pin net} $inputs {
+      if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+    incr cloned
+  }
+}
+utl::info FLW 943 "$cloned clock gate clones"
+
+# ---------------------------------------------------------------------------
 # Trunk along the spine
 # ---------------------------------------------------------------------------
 

@@ -11,7 +11,37 @@ estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 
+# ---------------------------------------------------------------------------
+# M2 kept for local wiring in the lanes
+# ---------------------------------------------------------------------------
+
+# The router laid the spine's 200 um repeater hops along M2, which has
+# 46 ohm/um against the 12 to 20 of M4 and M6 that the placement estimate
+# assumes, and setup read 668 ps worse at global route than after the tree
+# (T7). Between the dense blocks the lanes hold little more than the
+# repeaters, so M2 there loses the share LANE_M2_ADJUSTMENT of its tracks
+# and long wires go up to M4 and M6. The blocks keep their M2: the end
+# bands, the middle fence, the receive queue and the tap bands above the
+# lanes.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set lane_top [expr {[$core yMin] / double($dbu) + $::env(SPINE_HEIGHT) - $::env(MACRO_ROWS_HALO_Y) - $::env(TAP_BAND_HEIGHT)}]
+set middle   [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set queue    [expr {$middle + $::env(RECEIVE_QUEUE_OFFSET)}]
+set edges [list [expr {[$core xMin] / double($dbu) + $::env(END_FENCE_WIDTH)}] \
+                [expr {$middle - $::env(MIDDLE_FENCE_WIDTH) / 2.0}] \
+                [expr {$middle + $::env(MIDDLE_FENCE_WIDTH) / 2.0}] [expr {$queue - 30}] \
+                [expr {$queue + 30}] [expr {[$core xMax] / double($dbu) - $::env(END_FENCE_WIDTH)}]]
+foreach {west east} $edges {
+  set_global_routing_region_adjustment [list $west [expr {[$core yMin] / double($dbu)}] $east $lane_top] \
+    -layer M2 -adjustment $::env(LANE_M2_ADJUSTMENT)
+}
+
+# ---------------------------------------------------------------------------
 # Overflow kept
+# ---------------------------------------------------------------------------
+
 # The stock script closes its incremental route after power recovery without
 # -allow_congestion, and so stops on the overflow (GRT-0116) that the first
 # route kept on purpose. That call gets the flag here.

@@ -101,6 +101,34 @@ proc string_repeaters {x y loads direction spacing cell} {
   return $count
 }
 
+# Drop buffer at the lane below each slice pin of a strung net
+# The lane repeaters drove their 200 um of lane and the drops to two slice
+# pins, 40 to 120 um up through the tap band each, and took 120 to 155 ps a
+# stage (T7). Behind a drop buffer the lane sees one input pin. The last
+# pin at each end of the lane keeps its drop, since no further stage waits
+# on it.
+proc drop_buffers {net x lane cell} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [list [lindex [pin_xy $iterm] 0] $iterm]
+    }
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set west [lindex $pins 0 1]
+  set east [lindex $pins end 1]
+  set count 0
+  foreach entry $pins {
+    lassign $entry pin_x iterm
+    if {($iterm eq $west && $pin_x < $x) || ($iterm eq $east && $pin_x >= $x)} continue
+    insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [$iterm getName]] \
+      -location [list [dbu_to_um $pin_x] [dbu_to_um $lane]] \
+      -buffer_name spine_drop -net_name spine_drop_net
+    incr count
+  }
+  return $count
+}
+
 # ===========================================================================
 # Tap cells over their band
 # ===========================================================================
@@ -150,10 +178,15 @@ set lane_low  [expr {[$core yMin] + [um_to_dbu $::env(LANE_MARGIN)]}]
 set lane_high [expr {$band_low - [um_to_dbu $::env(LANE_MARGIN)]}]
 set lane_fraction 0.0
 
+set drop_cell    $::env(DROP_CELL)
+set chain_cell   $::env(CHAIN_REPEATER_CELL)
+set chain_length [um_to_dbu $::env(CHAIN_REPEATER_LENGTH)]
 set inserted 0
 set upsized 0
+set drops 0
 set nets 0
 set wide {}
+set chains {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
   set driver ""
@@ -171,9 +204,45 @@ foreach net [$block getNets] {
     continue
   }
   lassign [pin_xy $driver] x y
+  set span 0
+  foreach load $loads {
+    set span [expr {max($span, abs([lindex [pin_xy $load] 0] - $x))}]
+  }
+  if {[regexp {^u_tap[0-9]/} [[$driver getInst] getName] tap]} {
+    set outside [expr {[llength $loads] <= 2}]
+    foreach load $loads {
+      if {[string match $tap* [[$load getInst] getName]]} { set outside 0 }
+    }
+    if {$outside && $span > $chain_length} {
+      lappend chains $net
+      continue
+    }
+  }
+  if {$span <= $spacing} continue
+
+  # A single-drive cell at the head of a strung net gets a stronger twin.
+  # A port buffer there becomes a repeater, because repair_design put two
+  # buffers behind each BUFx2 of the engine ports to reach the first lane
+  # repeater (1,000 cells).
+  set head [$driver getInst]
+  if {[regexp {^input[0-9]+$} [$head getName]]} {
+    set twin [[ord::get_db] findMaster $cell]
+  } else {
+    set twin [stronger [$head getMaster]]
+  }
+  if {$twin ne ""} {
+    $head swapMaster $twin
+    incr upsized
+  }
+
+  set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
+  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  incr drops [drop_buffers $net $x $lane $drop_cell]
+
   set east {}
   set west {}
-  foreach load $loads {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
     lassign [pin_xy $load] load_x load_y
     set pin [sta::find_pin [$load getName]]
     if {$load_x >= $x} {
@@ -182,17 +251,6 @@ foreach net [$block getNets] {
       lappend west [list $load_x $load_y $pin]
     }
   }
-  if {max([reach $x $east 1], [reach $x $west -1]) <= $spacing} continue
-
-  # A single-drive cell at the head of a strung net gets a stronger twin
-  set twin [stronger [[$driver getInst] getMaster]]
-  if {$twin ne ""} {
-    [$driver getInst] swapMaster $twin
-    incr upsized
-  }
-
-  set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
-  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
   set count [expr {[string_repeaters $x $lane $east 1 $spacing $cell] +
                      [string_repeaters $x $lane $west -1 $spacing $cell]}]
   if {$count} {
@@ -202,6 +260,42 @@ foreach net [$block getNets] {
 }
 utl::info FLW 931 "$inserted repeaters on $nets nets, every $::env(REPEATER_SPACING) um"
 utl::info FLW 932 "$upsized net drivers upsized"
+utl::info FLW 935 "$drops drop buffers under slice pins"
+
+# ===========================================================================
+# Chains between taps
+# ===========================================================================
+
+# A chain stage drives the next tap's stage, 178 um away, and four such
+# stages unbuffered took 150 to 160 ps each (T7). Each hop gets repeaters
+# at most CHAIN_REPEATER_LENGTH apart, at the height of its driver, so that
+# they stay in the tap bands, which meet in the middle of each channel. On
+# a lane, the hop would run down through the spine and back.
+set chained 0
+foreach net $chains {
+  set driver [$net getFirstOutput]
+  set twin [stronger [[$driver getInst] getMaster]]
+  if {$twin ne ""} {
+    [$driver getInst] swapMaster $twin
+  }
+  lassign [pin_xy $driver] x y
+  set far_x $x
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set load_x [lindex [pin_xy $load] 0]
+    if {abs($load_x - $x) > abs($far_x - $x)} { set far_x $load_x }
+    lappend pins [sta::find_pin [$load getName]]
+  }
+  set steps [expr {(abs($far_x - $x) + $chain_length - 1) / $chain_length}]
+  for {set step 1} {$step < $steps} {incr step} {
+    insert_buffer -buffer_cell $chain_cell -load_pins $pins \
+      -location [list [dbu_to_um [expr {$x + ($far_x - $x) * $step / $steps}]] [dbu_to_um $y]] \
+      -buffer_name chain_repeater -net_name chain_net
+    incr chained
+  }
+}
+utl::info FLW 936 "$chained repeaters on [llength $chains] chain hops between taps"
 
 # Wide nets
 # Buffered for slew alone, a register that selects a whole bus (the reorder

@@ -18,6 +18,11 @@ export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
+# Share of M2 taken from the lanes between the dense blocks, so that the
+# spine's long wires are routed on M4 and M6. Cut by 80%, M4 overflowed in
+# the lanes (51,834 track units on T7's tree).
+export LANE_M2_ADJUSTMENT      = 0.5
+
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
 # threads beside a slice route, the first pass of T7 took about 10 minutes

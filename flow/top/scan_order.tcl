@@ -7,7 +7,11 @@
 # path between two branches of the tree, and 4,800 of them missed hold by
 # up to 100 ps at the fast corner. Each chain keeps its flops and its ends,
 # and is threaded again branch by branch, in the placement order within a
-# branch, before the tree is built.
+# branch, before the tree is built. A gated branch goes in where the chain
+# first reaches one of its flops, and the free flops keep their places.
+# Appended one after another, the branches left hops across the die, and
+# one of 1.4 mm into the east return register missed setup by 309 ps and
+# held setup repair for its whole run (T7).
 
 source $::env(QPC_ROOT)/flow/common/util.tcl
 
@@ -76,10 +80,21 @@ for {set chain 0} {$chain < 9} {incr chain} {
   foreach flop $flops {
     dict lappend groups [clock_gate $flop] $flop
   }
+  set order {}
+  set placed {}
+  foreach flop $flops {
+    set gate [clock_gate $flop]
+    if {$gate eq "free"} {
+      lappend order $flop
+    } elseif {![dict exists $placed $gate]} {
+      lappend order {*}[dict get $groups $gate]
+      dict set placed $gate 1
+    }
+  }
 
   # Thread the flops again, then the chain's end
   set previous $head
-  foreach flop [concat {*}[dict values $groups]] {
+  foreach flop $order {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous

@@ -70,6 +70,7 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set row [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row yMax] - [$row yMin]}]
 
+set slices {}
 foreach iterm [$slice_net getITerms] {
   set slice [$iterm getInst]
   set name [$slice getName]
@@ -82,8 +83,6 @@ foreach iterm [$slice_net getITerms] {
   $iterm disconnect
   $iterm connect $net
   [$buffer findITerm Y] connect $net
-  set input [$buffer findITerm A]
-  set pin [get_pins $name/clk]
 
   set candidates {}
   foreach tap $taps {
@@ -96,18 +95,43 @@ foreach iterm [$slice_net getITerms] {
     lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap]
   }
   if {![llength $candidates]} { error "slice_clock: no tap for $name" }
+  set candidates [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 5] {lindex $candidate 1}]
+  lappend slices [list $name [$buffer findITerm A] $candidates]
+}
 
-  set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-    set tap [lindex $candidate 1]
+# Trials
+# The slices' buffers hang on different nets of the tree, so each round
+# connects the next candidate of every slice at once and times them
+# together. One estimate of the whole top takes about 40 s, and one for
+# each candidate of each slice took half an hour.
+set best {}
+for {set round 0} {$round < 6} {incr round} {
+  set trial {}
+  foreach entry $slices {
+    lassign $entry name input candidates
+    set tap [lindex $candidates $round]
+    if {$tap eq ""} continue
     $input connect $tap
-    estimate_parasitics -placement
-    set arrival [mean_arrival $pin]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $tap $arrival] }
-    $input disconnect
+    lappend trial $name $tap
   }
-  lassign $best error tap arrival
+  if {![llength $trial]} break
+  estimate_parasitics -placement
+  foreach {name tap} $trial {
+    set arrival [mean_arrival [get_pins $name/clk]]
+    set error [expr {abs($arrival - $target)}]
+    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list $error $tap $arrival]
+    }
+  }
+  foreach entry $slices {
+    set input [lindex $entry 1]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+  }
+}
+
+foreach entry $slices {
+  lassign $entry name input
+  lassign [dict get $best $name] error tap arrival
   $input connect $tap
   utl::info FLW 962 [format "%s on %s, pin arrival %.1f ps" $name [$tap getName] $arrival]
 }
