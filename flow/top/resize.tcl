@@ -221,17 +221,11 @@ foreach net [$block getNets] {
   if {$span <= $spacing} continue
 
   # A single-drive cell at the head of a strung net gets a stronger twin.
-  # A port buffer there becomes a repeater, because repair_design put two
-  # buffers behind each BUFx2 of the engine ports to reach the first lane
-  # repeater (1,000 cells).
-  set head [$driver getInst]
-  if {[regexp {^input[0-9]+$} [$head getName]]} {
-    set twin [[ord::get_db] findMaster $cell]
-  } else {
-    set twin [stronger [$head getMaster]]
-  }
+  # The port buffers keep their BUFx2: swapped for the repeater cell, 314 of
+  # them found no site at the die's edge (DPL-0036).
+  set twin [stronger [[$driver getInst] getMaster]]
   if {$twin ne ""} {
-    $head swapMaster $twin
+    [$driver getInst] swapMaster $twin
     incr upsized
   }
 
