@@ -34,6 +34,7 @@ set edges [list [expr {[$core xMin] / double($dbu) + $::env(END_FENCE_WIDTH)}] \
                 [expr {$middle + $::env(MIDDLE_FENCE_WIDTH) / 2.0}] [expr {$queue - 30}] \
                 [expr {$queue + 30}] [expr {[$core xMax] / double($dbu) - $::env(END_FENCE_WIDTH)}]]
 foreach {west east} $edges {
+  if {$::env(LANE_M2_ADJUSTMENT) <= 0} break
   set_global_routing_region_adjustment [list $west [expr {[$core yMin] / double($dbu)}] $east $lane_top] \
     -layer M2 -adjustment $::env(LANE_M2_ADJUSTMENT)
 }

@@ -19,9 +19,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
 # Share of M2 taken from the lanes between the dense blocks, so that the
-# spine's long wires are routed on M4 and M6. Cut by 80%, M4 overflowed in
-# the lanes (51,834 track units on T7's tree).
-export LANE_M2_ADJUSTMENT      = 0.5
+# spine's long wires are routed on M4 and M6. It is off. Cut by 80% on T7's
+# tree, setup at global route went from -939.8 to -709.9 ps, but M4
+# overflowed in the lanes (51,834 track units). Cut by half on T8's trial
+# tree, the router was still repeating its rounds after 80 minutes.
+export LANE_M2_ADJUSTMENT      = 0
 
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
