@@ -219,6 +219,17 @@ where the run did not reach them.
      - 17 rule violations, 4 shorts (sign-off's routing check)
      - 40,068
      - ``s9_slice_grid.rst``
+   * - T8
+     - top
+     - 27b705e (flow ea70a55)
+     - clock tree
+     - -196.7
+     - -856.1
+     - -31.1 ps (FF, after the tree)
+     -
+     - -
+     - 76,225 own
+     - ``t8_top_spine_timing.rst``
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
