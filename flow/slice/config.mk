@@ -121,10 +121,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # ---------------------------------------------------------------------------
 
 # Hold repair after global routing reroutes each inserted buffer and managed
-# about 50 iterations a minute against 4,200 failing endpoints. Repair is
+# about 50 iterations a minute against 4,200 failing endpoints. The stock
+# repair is skipped, grt_post.tcl repairs slew and setup alone, and hold is
 # left to the clock-tree stage and to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_post.tcl
 
 # The first pass took 42 minutes on ten threads and left 14,794 violations,
 # the second 65 minutes (1,823 left) and the third 50 (1,154 left). Routing

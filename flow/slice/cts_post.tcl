@@ -18,7 +18,10 @@ estimate_parasitics -placement
 
 # The tree builder clones clock gates after placement's repair, and the
 # clones' test enables hang unbuffered on scan_en (569 ps of slew in S7).
-repair_design
+# Routed wires came out slower than the placement estimate: the enables of
+# the input-queue gate clones, each one net across the slice, still reached
+# 360 ps against the 320 ps limit in S9. Repair aims 20% inside the limits.
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup first, then hold. The hold repair may need more buffers than the
 # default fifth of the design: every input has a zero minimum delay against

@@ -106,3 +106,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: $cloned clock gate clones added"
+
+# ===========================================================================
+# Gates that drive their flops directly
+# ===========================================================================
+
+# The tree builder gave every gated net a root and a leaf buffer, even the
+# four to eight flops behind a write-buffer lane gate. The gate's clock then
+# arrived about 100 ps ahead of the mean, and its enable lost that time
+# (-98 ps in S9). A gated net of at most eight flops, one lane's byte,
+# gets no tree, so that its gate drives the flops itself and is clocked
+# nearer the leaves. Larger gated nets keep their trees. Such a gate is an
+# ICGx2, because an ICGx1 left its flops up to 109 ps of clock slew at SS.
+set direct 0
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} { incr sinks }
+  }
+  if {$sinks > 8} continue
+  $inst swapMaster $gate_master
+  cts::set_skip_clock_nets $gated
+  incr direct
+}
+puts "cts_pre: $direct clock gates drive their flops without a tree"

@@ -72,5 +72,41 @@ dict for {name flop} $flops {
 puts [format "Payload band: %d flops between %.3f and %.3f um, %d moved into it" \
   [dict size $flops] [dbu_to_um $band_low] [dbu_to_um $band_high] $moved]
 
+# Port buffers
+# A payload bit crosses the whole slice, and its input and output buffers
+# cost no wire length anywhere along the way, so global placement left some
+# of them across the slice from their pins (410 ps of slew on the port wire
+# at input909/A in S9, 170 um from its pin). Each buffer farther than 100 um
+# from its pin is drawn along the line to the pin until it is 60 um away.
+# Pulled to within 12 um instead, the buffers of both side edges crowded
+# their corners under the macro row, and global routing overflowed there.
+set reach [um_to_dbu 100]
+set pull [um_to_dbu 60]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![is_buffer $buffer]} continue
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set box [$buffer getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2 - $pin_x}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2 - $pin_y}]
+  set distance [expr {abs($dx) + abs($dy)}]
+  if {$distance <= $reach} continue
+  set x [expr {round($pin_x + $dx * $pull / double($distance)) - $width / 2}]
+  set y [expr {round($pin_y + $dy * $pull / double($distance)) - $height / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), $band_high - $height)}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "Port buffers: $moved moved towards their pins"
+
 # Scan chains
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
