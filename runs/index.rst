@@ -219,6 +219,17 @@ where the run did not reach them.
      - 17 rule violations, 4 shorts (sign-off's routing check)
      - 40,068
      - ``s9_slice_grid.rst``
+   * - S10
+     - slice
+     - 3a7bddd (flow 169f791)
+     - global route, after its setup repair
+     - -25.1
+     - -1.03
+     - -22.1 ps (global route)
+     - 0 (global route)
+     -
+     - 39,842
+     - Run S10: the physical misses of S9
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

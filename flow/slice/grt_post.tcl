@@ -16,7 +16,7 @@ report_tns -digits 1
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing_helper -setup
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
