@@ -186,11 +186,14 @@ exceptions, constrained and sdc.
 - The other routing violations were not studied further (section 2.5).
 - Hold is worse: -23.4 ps after the tree with half the hold buffers, and
   -24.7 ps on 1,975 endpoints at global route against -12.4 ps on 828 in
-  S9. The endpoints were not sorted by cause. The later lane flops and
-  the smaller hold repair after the tree are the first to check.
+  S9. Every one of them is an input captured by an input-queue or payload
+  register against the 25 ps input minimum, the group of the pending hold
+  row. The hold repair after the tree stopped at 176 buffers, against 360
+  in S9.
 - The worst register clock-pin slew at SS rose to 105.4 ps, and the 99th
-  percentile from 28.3 to 52.4 ps. The sign-off's limit of 60 ps at the
-  typical corner was not checked on S10.
+  percentile from 28.3 to 52.4 ps. At global route 18 clock pins lie over
+  60 ps at SS, among them the flops of one lane gate and a tag macro. The
+  sign-off's limit of 60 ps at the typical corner was not checked on S10.
 - A first S10 try pulled every port buffer to within 12 um of its pin.
   Global routing then still overflowed in 180 gcells after 25 extra
   passes, at the side-edge corners under the macro row, and was stopped.
