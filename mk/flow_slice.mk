@@ -9,10 +9,14 @@ SLICE_LOGS      := $(SLICE_WORK)/logs/asap7/qpc_slice/base
 SLICE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# Thread counts are fixed, so that a stage repeats exactly.
+SLICE_THREADS       ?= 8
+SLICE_ROUTE_THREADS ?= 10
+
 SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
   WORK_HOME=$(SLICE_WORK) \
-  NUM_CORES=8 \
+  NUM_CORES=$(SLICE_THREADS) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 # ---------------------------------------------------------------------------
@@ -26,7 +30,7 @@ SLICE_IN_FLOORPLAN := flow/slice/floorplan.tcl flow/slice/macro_place.tcl flow/s
                       flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl flow/common/util.tcl
 SLICE_IN_PLACE     := flow/slice/place.tcl flow/common/scan_stitch.tcl
 SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/macro_clock.tcl
-SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl
+SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl flow/slice/grt_post.tcl
 SLICE_IN_FINAL     :=
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check
@@ -52,7 +56,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice-cts,
 # Detailed routing is most of the run and gets ten threads.
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice-route,$(SLICE_IN_ROUTE))
 	$(SLICE_ORFS) do-5_1_grt
-	$(SLICE_ORFS) NUM_CORES=10 do-5_2_route
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_THREADS) do-5_2_route
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice-final,$(SLICE_IN_FINAL))

@@ -242,6 +242,17 @@ and DRC are left blank where the run did not reach them.
      - -
      - 76,225 own
      - ``t8_top_spine_timing.rst``
+   * - S10
+     - slice
+     - 3a7bddd (flow 169f791)
+     - global route, after its setup repair
+     - -25.1
+     - -1.03
+     - -22.1 ps (global route)
+     - 0 (global route)
+     -
+     - 39,842
+     - Run S10: the physical misses of S9
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
