@@ -7,14 +7,18 @@ TOP_WORK      := $(CURDIR)/build/top
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/qpc_top/base
 TOP_VIEWS     := $(TOP_WORK)/slice_views
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-SLICE_DB      ?= $(CURDIR)/build/slice/results/asap7/qpc_slice/base/3_place.odb
+SLICE_DB      ?= $(CURDIR)/build/slice/results/asap7/qpc_slice/base/6_final.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# Thread counts are fixed, so that a stage repeats exactly.
+TOP_THREADS       ?= 4
+TOP_ROUTE_THREADS ?= 12
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   SLICE_VIEWS=$(TOP_VIEWS) \
-  NUM_CORES=4 \
+  NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-slice-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds
@@ -38,17 +42,25 @@ top-slice-views: $(TOP_VIEWS)/qpc_slice.lef
 # Stages
 # ---------------------------------------------------------------------------
 
-top-synth:
-	$(TOP_ORFS) synth
+# Each stage writes its own log, and a failed stage prints the end of it
+top_stage = $(TOP_ORFS) $(2) > $(TOP_WORK)/$(1).log 2>&1 || { tail -n 40 $(TOP_WORK)/$(1).log; exit 1; }
 
-$(TOP_RESULTS)/1_synth.odb:
-	$(TOP_ORFS) synth
+TOP_IN_SYNTH     := $(wildcard rtl/top/*.v) rtl/common/qpc_clock_gate.v rtl/common/qpc_reset_sync.v \
+                    rtl/common/qpc_sync.v flow/top/config.mk flow/common/synth.tcl \
+                    flow/common/clock_gate_map.v constraints/qpc_top.sdc $(TOP_VIEWS)/qpc_slice_slow.lib
+TOP_IN_FLOORPLAN := flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl flow/common/util.tcl \
+                    $(TOP_VIEWS)/qpc_slice.lef
 
-top-floorplan: $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) do-floorplan
+# ORFS judges synthesis by file dates, so a changed input starts it clean.
+$(TOP_RESULTS)/1_synth.odb: $(call stamp,top-synth,$(TOP_IN_SYNTH)) | $(TOP_VIEWS)/qpc_slice.lef
+	$(TOP_ORFS) clean_synth
+	$(call top_stage,synth,synth)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb
-	$(TOP_ORFS) do-floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call stamp,top-floorplan,$(TOP_IN_FLOORPLAN))
+	$(call top_stage,floorplan,do-floorplan)
+
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # ---------------------------------------------------------------------------
 # Placement to GDS, each from the saved database of the stage before
@@ -65,9 +77,6 @@ TOP_IN_ROUTE := flow/top/route.mk
 TOP_IN_FINAL := flow/top/final.mk flow/top/final.tcl flow/top/report.tcl
 TOP_IN_GDS   := flow/top/final.mk $(wildcard build/slice/results/asap7/qpc_slice/base/6_final.gds)
 
-# Each stage writes its own log, and a failed stage prints the end of it
-top_stage = $(TOP_ORFS) $(2) > $(TOP_WORK)/$(1).log 2>&1 || { tail -n 40 $(TOP_WORK)/$(1).log; exit 1; }
-
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place,$(TOP_IN_PLACE))
 	$(call top_stage,place,do-place)
 
@@ -81,7 +90,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-grt,$(TOP_
 	$(call top_stage,grt,do-5_1_grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route,$(TOP_IN_ROUTE))
-	$(call top_stage,route,NUM_CORES=10 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final,$(TOP_IN_FINAL))
 	$(call top_stage,final,do-finish)

@@ -65,8 +65,13 @@ proc chain_sink {net passed_name} {
 
 set passed {}
 set regrouped 0
+set east_slice [find_macro u_slice7]
 for {set chain 0} {$chain < 9} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$chain < 8} {
+    set net [[$east_slice findITerm "scan_out\[$chain\]"] getNet]
+  } else {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
   set first [chain_sink $net passed]
   set head [$first getNet]
   set flops {}
@@ -99,6 +104,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$flop findITerm QN] getNet]
+  }
+  if {$tail eq ""} {
+    set tail [lindex [[[[lindex $flops end] findITerm QN] getNet] getBTerms] 0]
   }
   $tail disconnect
   $tail connect $previous

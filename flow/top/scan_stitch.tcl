@@ -4,12 +4,14 @@
 
 source $::env(QPC_ROOT)/flow/common/util.tcl
 
-# The spine's clk flops lie on one path that starts at the middle, runs east
-# along the lower rows, comes back along the upper rows and ends at the west
-# end. Chains 0 to 7 each take every eighth flop of that path and then enter
-# u_slice0, whose scan input is timed in the functional mode too. The RTL
-# threads them on through the slices to u_slice7. Chain 8 holds the pclk
-# flops alone. Each SDFH has only QN, so every stage inverts the shifted data.
+# The RTL threads chains 0 to 7 from scan_in through the slices, west to
+# east, to scan_out. The top's clk flops go behind u_slice7, so that the
+# slice inputs keep the RTL's connections and each chain ends on a top flop
+# near the scan ports. Their path starts at the east end, runs west over
+# the east half, out to the west end along the upper rows and back to the
+# middle along the lower rows. Chain k takes every eighth flop of that path.
+# Chain 8 holds the pclk flops alone. Each SDFH has only QN, so every stage
+# inverts the shifted data.
 
 set block  [ord::get_db_block]
 set column [um_to_dbu 5.4]
@@ -119,30 +121,45 @@ foreach flop $core_flops {
   }
 }
 
-set heights [lsort -integer [lmap flop $east {lindex $flop 1}]]
+set heights [lsort -integer [lmap flop $west {lindex $flop 1}]]
 set split [lindex $heights [expr {[llength $heights] / 2}]]
 set lower {}
 set upper {}
-foreach flop $east {
+foreach flop $west {
   if {[lindex $flop 1] < $split} {
     lappend lower $flop
   } else {
     lappend upper $flop
   }
 }
-set path [concat [serpentine $lower $column 1] [serpentine $upper $column 0] \
-                 [serpentine $west $column 0]]
+set path [concat [serpentine $east $column 0] [serpentine $upper $column 0] \
+                 [serpentine $lower $column 1]]
 
-set west_slice [find_macro u_slice0]
+# The slice's scan output moves to a net of its own, and whatever it drove
+# (the port, or its output buffer) moves to the last flop. The old net is
+# removed, since it may carry the port's name.
+set east_slice [find_macro u_slice7]
 for {set chain 0} {$chain < 8} {incr chain} {
   set order {}
   for {set index $chain} {$index < [llength $path]} {incr index 8} {
     lappend order [lindex $path $index]
   }
-  set slice_input [$west_slice findITerm "scan_in\[$chain\]"]
-  $slice_input disconnect
-  $slice_input connect [thread $order [port_net "scan_in\[$chain\]"]]
-  puts "Scan chain $chain: [llength $order] top flops, then the slices"
+  set slice_output [$east_slice findITerm "scan_out\[$chain\]"]
+  set old_net [$slice_output getNet]
+  set link [odb::dbNet_create $block "slice_scan_out_$chain"]
+  $slice_output disconnect
+  $slice_output connect $link
+  set last [thread $order $link]
+  foreach iterm [$old_net getITerms] {
+    $iterm disconnect
+    $iterm connect $last
+  }
+  foreach bterm [$old_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $last
+  }
+  odb::dbNet_destroy $old_net
+  puts "Scan chain $chain: the slices, then [llength $order] top flops"
 }
 
 # ---------------------------------------------------------------------------
