@@ -37,5 +37,25 @@ set fill_east  [expr {$middle + 130}]
 set_io_pin_constraint -pin_names [get_ports fl_*] -region bottom:$fill_west-$fill_east
 set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] \
   -region bottom:[expr {$fill_west - 60}]-[expr {$fill_west - 4}]
-set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}] \
+set_io_pin_constraint -pin_names [get_ports {scan_en scan_out* scan_in[8] rst_n}] \
   -region bottom:[expr {$fill_east + 4}]-[expr {$fill_east + 40}]
+
+# ---------------------------------------------------------------------------
+# Scan inputs below the west slice
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 7 start in u_slice0, so each scan input enters straight below
+# its pin on that slice. From the middle they were 700 um of wire in the
+# functional mode, where the port delay is half the period.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *slice0 [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match scan_in* $name]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4} \
+        -force_to_die_boundary
+    }
+  }
+}
