@@ -7,7 +7,8 @@ TOP_WORK      := $(CURDIR)/build/top
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/qpc_top/base
 TOP_VIEWS     := $(TOP_WORK)/slice_views
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-SLICE_DB      ?= $(CURDIR)/build/slice/results/asap7/qpc_slice/base/6_final.odb
+# The placed slice serves CI. make signoff gives the final slice instead.
+SLICE_DB      ?= $(CURDIR)/build/slice/results/asap7/qpc_slice/base/3_place.odb
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # Thread counts are fixed, so that a stage repeats exactly.
