@@ -40,6 +40,25 @@ foreach {west east} $edges {
 }
 
 # ---------------------------------------------------------------------------
+# Clock nets without spacing rules
+# ---------------------------------------------------------------------------
+
+# The tree builder gives the root net of every clock tree a non-default
+# spacing rule, 760 nets once the gates are cloned. While overflow is left,
+# the router drops that rule from one or two nets and repeats its rounds,
+# and one route of the tree database of T8 did so for over an hour without
+# ending. The rules are dropped here instead. The trunk's buffers stand
+# 90 um apart or less and the gated roots span 20 um or less, so the rule
+# gains them little.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+utl::info FLW 971 "spacing rules dropped from $cleared clock nets"
+
+# ---------------------------------------------------------------------------
 # Overflow kept
 # ---------------------------------------------------------------------------
 
