@@ -252,10 +252,46 @@ lvs                 fail: 105 shorts, at the shorts that the detailed route
                     left (the first attempt ran out of memory at 18 GB
                     beside the other checks, the second took 25 minutes
                     alone)
-drc                 stopped: the deck splits the top into 672 windows of
-                    about 3.7 minutes each, and after 45 minutes on two
-                    cores 23 were done
+drc                 fail: 11 rules on the 672 windows that the deck draws
+                    from the die's 3,358 (a first attempt was stopped after
+                    23 windows; the second ran alone on ten cores in
+                    1 h 44 min), all at the edges of the end bands
+                    (section 7.1)
 ==================  ========================================================
+
+7.1 DRC
+-------
+
+The deck's markers beyond those of stock blocks are listed in the table
+below. All of them lie where the global route left its overflow and the
+detailed route its violations, at the inner edges of the end bands
+(x = 1,383 to 1,386 um at the east end, x = 70 um at the west end).
+
+==================  =======  ====================================
+Rule                Markers  Where
+==================  =======  ====================================
+M4.AUX.3            62       east band edge, y = 21 to 82 um
+M4.S.1              52       east band edge
+M4.S.2              52       east band edge
+V4.S.1-2-3          9        east band edge, one at (70.16, 31.74)
+M5.S.2              8        east band edge
+V3.S.2              5        east band edge
+M3.W.1              4        east band edge
+V5.S.1-2-3          3        east band edge
+M5.AUX.3            2        east band edge
+V3.W.1              1        (1385.00, 38.35)
+V6.S.1-2-3          1        (1385.87, 25.46)
+==================  =======  ====================================
+
+The tool's own lines for two of the rules are quoted below.
+
+.. code-block:: text
+
+   fail rule/M4.AUX.3: 62 of 'M4 may not bend' at (1384.93, 21.05) in qpc_top,
+        (1385.03, 21.05) in qpc_top, (1384.93, 22.68) in qpc_top and 59 more
+   fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (1385.87, 25.46)
+   note: the deck ran on 672 of the die's 3358 windows; --seed draws others
+   note: 286514 markers lie in 19 rules that stock blocks break too, and are not judged
 
 The flow's drop analysis of the final stage (3.68% on VDD) fed every M9
 strap. The sign-off's figure of 3.04% is fed at the 369 bump points of
@@ -276,6 +312,6 @@ Liberty view only.
 - The drop at the ends of the die (3.04% against 2.0%).
 - The stitching order at ``u_slice0``'s scan inputs, and the scan
   outputs' timing in the functional mode.
-- The 966 routing violations, and the DRC of the top, which needs a run of
-  several hours on most of the machine's cores.
+- The 966 routing violations and the DRC markers at the end bands' inner
+  edges, where the buses of each end leave its band.
 - Hanging the eight slice clock pins takes about four minutes a slice.
