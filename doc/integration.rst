@@ -160,13 +160,14 @@ credits.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh of
-M8 and M9 over the whole block, which the chip feeds from bumps. The bump
-pitch, the bump positions over the block and the feed points of the chip grid
-are to be fixed by the top flow. The static IR drop of the block is budgeted at
-3% of the supply, 1.0% inside each slice and 2.0% in the top grid, counted from
-the bumps. The chip's own drop to the bumps comes on top of it. For the IR
-analysis each of the 80 macros is taken at 3 mW, an estimate, because the
-macros have no power model.
+M8 and M9 over the whole block, which the chip feeds from bumps. The bumps
+stand on a checkerboard of 41 columns 35.76 um apart from x = 12 um and six
+rows 35 um apart from y = 18.48 um, VDD where the column and row numbers add up
+to an even number, and each 16 um pad lands on an M9 strap of its own net. The
+static IR drop of the block is budgeted at 3% of the supply, 1.0% inside each
+slice and 2.0% in the top grid, counted from the bumps. The chip's own drop to
+the bumps comes on top of it. For the IR analysis each of the 80 macros is
+taken at 3 mW, an estimate, because the macros have no power model.
 
 9 Open items
 ============
@@ -176,7 +177,6 @@ The items below are not yet signed off.
 * Sign-off of the slice, of the top and of the flat timing run across both
   levels.
 * The second version of the slice port budgets, made once from flat timing.
-* The bump pitch and positions, and the feed points of the top grid.
 * The top's LEF and Liberty views for the chip, and one Makefile target that
   builds and collects every hand-off view.
 * The macro timing and power, which rest on the typical-only macro view and

@@ -5,8 +5,8 @@
 
 """Writes signoff/qpc_top.power.toml from the bump grid of flow/top/pdn.tcl.
 
-Bumps stand on a 35 um checkerboard (x = 29.94 + 35 i, y = 18.48 + 35 j,
-VDD where i + j is even). Each bump's 16 um pad lands on the M9 strap of its
+Bumps stand on a checkerboard (x = 12 + 35.76 i, y = 18.48 + 35 j, VDD
+where i + j is even). Each bump's 16 um pad lands on the M9 strap of its
 own net, 3.2 um east (VDD) or west (VSS) of the bump centre, and feeds it at
 three points 6 um apart along the strap.
 """
@@ -15,8 +15,9 @@ import sys
 
 DIE_WIDTH = 1454.4
 DIE_HEIGHT = 227.88
-PITCH = 35.0
-FIRST_X = 29.94
+PITCH_X = 35.76
+PITCH_Y = 35.0
+FIRST_X = 12.0
 FIRST_Y = 18.48
 STRAP_OFFSET = 3.2
 PAD_HALF = 8.0
@@ -26,11 +27,11 @@ FEED_STEP = 6.0
 def main(path):
     sources = {"VDD": [], "VSS": []}
     i = 0
-    while FIRST_X + PITCH * i + PAD_HALF <= DIE_WIDTH:
+    while FIRST_X + PITCH_X * i + PAD_HALF <= DIE_WIDTH:
         j = 0
-        while FIRST_Y + PITCH * j + PAD_HALF <= DIE_HEIGHT:
-            x = FIRST_X + PITCH * i
-            y = FIRST_Y + PITCH * j
+        while FIRST_Y + PITCH_Y * j + PAD_HALF <= DIE_HEIGHT:
+            x = FIRST_X + PITCH_X * i
+            y = FIRST_Y + PITCH_Y * j
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             strap_x = x + STRAP_OFFSET if net == "VDD" else x - STRAP_OFFSET
             for step in (-1, 0, 1):

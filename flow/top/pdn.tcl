@@ -27,13 +27,16 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh under the bumps
-# Bumps stand on a 35 um checkerboard of VDD and VSS, centred on the die
-# (x = 29.94 + 35 i, y = 18.48 + 35 j, VDD where i + j is even), so each
-# rail's bumps are 49.5 um apart. Every other strap pair runs under a bump
-# column, its VSS strap 3.2 um west and its VDD strap 3.2 um east of the
-# bump centre, so a 16 um pad lands on the strap of its own net.
+# Bumps stand on a checkerboard of VDD and VSS, 41 columns 35.76 um apart
+# from x = 12 um and six rows 35 um apart from y = 18.48 um, VDD where the
+# column and row numbers add up to an even number. The end columns stand
+# over the strips of port buffers beside the end slices. With the first
+# column at 29.94 um, the west strip was fed over 30 um of M8 and dropped
+# 3.0% (T7). Every other M9 strap pair runs under a bump column, its VSS
+# strap 3.2 um west and its VDD strap 3.2 um east of the bump centre, so a
+# 16 um pad lands on the strap of its own net.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.8 -pitch 17.5 -offset 14.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.8 -pitch 17.5 -offset 25.66
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.8 -pitch 17.88 -offset 7.72
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
