@@ -115,12 +115,13 @@ export GPL_KEEP_OVERFLOW      = 0
 # repair_design strings repeaters at their delay-optimal spacing, about
 # 90 um on the signal estimate, along every long net whatever its slack:
 # 29,000 of them on the spine's 6,100 return and fill buses and its request
-# buses. resize.tcl strings the spine nets first, one BUFx12f every 200 um,
-# which by the delay per length of such a line costs about 5% of the wire
-# delay. That placed 12,600 repeaters, and repair_design added 3,900 for
-# slew.
+# buses. resize.tcl strings the spine nets first, one BUFx12f every
+# REPEATER_SPACING um. At 200 um (T7 to T9) the router laid 58% of the lane
+# wires on M2, whose 46 ohm/um made a 200 um hop take 190 to 400 ps, where
+# the same hop on M4 takes about 110 ps. Two 100 um hops on M2 take about
+# 160 ps.
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
-export REPEATER_SPACING       = 200
+export REPEATER_SPACING       = 100
 export REPEATER_CELL          = BUFx12f_ASAP7_75t_L
 export LANE_MARGIN            = 8
 
