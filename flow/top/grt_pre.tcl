@@ -12,31 +12,40 @@ repair_design_helper
 detailed_placement
 
 # ---------------------------------------------------------------------------
-# M2 kept for local wiring in the lanes
+# Lane capacities
 # ---------------------------------------------------------------------------
 
-# The router laid the spine's 200 um repeater hops along M2, which has
-# 46 ohm/um against the 12 to 20 of M4 and M6 that the placement estimate
-# assumes, and setup read 668 ps worse at global route than after the tree
-# (T7). Between the dense blocks the lanes hold little more than the
-# repeaters, so M2 there loses the share LANE_M2_ADJUSTMENT of its tracks
-# and long wires go up to M4 and M6. The blocks keep their M2: the end
-# bands, the middle fence, the receive queue and the tap bands above the
-# lanes.
+# The router fills the lowest horizontal layer that has room, and in the
+# lanes between the dense blocks that is M2 (46 ohm/um). LANE_ADJUSTMENTS
+# takes the given share of a layer's tracks out of the lanes (pairs of
+# layer and share), so that long wires go up. The blocks keep their
+# tracks: the end bands, the middle fence, the receive queue and the tap
+# bands above the lanes. The fences are gone by now, so the tap bands are
+# found below the top of the spine's rows, which end under the slice row.
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
-set lane_top [expr {[$core yMin] / double($dbu) + $::env(SPINE_HEIGHT) - $::env(MACRO_ROWS_HALO_Y) - $::env(TAP_BAND_HEIGHT)}]
-set middle   [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set queue    [expr {$middle + $::env(RECEIVE_QUEUE_OFFSET)}]
-set edges [list [expr {[$core xMin] / double($dbu) + $::env(END_FENCE_WIDTH)}] \
-                [expr {$middle - $::env(MIDDLE_FENCE_WIDTH) / 2.0}] \
-                [expr {$middle + $::env(MIDDLE_FENCE_WIDTH) / 2.0}] [expr {$queue - 30}] \
-                [expr {$queue + 30}] [expr {[$core xMax] / double($dbu) - $::env(END_FENCE_WIDTH)}]]
-foreach {west east} $edges {
-  if {$::env(LANE_M2_ADJUSTMENT) <= 0} break
-  set_global_routing_region_adjustment [list $west [expr {[$core yMin] / double($dbu)}] $east $lane_top] \
-    -layer M2 -adjustment $::env(LANE_M2_ADJUSTMENT)
+set core  [$block getCoreArea]
+if {[llength $::env(LANE_ADJUSTMENTS)]} {
+  set rows_top [$core yMin]
+  foreach row [$block getRows] {
+    if {[regexp {_(west|east)$} [$row getName]]} continue
+    set rows_top [expr {max($rows_top, [[$row getBBox] yMax])}]
+  }
+  set lane_low [expr {[$core yMin] / double($dbu)}]
+  set lane_top [expr {$rows_top / double($dbu) - $::env(TAP_BAND_HEIGHT)}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set queue  [expr {$middle + $::env(RECEIVE_QUEUE_OFFSET)}]
+  set edges [list [expr {[$core xMin] / double($dbu) + $::env(END_FENCE_WIDTH)}] \
+                  [expr {$middle - $::env(MIDDLE_FENCE_WIDTH) / 2.0}] \
+                  [expr {$middle + $::env(MIDDLE_FENCE_WIDTH) / 2.0}] [expr {$queue - 30}] \
+                  [expr {$queue + 30}] [expr {[$core xMax] / double($dbu) - $::env(END_FENCE_WIDTH)}]]
+  foreach {west east} $edges {
+    set box [list $west $lane_low $east $lane_top]
+    foreach {layer share} $::env(LANE_ADJUSTMENTS) {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $share
+    }
+    utl::info FLW 973 "lane $box: $::env(LANE_ADJUSTMENTS)"
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -18,12 +18,12 @@ export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
-# Share of M2 taken from the lanes between the dense blocks, so that the
-# spine's long wires are routed on M4 and M6. It is off. Cut by 80% on T7's
-# tree, setup at global route went from -939.8 to -709.9 ps, but M4
-# overflowed in the lanes (51,834 track units). Cut by half on T8's trial
-# tree, the router was still repeating its rounds after 80 minutes.
-export LANE_M2_ADJUSTMENT      = 0
+# Shares of layers taken from the lanes between the dense blocks, so that
+# the spine's long wires go up from M2. None is taken. On T8's tree, with
+# the clock spacing rules dropped, M2 cut by half moved setup at global
+# route from -737.2 to -684.7 ps but left 26,008 track units of overflow,
+# most of it on M2 and M4, against 5,687 uncut.
+export LANE_ADJUSTMENTS        =
 
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
