@@ -43,7 +43,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      -
-     - ``s2_s3_slice_queues.rst``
+     - Runs S2 and S3: slice queue timing
    * - S3
      - slice
      - e6fdb08
@@ -54,7 +54,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      -
-     - ``s2_s3_slice_queues.rst``
+     - Runs S2 and S3: slice queue timing
    * - S4
      - slice
      - e6fdb08
@@ -65,7 +65,7 @@ and DRC are left blank where the run did not reach them.
      - 0 (trial route)
      - -
      - 32,091
-     - ``s4_slice_payload_tracks.rst``
+     - Run S4: payload tracks over the macro row
    * - S5
      - slice
      - b1c8370
@@ -76,7 +76,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      - about 34,100
-     - ``s5_slice_output_queue.rst``
+     - Run S5: response grant into plain flops
    * - S6a
      - slice
      - 785f477
@@ -87,7 +87,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      -
-     - ``s6_slice_clock_tree.rst``
+     - Runs S6a to S6c: slice clock tree and routing
    * - S6c
      - slice
      - 13d2391
@@ -98,7 +98,7 @@ and DRC are left blank where the run did not reach them.
      - 0 (global route)
      - 17,308 after the first pass
      - 34,152 placed
-     - ``s6_slice_clock_tree.rst``
+     - Runs S6a to S6c: slice clock tree and routing
    * - T1
      - top
      - e6fdb08
@@ -109,7 +109,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      -
-     - ``t1_top_first_placement.rst``
+     - Run T1: first placement of the top
    * - T2
      - top
      - e8fdfe2
@@ -120,7 +120,7 @@ and DRC are left blank where the run did not reach them.
      - 3,998,792
      - -
      - 56,055 own
-     - ``t2_top_route.rst``
+     - Run T2: top repeaters, clock tree and global route
    * - T3
      - top
      - 0ef35a6
@@ -131,7 +131,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      -
-     - ``t3_top_spine.rst``
+     - Runs T3 and T3b: top placement of the new spine
    * - T3b
      - top
      - e498f95
@@ -142,7 +142,7 @@ and DRC are left blank where the run did not reach them.
      - 1,308,817 (trial)
      - -
      -
-     - ``t3_top_spine.rst``
+     - Runs T3 and T3b: top placement of the new spine
    * - S7
      - slice
      - 13d2391
@@ -153,7 +153,7 @@ and DRC are left blank where the run did not reach them.
      - 0 (global route)
      - 27 rule violations, 5 shorts (sign-off's routing check)
      - 40,484
-     - ``s7_slice_route.rst``
+     - Run S7: slice clock tree, routing and GDS
    * - S8
      - slice
      - 3a7bddd
@@ -164,7 +164,7 @@ and DRC are left blank where the run did not reach them.
      - 0 (global route)
      - 29 rule violations, 4 shorts (sign-off's routing check)
      - 40,058
-     - ``s8_slice_fixes.rst``
+     - Run S8: fixes for the misses of S7
    * - T4
      - top
      - 3a7bddd
@@ -175,7 +175,7 @@ and DRC are left blank where the run did not reach them.
      - 1,313,527
      - -
      - 66,976 own
-     - ``t4_t6_top_clock.rst``
+     - Runs T4 to T6: top clock tree and first route
    * - T5
      - top
      - 27b705e (flow 5832c88)
@@ -186,7 +186,7 @@ and DRC are left blank where the run did not reach them.
      - 1,329,177
      - -
      - 67,608 own
-     - ``t4_t6_top_clock.rst``
+     - Runs T4 to T6: top clock tree and first route
    * - T6
      - top
      - 27b705e (flow 431ef84)
@@ -197,7 +197,7 @@ and DRC are left blank where the run did not reach them.
      - 1,329,044
      - -
      - 67,896 own
-     - ``t4_t6_top_clock.rst``
+     - Runs T4 to T6: top clock tree and first route
    * - T7
      - top
      - 27b705e (flow 286f996)
@@ -208,7 +208,7 @@ and DRC are left blank where the run did not reach them.
      - 4,823 (global route)
      - 966 after detailed route
      - 69,243 own
-     - ``t7_top_floorplan_trunk.rst``
+     - Run T7: a routable spine and a balanced clock trunk
    * - F1
      - flat
      - T7 with S8
@@ -219,7 +219,7 @@ and DRC are left blank where the run did not reach them.
      -
      -
      -
-     - ``f1_flat_timing.rst``
+     - Run F1: flat timing of T7 with the slices of S8
    * - S9
      - slice
      - 3a7bddd (flow fe04232)
@@ -230,7 +230,7 @@ and DRC are left blank where the run did not reach them.
      - 0 (global route)
      - 17 rule violations, 4 shorts (sign-off's routing check)
      - 40,068
-     - ``s9_slice_grid.rst``
+     - Run S9: the macro grid without a halo
    * - T8
      - top
      - 27b705e (flow ea70a55)
@@ -241,7 +241,7 @@ and DRC are left blank where the run did not reach them.
      -
      - -
      - 76,225 own
-     - ``t8_top_spine_timing.rst``
+     - Run T8: spine paths of the top
    * - S10
      - slice
      - 3a7bddd (flow 169f791)
@@ -253,6 +253,17 @@ and DRC are left blank where the run did not reach them.
      -
      - 39,842
      - Run S10: the physical misses of S9
+   * - T9
+     - top
+     - 27b705e (flow 765d17b)
+     - global route
+     - -757.6 (after the tree: -232.7)
+     - -3,647.0
+     - -21.5 ps (FF, global route)
+     - 5,644
+     - -
+     - 75,887 own
+     - Run T9: scan stitch order and the lanes' wiring
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

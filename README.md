@@ -25,28 +25,40 @@ its routing channel.
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 27b705e
-(`runs/index.rst`, section 2).
+(Ifakara-QPC flow runs, section 2).
 
 The slice has been taken to GDS three times (runs S7 to S9). Every check
 of `signoff` has been run on S8, in parts with `--only`, and the layout,
-deck and timing checks again on S9 (`runs/s9_slice_grid.rst`). The
-remaining misses stand in `signoff/pending` with their S9 figures.
+deck and timing checks again on S9 (record of run S9). The remaining
+misses stand in `signoff/pending` with their S9 figures. The slice flow
+of run S10, judged at global route, is now the flow on main.
 
-The top of run T7 (`runs/t7_top_floorplan_trunk.rst`) is routed and has
-a GDS with the slice GDS of S8 merged. Its detailed route left 966
-violations after four passes. Every check of `signoff` was run on it in
-parts with `--only`, and its misses stand in `signoff/pending` with their
-T7 figures. The DRC deck was stopped after 45 minutes with 23 of its 672
-windows done; it needs a run of about three hours on most of the
-machine's cores. The worst are setup on the spine (-784.5 ps: the router laid
-the long buses on M2 to M4) and the slew on the same wires. Flat timing
-across the top and all eight slices (run F1, `runs/f1_flat_timing.rst`)
-gives -847.3 ps of setup at SS and -63.8 ps of hold at FF, and its
-per-port slack table is committed as `runs/f1_flat/ports.rst`.
+The top of run T7 (record of run T7) is routed and has a GDS with the
+slice GDS of S8 merged. Its detailed route left 966 violations after four
+passes. Every check of `signoff` has been run on it in parts with
+`--only`, DRC to completion on ten cores (1 h 44 min, 11 rules at the end
+bands' inner edges). The routing check reads the top tile by tile, and
+LVS needs about 20 GB alone. The misses stand in `signoff/pending` with
+their T7 figures. The worst are setup on the spine (-784.5 ps: the router
+laid the long buses on M2) and the slew on the same wires. Flat timing
+across the top and all eight slices (run F1) gives -847.3 ps of setup at
+SS and -63.8 ps of hold at FF, and its per-port slack table is committed
+under `runs/f1_flat/`.
+
+Since T7 the top flow has changed in runs T8 to T10, none of them routed
+yet: drop buffers, chain repeaters, gate clones and the branch balance at
+the slow corner (T8); the top scan segment behind `u_slice7`, which
+removes the equivalence miss at `u_slice0`'s scan inputs and ends each
+chain near the scan ports, and clock roots without spacing rules, which
+kept the global router repeating its rounds (T9); repeaters every 100 um
+and a wire estimate from the layers that the router gives the lanes, and
+a bump grid with a column over each end strip (T10). Four global-route
+trials on T8's tree showed that the lanes cannot take the long wires off
+M2 without overflow (record of run T9).
 
 The figures below name the run that made them, and the runs are listed in
-`runs/index.rst`. T7 and F1 use the slices of S8, whose views the top
-was built with.
+the table of Ifakara-QPC flow runs. T7 to T10 and F1 use the slices of S8,
+whose views the top was built with.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,20 +94,23 @@ was built with.
 
 ## Open items
 
-- Top timing. On the routed top the long spine buses lie on M2 to M4,
-  where the placement estimate counted on M4 and M6, so setup reads
-  -784.5 ps against -271.6 ps after the tree (T7). Each lane repeater
-  drives 200 um of lane and its drops to slice pins, the fill message
-  chain has no repeaters between its tap stages, and the reorder buffer's
-  gates are clocked about 150 ps before their registers.
-- Top scan order. The chains are joined again by clock branch after
-  placement, which leaves hops across the die. The top's own segment
-  stands ahead of `u_slice0` on each chain, which the equivalence and RTL
-  checks report at `u_slice0`'s scan inputs. In the functional mode the
-  scan outputs are timed at the functional period (-207.9 ps).
-- Top size. The top's own cells are 69,243 (T7), against the limit of
-  28,000; 33,198 of them are buffers on the spine, 11,910 of them added
-  by the slew repair after placement.
+- Top timing. On the routed top the long spine buses lie on M2, where the
+  placement estimate of T7 counted on M4 and M6, so setup reads -784.5 ps
+  against -271.6 ps after the tree (T7). Four global-route trials on the
+  tree of T8 (record of run T9) show that the lanes have too few M4 and
+  M6 tracks to take those wires off M2 without overflow. T10 strings the
+  lane wires with a repeater every 100 um and estimates the wires with the
+  router's layer mix, so that the repairs before routing see the routed
+  delay. A taller spine is the remaining floorplan step.
+- Top scan order. The top segment now follows `u_slice7` and ends near
+  the scan ports (T9), which no routed run has yet.
+- Top size. The top's own cells are 69,243 (T7) and 75,887 (T9 after the
+  tree), against a planned 28,000; most are spine buffers. The sign-off's
+  size check counts the synthesised netlist (35,458 cells, buffers aside)
+  and passes.
+- Top IR drop (3.04%, T7) at the west strip of port buffers, fed over
+  30 um of M8 from the first bump column. The bump grid now has a column
+  over each strip (T10), which no routed run has yet.
 - Slice budget version 2. Flat timing (F1) gives the times at every slice
   pin, but with the top 847 ps short of the period they would hand the
   slice the top's miss. The spine must be closed and F1 made again first.
@@ -152,13 +167,16 @@ models.
 
 ## Documents
 
+The documents are in `doc/` and the run records in `runs/`, all in
+reStructuredText. They are listed in the table below by title.
+
 | Document | Contents |
 |---|---|
-| `doc/interface.rst` | ports, registers, ordering rules, resets |
-| `doc/specification.rst` | the plan as built: pipeline, microarchitecture, clocks, floorplan, sizes |
-| `doc/budgets.rst` | slice port budgets, version 1 |
-| `doc/flat_timing.rst` | the flat timing run and its per-port slack table |
-| `doc/design_review.rst` | review findings and their fixes |
-| `doc/protocol_models.rst` | the Murphi models and their results |
-| `doc/integration.rst` | integration notes |
-| `runs/index.rst` | table and records of the flow runs |
+| Ifakara-QPC interface | ports, registers, ordering rules, resets |
+| Ifakara-QPC specification | the plan as built: pipeline, microarchitecture, clocks, floorplan, sizes |
+| Slice port budgets | slice port budgets, version 1 |
+| Flat timing of qpc_top | the flat timing run and its per-port slack table |
+| Ifakara-QPC design review | review findings and their fixes |
+| Ifakara-QPC protocol models | the Murphi models and their results |
+| Ifakara-QPC integration notes | integration notes |
+| Ifakara-QPC flow runs | table and records of the flow runs |
