@@ -242,8 +242,10 @@ slack               fail: setup -784.5 ps (SS), output setup -207.9 ps
                     (``scan_out`` in the functional mode), hold -34.9 ps
                     (FF) and -18.2 ps (SS)
 electrical          fail: slew over 320 ps on 9,032 pins at SS, worst 795 ps
-routing             not reported: the check reads the top tile by tile,
-                    and it was stopped after two hours with 23 tiles done
+routing             fail: 908 rule violations and 237 shorts by trace, no
+                    opens, 828 of them at the end bands' inner edges; the
+                    check reads the top tile by tile and ran 3 h 20 min on
+                    one core (a first attempt was stopped after two hours)
 sdc, constrained,   pass
 exceptions
 clocks              fail: port skew 63.0 ps at SS against 42 ps, one
@@ -258,6 +260,10 @@ drc                 fail: 11 rules on the 672 windows that the deck draws
                     1 h 44 min), all at the edges of the end bands
                     (section 7.1)
 ==================  ========================================================
+
+The routing check's wire lengths by layer confirm where the long wires
+went: of 5.04 m of signal wire, 1.87 m lie on M2, 1.12 m on M3, 1.26 m on
+M4, 0.32 m on M5, 0.45 m on M6 and 0.02 m on M7.
 
 7.1 DRC
 -------

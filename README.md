@@ -37,8 +37,9 @@ The top of run T7 (record of run T7) is routed and has a GDS with the
 slice GDS of S8 merged. Its detailed route left 966 violations after four
 passes. Every check of `signoff` has been run on it in parts with
 `--only`, DRC to completion on ten cores (1 h 44 min, 11 rules at the end
-bands' inner edges). The routing check reads the top tile by tile, and
-LVS needs about 20 GB alone. The misses stand in `signoff/pending` with
+bands' inner edges) and the routing check to completion on one core
+(3 h 20 min, 908 rule violations and 237 shorts, nearly all at the same
+edges). LVS needs about 20 GB alone. The misses stand in `signoff/pending` with
 their T7 figures. The worst are setup on the spine (-784.5 ps: the router
 laid the long buses on M2) and the slew on the same wires. Flat timing
 across the top and all eight slices (run F1) gives -847.3 ps of setup at
@@ -65,13 +66,13 @@ whose views the top was built with.
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -98.1 ps, 727 endpoints (stage-1 pointer to a write-buffer gate enable); S8: -94.0 ps | S9, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -17.2 ps at SS, -21.7 ps at FF: payload and input-queue registers against the 25 ps input minimum | S9, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -271.6 ps at a slice input (placement parasitics) | T7 |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -196.7 ps (T8), -232.7 ps (T9) at slice inputs and the return registers (placement parasitics; T7: -271.6 ps) | T8, T9 |
 | Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
 | Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
-| Top global route | no overflow | 4,823 track units (T6: 1,329,044) | T7 |
-| Top routing | no violation | 966 violations after four detailed-route passes (267 shorts); the sign-off's routing check reads the top tile by tile and was stopped after two hours (23 tiles) | T7 |
+| Top global route | no overflow | 5,644 track units, setup -757.6 ps with global-route parasitics (T7: 4,823 and -939.8 ps) | T9 |
+| Top routing | no violation | 908 rule violations and 237 shorts (sign-off's routing check, 3 h 20 min on one core), 828 of them at the end bands' inner edges; no opens | T7, `signoff` |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
@@ -84,9 +85,9 @@ whose views the top was built with.
 | SLVT share | at most 35% | slice 12.8% of 40,068 cells, top 14.2% of 70,863 cells | `make check-levels`, S8 and T7 final databases |
 | Slice routing | no overflow, no violation | 17 rule violations and 4 shorts after four detailed-route passes (S8: 29 and 4) | S9, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.57%, VSS 0.48% (S8: 0.63% and 3.75%) | S9, `signoff` |
-| Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip (bumps given, slice power from its Liberty only) | T7, `signoff` |
+| Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip, 30 um from the first bump column of that grid (slice power from its Liberty only) | T7, `signoff` |
 | DRC and LVS, slice | clean | DRC: 2 M4.AUX.3 markers; LVS: 1 short, both at a routing violation beside the east payload pins | S9, `signoff` |
-| DRC and LVS, top | clean | DRC: stopped after 23 of 672 windows; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
+| DRC and LVS, top | clean | DRC: 11 rules on the 672 windows checked (M4.AUX.3 62, M4.S.1 52, M4.S.2 52 and 8 more), all at the end bands' inner edges; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S9 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T7 netlist |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
