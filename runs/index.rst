@@ -264,6 +264,17 @@ and DRC are left blank where the run did not reach them.
      - -
      - 75,887 own
      - Run T9: scan stitch order and the lanes' wiring
+   * - T10
+     - top
+     - 27b705e (flow ddd932b)
+     - global route
+     - -543.1 (after the tree: -334.3)
+     - -2,667.2
+     - -26.6 ps (FF, global route)
+     - 5,289
+     - -
+     - 81,107 own
+     - Run T10: lane repeaters every 100 um and the routed wire estimate
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

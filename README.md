@@ -55,7 +55,10 @@ kept the global router repeating its rounds (T9); repeaters every 100 um
 and a wire estimate from the layers that the router gives the lanes, and
 a bump grid with a column over each end strip (T10). Four global-route
 trials on T8's tree showed that the lanes cannot take the long wires off
-M2 without overflow (record of run T9).
+M2 without overflow (record of run T9). T10 reaches -543.1 ps at global
+route, against -757.6 ps for T9 and -939.8 ps for T7, and its worst paths
+launch from request-queue registers that the branch balance clocks about
+170 ps after the slices' registers (record of run T10).
 
 The figures below name the run that made them, and the runs are listed in
 the table of Ifakara-QPC flow runs. T7 to T10 and F1 use the slices of S8,
@@ -66,12 +69,12 @@ whose views the top was built with.
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -98.1 ps, 727 endpoints (stage-1 pointer to a write-buffer gate enable); S8: -94.0 ps | S9, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -17.2 ps at SS, -21.7 ps at FF: payload and input-queue registers against the 25 ps input minimum | S9, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -196.7 ps (T8), -232.7 ps (T9) at slice inputs and the return registers (placement parasitics; T7: -271.6 ps) | T8, T9 |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -334.3 ps with the wire estimate of the router's layers (T10); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T10 |
 | Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
 | Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
-| Top global route | no overflow | 5,644 track units, setup -757.6 ps with global-route parasitics (T7: 4,823 and -939.8 ps) | T9 |
+| Top global route | no overflow | 5,289 track units, setup -543.1 ps with global-route parasitics (T9: 5,644 and -757.6 ps; T7: 4,823 and -939.8 ps) | T10 |
 | Top routing | no violation | 908 rule violations and 237 shorts (sign-off's routing check, 3 h 20 min on one core), 828 of them at the end bands' inner edges; no opens | T7, `signoff` |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
@@ -102,11 +105,14 @@ whose views the top was built with.
   M6 tracks to take those wires off M2 without overflow. T10 strings the
   lane wires with a repeater every 100 um and estimates the wires with the
   router's layer mix, so that the repairs before routing see the routed
-  delay. A taller spine is the remaining floorplan step.
+  delay: -543.1 ps at global route. Next are the branch balance's target
+  (the slices' register clock, not the latest top branch), a taller spine
+  with M2 cut in its lanes, and the end bands' inner edges, where T7's
+  overflow, routing violations and DRC markers lie.
 - Top scan order. The top segment now follows `u_slice7` and ends near
   the scan ports (T9), which no routed run has yet.
-- Top size. The top's own cells are 69,243 (T7) and 75,887 (T9 after the
-  tree), against a planned 28,000; most are spine buffers. The sign-off's
+- Top size. The top's own cells are 69,243 (T7) and 81,107 (T10 after
+  the tree), against a planned 28,000; most are spine buffers. The sign-off's
   size check counts the synthesised netlist (35,458 cells, buffers aside)
   and passes.
 - Top IR drop (3.04%, T7) at the west strip of port buffers, fed over
