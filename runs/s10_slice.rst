@@ -197,5 +197,6 @@ exceptions, constrained and sdc.
 - A first S10 try pulled every port buffer to within 12 um of its pin.
   Global routing then still overflowed in 180 gcells after 25 extra
   passes, at the side-edge corners under the macro row, and was stopped.
-- The stage stamps of the slice flow do not yet list ``grt_post.tcl``, so
-  a change to it alone does not start global routing again.
+- The stage stamps of the slice flow did not list ``grt_post.tcl``, so a
+  change to it alone did not start global routing again. The route stamp
+  lists it since commit bb6de5d.
