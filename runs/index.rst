@@ -13,8 +13,9 @@ Each run of the flow that decided something is listed in the table below.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
 gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
 Clock-tree runs give setup after repair and hold at the fast corner after
-repair, both with estimated parasitics. Runs that reached GDS (S7 to S9,
-T7) give the sign-off's figures on the routed layout with extracted
+repair, both with estimated parasitics. Global-route runs give setup and
+hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7)
+give the sign-off's figures on the routed layout with extracted
 parasitics, and F1 the figures of flat timing across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
@@ -245,13 +246,13 @@ and DRC are left blank where the run did not reach them.
    * - S10
      - slice
      - 3a7bddd (flow 169f791)
-     - global route, after its setup repair
-     - -25.1
-     - -1.03
-     - -22.1 ps (global route)
+     - GDS (global route after its setup repair: -25.1 ps)
+     - -22.1
+     - -0.97
+     - -24.0 ps (SS), -25.4 ps (FF)
      - 0 (global route)
-     -
-     - 39,842
+     - 16 after three detailed-route passes
+     - 39,674
      - Run S10: the physical misses of S9
    * - T9
      - top

@@ -173,12 +173,83 @@ from the tree stage and from global route (``make check-scan-slice`` with
 The sign-off's early run on the placement (``--early``) passed lock, taps,
 exceptions, constrained and sdc.
 
-4 Open
+4 Detailed route
+================
+
+The global route of S10 was then routed on ten threads with the flow's
+settings (``DETAILED_ROUTE_END_ITERATION`` 3, which ran three passes
+here) and taken through fill and the final stage to GDS. The detailed
+route took 1 h 45 min. Its
+violations after each pass are listed in the table below against S9.
+
+=====  ==========  ==========
+Pass   S9          S10
+=====  ==========  ==========
+1      14,209      1,716
+2      1,793       1,052
+3      1,257       16
+4      36          not run
+=====  ==========  ==========
+
+The routed S10 has 79,015 instances, 39,674 of them without fill, taps
+and ties, and 467,647 um of wire. Its sign-off timing is in
+section 5.
+
+5 Sign-off timing
+=================
+
+The sign-off's timing checks (``--only slack,electrical``, extracted
+parasitics, both modes, three corners) were run on the final database of
+S10. The figures are listed in the table below against S9.
+
+==================================  ========================  ========================
+Figure                              S9                        S10
+==================================  ========================  ========================
+Setup, func, SS                     -98.1 ps, 727 endpoints   -22.1 ps, 146 endpoints
+Output setup, func, SS              -24.4 ps, 335 outputs     -19.3 ps, 271 outputs
+Hold, SS                            -17.2 ps                  -24.0 ps, 1,757 endpoints
+Hold, FF                            -21.7 ps                  -25.4 ps, 1,063 endpoints
+Slew over 320 ps, SS                116 pins, worst 413 ps    5 pins, worst 358 ps
+==================================  ========================  ========================
+
+Setup now misses by 22.1 ps, within the 42 ps of the placement target,
+at the stage-1 issue pointer into a data macro's read address
+(``u_tx_input_queue.issue_q[0]_reg`` to ``u_bank0_data0.u_macro/raddr_in[3]``).
+The outputs miss at the grant copies to ``tx_rsp_data``, as in S9. Hold
+misses at SS at the request and payload inputs against the input minimum
+of budget version 1 (``tx_req_data[246]``), and at FF on a scan hop in the
+output queue (``line_q[95]`` to ``grant_q_reg/SI``). The slew misses are
+five pins at SS, worst at ``output2589/A``.
+
+6 Other sign-off checks
+=======================
+
+The layout, routing and deck checks were then run on S10 in parts with
+``--only``. Their results are listed in the table below.
+
+==================  ========================================================
+Check               Result
+==================  ========================================================
+placement, grid,    pass
+macros
+power               pass: 115.3 mW at TT on the workload, 100% of pins
+                    annotated
+ir                  pass: VDD 0.91% (6.37 mV at a macro's write-clock
+                    buffer), VSS 0.70%, against 1.0%
+routing             fail: 8 M3 spacing violations to VDD and one M3 short
+                    to VDD (``_01093_`` at (12.33, 35.91) um), no opens
+lvs                 fail: the same short
+drc                 no marker beyond stock blocks' on the 36 of 170 windows
+                    that the deck draws; the check failed only because the
+                    pending row of S9's two M4.AUX.3 markers had nothing
+                    under it, and the row is removed
+clocks              CLOCKS_RESULT
+==================  ========================================================
+
+7 Open
 ======
 
-- Detailed routing, the final stage and every sign-off check were not run
-  on S10, so none of its misses is shown closed. The S9 rows in the
-  pending list stand until a routed S10 is judged.
+- The S9 rows of the pending list that no S10 run has replaced stand.
 - The response outputs have no change of their own (section 2.2).
 - The strap beside the east payload pins is unchanged (section 2.4). The
   output buffers now lie within 100 um of their pins, so the nets reach

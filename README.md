@@ -17,8 +17,8 @@ passes through every slice with one register stage.
 
 ![Routed slice: macros blue, flip-flops green, other cells and fill grey](doc/figures/qpc_slice_final.png)
 
-The picture is the routed slice of run S9 (RTL and flow of commit
-fe04232), drawn by `scripts/layout_picture.py` from its final DEF.
+The picture is the routed slice of run S10 (flow of commit 169f791),
+drawn by `scripts/layout_picture.py` from its final DEF.
 The ten macros stand in five pairs along the north edge, each pair facing
 its routing channel.
 
@@ -27,11 +27,12 @@ its routing channel.
 The design is not signed off. The RTL is frozen at commit 27b705e
 (Ifakara-QPC flow runs, section 2).
 
-The slice has been taken to GDS three times (runs S7 to S9). Every check
+The slice has been taken to GDS four times (runs S7 to S10). Every check
 of `signoff` has been run on S8, in parts with `--only`, and the layout,
-deck and timing checks again on S9 (record of run S9). The remaining
-misses stand in `signoff/pending` with their S9 figures. The slice flow
-of run S10, judged at global route, is now the flow on main.
+deck and timing checks again on S9 and S10 (records of runs S9 and S10).
+S10, whose flow is the one on main, misses setup by 22.1 ps and hold by
+25.4 ps, and its detailed route left 9 violations and one short. The
+remaining misses stand in `signoff/pending` with their S10 figures.
 
 The top of run T7 (record of run T7) is routed and has a GDS with the
 slice GDS of S8 merged. Its detailed route left 966 violations after four
@@ -67,8 +68,8 @@ whose views the top was built with.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
-| Core clock, routed slice | setup slack at least 0 at SS | -98.1 ps, 727 endpoints (stage-1 pointer to a write-buffer gate enable); S8: -94.0 ps | S9, `signoff` |
-| Hold, routed slice | slack at least 0 at every corner | -17.2 ps at SS, -21.7 ps at FF: payload and input-queue registers against the 25 ps input minimum | S9, `signoff` |
+| Core clock, routed slice | setup slack at least 0 at SS | -22.1 ps, 146 endpoints (stage-1 issue pointer to a data macro's read address); S9: -98.1 ps | S10, `signoff` |
+| Hold, routed slice | slack at least 0 at every corner | -24.0 ps at SS (request and payload inputs against the 25 ps input minimum), -25.4 ps at FF (a scan hop); S9: -17.2 and -21.7 ps | S10, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -334.3 ps with the wire estimate of the router's layers (T10); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T10 |
 | Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
@@ -81,17 +82,17 @@ whose views the top was built with.
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, T7 run and CI |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
-| Slice cells | 22,000 estimated, 44,000 limit | 40,068 routed, taps and fill aside | S9 final database |
+| Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 69,243 routed, 33,198 of them buffers | T7 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S8 |
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T7 |
 | SLVT share | at most 35% | slice 12.8% of 40,068 cells, top 14.2% of 70,863 cells | `make check-levels`, S8 and T7 final databases |
-| Slice routing | no overflow, no violation | 17 rule violations and 4 shorts after four detailed-route passes (S8: 29 and 4) | S9, `signoff` |
-| Static IR drop, slice | 1.0% | VDD 0.57%, VSS 0.48% (S8: 0.63% and 3.75%) | S9, `signoff` |
+| Slice routing | no overflow, no violation | 9 rule violations and 1 short after three detailed-route passes (S9: 17 and 4) | S10, `signoff` |
+| Static IR drop, slice | 1.0% | VDD 0.91%, VSS 0.70% at 115.3 mW (S9: 0.57% and 0.48%) | S10, `signoff` |
 | Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip, 30 um from the first bump column of that grid (slice power from its Liberty only) | T7, `signoff` |
-| DRC and LVS, slice | clean | DRC: 2 M4.AUX.3 markers; LVS: 1 short, both at a routing violation beside the east payload pins | S9, `signoff` |
+| DRC and LVS, slice | clean | DRC: clean on the 36 windows checked; LVS: 1 short, at the routing short (S9: 2 M4.AUX.3 markers and 1 short) | S10, `signoff` |
 | DRC and LVS, top | clean | DRC: 11 rules on the 672 windows checked (M4.AUX.3 62, M4.S.1 52, M4.S.2 52 and 8 more), all at the end bands' inner edges; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
-| Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `make check-scan-slice` on the S9 netlist |
+| Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T7 netlist |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
@@ -124,11 +125,12 @@ whose views the top was built with.
 - The slice views give the top 193 ps of clock delay inside the slice,
   where flat timing finds 236 ps at SS, so the trunk's balance is off by
   about 43 ps.
-- Slice. The misses of S9 stand in `signoff/pending`: setup -98.1 ps over
-  727 endpoints, outputs -24.4 ps, hold at the inputs (waiting for budget
-  version 2, which needs flat timing), slew on the port wires, 17 routing
-  violations and 4 shorts, DRC and LVS at those violations, and the
-  sign-off record, which is written once the rest passes.
+- Slice. The misses of S10 stand in `signoff/pending`: setup -22.1 ps
+  over 146 endpoints, outputs -19.3 ps, hold at the inputs (waiting for
+  budget version 2, which needs flat timing) and on a scan hop, slew on
+  five pins, 9 routing violations and one short, LVS at that short, and
+  the sign-off record, which is written once the rest passes. The top and
+  F1 still use the views of S8.
 - A first hold ECO on a copy of the routed slice lost the block's routing
   in its incremental detailed route (694,081 violations at 30% of the first
   pass) and was taken out of the flow (run S7, section 6). No ECO stage
