@@ -276,6 +276,17 @@ and DRC are left blank where the run did not reach them.
      - -
      - 81,107 own
      - Run T10: lane repeaters every 100 um and the routed wire estimate
+   * - T11
+     - top (trial, branch t11)
+     - 27b705e (flow 004f32d)
+     - global route
+     - -596.6 (after the tree: -442.9)
+     - -3,152.1
+     - -18.8 ps (FF, global route)
+     - 941
+     - -
+     - 82,756 own
+     - Run T10: lane repeaters every 100 um and the routed wire estimate
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

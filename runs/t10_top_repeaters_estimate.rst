@@ -90,7 +90,41 @@ to the latest gated branch, so this launch comes about 170 ps after the
 capture clock inside the slice. The transmit broadcast to ``u_slice7``
 misses by 537.9 ps the same way.
 
-4 Open
+4 Trial T11: a taller spine
+===========================
+
+The specification sizes the spine from the 2,343 wires of its quarter cut
+on M4 and M6 (128.4 um), but the tap bands and the halo take 30.24 um of
+the spine's height, so the lanes of T7 to T10 were only 98 um high. T11
+(branch ``t11``, commit 004f32d, not on main) is T10 with a 163.08 um
+spine, so that the lanes hold 133 um, and with half of M2 taken from the
+lanes (``LANE_ADJUSTMENTS`` M2 0.5). The die grows from 227.88 to
+262.44 um in height and the bump grid gets a seventh row. It was run from
+synthesis to global route on two threads. The figures are listed in the
+table below.
+
+==============================  ==============  ==============
+Figure                          T10             T11
+==============================  ==============  ==============
+Setup after the tree            -334.3 ps       -442.9 ps
+Setup at global route           -543.1 ps       -596.6 ps
+Setup TNS at global route       -2,667.2 ns     -3,152.1 ns
+Hold at global route (fast)     -26.6 ps        -18.8 ps
+Global-route overflow           5,289           941
+M2 demand, M4 demand            3.41 M, 2.19 M  2.54 M, 2.95 M
+Own cells after the tree        81,107          82,756
+==============================  ==============  ==============
+
+The taller spine takes most of the overflow away and moves wires from M2
+to M4, but setup does not gain. On the worst path, again the receive
+broadcast to ``u_slice0``, the 100 um lane hops still take 45 to 95 ps
+each, which is mostly the repeater's own delay at the slow corner, and
+the last wire up to the slice pin, now 35 um longer, takes 107 ps at
+323 ps of slew. The head register is clocked at 811.8 ps. The spine
+height therefore stays at 128.52 um on main, and T11 stands as the
+measure of what a taller spine gives.
+
+5 Open
 ======
 
 - The branch balance should aim at the slice registers' clock arrival
@@ -101,3 +135,11 @@ misses by 537.9 ps the same way.
   the routing violations and DRC markers.
 - The top's own cells rose to 81,107.
 - T10 was not routed further than global route.
+- Four runs since T7 (T8 to T11) have each changed the spine's physical
+  design, and the broadcasts from the request queues still miss by 540 to
+  600 ps at global route: the head select (240 to 330 ps), a launch about
+  170 ps late and some 700 um of repeated lane leave no room in one
+  period. The remaining changes are in the RTL, after the freeze: a head
+  register that holds the selected request, so that the broadcast starts
+  at a register, or the plan's spare cycle of latency spent on a register
+  stage along the broadcast, which lengthens the credit loop by a cycle.

@@ -106,10 +106,14 @@ whose views the top was built with.
   M6 tracks to take those wires off M2 without overflow. T10 strings the
   lane wires with a repeater every 100 um and estimates the wires with the
   router's layer mix, so that the repairs before routing see the routed
-  delay: -543.1 ps at global route. Next are the branch balance's target
-  (the slices' register clock, not the latest top branch), a taller spine
-  with M2 cut in its lanes, and the end bands' inner edges, where T7's
-  overflow, routing violations and DRC markers lie.
+  delay: -543.1 ps at global route. A taller spine with M2 cut in its
+  lanes (trial T11, branch `t11`) cut the overflow from 5,289 to 941 but
+  not the delay (-596.6 ps). Four runs since T7 have changed the spine's
+  physical design, and the broadcasts still miss by 540 to 600 ps: the
+  head select, a launch about 170 ps late from the branch balance and
+  700 um of repeated lane do not fit one period. What remains is the
+  branch balance's target and a change to the RTL after the freeze (a
+  registered queue head, or the plan's spare cycle on the broadcast).
 - Top scan order. The top segment now follows `u_slice7` and ends near
   the scan ports (T9), which no routed run has yet.
 - Top size. The top's own cells are 69,243 (T7) and 81,107 (T10 after
