@@ -243,13 +243,20 @@ drc                 no marker beyond stock blocks' on the 36 of 170 windows
                     that the deck draws; the check failed only because the
                     pending row of S9's two M4.AUX.3 markers had nothing
                     under it, and the row is removed
-clocks              CLOCKS_RESULT
+clocks              not finished: stopped after 62 minutes on one core,
+                    with the functional slow corner done and the shift
+                    slow corner in progress (S7's whole check took
+                    38 minutes)
 ==================  ========================================================
 
 7 Open
 ======
 
 - The S9 rows of the pending list that no S10 run has replaced stand.
+- The clocks check of S10 did not finish, so port skew, clock slew and
+  the tree's checks are not shown for S10.
+- The top and flat timing still use the views of S8; new views from S10's
+  final database are the next slice hand-off.
 - The response outputs have no change of their own (section 2.2).
 - The strap beside the east payload pins is unchanged (section 2.4). The
   output buffers now lie within 100 um of their pins, so the nets reach
