@@ -246,17 +246,35 @@ drc                 no marker beyond stock blocks' on the 36 of 170 windows
 clocks              not finished: stopped after 62 minutes on one core,
                     with the functional slow corner done and the shift
                     slow corner in progress (S7's whole check took
-                    38 minutes)
+                    38 minutes); passed in the whole run of section 6.1
 ==================  ========================================================
+
+6.1 Whole run
+-------------
+
+``make signoff-slice`` then ran every check of ``signoff`` on S10 in one
+run (48 minutes, beside the top's stages). The build came from the stage
+cache of S10, whose flow files are those of main. Its last line was::
+
+  SIGNOFF OPEN qpc_slice (not signed off): 23 passed; open: routing, lvs,
+  slack, electrical, record; not applicable: frozen, antenna, rebuilt,
+  levels, goals, faults
+
+Every open item is a pending row with the figure of sections 5 and 6. The
+checks that had not run on the S10 netlist passed: structure (7 of 7),
+crossings, equiv (6 of 6), rtl (6 of 6), gatesim (22 of 22), coverage,
+bench and mutants. The clocks check passed 10 of 10 items: port skew 33.6 ps
+at SS, 34.3 ps at TT and 35.5 ps at FF (limit 42 ps, 5,311 port
+registers), and a clock-pin slew of 39.1 ps at TT (limit 60 ps, 8,337
+pins). The record check failed only because ``runs/signoff.csv`` had no
+row for the slice. A second whole run with ``--record`` wrote the slice's
+20 figures there, and the pending row of the record is removed.
 
 7 Open
 ======
 
 - The S9 rows of the pending list that no S10 run has replaced stand.
-- The clocks check of S10 did not finish, so port skew, clock slew and
-  the tree's checks are not shown for S10.
-- The top and flat timing still use the views of S8; new views from S10's
-  final database are the next slice hand-off.
+- The top and flat timing of runs before T12 use the views of S8.
 - The response outputs have no change of their own (section 2.2).
 - The strap beside the east payload pins is unchanged (section 2.4). The
   output buffers now lie within 100 um of their pins, so the nets reach
@@ -271,7 +289,7 @@ clocks              not finished: stopped after 62 minutes on one core,
 - The worst register clock-pin slew at SS rose to 105.4 ps, and the 99th
   percentile from 28.3 to 52.4 ps. At global route 18 clock pins lie over
   60 ps at SS, among them the flops of one lane gate and a tag macro. The
-  sign-off's limit of 60 ps at the typical corner was not checked on S10.
+  sign-off's limit of 60 ps at the typical corner is met (section 6.1).
 - A first S10 try pulled every port buffer to within 12 um of its pin.
   Global routing then still overflowed in 180 gcells after 25 extra
   passes, at the side-edge corners under the macro row, and was stopped.
