@@ -16,7 +16,9 @@ Clock-tree runs give setup after repair and hold at the fast corner after
 repair, both with estimated parasitics. Global-route runs give setup and
 hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7)
 give the sign-off's figures on the routed layout with extracted
-parasitics, and F1 the figures of flat timing across both levels. Overflow
+parasitics, T12 the flow's final report with the flow's extraction, since
+its sign-off has not been run, and F1 and F2 the figures of flat timing
+across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
 .. list-table::
@@ -287,6 +289,17 @@ and DRC are left blank where the run did not reach them.
      - -
      - 82,756 own
      - Run T10: lane repeaters every 100 um and the routed wire estimate
+   * - T12
+     - top
+     - 27b705e (flow da19450)
+     - GDS (flow's final report)
+     - -494.4 (global route: -523.1; after the tree: -303.0)
+     - -2,489.4
+     - -49.8 ps (FF), -56.9 ps (SS)
+     - 5,241
+     - 592 after four detailed-route passes (flow's count)
+     - 81,265 own
+     - Run T12: the top rebuilt with the routed slice of S10
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
@@ -298,8 +311,10 @@ the placement that a clean checkout of commit 374c6d8 builds with
 The RTL is frozen at commit 27b705e, the RTL of runs S8, S9 and T7. The
 testbench passes on it at both levels with 100% of lines and branches
 covered, and CI runs the coverage and mutant checks on every landing. The misses
-that the routed runs left were read back to their causes, and none of them
-calls for an RTL change.
+that the routed runs left were read back to their causes. Only the top's
+setup on the spine would need an RTL change, and that change (a register
+stage on each leg of the spine) would break the latency limit of seven
+cycles (record of run T12, section 4), so none is made.
 
 =====================================  ==============================================
 Miss                                   Cause and fix, in the flow
@@ -309,8 +324,9 @@ gate enables (S9)                      gates of four to eight registers, so the 
                                        is clocked about 90 ps early
 Slice outputs and port-wire slew (S9)  grant copies on a slow clock leaf, and port
                                        buffers placed far from their pins
-Top setup on the spine (T7)            spine wires routed on M2 to M4, and repeaters
-                                       loaded with a lane and two slice drops
+Top setup on the spine (T7 to T12)     legs of about 0.7 mm in one cycle each, whose
+                                       repeated lanes cross about 0.87 ps/um; the
+                                       target stays open with its best figure
 Top hold at the inputs (T7, F1)        budget version 1, rebudgeted from flat timing
 Top equivalence at u_slice0's scan     the top's own scan segment stitched ahead of
 inputs (T7)                            the first slice

@@ -27,55 +27,53 @@ its routing channel.
 The design is not signed off. The RTL is frozen at commit 27b705e
 (Ifakara-QPC flow runs, section 2).
 
-The slice has been taken to GDS four times (runs S7 to S10). Every check
-of `signoff` has been run on S8, in parts with `--only`, and the layout,
-deck and timing checks again on S9 and S10 (records of runs S9 and S10).
-S10, whose flow is the one on main, misses setup by 22.1 ps and hold by
-25.4 ps, and its detailed route left 9 violations and one short. The
-remaining misses stand in `signoff/pending` with their S10 figures.
+`make signoff-top-build` has rebuilt the top from the final slice of S10
+to GDS (run T12), with the slice stages taken from the stage cache of S10,
+whose flow files are those of main. Both levels therefore have a GDS from
+the flow on main. The sign-off of T12 has not been run yet, and the top's
+rows in `signoff/pending` still hold the figures of T7.
 
-The top of run T7 (record of run T7) is routed and has a GDS with the
-slice GDS of S8 merged. Its detailed route left 966 violations after four
-passes. Every check of `signoff` has been run on it in parts with
-`--only`, DRC to completion on ten cores (1 h 44 min, 11 rules at the end
-bands' inner edges) and the routing check to completion on one core
-(3 h 20 min, 908 rule violations and 237 shorts, nearly all at the same
-edges). LVS needs about 20 GB alone. The misses stand in `signoff/pending` with
-their T7 figures. The worst are setup on the spine (-784.5 ps: the router
-laid the long buses on M2) and the slew on the same wires. Flat timing
-across the top and all eight slices (run F1) gives -847.3 ps of setup at
-SS and -63.8 ps of hold at FF, and its per-port slack table is committed
-under `runs/f1_flat/`.
+The slice has been taken to GDS four times (runs S7 to S10). A whole
+`make signoff-slice` run on S10 ends in SIGNOFF OPEN with 23 checks
+passed and four open: setup by 22.1 ps, hold by 25.4 ps, slew on five
+pins, and 9 routing violations with one short, which LVS also finds
+(record of run S10, section 6.1). Its figures are recorded in
+`runs/signoff.csv`.
 
-Since T7 the top flow has changed in runs T8 to T10, none of them routed
-yet: drop buffers, chain repeaters, gate clones and the branch balance at
-the slow corner (T8); the top scan segment behind `u_slice7`, which
-removes the equivalence miss at `u_slice0`'s scan inputs and ends each
-chain near the scan ports, and clock roots without spacing rules, which
-kept the global router repeating its rounds (T9); repeaters every 100 um
-and a wire estimate from the layers that the router gives the lanes, and
-a bump grid with a column over each end strip (T10). Four global-route
-trials on T8's tree showed that the lanes cannot take the long wires off
-M2 without overflow (record of run T9). T10 reaches -543.1 ps at global
-route, against -757.6 ps for T9 and -939.8 ps for T7, and its worst paths
-launch from request-queue registers that the branch balance clocks about
-170 ps after the slices' registers (record of run T10).
+T12 has a GDS with the slice GDS of S10 merged. Its detailed route left
+592 violations after four passes (T7: 966), 525 of them at the end bands'
+inner edges. At global route its setup is -523.1 ps (T10
+-543.1 ps, T7 -939.8 ps). Three legs of a request cross about 0.7 mm of
+spine in one cycle each (engine port to queue, queue to the far slice, far
+slice to the return register), and a repeated lane crosses about 0.87
+ps/um at the slow corner, so none of them fits the period (record of run
+T12, section 4). Five spine designs (T7 to T11) and the rebuild T12 have
+missed the top's setup target, which stays listed with its best figure.
+
+The top of run T7 (record of run T7) is the only top on which every check
+of `signoff` has been run, in parts with `--only`: DRC on ten cores
+(1 h 44 min, 11 rules at the end bands' inner edges), the routing check on
+one core (3 h 20 min, 908 rule violations and 237 shorts, nearly all at
+the same edges), and LVS, which needs about 20 GB alone. Flat timing
+across the top and all eight slices (run F1, views of S8) gives -847.3 ps
+of setup at SS and -63.8 ps of hold at FF, and its per-port slack table
+is committed under `runs/f1_flat/`.
 
 The figures below name the run that made them, and the runs are listed in
-the table of Ifakara-QPC flow runs. T7 to T10 and F1 use the slices of S8,
-whose views the top was built with.
+the table of Ifakara-QPC flow runs. T7 to T11 and F1 use the slices of S8,
+whose views the top was built with, and T12 uses S10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -22.1 ps, 146 endpoints (stage-1 issue pointer to a data macro's read address); S9: -98.1 ps | S10, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -24.0 ps at SS (request and payload inputs against the 25 ps input minimum), -25.4 ps at FF (a scan hop); S9: -17.2 and -21.7 ps | S10, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -334.3 ps with the wire estimate of the router's layers (T10); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T10 |
-| Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`) | T7, `signoff` |
-| Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS | T7, `signoff` |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -303.0 ps with the wire estimate of the router's layers (T12; T10: -334.3 ps); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T12 |
+| Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`); T12: -494.4 ps in the flow's final report, not yet signed off | T7, `signoff`; T12 |
+| Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS; T12: -49.8 ps at FF and -56.9 ps at SS in the flow's final report | T7, `signoff`; T12 |
 | Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
 | Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
-| Top global route | no overflow | 5,289 track units, setup -543.1 ps with global-route parasitics (T9: 5,644 and -757.6 ps; T7: 4,823 and -939.8 ps) | T10 |
+| Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 908 rule violations and 237 shorts (sign-off's routing check, 3 h 20 min on one core), 828 of them at the end bands' inner edges; no opens | T7, `signoff` |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
@@ -83,62 +81,64 @@ whose views the top was built with.
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, T7 run and CI |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
 | Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 69,243 routed, 33,198 of them buffers | T7 |
-| Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S8 |
-| Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T7 |
-| SLVT share | at most 35% | slice 12.8% of 40,068 cells, top 14.2% of 70,863 cells | `make check-levels`, S8 and T7 final databases |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
+| Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
+| Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
+| SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
 | Slice routing | no overflow, no violation | 9 rule violations and 1 short after three detailed-route passes (S9: 17 and 4) | S10, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.91%, VSS 0.70% at 115.3 mW (S9: 0.57% and 0.48%) | S10, `signoff` |
 | Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip, 30 um from the first bump column of that grid (slice power from its Liberty only) | T7, `signoff` |
 | DRC and LVS, slice | clean | DRC: clean on the 36 windows checked; LVS: 1 short, at the routing short (S9: 2 M4.AUX.3 markers and 1 short) | S10, `signoff` |
 | DRC and LVS, top | clean | DRC: 11 rules on the 672 windows checked (M4.AUX.3 62, M4.S.1 52, M4.S.2 52 and 8 more), all at the end bands' inner edges; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
-| Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T7 netlist |
+| Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
 
 ## Open items
 
-- Top timing. On the routed top the long spine buses lie on M2, where the
-  placement estimate of T7 counted on M4 and M6, so setup reads -784.5 ps
-  against -271.6 ps after the tree (T7). Four global-route trials on the
-  tree of T8 (record of run T9) show that the lanes have too few M4 and
-  M6 tracks to take those wires off M2 without overflow. T10 strings the
-  lane wires with a repeater every 100 um and estimates the wires with the
-  router's layer mix, so that the repairs before routing see the routed
-  delay: -543.1 ps at global route. A taller spine with M2 cut in its
-  lanes (trial T11, branch `t11`) cut the overflow from 5,289 to 941 but
-  not the delay (-596.6 ps). Four runs since T7 have changed the spine's
-  physical design, and the broadcasts still miss by 540 to 600 ps: the
-  head select, a launch about 170 ps late from the branch balance and
-  700 um of repeated lane do not fit one period. What remains is the
-  branch balance's target and a change to the RTL after the freeze (a
-  registered queue head, or the plan's spare cycle on the broadcast).
-- Top scan order. The top segment now follows `u_slice7` and ends near
-  the scan ports (T9), which no routed run has yet.
-- Top size. The top's own cells are 69,243 (T7) and 81,107 (T10 after
-  the tree), against a planned 28,000; most are spine buffers. The sign-off's
-  size check counts the synthesised netlist (35,458 cells, buffers aside)
-  and passes.
+- Top timing. Each of three legs of a request crosses about 0.7 mm of
+  spine in one cycle: from the engine's port to the queue at the middle,
+  from the queue to the far slice, and from the far slice back to its
+  half row's return register. A lane repeated every 100 um crosses about
+  0.87 ps/um at the slow corner, and the fixed part of each leg (the
+  port's input delay, the head select, or the slice's clock-to-output)
+  leaves 300 to 530 ps for some 610 ps of lane (record of run T12,
+  section 4). The lanes cannot hold all the buses on M6, the only layer
+  about twice as fast (record of run T9), and a register stage on each
+  leg would break the latency limit of seven cycles. Moving the slice
+  clocks trades the leg into the slices against the leg out of them
+  (record of run T12, section 2). The best figure is -523.1 ps at global
+  route (T12); the routed figure of T7 (-784.5 ps) stands in
+  `signoff/pending` until T12 has its sign-off.
+- Top routing. The end bands' inner edges (x = 1,380 um and 70 um) hold
+  the global route's overflow in T12 as in T7, where the detailed route
+  left its violations and the DRC markers.
+- Top size. The top's own cells are 69,243 (T7) and 81,263 (T12 after
+  the tree), against a planned 28,000; most are spine buffers. The
+  sign-off's size check counts the synthesised netlist (35,458 cells,
+  buffers aside) and passes.
 - Top IR drop (3.04%, T7) at the west strip of port buffers, fed over
-  30 um of M8 from the first bump column. The bump grid now has a column
-  over each strip (T10), which no routed run has yet.
-- Slice budget version 2. Flat timing (F1) gives the times at every slice
-  pin, but with the top 847 ps short of the period they would hand the
-  slice the top's miss. The spine must be closed and F1 made again first.
+  30 um of M8 from the first bump column. T12 has a bump column over each
+  strip, but its drop has not been measured.
+- Slice budget version 2. Flat timing gives the times at every slice pin,
+  but with the top some 500 ps short of the period they would hand the
+  slice the top's miss.
 - The slice views give the top 193 ps of clock delay inside the slice,
-  where flat timing finds 236 ps at SS, so the trunk's balance is off by
-  about 43 ps.
+  where flat timing of F1 found 236 ps at SS, so the trunk's balance is
+  off by about 43 ps.
 - Slice. The misses of S10 stand in `signoff/pending`: setup -22.1 ps
-  over 146 endpoints, outputs -19.3 ps, hold at the inputs (waiting for
-  budget version 2, which needs flat timing) and on a scan hop, slew on
-  five pins, 9 routing violations and one short, LVS at that short, and
-  the sign-off record, which is written once the rest passes. The top and
-  F1 still use the views of S8.
-- A first hold ECO on a copy of the routed slice lost the block's routing
-  in its incremental detailed route (694,081 violations at 30% of the first
-  pass) and was taken out of the flow (run S7, section 6). No ECO stage
-  exists yet.
+  over 146 endpoints, outputs -19.3 ps, hold at the inputs (against the
+  25 ps input minimum of budget version 1) and on a scan hop, slew on
+  five pins, 9 routing violations and one short, and LVS at that short.
+- No ECO stage is on main. A first hold ECO on a copy of the routed slice
+  lost the block's routing (run S7, section 6). A closing ECO on a copy of
+  S10 (branch `slice-eco`, not merged) repaired slew on every pin, setup
+  to -3.0 ps and hold to about -9 ps in its own session, with 25 slew
+  buffers, 1,119 resized cells, 788 hold buffers and 1,497 delay cells,
+  but its first incremental detailed-route pass on four threads left
+  11,932 violations after 70 minutes and was stopped. Most of its cells
+  serve the input hold misses, which budget version 2 is to settle first.
 - Three mutants survive, and none changes a port behaviour that the
   interface fixes.
   - Top 91 (`!request` stuck at 1 in `qpc_config_sync`) reloads the held
