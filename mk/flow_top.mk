@@ -30,7 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # The stamp holds the slice database's content, so that views written from
 # the placed slice (CI) are written again from the final one.
-$(TOP_VIEWS)/qpc_slice.lef: $(call stamp,top-slice-views,$(SLICE_DB) flow/top/slice_views.tcl flow/top/slice_access.tcl)
+$(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB) $(call stamp,top-slice-views,$(SLICE_DB) flow/top/slice_views.tcl flow/top/slice_access.tcl)
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow fast typical; do \
 	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(SLICE_DB) \
