@@ -28,16 +28,30 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Slice views, one openroad session per corner
 # ---------------------------------------------------------------------------
 
-# The stamp holds the slice database's content, so that views written from
-# the placed slice (CI) are written again from the final one.
-$(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB) $(call stamp,top-slice-views,$(SLICE_DB) flow/top/slice_views.tcl flow/top/slice_access.tcl)
+# The views are written again whenever the slice database or the scripts
+# differ in content from those they were written from, which the folder
+# keeps in inputs.sha. A shared stamp file would flip between the placed
+# slice (CI and the own checks) and the final one (make signoff).
+TOP_VIEWS_INPUTS := $(SLICE_DB) flow/top/slice_views.tcl flow/top/slice_access.tcl
+TOP_VIEWS_WANTED := $(shell cat $(sort $(TOP_VIEWS_INPUTS)) 2>/dev/null | sha256sum | cut -d' ' -f1)
+TOP_VIEWS_BUILT  := $(shell cat $(TOP_VIEWS)/inputs.sha 2>/dev/null)
+
+.PHONY: top-slice-views-changed
+top-slice-views-changed: ;
+ifneq ($(TOP_VIEWS_WANTED),$(TOP_VIEWS_BUILT))
+$(TOP_VIEWS)/qpc_slice.lef: top-slice-views-changed
+endif
+
+$(TOP_VIEWS)/qpc_slice.lef: $(SLICE_DB)
 	mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/inputs.sha
 	for corner in slow fast typical; do \
 	  SLICE_VIEW_CORNER=$$corner SLICE_VIEWS=$(TOP_VIEWS) SLICE_DB=$(SLICE_DB) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -threads 4 -exit flow/top/slice_views.tcl \
 	    > $(TOP_WORK)/slice_views_$$corner.log || exit 1; \
 	done
+	cat $(sort $(TOP_VIEWS_INPUTS)) | sha256sum | cut -d' ' -f1 > $(TOP_VIEWS)/inputs.sha
 
 top-slice-views: $(TOP_VIEWS)/qpc_slice.lef
 
