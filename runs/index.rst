@@ -300,6 +300,17 @@ and DRC are left blank where the run did not reach them.
      - 592 after four detailed-route passes (flow's count)
      - 81,265 own
      - Run T12: the top rebuilt with the routed slice of S10
+   * - F2
+     - flat
+     - T12 with S10
+     - flat timing
+     - -570.2
+     - -4,355.1
+     - -59.1 ps (FF)
+     -
+     -
+     -
+     - Run F2: flat timing of T12 with the slices of S10
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

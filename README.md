@@ -57,11 +57,13 @@ one core (3 h 20 min, 908 rule violations and 237 shorts, nearly all at
 the same edges), and LVS, which needs about 20 GB alone. Flat timing
 across the top and all eight slices (run F1, views of S8) gives -847.3 ps
 of setup at SS and -63.8 ps of hold at FF, and its per-port slack table
-is committed under `runs/f1_flat/`.
+is committed under `runs/f1_flat/`. Flat timing of T12 with the slices
+of S10 (run F2) gives -570.2 ps of setup at SS and -59.1 ps of hold at FF,
+with its table under `runs/f2_flat/`.
 
 The figures below name the run that made them, and the runs are listed in
 the table of Ifakara-QPC flow runs. T7 to T11 and F1 use the slices of S8,
-whose views the top was built with, and T12 uses S10.
+whose views the top was built with, and T12 and F2 use S10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,7 +73,7 @@ whose views the top was built with, and T12 uses S10.
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -303.0 ps with the wire estimate of the router's layers (T12; T10: -334.3 ps); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T12 |
 | Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`); T12: -494.4 ps in the flow's final report, not yet signed off | T7, `signoff`; T12 |
 | Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS; T12: -49.8 ps at FF and -56.9 ps at SS in the flow's final report | T7, `signoff`; T12 |
-| Flat timing, top and eight slices | slack at least 0 | setup -847.3 ps (SS), hold -63.8 ps (FF) in the functional mode; in the shift mode setup +4,066.9 ps at 10 ns and hold -63.8 ps | F1 |
+| Flat timing, top and eight slices | slack at least 0 | setup -570.2 ps (SS), hold -59.1 ps (FF) in the functional mode; in the shift mode setup +4,136.9 ps at 10 ns and hold -59.1 ps; F1: setup -847.3 ps, hold -63.8 ps | F2 |
 | Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 908 rule violations and 237 shorts (sign-off's routing check, 3 h 20 min on one core), 828 of them at the end bands' inner edges; no opens | T7, `signoff` |
