@@ -14,11 +14,9 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with scan flops and clock
 gates in, 5% OCV and 25 ps setup uncertainty, against placement parasitics.
 Clock-tree runs give setup after repair and hold at the fast corner after
 repair, both with estimated parasitics. Global-route runs give setup and
-hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7)
-give the sign-off's figures on the routed layout with extracted
-parasitics, T12 the flow's final report with the flow's extraction, since
-its sign-off has not been run, and F1 and F2 the figures of flat timing
-across both levels. Overflow
+hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7,
+T12) give the sign-off's figures on the routed layout with extracted
+parasitics, and F1 to F3 the figures of flat timing across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
 .. list-table::
@@ -292,12 +290,12 @@ and DRC are left blank where the run did not reach them.
    * - T12
      - top
      - 27b705e (flow da19450)
-     - GDS (flow's final report)
+     - GDS
      - -494.4 (global route: -523.1; after the tree: -303.0)
-     - -2,489.4
+     - -2,487
      - -49.8 ps (FF), -56.9 ps (SS)
-     - 5,241
-     - 592 after four detailed-route passes (flow's count)
+     - 5,241 (global route)
+     - 565 rule violations, 141 shorts (sign-off's routing check); 592 after four detailed-route passes (flow's count)
      - 81,265 own
      - Run T12: the top rebuilt with the routed slice of S10
    * - F2
@@ -311,6 +309,17 @@ and DRC are left blank where the run did not reach them.
      -
      -
      - Run F2: flat timing of T12 with the slices of S10
+   * - F3
+     - flat
+     - T12 with S10
+     - flat timing
+     - -570.2
+     - -4,355.1
+     - -59.1 ps (FF)
+     -
+     -
+     -
+     - Run F2: flat timing of T12 with the slices of S10, section 4
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with

@@ -178,13 +178,122 @@ Check                          Result
                                11.448 um
 =============================  =============================================
 
-7 Open
+7 Sign-off
+==========
+
+A whole ``signoff run signoff/qpc_top.toml`` was made on the T12 GDS and
+database, on fifteen cores, in 3 h 2 min. The checks run side by side,
+and the routing check, on one core, took 10,894 s of it. It ran every check, with
+the slice's figures taken from its own whole run on S10. The result of
+each check is listed in the table below.
+
+============  ========  ====================================================
+Check         Result    Figure
+============  ========  ====================================================
+lock, design  pass
+bench         pass      15 of 15 items
+coverage      pass      100% of lines and branches
+mutants       pass      100% of the mutants, 90% of those in control
+                        logic
+gatesim       pass      22 of 22 items, on the synthesised and the final
+                        netlist
+size          pass
+equiv, rtl    pass      the scan inputs of ``u_slice0`` now match (T7:
+                        8 inputs differed)
+structure     pass
+crossings     pass
+placement     pass
+grid          pass
+macros        pass
+power         pass      969.3 mW, 922.7 mW of it in the eight slices
+parasitics    pass
+corners       pass
+sdc           pass
+constrained   pass
+exceptions    pass
+antenna       n/a       the kit has no antenna rules
+slack         open      setup -494.4 ps (SS), -321.2 ps (TT), -240.6 ps
+                        (FF); outputs -93.8 ps (SS); hold -56.9 ps (SS),
+                        -49.4 ps (TT), -49.8 ps (FF)
+electrical    open      slew over 320 ps on 1,615 pins at SS, 420 at TT,
+                        351 at FF
+clocks        fail      port skew 44.7 ps at SS (2 of 3,008 registers);
+                        clock-pin slew 69.8 ps at TT (10 of 9,380 pins),
+                        not yet listed when the run started
+ir            open      VDD 13.74%, VSS 13.43% at the slices' supply nodes;
+                        top cells 3.45% and 3.05%
+drc           open      10 rules, 102 markers on the 672 windows checked
+lvs           open      68 shorts
+routing       open      565 rule violations, 141 shorts by trace, no
+                        opens
+levels        open      the slice's own run has open misses
+record        open      no recorded row for the top yet
+goals         pass
+============  ========  ====================================================
+
+The run ended as below. Its only failed item is the clock-pin slew at
+the core reset synchroniser, which ``signoff/pending`` did not list when
+the run started and lists now; every other miss was open under a pending
+row::
+
+  SIGNOFF FAIL qpc_top (not signed off): 21 passed; failed: clocks; open:
+  routing, ir, drc, lvs, slack, electrical, levels, record; not applicable:
+  frozen, antenna, rebuilt, faults
+
+Against T7 the routed top has improved on every physical count: slew
+misses at SS fell from 9,032 pins to 1,615, routing violations from 908
+to 565 and shorts by trace from 237 to 141, LVS shorts from 105 to 68,
+DRC markers from 199 to 102, and the port skew from 63.0 ps to 44.7 ps.
+Of the routing violations 427 lie at the east band's inner edge (x =
+1,375 to 1,405 um) and 78 at the west band's (x = 55 to 85 um).
+The scan outputs no longer miss, because each chain now ends on a top
+flop by the scan ports. The remaining output misses are 17 bits, 14 of
+them receive response data, one transmit response bit and two fill
+request bits (-11.0 ps at worst). The response registers lie far from
+their ports: the path from
+``u_rx_rob.response_data[240]_reg`` to its port takes 485 ps at SS, 170
+ps of it in the flop, which drives a long wire at 268 ps of slew.
+
+Hold misses at every corner lie on the fill link, from the slices'
+``fl_req_data`` outputs into the arbiter's registers at the middle of
+the spine. The capture clock of those registers passes five branch delay
+buffers and a clock gate, and reaches them at 928.5 ps at SS, where the
+slice's own output changes at 756.0 ps::
+
+  413.2   u_slice3/clk (qpc_slice)
+  756.0 v u_slice3/fl_req_data[215] (qpc_slice)
+  878.3 v u_fill_link.middle_data[215]_reg/D (SDFHx1_ASAP7_75t_L)
+  928.5 ^ u_fill_link.middle_data[215]_reg/CLK (SDFHx1_ASAP7_75t_L)
+         -56.9   slack (VIOLATED)
+
+The drop figures are new in kind. T7 counted the slices at 0 W, and the
+sign-off now counts each with the 115.3 mW of its own run, 165 mA a
+slice. The solver draws that current at the middle of each of the
+slice's 18 M6 pin stripes, which the top's M7 straps cross every
+10.8 um, so the slices' nodes read 96.2 mV (VDD) and 94.0 mV (VSS).
+Top cells alone read 3.45% on VDD, below ``u_slice6`` at x = 1,169 um,
+and 3.05% on VSS. With about 1.3 A of slice current on a die of
+0.33 mm2 the bumps and the M8 and M9 straps of this grid carry too
+little, so the grid needs more feed points and wider top straps in the
+next top build.
+
+8 Flat timing with the sign-off extraction
+==========================================
+
+Flat timing was run again with the top's SPEF from this sign-off run
+(run F3). The sign-off's extraction of T12 equals the flow's own except
+for the header, so F3 gives the figures of F2 to the last digit: setup
+-570.2 ps at SS and hold -59.1 ps at FF in the functional mode, with the
+same per-port table.
+
+9 Open
 ======
 
-- The sign-off of T12 has not been run. The top's rows in
-  ``signoff/pending`` hold the figures of T7 until it is.
 - The top's setup target is missed by design of the spine (section 4).
-- The 592 routing violations lie mostly at the end bands' inner edges, as
-  in T7.
-- Hold at the fast corner is -49.8 ps in the flow's final report, against
-  -24.0 ps at global route.
+- Hold on the fill link (section 7) and slew on 1,615 pins need an ECO
+  on the routed top, and the clock pins of the core reset synchroniser
+  a leaf of their own.
+- The grid misses the top's drop share with the slices' current
+  counted (section 7).
+- The routing violations, DRC markers and LVS shorts lie mostly at the
+  end bands' inner edges, as in T7.

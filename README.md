@@ -27,43 +27,39 @@ its routing channel.
 The design is not signed off. The RTL is frozen at commit 27b705e
 (Ifakara-QPC flow runs, section 2).
 
-`make signoff-top-build` has rebuilt the top from the final slice of S10
-to GDS (run T12), with the slice stages taken from the stage cache of S10,
-whose flow files are those of main. Both levels therefore have a GDS from
-the flow on main. The sign-off of T12 has not been run yet, and the top's
-rows in `signoff/pending` still hold the figures of T7.
+Both levels have a GDS from the flow on main: the slice of run S10 and
+the top of run T12, which `make signoff-top-build` rebuilt from the final
+slice of S10. Each level has had a whole `signoff` run on that GDS.
 
-The slice has been taken to GDS four times (runs S7 to S10). A whole
-`make signoff-slice` run on S10 ends in SIGNOFF OPEN with 23 checks
-passed and four open: setup by 22.1 ps, hold by 25.4 ps, slew on five
-pins, and 9 routing violations with one short, which LVS also finds
-(record of run S10, section 6.1). Its figures are recorded in
-`runs/signoff.csv`.
+- Slice (S10): SIGNOFF OPEN, 23 checks passed and four open: setup by
+  22.1 ps, hold by 25.4 ps, slew on five pins, and 9 routing violations
+  with one short, which LVS also finds (record of run S10, section 6.1).
+  Its figures are recorded in `runs/signoff.csv`.
+- Top (T12): SIGNOFF FAIL, 21 checks passed. Open are setup
+  (-494.4 ps at SS), outputs (-93.8 ps), hold (-56.9 ps at SS, -49.8 ps
+  at FF, on the fill link), slew on 1,615 pins, static drop (3.45% at top
+  cells, 13.74% at the slices' supply nodes, against 2.0%), DRC (10 rules,
+  102 markers), LVS (68 shorts), routing (565 rule violations and 141 shorts, most at the end bands' inner edges), the slice's own
+  open items (levels) and the record. The clocks check misses the port skew (44.7 ps against 42 ps) and
+  failed on a clock-pin slew of 69.8 ps at TT at the core reset
+  synchroniser, the run's only item that `signoff/pending` did not list
+  when it started and lists now (record of run T12, section 7).
 
-T12 has a GDS with the slice GDS of S10 merged. Its detailed route left
-592 violations after four passes (T7: 966), 525 of them at the end bands'
-inner edges. At global route its setup is -523.1 ps (T10
--543.1 ps, T7 -939.8 ps). Three legs of a request cross about 0.7 mm of
-spine in one cycle each (engine port to queue, queue to the far slice, far
-slice to the return register), and a repeated lane crosses about 0.87
-ps/um at the slow corner, so none of them fits the period (record of run
-T12, section 4). Five spine designs (T7 to T11) and the rebuild T12 have
-missed the top's setup target, which stays listed with its best figure.
+Three legs of a request cross about 0.7 mm of spine in one cycle each
+(engine port to queue, queue to the far slice, far slice to the return
+register), and a repeated lane crosses about 0.87 ps/um at the slow
+corner, so none of them fits the period (record of run T12, section 4).
+Five spine designs (T7 to T11) and the rebuild T12 have missed the top's
+setup target, which stays listed with its best figure.
 
-The top of run T7 (record of run T7) is the only top on which every check
-of `signoff` has been run, in parts with `--only`: DRC on ten cores
-(1 h 44 min, 11 rules at the end bands' inner edges), the routing check on
-one core (3 h 20 min, 908 rule violations and 237 shorts, nearly all at
-the same edges), and LVS, which needs about 20 GB alone. Flat timing
-across the top and all eight slices (run F1, views of S8) gives -847.3 ps
-of setup at SS and -63.8 ps of hold at FF, and its per-port slack table
-is committed under `runs/f1_flat/`. Flat timing of T12 with the slices
-of S10 (run F2) gives -570.2 ps of setup at SS and -59.1 ps of hold at FF,
-with its table under `runs/f2_flat/`.
+Flat timing across the top and all eight slices (run F2, and F3 with the
+sign-off's extraction of the top, which gives the same figures) gives
+-570.2 ps of setup at SS and -59.1 ps of hold at FF, with its per-port
+slack table under `runs/f2_flat/`.
 
 The figures below name the run that made them, and the runs are listed in
 the table of Ifakara-QPC flow runs. T7 to T11 and F1 use the slices of S8,
-whose views the top was built with, and T12 and F2 use S10.
+whose views the top was built with, and T12, F2 and F3 use S10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,16 +67,17 @@ whose views the top was built with, and T12 and F2 use S10.
 | Core clock, routed slice | setup slack at least 0 at SS | -22.1 ps, 146 endpoints (stage-1 issue pointer to a data macro's read address); S9: -98.1 ps | S10, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | -24.0 ps at SS (request and payload inputs against the 25 ps input minimum), -25.4 ps at FF (a scan hop); S9: -17.2 and -21.7 ps | S10, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -303.0 ps with the wire estimate of the router's layers (T12; T10: -334.3 ps); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T12 |
-| Core clock, routed top | setup slack at least 0 at SS | -784.5 ps, 12,608 of 34,937 endpoints (transmit broadcast to `u_slice7`); T12: -494.4 ps in the flow's final report, not yet signed off | T7, `signoff`; T12 |
-| Hold, routed top | slack at least 0 at every corner | -34.9 ps at FF (payload inputs to `u_slice0`), -18.2 ps at SS; T12: -49.8 ps at FF and -56.9 ps at SS in the flow's final report | T7, `signoff`; T12 |
-| Flat timing, top and eight slices | slack at least 0 | setup -570.2 ps (SS), hold -59.1 ps (FF) in the functional mode; in the shift mode setup +4,136.9 ps at 10 ns and hold -59.1 ps; F1: setup -847.3 ps, hold -63.8 ps | F2 |
-| Top register clock spread | port skew at most 42 ps at sign-off | 112.2 ps slow, 88.8 ps fast, mean 738.9 ps (routed); port skew 63.0 ps at SS, at one of 3,009 port registers | T7 final stage, `signoff` |
+| Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
+| Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
+| Slew, routed top | at most 320 ps | 1,615 pins over at SS, 420 at TT, 351 at FF, worst 595.6 ps; T7: 9,032 pins at SS | T12, `signoff` |
+| Flat timing, top and eight slices | slack at least 0 | setup -570.2 ps (SS), hold -59.1 ps (FF) in the functional mode; in the shift mode setup +4,136.9 ps at 10 ns and hold -59.1 ps; F1: setup -847.3 ps, hold -63.8 ps | F2, F3 |
+| Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
-| Top routing | no violation | 908 rule violations and 237 shorts (sign-off's routing check, 3 h 20 min on one core), 828 of them at the end bands' inner edges; no opens | T7, `signoff` |
+| Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, T7 run and CI |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 and T12 runs and CI |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
 | Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
@@ -89,9 +86,9 @@ whose views the top was built with, and T12 and F2 use S10.
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
 | Slice routing | no overflow, no violation | 9 rule violations and 1 short after three detailed-route passes (S9: 17 and 4) | S10, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.91%, VSS 0.70% at 115.3 mW (S9: 0.57% and 0.48%) | S10, `signoff` |
-| Static IR drop, top | 2.0% | VDD 3.04%, VSS 2.66%, both at the west end's port-buffer strip, 30 um from the first bump column of that grid (slice power from its Liberty only) | T7, `signoff` |
+| Static IR drop, top | 2.0% | VDD 13.74%, VSS 13.43% at the slices' supply nodes with each slice at 115.3 mW; top cells 3.45% (VDD) and 3.05% (VSS); T7: 3.04% with the slices at 0 W | T12, `signoff` |
 | DRC and LVS, slice | clean | DRC: clean on the 36 windows checked; LVS: 1 short, at the routing short (S9: 2 M4.AUX.3 markers and 1 short) | S10, `signoff` |
-| DRC and LVS, top | clean | DRC: 11 rules on the 672 windows checked (M4.AUX.3 62, M4.S.1 52, M4.S.2 52 and 8 more), all at the end bands' inner edges; LVS: 105 shorts, at the shorts that the detailed route left | T7, `signoff` |
+| DRC and LVS, top | clean | DRC: 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS: 68 shorts, at the shorts that the detailed route left; T7: 199 markers and 105 shorts | T12, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
@@ -110,22 +107,34 @@ whose views the top was built with, and T12 and F2 use S10.
   about twice as fast (record of run T9), and a register stage on each
   leg would break the latency limit of seven cycles. Moving the slice
   clocks trades the leg into the slices against the leg out of them
-  (record of run T12, section 2). The best figure is -523.1 ps at global
-  route (T12); the routed figure of T7 (-784.5 ps) stands in
-  `signoff/pending` until T12 has its sign-off.
+  (record of run T12, section 2). The best figure is T12's sign-off,
+  -494.4 ps at SS, which stands in `signoff/pending`.
 - Top routing. The end bands' inner edges (x = 1,380 um and 70 um) hold
-  the global route's overflow in T12 as in T7, where the detailed route
-  left its violations and the DRC markers.
+  the global route's overflow in T12 as in T7, and there the detailed
+  route left most of its violations, shorts and DRC markers.
+- Top hold, slew and clock slew (T12). Hold misses by up to 56.9 ps on
+  the fill link, whose arbiter registers are clocked late behind branch
+  delay buffers; 1,615 pins miss the slew limit at SS, 375 of them on
+  the scan enable; the core reset synchroniser's clock pins sit 43 um
+  from their leaf buffer. These call for an ECO on the routed top.
 - Top size. The top's own cells are 69,243 (T7) and 81,263 (T12 after
   the tree), against a planned 28,000; most are spine buffers. The
   sign-off's size check counts the synthesised netlist (35,458 cells,
   buffers aside) and passes.
-- Top IR drop (3.04%, T7) at the west strip of port buffers, fed over
-  30 um of M8 from the first bump column. T12 has a bump column over each
-  strip, but its drop has not been measured.
-- Slice budget version 2. Flat timing gives the times at every slice pin,
-  but with the top some 500 ps short of the period they would hand the
-  slice the top's miss.
+- Top IR drop. The sign-off now counts each slice with the 115.3 mW of
+  its own run (T7 counted 0 W). Top cells then drop 3.45% (VDD) and
+  3.05% (VSS) and the slices' supply nodes 13.74% and 13.43%, against
+  the top's 2.0% (record of run T12, section 7). The bumps and the M8
+  and M9 straps must carry about 1.3 A to the slices, and the grid
+  needs more feed points and wider top straps.
+- Slice budget version 2. Flat timing gives the times at every slice pin.
+  With the top some 500 ps short of the period, its late times would hand
+  the slice the top's miss. Its early times can be used: requests,
+  grants, fill responses, configuration and reset reach every slice at
+  least 44 ps after the mean clock (75 ps for the request data), against
+  the 25 ps input minimum of budget version 1, while the payload from the
+  neighbouring slice arrives 1 ps before it and misses hold by 34 ps in
+  flat timing (run F2, per-port table).
 - The slice views give the top 193 ps of clock delay inside the slice,
   where flat timing of F1 found 236 ps at SS, so the trunk's balance is
   off by about 43 ps.
