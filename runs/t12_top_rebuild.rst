@@ -240,6 +240,26 @@ row::
   routing, ir, drc, lvs, slack, electrical, levels, record; not applicable:
   frozen, antenna, rebuilt, faults
 
+The clock figures of the run are listed in the table below. Insertion
+delay is the mean clock arrival at the top's registers, and the hold
+cells are those that the flow inserted (section 6).
+
+==========================  =========  =========  =========
+Figure                      SS         TT         FF
+==========================  =========  =========  =========
+Insertion delay (clk)       751.4 ps   576.0 ps   476.6 ps
+Insertion delay (pclk)      177.2 ps   127.1 ps   98.8 ps
+Port skew (clk, func)       44.7 ps    34.4 ps    29.4 ps
+Port skew (pclk)            6.3 ps     4.4 ps     3.2 ps
+Worst clock-pin slew        ..         69.8 ps    ..
+Hold cells                  1,518
+==========================  =========  =========  =========
+
+The check reads the clock-pin slew at TT alone, against 60 ps, and
+judges the port skew of ``clk`` in the functional mode against 42 ps
+and every other against 500 ps (3,008 port registers of ``clk`` and 46
+of ``pclk``).
+
 Against T7 the routed top has improved on every physical count: slew
 misses at SS fell from 9,032 pins to 1,615, routing violations from 908
 to 565 and shorts by trace from 237 to 141, LVS shorts from 105 to 68,
