@@ -268,7 +268,17 @@ at SS, 34.3 ps at TT and 35.5 ps at FF (limit 42 ps, 5,311 port
 registers), and a clock-pin slew of 39.1 ps at TT (limit 60 ps, 8,337
 pins). The record check failed only because ``runs/signoff.csv`` had no
 row for the slice. A second whole run with ``--record`` wrote the slice's
-20 figures there, and the pending row of the record is removed.
+20 figures there, and the pending row of the record is removed. That run
+itself ended in SIGNOFF FAIL, because the record row was still listed
+when it started and nothing failed under it any more.
+
+A third whole run, on the same database after the top's sign-off (record
+of run T12, section 7), gave the same figures and compared them with the
+recorded row, which its record check passed (22 of 22 figures)::
+
+  SIGNOFF OPEN qpc_slice (not signed off): 24 passed; open: routing, lvs,
+  slack, electrical; not applicable: frozen, antenna, rebuilt, levels,
+  goals, faults
 
 7 Open
 ======

@@ -31,10 +31,11 @@ Both levels have a GDS from the flow on main: the slice of run S10 and
 the top of run T12, which `make signoff-top-build` rebuilt from the final
 slice of S10. Each level has had a whole `signoff` run on that GDS.
 
-- Slice (S10): SIGNOFF OPEN, 23 checks passed and four open: setup by
+- Slice (S10): SIGNOFF OPEN, 24 checks passed and four open: setup by
   22.1 ps, hold by 25.4 ps, slew on five pins, and 9 routing violations
   with one short, which LVS also finds (record of run S10, section 6.1).
-  Its figures are recorded in `runs/signoff.csv`.
+  Its figures are recorded in `runs/signoff.csv`, and the record check
+  passes against them.
 - Top (T12): SIGNOFF FAIL, 21 checks passed. Open are setup
   (-494.4 ps at SS), outputs (-93.8 ps), hold (-56.9 ps at SS, -49.8 ps
   at FF, on the fill link), slew on 1,615 pins, static drop (3.45% at top
