@@ -36,15 +36,17 @@ slice of S10. Each level has had a whole `signoff` run on that GDS.
   with one short, which LVS also finds (record of run S10, section 6.1).
   Its figures are recorded in `runs/signoff.csv`, and the record check
   passes against them.
-- Top (T12): SIGNOFF FAIL, 21 checks passed. Open are setup
-  (-494.4 ps at SS), outputs (-93.8 ps), hold (-56.9 ps at SS, -49.8 ps
-  at FF, on the fill link), slew on 1,615 pins, static drop (3.45% at top
-  cells, 13.74% at the slices' supply nodes, against 2.0%), DRC (10 rules,
-  102 markers), LVS (68 shorts), routing (565 rule violations and 141 shorts, most at the end bands' inner edges), the slice's own
-  open items (levels) and the record. The clocks check misses the port skew (44.7 ps against 42 ps) and
-  failed on a clock-pin slew of 69.8 ps at TT at the core reset
-  synchroniser, the run's only item that `signoff/pending` did not list
-  when it started and lists now (record of run T12, section 7).
+- Top (T12): SIGNOFF FAIL, 21 checks passed. Open are setup (-494.4 ps
+  at SS), outputs (-93.8 ps), hold (-56.9 ps at SS, -49.8 ps at FF, on
+  the fill link), slew on 1,615 pins, static drop (3.45% at top cells,
+  13.74% at the slices' supply nodes, against 2.0%), DRC (10 rules, 102
+  markers), LVS (68 shorts), routing (565 rule violations and 141
+  shorts, most at the end bands' inner edges), the slice's own open
+  items (levels) and the record. The clocks check misses the port skew
+  (44.7 ps against 42 ps), and it failed on a clock-pin slew of 69.8 ps
+  at TT at the core reset synchroniser, the run's only item that
+  `signoff/pending` did not list when it started and lists now (record
+  of run T12, section 7).
 
 Three legs of a request cross about 0.7 mm of spine in one cycle each
 (engine port to queue, queue to the far slice, far slice to the return
