@@ -240,6 +240,10 @@ row::
   routing, ir, drc, lvs, slack, electrical, levels, record; not applicable:
   frozen, antenna, rebuilt, faults
 
+The clocks check was then run again alone (``--only clocks``, 59 min on
+four cores) with the new row in place, and read OPEN with the same three
+items open under their rows.
+
 The clock figures of the run are listed in the table below. Insertion
 delay is the mean clock arrival at the top's registers, and the hold
 cells are those that the flow inserted (section 6).
