@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the 52% starting utilisation: run S10's 16,187 um2 and about 4% for the revised return interface
+[[goal]]
+figure = "die_area_um2"
+max = 16800

@@ -94,3 +94,8 @@ min = 1.19
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+# Outline: the slice row with 12 um channels over a spine of about 150 um
+[[goal]]
+figure = "die_area_um2"
+max = 380000
