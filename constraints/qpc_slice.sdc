@@ -61,7 +61,8 @@ set outside [at_mean_arrival clk]
 set budget(request)         {685  5000}
 set budget(credit)          {645  5000}
 set budget(response)        {600  5000}
-set budget(grant)           {590  5000}
+set budget(grant)           {290  5000}
+set budget(message_grant)   {590  5000}
 set budget(event)           {565  5000}
 set budget(fill_message)    {600  5000}
 set budget(fill_response)   {635  5000}
@@ -88,8 +89,9 @@ set ports [get_ports {tx_req_credit rx_req_credit}]
 set_output_delay {*}$outside -max [lindex $budget(credit) $shift] $ports
 set_output_delay {*}$outside -min 0 $ports
 
-# Response queues to the return chains
-set ports [get_ports {tx_rsp_avail tx_rsp_seq* tx_rsp_data* rx_rsp_avail rx_rsp_seq* rx_rsp_data*}]
+# Response queues to the return chains and arbiters
+set ports [get_ports {tx_rsp_announce tx_rsp_announce_seq* tx_rsp_cancel tx_rsp_valid tx_rsp_seq* tx_rsp_data*
+                      rx_rsp_announce rx_rsp_announce_seq* rx_rsp_cancel rx_rsp_valid rx_rsp_seq* rx_rsp_data*}]
 set_output_delay {*}$outside -max [lindex $budget(response) $shift] $ports
 set_output_delay {*}$outside -min 0 $ports
 
@@ -108,7 +110,7 @@ set_output_delay {*}$outside -max [lindex $budget(fill_message) $shift] $ports
 set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {fl_req_grant}]
-set_input_delay {*}$outside -max [lindex $budget(grant) $shift] $ports
+set_input_delay {*}$outside -max [lindex $budget(message_grant) $shift] $ports
 set_input_delay {*}$outside -min $input_min $ports
 
 set ports [get_ports {fl_rsp_valid fl_rsp_qpn* fl_rsp_data*}]

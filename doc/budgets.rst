@@ -37,8 +37,10 @@ Interface          Ports                                     Dir   Budget
 =================  ========================================  ====  ======
 Engine requests    ``tx_req_*``, ``rx_req_*`` (not credit)   in    685
 Request credits    ``tx_req_credit``, ``rx_req_credit``      out   645
-Responses          ``tx_rsp_avail``, ``_seq``, ``_data``     out   600
-Response grants    ``tx_rsp_grant``, ``rx_rsp_grant``        in    590
+Responses          ``tx_rsp_announce``, ``_announce_seq``,   out   600
+                   ``_cancel``, ``_valid``, ``_seq``,
+                   ``_data``
+Response grants    ``tx_rsp_grant``, ``rx_rsp_grant``        in    290
 Counter events     ``tx_hit``, ``_miss``, ``_evict``         out   565
 Fill messages      ``fl_req_avail``, ``_kind``, ``_qpn``,    out   600
                    ``_dirty``, ``_data``
@@ -128,7 +130,7 @@ Status             1.2 mm, ready gate                          593      168     
 Responses          0.7 mm, four merge stages                   471      168     600
 Fill messages      0.7 mm, four merge stages                   471      168     600
 Counter events     0.7 mm, counter enable gate                 378      168     565
-Response grants    register, 0.7 mm, decode gate               443      168     590
+Response grants    register beside the slice, one buffer       110      200     290
 Fill responses     register, 0.7 mm, decode gate               443      126     635
 Configuration      register, 0.7 mm                            420      303     475
 Reset              register, 0.7 mm, distribution (25)         445      103     660
@@ -141,14 +143,30 @@ The inside estimates are these:
   buffer to the pin (168).
 * A request or a fill response runs 103 ps to its queue and through one
   enable gate (126).
-* A grant selects the next head of a 259-bit output queue, which takes two
-  buffer levels and a multiplexer after the pin (168).
+* A response grant shifts the three entries of a 259-bit output queue and
+  enables their clock gates, which takes three buffer levels and a
+  multiplexer after the pin (200). A message grant only clears the message
+  head (168).
 * The reset is registered right behind the pin (103).
 * The field owners feed the same-field decision of stage S1 and the bank
   arbitration, about eight gate levels before the SRAM address (303).
 * A payload bit runs from the west pin to its flop, up to 157 um of M6 (110).
 
-4.3 Payload
+4.3 Revision 1 of the return interface
+--------------------------------------
+
+Revision 1 of the design (Ifakara-QPC specification, sections 3 and 5.3)
+changed the response ports, and their budgets were set by the same method.
+The announce, its sequence tag and the cancel run to the return arbiter at
+the centre of the half row, at most 0.54 mm, and the head's valid bit joins
+the return chain. All four leave from registers like the response data, so
+they take the response budget of 600 ps. The response grant now comes from
+a grant copy in the tap beside the slice (design review, R19), and inside the
+slice it drives the shift of the output queue directly, so its outside and
+inside estimates were taken again, which gives 290 ps in place of 590 ps.
+The message grant keeps 590 ps.
+
+4.4 Payload
 -----------
 
 The payload path runs from a flop of one slice to the flop of the same bit in

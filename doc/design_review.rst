@@ -175,12 +175,13 @@ the same way. The cases and their outcomes are listed in the table below.
      - One held read stalls its engine for seven cycles, because every later
        read has booked a return slot that now moves.
      - medium
-     - Open. The return arbiter grants from announced responses, so no slot
-       is booked, but its round robin lets the younger responses of other
-       slices pass the held one. The bench measures 1 stall cycle for the
-       case since each half row has its own arbiter (R19), and 7 before. A
-       grant in order of announcement is the intended fix.
-     - ``+test=collide`` (``conflict_stall_cycles``)
+     - Fixed in the RTL of revision 1. The return arbiter grants from
+       announced responses, so no slot is booked, and it picks the oldest
+       response of its half by sequence tag first (section 5.3), so the
+       younger responses of other slices cannot pass the held one. Before,
+       its round robin let them pass, and the bench measured 7 stall cycles
+       with one arbiter and 1 with one a half row (R19).
+     - ``+test=collide`` and ``+test=random`` (``conflict_stall_cycles``)
    * - R18
      - ``FIELD_OWNER`` has no defined meaning for what is stored.
      - medium
@@ -242,3 +243,80 @@ the same way. The cases and their outcomes are listed in the table below.
      - ``make bench`` (every run, ``hit_latency_cycles`` 7,
        ``lookups_gps`` 1.19), coverage and mutants of the top, ``make
        check-reset``. Placement and flat timing are open.
+
+2 Review of revision 1
+======================
+
+Revision 1 changes the spine pipeline and wiring after the routed top of run
+T12 missed setup by 494.4 ps at SS. It was reviewed against the requirements,
+the specification as built and the top's run records, hunting faults of
+every kind. The revision and the faults found are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - R23
+     - The routed top of run T12 misses setup by 494.4 ps at SS. Cycle 0
+       carries the port's input delay and 0.7 mm of lane into the queue at
+       the middle, the queue head is selected after its register, the
+       spine's long wires lie mostly on M2, and a slice's response leaves
+       its pin 463 ps after the slice's clock pin.
+     - high
+     - The announce moves into S2 with a cancel one cycle later, and the
+       cycle that this frees is an ingress register at each engine's port.
+       The queue has a head register with its slice select decoded, and the
+       slice drives its response, announce, cancel and credit from
+       registers (sections 3, 4.7, 5.1 and 5.3). The hit latency stays at
+       7. The review found the leg arithmetic, the seven cycles, the credit
+       loop of four, the queue of four for the longer ingress loop, the
+       reorder buffer's reuse distance and the output-queue occupancy
+       sound, and raised R20 to R22.
+     - every bench run (``hit_latency_cycles`` 7, ``lookups_gps``),
+       ``make model``; placed and flat timing of the revised top are open
+   * - R20
+     - The fill message chains are cycle-5 legs like the return chains,
+       from the head of ``u_slice0`` through four taps to the middle
+       register, 0.69 mm. On M4 they need about 380 ps of the 355 ps left,
+       and run T12 clocked the fill link's registers 280 ps after the
+       slices', slack that the new clock balance takes away.
+     - medium
+     - The fill message chains go on M6 with the return chains, and the leg
+       is a row of the leg budgets (section 5.8). The flow's layer plan for
+       the chains is open.
+     - placed and global-route timing of the fill chains at SS, flat timing
+       (open)
+   * - R21
+     - Pooled over M4 and M6, 2,343 wires fit a 150 um spine, but per layer
+       the planned split puts 1,158 wires on M6, 75% of the lanes' 1,540
+       tracks after the straps. Short of a layer, the router keeps wires on
+       M2 or overflows, as in run T9. The return chains do not fit the tap
+       band either (410 M6 tracks for 518 wires).
+     - medium
+     - The wires are split per layer: the chains and about 150 broadcast
+       bits on M6 (about 965 wires), the rest on M4 (about 1,380), with the
+       chains in the lanes and the spine height from the per-layer count
+       (section 10.2). The flow's layer plan is open.
+     - routed layer share of each bus (own script) and global-route
+       overflow per layer in the lanes (open)
+   * - R22
+     - A pick of a cancelled announce need not find an empty queue. Read X
+       announces in S2 of slice 1 while the arbiter picks slice 2. X misses
+       and the next read Y is not squashed. In the next cycle slice 1
+       cancels X and announces Y, a pick from the count before the cancel
+       takes slice 1, its grant pops Y, and the count keeps 1 for an empty
+       queue. Subtracting every cancel fails when X alone is picked in its
+       own cycle (count -1). Return slots are lost and the oldest-first
+       order is wrong for a while.
+     - low
+     - A pick leaves out a slice whose cancel arrives in that cycle, and the
+       cancel of an announce picked in its own cycle removes nothing
+       (section 5.3).
+     - ``make model`` (slice pipeline, the return arbiter's cases); the
+       directed bench case is named in the testbench
+

@@ -370,69 +370,80 @@ the payload, which enters on the west edge and leaves on the east edge.
 
 The ``tx_`` ports are listed. The ``rx_`` ports are identical.
 
-====================  ===  =====  ===========================================
-Port                  Dir  Width  Description
-====================  ===  =====  ===========================================
-``clk``               in   1      core clock
-``rst_n``             in   1      core reset, synchronous, from the top
-``scan_en``           in   1      scan shift enable
-``scan_in``           in   8      chain inputs
-``scan_out``          out  8      chain outputs
-``cfg_field_owner``   in   8      core copy of ``FIELD_OWNER``
-``init_done``         out  1      tag clear finished after reset
-``tx_req_valid``      in   1      request for this slice
-``tx_req_qpn``        in   24
-``tx_req_write``      in   1
-``tx_req_data``       in   256
-``tx_req_mask``       in   32
-``tx_req_seq``        in   3      reorder-buffer entry of a read
-``tx_req_credit``     out  1      one input-queue entry freed
-``tx_rsp_avail``      out  1      one response entered the output queue
-``tx_rsp_grant``      in   1      pop the head of the output queue
-``tx_rsp_seq``        out  3      head of the output queue
-``tx_rsp_data``       out  256    head of the output queue
-``tx_hit``            out  1      counter event
-``tx_miss``           out  1      counter event
-``tx_evict``          out  1      counter event
-``fl_req_avail``      out  1      one message entered the message queue
-``fl_req_grant``      in   1      pop the head of the message queue
-``fl_req_kind``       out  1      head of the message queue
-``fl_req_qpn``        out  24
-``fl_req_dirty``      out  8
-``fl_req_data``       out  256
-``fl_rsp_valid``      in   1      fill response for this slice
-``fl_rsp_qpn``        in   24
-``fl_rsp_data``       in   256
-``pl_in_data``        in   1024   west edge
-``pl_in_side``        in   64     west edge
-``pl_out_data``       out  1024   east edge
-``pl_out_side``       out  64     east edge
-====================  ===  =====  ===========================================
+========================  ===  =====  ===========================================
+Port                      Dir  Width  Description
+========================  ===  =====  ===========================================
+``clk``                   in   1      core clock
+``rst_n``                 in   1      core reset, synchronous, from the top
+``scan_en``               in   1      scan shift enable
+``scan_in``               in   8      chain inputs
+``scan_out``              out  8      chain outputs
+``cfg_field_owner``       in   8      core copy of ``FIELD_OWNER``
+``init_done``             out  1      tag clear finished after reset
+``tx_req_valid``          in   1      request for this slice
+``tx_req_qpn``            in   24
+``tx_req_write``          in   1
+``tx_req_data``           in   256
+``tx_req_mask``           in   32
+``tx_req_seq``            in   3      reorder-buffer entry of a read
+``tx_req_credit``         out  1      one input-queue entry freed
+``tx_rsp_announce``       out  1      a read is in S2, or an answer was pushed
+``tx_rsp_announce_seq``   out  3      sequence tag of the announce
+``tx_rsp_cancel``         out  1      last cycle's read announce pushed nothing
+``tx_rsp_grant``          in   1      pop the head of the output queue
+``tx_rsp_valid``          out  1      the head of the output queue is full
+``tx_rsp_seq``            out  3      head of the output queue
+``tx_rsp_data``           out  256    head of the output queue
+``tx_hit``                out  1      counter event
+``tx_miss``               out  1      counter event
+``tx_evict``              out  1      counter event
+``fl_req_avail``          out  1      one message entered the message queue
+``fl_req_grant``          in   1      pop the head of the message queue
+``fl_req_kind``           out  1      head of the message queue
+``fl_req_qpn``            out  24
+``fl_req_dirty``          out  8
+``fl_req_data``           out  256
+``fl_rsp_valid``          in   1      fill response for this slice
+``fl_rsp_qpn``            in   24
+``fl_rsp_data``           in   256
+``pl_in_data``            in   1024   west edge
+``pl_in_side``            in   64     west edge
+``pl_out_data``           out  1024   east edge
+``pl_out_side``           out  64     east edge
+========================  ===  =====  ===========================================
 
 7.2 Slice protocol
 ------------------
 
-Every slice output is driven by a register, or by one multiplexer of
+The response, announce, cancel and credit outputs are driven straight from
+registers, and the message outputs by a register or by one multiplexer of
 registers under a registered select. Every slice input is driven by a
-register of the top. The request fields pass one AND-OR of the top's request
-queue under a registered one-hot head, and ``tx_req_valid`` passes the slice
-hash of the head's queue-pair number and one decode gate. The grants come
-straight from one-bit registers beside the slice, and the other inputs pass at
-most one gate that decodes the slice.
+register of the top. The request fields come from the head register of the
+top's request queue, and ``tx_req_valid`` from one AND of three registered
+bits. The grants come straight from one-bit registers beside the slice, and
+the other inputs pass at most one gate that decodes the slice.
 
 * ``tx_req_valid`` writes the request into the slice's input queue at the
   end of the cycle. The top sends only with a credit. It starts with 4
   credits per slice and engine after reset and gets one back for each cycle
   in which ``tx_req_credit`` is 1.
-* ``tx_rsp_avail`` is 1 for one cycle for each response written into the
-  output queue (at most one per engine per cycle). ``tx_rsp_seq`` and
-  ``tx_rsp_data`` always show the head of the queue. The top asserts
-  ``tx_rsp_grant`` only while it knows of an ungranted response; the slice
-  pops the head at the end of that cycle, and the top captures the head
-  data in the same cycle.
-* ``fl_req_avail``, ``fl_req_grant`` and the ``fl_req_*`` fields work in the
-  same way for the message queue. Messages of one slice leave in the order in
-  which they entered its queue.
+* ``tx_rsp_announce`` is 1 in each cycle in which a read of the engine is in
+  S2, before its hit is known, and in the cycle after a fill answer was
+  written into the output queue. ``tx_rsp_announce_seq`` gives its sequence
+  tag. The two kinds never fall in one cycle.
+* ``tx_rsp_cancel`` is 1 in the cycle after a read announce whose read wrote
+  no response (a miss, a replay or a full output queue). An answer's
+  announce is never cancelled. The responses that a slice announces and does
+  not cancel enter its output queue in the order of their announces.
+* ``tx_rsp_valid``, ``tx_rsp_seq`` and ``tx_rsp_data`` always show the head
+  of the output queue. The slice pops the head at the end of a cycle in
+  which ``tx_rsp_grant`` is 1 and ``tx_rsp_valid`` is 1, and the top captures
+  the head in the same cycle. A grant while ``tx_rsp_valid`` is 0 pops
+  nothing.
+* ``fl_req_avail`` is 1 for one cycle for each message written into the
+  message head, and ``fl_req_kind`` to ``fl_req_data`` show the head. The
+  slice clears the head at the end of a cycle in which ``fl_req_grant`` is 1.
+  Messages of one slice leave in the order in which they were written.
 * ``fl_rsp_valid`` delivers one fill response, which the slice always
   accepts.
 * ``tx_hit``, ``tx_miss`` and ``tx_evict`` are one-cycle events, each at

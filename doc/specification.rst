@@ -72,22 +72,26 @@ request is accepted at the port.
 =====  =================  ===================================================
 Cycle  Place              Work
 =====  =================  ===================================================
-0      west end, middle   handshake at the port, reorder-buffer tail taken
-                          as the sequence tag, request queue at the middle
-                          written straight from the port bus
-1      spine              head of the queue hashed and sent with a credit of
-                          its slice, broadcast at most 0.7 mm, input queue
-                          written at the end of the cycle
-2      slice S1           candidate chosen, conflicts with the other engine
+0      west end           handshake at the port, reorder-buffer tail taken
+                          as the sequence tag, port bus into the ingress
+                          register beside the port
+1      spine              ingress register into the request queue at the
+                          middle, and into its head register when the queue
+                          is empty
+2      spine              head register, with its slice select decoded when
+                          it was loaded, sent to the slice with a credit,
+                          input queue written at the end of the cycle
+3      slice S1           candidate chosen, conflicts with the other engine
                           resolved, read address of the bank's five macros
-3      slice S2           tag compare, hit decided, write-buffer
+4      slice S2           tag compare, hit decided, write-buffer
                           forwarding, response written into the output
-                          queue
-4      spine, half row    announce (``tx_rsp_avail``) counted by the half
-                          row's return arbiter, grant copy beside the slice
-                          written
-5      spine              head popped from the granted slice through the
-                          taps of its half into the half's return register
+                          queue; the announce (``tx_rsp_announce``) is
+                          driven from a register loaded with the S2 valid,
+                          and the half row's return arbiter picks and
+                          writes the grant copy beside the slice
+5      spine              granted head through the taps of its half into
+                          the half's return register; a read that did not
+                          push a response in S2 drives ``tx_rsp_cancel``
 6      spine, west end    both return registers into the reorder buffer, and
                           straight into the output register when one holds
                           the head
@@ -96,7 +100,7 @@ Cycle  Place              Work
 =====  =================  ===================================================
 
 Every slice, near or far, takes the same path, and the latency does not
-depend on where a line lies. A write passes cycles 0 to 3 and ends in the write
+depend on where a line lies. A write passes cycles 0 to 4 and ends in the write
 buffer.
 
 3.2 Why seven cycles
@@ -107,16 +111,21 @@ one cycle ahead, predicted from the send time of each read, so that the grant
 met the response as it entered the slice's output register. A read held in S1
 then missed its booked slot, and every later slot of its engine had to move
 with it, which stalled the engine for up to seven cycles. The return arbiter
-as built grants only responses that a slice has announced. The announcement
-costs cycle 4. In exchange nothing is predicted and no slot is booked, and a
-read held for one cycle delays its engine by one cycle.
+as built grants only responses that a slice has announced, and nothing is
+predicted or booked.
+
+The announce is made in S2, before the hit is known, so that the arbiter picks
+in the same cycle in which the response enters the output queue. A read that
+does not push a response cancels its announce one cycle later (section 5.3).
+The cycle that an announce after the push would cost is spent on the ingress
+register at the port instead. Without it, cycle 0 carried the port's input
+delay and 0.7 mm of lane to the queue at the middle, which no placement of the
+routed top of run T12 could close (Ifakara-QPC flow runs, record of run T12,
+section 2).
 
 The latency therefore equals the limit, and no cycle is left for a timing
-fix. No leg of a wide bus may be longer than about 0.7 mm. The request queue
-therefore stands at the middle and is written from the port in cycle 0, and
-each half row has its own return arbiter and return register (sections 5.1
-and 5.3). A request register in the spine that is loaded from one at the
-port would break both the latency and the credit loop of section 13.1.
+fix. No leg of a wide bus may be longer than about 0.75 mm, and the legs are
+budgeted in section 5.8.
 
 4 Slice microarchitecture
 =========================
@@ -223,6 +232,13 @@ A fill answer never replays, because the read that it answers has already left
 the input queue. It waits in its MSHR and holds the engine's S1 instead
 (section 4.7).
 
+Every read in S2 is announced to the top in that cycle by
+``tx_rsp_announce``, with its sequence tag on ``tx_rsp_announce_seq``. Both
+come from registers loaded at the end of S1 together with the S2 valid, so
+the announce is made before the hit is known. A read that leaves S2 without
+pushing a response, because it misses, replays or finds its output queue
+full, sets a register that drives ``tx_rsp_cancel`` in the next cycle.
+
 4.5 Write buffer and forwarding
 -------------------------------
 
@@ -290,29 +306,30 @@ returns to ``IDLE``.
 -----------------
 
 Each engine has an output queue of three entries of sequence tag and 256
-data bits, with the oldest in entry 0. ``tx_rsp_grant`` is captured, with no
-logic in front, in 34 flops without reset, one for each byte of
-``tx_rsp_data``, one for ``tx_rsp_seq`` and one for the queue's control. In
-the cycle after a grant these copies select entry 1 as the head, and at the
-end of that cycle every entry takes the one above it. ``tx_rsp_seq`` and
-``tx_rsp_data`` are therefore a two-way multiplexer of entries 0 and 1 under
-a registered select. The top holds the grant low during reset, which clears
-the copies before the slice leaves reset.
+data bits, with the oldest in entry 0. Entry 0 is the head, and its registers
+and full flag drive ``tx_rsp_seq``, ``tx_rsp_data`` and ``tx_rsp_valid``
+with no gate after them. ``tx_rsp_grant`` pops the head at the end of the
+cycle in which it is 1, and every entry then takes the one above it. A grant
+that finds the head empty pops nothing. The grant comes from a register in
+the top beside the slice (section 5.3), so it arrives early enough to drive
+the shift and the entries' clock-gate enables directly. The top holds the
+grant low during reset.
 
 A push writes the entry just above the entries that remain after the shift,
-so a push and a shift can share a cycle. The queue keeps the number of
-entries it holds, the granted one included, and the occupancy seen by S2
-leaves out the granted entry. The queue is full when it holds three entries
-and none of them is granted. Each push is announced by a registered
-``tx_rsp_avail`` pulse.
+so a push and a pop can share a cycle. S2 sees the queue full when it holds
+three entries, the head included even when it is granted in that cycle, so
+that S2 does not wait for the grant.
 
-After the fill of a parked read, the MSHR moves to ``ANSWER`` with the filled
-line, and the engine's S1 is held. The answer is pushed in a cycle in which
-the engine's S2 holds no request and the queue has room. Otherwise the MSHR
-stays in ``ANSWER`` and S1 stays held. A request of the other bank can pass S1
-in the fill cycle itself and reach S2 in the first ``ANSWER`` cycle, so the
-S2 condition is needed, and a read hit and an answer are never pushed in one
-cycle.
+A fill answer is pushed and then announced in the next cycle, as for a read
+in S2, with its sequence tag. It is never cancelled. After the fill of a
+parked read, the MSHR moves to ``ANSWER`` with the filled line, and the
+engine's S1 is held. The answer is pushed in a cycle in which the engine's S2
+holds no request and the queue has room. Otherwise the MSHR stays in
+``ANSWER`` and S1 stays held. A request of the other bank can pass S1 in the
+fill cycle itself and reach S2 in the first ``ANSWER`` cycle, so the S2
+condition is needed, and a read hit and an answer are never pushed in one
+cycle. Since S1 is held in the cycle of the push, no read is in S2 in the
+next cycle, and an answer's announce never meets the announce of a read.
 
 4.8 Tag clear
 -------------
@@ -331,31 +348,33 @@ uses the write port, and S1 is held while it runs.
 Each engine has an ingress (module ``qpc_ingress``) at its end of the spine,
 the transmit engine's at the west end and the receive engine's at the east
 end, and a request queue (module ``qpc_request_queue``) at the middle. The
-port bus runs straight to the queue, which is written at the end of the cycle
-in which the request is accepted. A read takes the reorder-buffer tail as its
-sequence tag. A write takes no reorder-buffer entry, and its sequence tag is
-not used.
+ingress holds the handshake and the ingress register, which loads the port
+bus in every cycle in which ready is 1. Its valid flop loads the accept, so
+the port's valid reaches that flop but never a clock gate. In the next cycle
+the ingress register writes the queue at the middle. A read takes the
+reorder-buffer tail as its sequence tag. A write takes no reorder-buffer
+entry, and its sequence tag is not used.
 
-The queue has three entries with one-hot head and tail pointers, and one
-credit counter for each slice. The head is sent to its slice in the first
-cycle in which that slice has a credit. The slice's decoded valid is the AND
-of the queue's valid, the hash of the head's queue-pair number and a
-registered credit-available bit. The credit is taken when the request is sent,
-not at acceptance, and the slice's ``tx_req_credit`` pulse gives it back.
-Requests leave the queue in the order in which they were accepted. The entry
-at the tail loads the port bus in every cycle in which ready is 1, and the
-tail moves on only when valid is 1 as well, so the port's valid reaches the
-pointers but never a clock gate.
+The queue holds four requests, a head register and three entries behind it,
+and one credit counter for each slice. The head register is loaded ahead of
+its send, from the oldest entry or straight from the ingress register when
+the queue is empty, together with the one-hot slice select of its queue-pair
+number. The slice's decoded valid is therefore one AND of registered bits:
+the head's valid, its select bit for the slice and the slice's registered
+credit-available bit. The head is sent in the first cycle in which its slice
+has a credit. The credit is taken when the request is sent, not at
+acceptance, and the slice's ``tx_req_credit`` pulse gives it back. Requests
+leave the queue in the order in which they were accepted.
 
 The port's ready is a function of registered state at the engine's end
 alone. It is 1 when the ingress's copy of core ready and enable is 1, the
 reorder buffer has a free entry by its registered count, and the ingress's
-count of queued requests is below three. The count rises with each accept and
-falls with each send, which the queue reports through a register one cycle
-late. It is therefore never below the queue's own occupancy, and ready never
-overfills the queue. A stream of one queue pair into one slice holds one
-request in the queue and two in the count, and the third entry keeps the port
-accepting in every cycle.
+count of requests not yet sent is below four. The count rises with each
+accept and falls with each send, which the queue reports through a register
+that reaches the engine's end one cycle later. It is therefore never below
+the number of requests in the ingress register and the queue, and ready
+never overfills the queue. The loop behind this count is derived in section
+13.4.
 
 The credit counters stand beside the queue because they must see each credit
 pulse in the cycle in which the slice launches it (section 13.1). A copy of
@@ -394,8 +413,9 @@ port follows one ``clk`` cycle later, well inside the 200 ns of Ifakara-QPC
 interface, section 3.
 
 No request may be accepted while any register behind the port is in reset,
-because the reset would clear it from the request queue and its read
-would never be answered. The copies are therefore reset by the distribution
+because the reset would clear it from the ingress register or the request
+queue and its read would never be answered. The ingress register's valid is
+reset with the other core registers of the top. The copies are therefore reset by the distribution
 registers like every other core register of the top, and ready is 0 from edge
 2 of the table in section 7.3, one edge before the slices' registers take
 the reset. A copy without a reset, loaded only from the core-ready register,
@@ -422,18 +442,47 @@ sit behind clock gates.
 
 Each engine has a return arbiter (module ``qpc_return_arbiter``) for each
 half row, ``u_slice0`` to ``u_slice3`` (west) and ``u_slice4`` to
-``u_slice7`` (east), placed at the centre of its half. For each slice it
-counts the responses that the slice has announced and that have not been
-picked. In each cycle it picks, round robin, one slice of its half whose count
-is not zero, with the announce of the same cycle included. The pick is written
-into a one-bit grant copy beside the slice, which drives the slice's
-``tx_rsp_grant``.
+``u_slice7`` (east), placed at the centre of its half. For each slice it keeps
+a queue of four sequence tags, those announced and not yet picked, in the
+order of the announces. Four cover the three responses that a full output
+queue holds and the announce of a read that will be cancelled. In each cycle
+it picks one slice of its half, and an announce can be picked in its own
+cycle. The pick is written into a one-bit grant copy beside the slice, which
+drives the slice's ``tx_rsp_grant`` in the next cycle.
+
+The arbiter picks the oldest response of its half first. For each slice that
+has a tag waiting, the oldest tag, or the announce of the same cycle when none
+waits, is compared by its distance from the engine's reorder-buffer head, and
+the nearest wins. Within one slice the responses leave in the order in which
+the slice pushed them. The arbiter takes a registered copy of the head. The
+copy may be up to three cycles old and still orders every waiting tag
+correctly, because a tag that the head frees is taken by a new read no
+earlier than in the next cycle and announced no earlier than four cycles
+after that. A read held one cycle in S1 therefore delays the later responses
+of its engine by at most one cycle (design review, R17).
+
+A cancel removes the slice's latest announce, which is the one of the
+previous cycle, with the following rule. It keeps the count exact through
+every mix of announces, cancels and picks.
+
+* A pick leaves out every slice whose cancel arrives in that cycle, so a
+  cancelled announce can only have been picked in its own cycle.
+* An announce picked in its own cycle, with no older tag of its slice
+  waiting, is remembered for one cycle. Its cancel removes nothing, and its
+  grant finds the slice's head empty and pops nothing.
+* Any other cancel removes the latest tag of its slice. A new announce in the
+  cycle of the cancel is added after that.
+
+A grant that meets an empty head is harmless, because the chain carries the
+slice's ``tx_rsp_valid`` as its valid bit and the return register loads only
+a valid chain.
 
 Under each slice stands a tap (module ``qpc_spine_tap``, instances
 ``u_tap0`` to ``u_tap7``). It holds the slice's grant copies of both engines
 and of the fill link, the AND of each of the slice's heads with its grant
-copy, and one OR stage of each chain. Each chain runs tap by tap towards the
-register that collects it, as listed in the table below.
+copy, and one OR stage of each chain. A return chain carries the valid, the
+sequence tag and the data of the head, 260 bits. Each chain runs tap by tap
+towards the register that collects it, as listed in the table below.
 
 ========================  ==================  ======================  ============
 Chain                     Taps in order       Register                Place
@@ -447,32 +496,18 @@ fill messages, east half  ``u_tap7`` to 4     fill-link middle        middle
 ========================  ==================  ======================  ============
 
 The return registers (module ``qpc_return_register``) of the near half stand
-beside the reorder buffer and those of the far half at the middle. The valid
-and clock gate of each come from a flop in its arbiter that holds the OR of
-the pick one cycle late, the cycle in which the grant copy drives the chain.
+beside the reorder buffer and those of the far half at the middle. Each loads
+the chain, under a clock gate enabled by the chain's valid bit.
 
 The taps keep their hierarchy through synthesis (``keep_hierarchy``), so that
 the flow can place each one under its own slice with a region. When they are
 folded into the top, the placer pulls the gates of every slice to the middle
 and the paths become a star, which is what run T2 placed. Only one slice of a
 half drives a chain in a cycle, and no path runs from one slice into another.
-The legs are listed in the table below, with the distances of the top
-floorplan.
-
-=====  ===============================================  ========
-Cycle  Leg                                              Longest
-=====  ===============================================  ========
-4      announce into the half's arbiter                 0.26 mm
-4      pick into the grant copy beside the slice        0.26 mm
-5      grant copy, AND and chain into its register      0.69 mm
-6      far half's register into the reorder buffer      0.70 mm
-=====  ===============================================  ========
 
 Two responses of one engine can arrive in one cycle, one from each half, and
 the reorder buffer takes both. At most eight reads are outstanding, so the
-entries absorb every burst and no arbiter needs back-pressure. Arbitration is
-round robin inside a half, and the order across slices is left to the
-reorder buffer, as before.
+entries absorb every burst and no arbiter needs back-pressure.
 
 5.4 Fill link
 -------------
@@ -990,17 +1025,18 @@ measure it.
 
 The credit of an input-queue entry returns to the top four cycles after the
 request that used it was sent. The loop is listed in the table below, for a
-request sent in cycle 1.
+request sent in cycle 2.
 
 =====  ==================================================================
 Cycle  Step
 =====  ==================================================================
-1      request sent, credit taken, input queue written
-2      S1
-3      S2, entry released at the end of the cycle
-4      ``tx_req_credit`` high, credit counter and credit-available bit
+2      request sent from the head register, credit taken, input queue
+       written
+3      S1
+4      S2, entry released at the end of the cycle
+5      ``tx_req_credit`` high, credit counter and credit-available bit
        updated at the end of the cycle
-5      the credit is available to the next request
+6      the credit is available to the next request
 =====  ==================================================================
 
 A loop of four cycles needs four entries to keep one request a cycle flowing
@@ -1008,12 +1044,11 @@ into one slice, which is the input-queue depth of the interface. This is why
 one queue pair can take a whole port.
 
 Any register added to the loop must grow the input queue and the credits by
-one entry for each cycle that it adds. A request register in the spine loaded
-from one at the port, which the first plan kept as a fallback for the
-broadcast, would make the loop five cycles and needs five entries and five
-credits. The request queue at the middle is written from the port in cycle 0
-and keeps the credit counters beside it, so the loop stays at four cycles and
-no credit pulse runs more than 0.7 mm (section 5.1).
+one entry for each cycle that it adds. The ingress register stands in front of
+the queue and the credit counters stay beside the queue at the middle, so the
+loop keeps four cycles and no credit pulse runs more than 0.75 mm (section
+5.1). The cost of the ingress register falls on the ingress loop instead
+(section 13.4).
 
 13.2 Reorder buffer
 -------------------
@@ -1029,20 +1064,46 @@ make the reuse distance eight and leave no margin.
 13.3 Output queue
 -----------------
 
-A response written into the output queue at the end of cycle 3 is announced
-in cycle 4, granted at the end of cycle 4 and popped at the end of cycle 5,
-so it counts in the occupancy for two cycles. It leaves its entry at the end
-of cycle 6, and that cycle's push writes the entry above it. S2 judges the
-queue by its registered occupancy and does not count a pop of the same cycle. A read hit in every
-cycle to one slice therefore sees two entries in use, and the third lets it
-push. When slices contend for the return chain, a slice's queue fills, its
-read hits replay, and a fill answer waits in its MSHR with its engine's S1
-held, so no response is lost.
+A read hit in S2 in cycle 4 is announced and can be picked in that cycle. It
+enters the output queue at the end of cycle 4, its grant copy pops it at the
+end of cycle 5, and it counts in the occupancy for that one cycle. S2 judges
+the queue by its registered occupancy and counts a head granted in the same
+cycle as held. A read hit in every cycle to one slice therefore sees one entry
+in use, and two entries are spare. When slices contend for the return chain,
+the oldest response of the half goes first, a slice's queue fills, its read
+hits replay and cancel their announces, and a fill answer waits in its MSHR
+with its engine's S1 held, so no response is lost.
 
-13.4 Port rate
+13.4 Ingress loop
+-----------------
+
+The ingress's count of requests not yet sent rises at the accept and falls
+when the queue's send report reaches the engine's end. The loop is listed in
+the table below, for a request accepted in cycle 0 that finds the queue empty
+and its slice with a credit.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+0      accepted, count raised at the end of the cycle
+1      ingress register into the queue's head register
+2      sent to the slice, send report registered at the middle
+3      report runs to the engine's end, count lowered at the end of the
+       cycle
+4      the place is free for ready
+=====  ==================================================================
+
+Each request is counted for three cycles, so one accept in every cycle keeps
+three in the count, and ready needs a limit of four. When the slices stop
+taking requests, the ingress register drains into the queue and all four
+counted requests wait there, which sets the queue at four requests, its head
+register included. A queue of three, as before the ingress register, would
+accept only three requests in every four cycles of a one-queue-pair stream.
+
+13.5 Port rate
 --------------
 
-With these three loops closed, each port accepts a request in every cycle
+With these four loops closed, each port accepts a request in every cycle
 when its requests hit and do not collide, one queue pair included, which is
 the rate of Ifakara-QPC interface, section 5. The sustained workload run of
 the testbench (``+test=workload``) measures it as ``lookups_gps`` for the
@@ -1114,9 +1175,9 @@ Item                             Size                 Margin
 ===============================  ===================  ========================
 read-hit latency                 7 cycles             none (section 3.2)
 credit loop                      4 cycles             none, one entry a cycle
-request queue                    3 entries            none, one request a cycle
+request queue                    4 requests           none, one request a cycle
 reorder-buffer reuse             7 cycles             one entry
-output-queue occupancy           2 entries            one entry
+output-queue occupancy           1 entry              two entries
 slice core                       about 157 x 90 um    52% utilisation at start
 macro channel                    12 um, 308 nets      about 580 vertical tracks
 south pins of a data column      400                  about 470 slots

@@ -29,7 +29,8 @@ SLICE_IN_SYNTH     := $(wildcard rtl/slice/*.v) rtl/common/qpc_sram_128x64.v rtl
 SLICE_IN_FLOORPLAN := flow/slice/floorplan.tcl flow/slice/macro_place.tcl flow/slice/tapcell.tcl \
                       flow/slice/pdn.tcl flow/slice/pins.tcl flow/common/scan_swap.tcl flow/common/util.tcl
 SLICE_IN_PLACE     := flow/slice/place.tcl flow/common/scan_stitch.tcl
-SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/macro_clock.tcl
+SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/macro_clock.tcl \
+                      flow/slice/hold_loads.tcl
 SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl flow/slice/grt_post.tcl
 SLICE_IN_FINAL     :=
 

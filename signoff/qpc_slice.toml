@@ -74,15 +74,24 @@ load_ff = 4.0
 
 # Responses
 [[timing.port]]
-name = ["tx_rsp_avail", "tx_rsp_seq*", "tx_rsp_data*", "rx_rsp_avail", "rx_rsp_seq*", "rx_rsp_data*"]
+name = ["tx_rsp_announce", "tx_rsp_announce_seq*", "tx_rsp_cancel", "tx_rsp_valid", "tx_rsp_seq*", "tx_rsp_data*",
+        "rx_rsp_announce", "rx_rsp_announce_seq*", "rx_rsp_cancel", "rx_rsp_valid", "rx_rsp_seq*", "rx_rsp_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Grants
+# Response grants
 [[timing.port]]
-name = ["tx_rsp_grant", "rx_rsp_grant", "fl_req_grant"]
+name = ["tx_rsp_grant", "rx_rsp_grant"]
+modes = ["func"]
+input_ns = [0.025, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Message grant
+[[timing.port]]
+name = ["fl_req_grant"]
 modes = ["func"]
 input_ns = [0.025, 0.59]
 driver = "BUFx4_ASAP7_75t_R"

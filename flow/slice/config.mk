@@ -108,6 +108,11 @@ export MACRO_CLOCK_EARLY      = 35
 export GATE_SPLIT_PITCH       = 20
 export HOLD_SLACK_MARGIN      = 5
 
+# One delay buffer at a single load pin, where the repair above stops on a
+# net whose other loads have no setup to give. Delay at SS, in ps.
+export HOLD_LOAD_CELL         = BUFx2_ASAP7_75t_R
+export HOLD_LOAD_CELL_DELAY   = 25
+
 # Small sink clusters of mixed buffer sizes: with the default clusters,
 # bounded only by the capacitance of BUFx24, the register arrivals spread
 # over 62 ps at FF, which broke hold on the scan hops and the inputs. With
@@ -129,8 +134,8 @@ export PRE_GLOBAL_ROUTE_TCL    = $(SLICE_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/grt_post.tcl
 
 # The first pass took 42 minutes on ten threads and left 14,794 violations,
-# the second 65 minutes (1,823 left) and the third 50 (1,154 left). Routing
-# stops after the fourth pass (passes 0 to 3), so that the layout reaches
-# GDS and sign-off in one working day; the violations left stand in the
-# sign-off's pending list.
-export DETAILED_ROUTE_END_ITERATION = 3
+# the second 65 minutes (1,823 left) and the third 50 (1,154 left). S10
+# stopped after the fourth pass with 36, and the sign-off found nine of them
+# left (an M3 short to VDD and eight spacings). Passes with few violations
+# take minutes, so routing now runs up to the eighth pass.
+export DETAILED_ROUTE_END_ITERATION = 7

@@ -29,4 +29,8 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
+
+# Load pins that the hold repair left
+source [file join [file dirname [info script]] hold_loads.tcl]
+hold_loads $::env(HOLD_LOAD_CELL) $::env(HOLD_LOAD_CELL_DELAY) $::env(HOLD_SLACK_MARGIN) 3 4
 check_placement -verbose

@@ -14,8 +14,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# S10 still left five pins over the slew limit after extraction, at an
+# output buffer and a wire buffer, so slew is repaired 30% inside it.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 detailed_placement
 global_route -end_incremental \

@@ -139,11 +139,13 @@ proc south_slots {low high step} {
 # interface in the order below, with the clock near the middle.
 set control_order {
   tx_req_valid tx_req_write tx_req_qpn tx_req_seq tx_req_credit
-  tx_rsp_avail tx_rsp_grant tx_rsp_seq tx_hit tx_miss tx_evict
+  tx_rsp_announce tx_rsp_announce_seq tx_rsp_cancel tx_rsp_valid tx_rsp_grant tx_rsp_seq
+  tx_hit tx_miss tx_evict
   cfg_field_owner rst_n clk init_done
   fl_req_avail fl_req_grant fl_req_kind fl_req_qpn fl_req_dirty fl_rsp_valid fl_rsp_qpn
   rx_req_valid rx_req_write rx_req_qpn rx_req_seq rx_req_credit
-  rx_rsp_avail rx_rsp_grant rx_rsp_seq rx_hit rx_miss rx_evict
+  rx_rsp_announce rx_rsp_announce_seq rx_rsp_cancel rx_rsp_valid rx_rsp_grant rx_rsp_seq
+  rx_hit rx_miss rx_evict
 }
 set data_order {tx_req_data rx_req_data fl_rsp_data tx_rsp_data rx_rsp_data fl_req_data}
 set mask_order {tx_req_mask rx_req_mask}
