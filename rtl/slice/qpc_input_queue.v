@@ -20,6 +20,7 @@ module qpc_input_queue (
   output wire [23:0]  candidate_qpn,
   output wire         candidate_write,
   output wire [31:0]  candidate_mask,
+  output wire [2:0]   candidate_seq,
   input  wire         issue,
 
   input  wire [2:0]   stage2_pointer,
@@ -125,6 +126,7 @@ module qpc_input_queue (
   reg  [23:0]  select_qpn;
   reg          select_write;
   reg  [31:0]  select_mask;
+  reg  [2:0]   select_candidate_seq;
   reg  [255:0] select_data;
   reg  [31:0]  select_stage2_mask;
   reg  [2:0]   select_seq;
@@ -132,19 +134,21 @@ module qpc_input_queue (
   integer k;
 
   always @(*) begin
-    select_qpn         = 24'd0;
-    select_write       = 1'b0;
-    select_mask        = 32'd0;
-    select_data        = 256'd0;
-    select_stage2_mask = 32'd0;
-    select_seq         = 3'd0;
+    select_qpn           = 24'd0;
+    select_write         = 1'b0;
+    select_mask          = 32'd0;
+    select_candidate_seq = 3'd0;
+    select_data          = 256'd0;
+    select_stage2_mask   = 32'd0;
+    select_seq           = 3'd0;
     for (k = 0; k < ENTRIES; k = k + 1) begin
-      select_qpn         = select_qpn | (entry_qpn[k*24 +: 24] & {24{candidate_select[k]}});
-      select_write       = select_write | (entry_write[k] & candidate_select[k]);
-      select_mask        = select_mask | (entry_mask[k*32 +: 32] & {32{candidate_select[k]}});
-      select_data        = select_data | (entry_data[k*256 +: 256] & {256{stage2_select[k]}});
-      select_stage2_mask = select_stage2_mask | (entry_mask[k*32 +: 32] & {32{stage2_select[k]}});
-      select_seq         = select_seq | (entry_seq[k*3 +: 3] & {3{stage2_select[k]}});
+      select_qpn           = select_qpn | (entry_qpn[k*24 +: 24] & {24{candidate_select[k]}});
+      select_write         = select_write | (entry_write[k] & candidate_select[k]);
+      select_mask          = select_mask | (entry_mask[k*32 +: 32] & {32{candidate_select[k]}});
+      select_candidate_seq = select_candidate_seq | (entry_seq[k*3 +: 3] & {3{candidate_select[k]}});
+      select_data          = select_data | (entry_data[k*256 +: 256] & {256{stage2_select[k]}});
+      select_stage2_mask   = select_stage2_mask | (entry_mask[k*32 +: 32] & {32{stage2_select[k]}});
+      select_seq           = select_seq | (entry_seq[k*3 +: 3] & {3{stage2_select[k]}});
     end
   end
 
@@ -154,6 +158,7 @@ module qpc_input_queue (
   assign candidate_qpn     = select_qpn;
   assign candidate_write   = select_write;
   assign candidate_mask    = select_mask;
+  assign candidate_seq     = select_candidate_seq;
 
   // S2 request
   assign stage2_data = select_data;

@@ -7,67 +7,76 @@ module qpc_output_queue (
   input  wire         reset_n,
   input  wire         scan_en,
 
+  input  wire         issue,
+  input  wire         issue_write,
+  input  wire [2:0]   issue_seq,
+  input  wire         stage2_valid,
+  input  wire         stage2_write,
+  input  wire         answer_waiting,
+  input  wire [2:0]   answer_seq,
+  input  wire         answer_push,
+
   input  wire         push,
   input  wire [2:0]   push_seq,
   input  wire [255:0] push_data,
   output wire         full,
 
+  output reg          announce,
+  output reg  [2:0]   announce_seq,
+  output reg          cancel,
+  output reg          head_valid,
   input  wire         grant,
-  output reg          avail,
   output wire [2:0]   head_seq,
   output wire [255:0] head_data
 );
 
   localparam ENTRIES = 3;
-  localparam GROUPS  = 33;
-  localparam SPAN    = 256 / (GROUPS - 1);
 
-  // Grant copies
-  // The grant arrives late, so it only goes into flops with nothing in
-  // front of D. These have no reset because the top holds the grant low
-  // while the slice is in reset. A granted head leaves the entries one
-  // cycle later, and until then each copy shows the next entry in its
-  // byte. Keep on each process stops synthesis from merging the copies.
-  reg shift_q;
-
-  wire [GROUPS-1:0] select_next;
-
-  (* keep *) always @(posedge clk)
-    shift_q <= grant;
-
-  genvar group_copy;
-  generate
-    for (group_copy = 0; group_copy < GROUPS; group_copy = group_copy + 1) begin : g_grant
-      reg grant_q;
-
-      (* keep *) always @(posedge clk)
-        grant_q <= grant;
-
-      assign select_next[group_copy] = grant_q;
+  // Announce and cancel
+  // A read is announced while it is in S2, before its hit is known, and a
+  // fill answer in the cycle after its push. Both load one flop, and they
+  // never meet: a waiting answer holds S1, so no read issues in the cycle
+  // of its push, and the answer is pushed only while S2 is empty. The
+  // answer's tag is selected by the registered waiting state for that
+  // reason, not by the late push.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      announce <= 1'b0;
+      cancel   <= 1'b0;
+    end else begin
+      announce <= (issue & !issue_write) | answer_push;
+      cancel   <= stage2_valid & !stage2_write & !push;
     end
-  endgenerate
+  end
+
+  always @(posedge clk)
+    announce_seq <= answer_waiting ? answer_seq : issue_seq;
 
   // Occupancy
-  // used_q counts the entries still held, a granted head included. The
-  // count seen by the pipeline leaves out that head.
+  // The grant comes from a flop beside the slice, early in the cycle, and
+  // pops a full head at the end of it. Full counts a head under grant, so
+  // that S2 never waits for the grant input.
   reg  [1:0] used_q;
-  wire [1:0] count = used_q - {1'b0, shift_q};
+  wire       pop       = grant & head_valid;
+  wire [1:0] count     = used_q - {1'b0, pop};
+  wire [1:0] used_next = count + {1'b0, push};
 
-  assign full = used_q == 2'd3 && !shift_q;
+  assign full = used_q == 2'd3;
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      used_q <= 2'd0;
-      avail  <= 1'b0;
+      used_q     <= 2'd0;
+      head_valid <= 1'b0;
     end else begin
-      used_q <= count + {1'b0, push};
-      avail  <= push;
+      used_q     <= used_next;
+      head_valid <= |used_next;
     end
   end
 
   // Entries
-  // Entry 0 is the oldest. On a shift every entry takes the one above it,
-  // and a push writes the entry just above the remaining count.
+  // Entry 0 is the oldest and drives the head outputs. On a pop every entry
+  // takes the one above it, and a push writes the entry just above the
+  // entries that remain.
   wire [ENTRIES*259-1:0] entry_q;
 
   genvar entry;
@@ -86,7 +95,7 @@ module qpc_output_queue (
 
       qpc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write || (shift_q && entry != ENTRIES - 1)),
+        .enable      (write || (pop && entry != ENTRIES - 1)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -98,20 +107,7 @@ module qpc_output_queue (
     end
   endgenerate
 
-  // Head selection
-  // Entry 1 is the head while the granted entry 0 waits for its shift.
-  wire [258:0] entry_head = entry_q[0 +: 259];
-  wire [258:0] entry_next = entry_q[259 +: 259];
-
-  genvar group;
-  generate
-    for (group = 0; group < GROUPS - 1; group = group + 1) begin : g_head
-      assign head_data[SPAN*group +: SPAN] = select_next[group]
-                                           ? entry_next[SPAN*group +: SPAN]
-                                           : entry_head[SPAN*group +: SPAN];
-    end
-  endgenerate
-
-  assign head_seq = select_next[GROUPS-1] ? entry_next[258:256] : entry_head[258:256];
+  assign head_seq  = entry_q[258:256];
+  assign head_data = entry_q[255:0];
 
 endmodule

@@ -20,7 +20,10 @@ module qpc_slice #(
   input  wire [31:0]   tx_req_mask,
   input  wire [2:0]    tx_req_seq,
   output wire          tx_req_credit,
-  output wire          tx_rsp_avail,
+  output wire          tx_rsp_announce,
+  output wire [2:0]    tx_rsp_announce_seq,
+  output wire          tx_rsp_cancel,
+  output wire          tx_rsp_valid,
   input  wire          tx_rsp_grant,
   output wire [2:0]    tx_rsp_seq,
   output wire [255:0]  tx_rsp_data,
@@ -35,7 +38,10 @@ module qpc_slice #(
   input  wire [31:0]   rx_req_mask,
   input  wire [2:0]    rx_req_seq,
   output wire          rx_req_credit,
-  output wire          rx_rsp_avail,
+  output wire          rx_rsp_announce,
+  output wire [2:0]    rx_rsp_announce_seq,
+  output wire          rx_rsp_cancel,
+  output wire          rx_rsp_valid,
   input  wire          rx_rsp_grant,
   output wire [2:0]    rx_rsp_seq,
   output wire [255:0]  rx_rsp_data,
@@ -105,6 +111,7 @@ module qpc_slice #(
   wire [23:0]  tx_candidate_qpn;
   wire         tx_candidate_write;
   wire [31:0]  tx_candidate_mask;
+  wire [2:0]   tx_candidate_seq;
   wire         tx_issue;
   wire [255:0] tx_stage2_data;
   wire [31:0]  tx_stage2_mask;
@@ -117,6 +124,7 @@ module qpc_slice #(
   wire [23:0]  rx_candidate_qpn;
   wire         rx_candidate_write;
   wire [31:0]  rx_candidate_mask;
+  wire [2:0]   rx_candidate_seq;
   wire         rx_issue;
   wire [255:0] rx_stage2_data;
   wire [31:0]  rx_stage2_mask;
@@ -149,6 +157,7 @@ module qpc_slice #(
     .candidate_qpn     (tx_candidate_qpn),
     .candidate_write   (tx_candidate_write),
     .candidate_mask    (tx_candidate_mask),
+    .candidate_seq     (tx_candidate_seq),
     .issue             (tx_issue),
     .stage2_pointer    (tx_stage2_pointer),
     .stage2_data       (tx_stage2_data),
@@ -174,6 +183,7 @@ module qpc_slice #(
     .candidate_qpn     (rx_candidate_qpn),
     .candidate_write   (rx_candidate_write),
     .candidate_mask    (rx_candidate_mask),
+    .candidate_seq     (rx_candidate_seq),
     .issue             (rx_issue),
     .stage2_pointer    (rx_stage2_pointer),
     .stage2_data       (rx_stage2_data),
@@ -602,31 +612,53 @@ module qpc_slice #(
   // ---------------------------------------------------------------------------
 
   qpc_output_queue u_tx_output_queue (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .push      (tx_push),
-    .push_seq  (tx_push_seq),
-    .push_data (tx_push_data),
-    .full      (tx_output_full),
-    .grant     (tx_rsp_grant),
-    .avail     (tx_rsp_avail),
-    .head_seq  (tx_rsp_seq),
-    .head_data (tx_rsp_data)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .issue          (tx_issue),
+    .issue_write    (tx_candidate_write),
+    .issue_seq      (tx_candidate_seq),
+    .stage2_valid   (tx_stage2_valid),
+    .stage2_write   (tx_stage2_write),
+    .answer_waiting (tx_answer_valid),
+    .answer_seq     (tx_mshr_seq),
+    .answer_push    (tx_answer_taken),
+    .push           (tx_push),
+    .push_seq       (tx_push_seq),
+    .push_data      (tx_push_data),
+    .full           (tx_output_full),
+    .announce       (tx_rsp_announce),
+    .announce_seq   (tx_rsp_announce_seq),
+    .cancel         (tx_rsp_cancel),
+    .head_valid     (tx_rsp_valid),
+    .grant          (tx_rsp_grant),
+    .head_seq       (tx_rsp_seq),
+    .head_data      (tx_rsp_data)
   );
 
   qpc_output_queue u_rx_output_queue (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .push      (rx_push),
-    .push_seq  (rx_push_seq),
-    .push_data (rx_push_data),
-    .full      (rx_output_full),
-    .grant     (rx_rsp_grant),
-    .avail     (rx_rsp_avail),
-    .head_seq  (rx_rsp_seq),
-    .head_data (rx_rsp_data)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .issue          (rx_issue),
+    .issue_write    (rx_candidate_write),
+    .issue_seq      (rx_candidate_seq),
+    .stage2_valid   (rx_stage2_valid),
+    .stage2_write   (rx_stage2_write),
+    .answer_waiting (rx_answer_valid),
+    .answer_seq     (rx_mshr_seq),
+    .answer_push    (rx_answer_taken),
+    .push           (rx_push),
+    .push_seq       (rx_push_seq),
+    .push_data      (rx_push_data),
+    .full           (rx_output_full),
+    .announce       (rx_rsp_announce),
+    .announce_seq   (rx_rsp_announce_seq),
+    .cancel         (rx_rsp_cancel),
+    .head_valid     (rx_rsp_valid),
+    .grant          (rx_rsp_grant),
+    .head_seq       (rx_rsp_seq),
+    .head_data      (rx_rsp_data)
   );
 
   // ---------------------------------------------------------------------------
