@@ -6,13 +6,13 @@ module qpc_request_queue (
   input  wire         clk,
   input  wire         reset_n,
   input  wire         scan_en,
-  input  wire         request_valid,
-  input  wire         request_ready,
-  input  wire [23:0]  request_qpn,
-  input  wire         request_write,
-  input  wire [255:0] request_data,
-  input  wire [31:0]  request_mask,
-  input  wire [2:0]   read_sequence,
+  input  wire         ingress_valid,
+  input  wire [7:0]   ingress_select,
+  input  wire [23:0]  ingress_qpn,
+  input  wire         ingress_write,
+  input  wire [255:0] ingress_data,
+  input  wire [31:0]  ingress_mask,
+  input  wire [2:0]   ingress_sequence,
   output reg          popped,
   input  wire [7:0]   slice_credit,
   output wire [7:0]   slice_valid,
@@ -23,80 +23,101 @@ module qpc_request_queue (
   output wire [2:0]   slice_sequence
 );
 
-  reg  [2:0]   head;
+  reg  [2:0]   oldest;
   reg  [2:0]   tail;
   reg  [1:0]   count;
+  reg          head_valid;
+  reg  [7:0]   head_select;
+  reg  [315:0] head_entry;
   reg  [7:0]   credit_available;
-  wire [947:0] entries;
-  wire [23:0]  selects;
-  wire [315:0] head_entry;
-  wire [7:0]   head_select;
-  wire         head_valid;
-  wire         accept;
+  wire [971:0] entries;
+  wire [323:0] ingress_entry;
+  wire [323:0] oldest_entry;
+  wire         entries_empty;
+  wire         entries_full;
   wire         issue;
+  wire         head_load;
+  wire         head_from_entry;
+  wire         push;
+  wire         head_clk;
 
-  // Accept, from the port bus and the ready of the engine's end
-  assign accept = request_valid & request_ready;
+  assign ingress_entry = {ingress_select, ingress_qpn, ingress_write, ingress_data, ingress_mask, ingress_sequence};
+  assign entries_empty = count == 2'd0;
+  assign entries_full  = count == 2'd3;
+
+  // Broadcast valid, one AND of registered bits per slice
+  assign slice_valid = {8{head_valid}} & head_select & credit_available;
+  assign issue       = |slice_valid;
+
+  // Head register
+  // It loads when empty or sent, from the oldest entry, or straight from the
+  // ingress register when no entry is held. The slice select comes with it,
+  // so nothing lies between these flops and the lanes to the slices.
+  assign head_load       = !head_valid | issue;
+  assign head_from_entry = head_load & !entries_empty;
+  assign push            = ingress_valid & !(head_load & entries_empty);
+
+  assign oldest_entry = (entries[323:0] & {324{oldest[0]}}) | (entries[647:324] & {324{oldest[1]}}) | (entries[971:648] & {324{oldest[2]}});
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= !entries_empty | ingress_valid;
+  end
+
+  qpc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    {head_select, head_entry} <= entries_empty ? ingress_entry : oldest_entry;
+  end
+
+  assign {slice_qpn, slice_write, slice_data, slice_mask, slice_sequence} = head_entry;
 
   // Entries
-  // An entry at the tail loads on ready alone, which keeps the port valid off
-  // the clock gate. Ready is never 1 while all three entries are in use, so
-  // the load never hits a waiting request.
+  // The entry at the tail loads the ingress register in every cycle in
+  // which the entries are not all held, so that the valid, which arrives
+  // late from the engine's end, reaches only the pointers. The count at the
+  // engine's end never lets a request arrive while all three are held.
   genvar k;
   generate
     for (k = 0; k < 3; k = k + 1) begin : g_entry
       wire         entry_clk;
-      reg  [315:0] entry;
+      reg  [323:0] entry;
 
       qpc_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (request_ready & tail[k]),
+        .enable      (tail[k] & !entries_full),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        entry <= {request_qpn, request_write, request_data, request_mask, read_sequence};
+        entry <= ingress_entry;
       end
 
-      assign entries[316*k +: 316] = entry;
-
-      // Slice select of the entry, ready before it reaches the head
-      qpc_hash u_hash (
-        .qpn          (entry[315:292]),
-        .slice_select (selects[8*k +: 8])
-      );
+      assign entries[324*k +: 324] = entry;
     end
   endgenerate
-
-  // Head, broadcast to every slice
-  // The pointers are one-hot, so the head is one AND-OR of the entries.
-  assign head_entry = (entries[315:0] & {316{head[0]}}) | (entries[631:316] & {316{head[1]}}) | (entries[947:632] & {316{head[2]}});
-  assign head_valid = |count;
-
-  assign {slice_qpn, slice_write, slice_data, slice_mask, slice_sequence} = head_entry;
-
-  // Each entry hashes its own number, so the broadcast valid waits only for
-  // the head pointer and not for the hash behind the 316-bit head select.
-  assign head_select = (selects[7:0] & {8{head[0]}}) | (selects[15:8] & {8{head[1]}}) | (selects[23:16] & {8{head[2]}});
-
-  // Broadcast valid, one decode gate per slice after the hash
-  assign slice_valid = {8{head_valid}} & head_select & credit_available;
-  assign issue       = |slice_valid;
 
   // Pointers and occupancy
   always @(posedge clk) begin
     if (!reset_n) begin
-      head   <= 3'b001;
+      oldest <= 3'b001;
       tail   <= 3'b001;
       count  <= 2'd0;
       popped <= 1'b0;
     end else begin
-      if (issue)
-        head <= {head[1:0], head[2]};
-      if (accept)
+      if (head_from_entry)
+        oldest <= {oldest[1:0], oldest[2]};
+      if (push)
         tail <= {tail[1:0], tail[2]};
-      count  <= count + {1'b0, accept} - {1'b0, issue};
+      count  <= count + {1'b0, push} - {1'b0, head_from_entry};
       popped <= issue;
     end
   end

@@ -7,6 +7,7 @@ module qpc_rob (
   input  wire         reset_n,
   input  wire         scan_en,
   input  wire         allocate,
+  output reg  [2:0]   head,
   output reg  [2:0]   tail,
   output wire         not_full,
   input  wire         near_valid,
@@ -19,7 +20,6 @@ module qpc_rob (
   output reg  [255:0] response_data
 );
 
-  reg  [2:0]    head;
   reg  [3:0]    count;
   reg  [7:0]    entry_full;
   wire [2047:0] entry_data;

@@ -13,17 +13,19 @@ module qpc_spine_tap (
 
   input  wire         tx_pick,
   output reg          tx_grant,
+  input  wire         tx_valid,
   input  wire [2:0]   tx_sequence,
   input  wire [255:0] tx_data,
-  input  wire [258:0] tx_chain_in,
-  output wire [258:0] tx_chain_out,
+  input  wire [259:0] tx_chain_in,
+  output wire [259:0] tx_chain_out,
 
   input  wire         rx_pick,
   output reg          rx_grant,
+  input  wire         rx_valid,
   input  wire [2:0]   rx_sequence,
   input  wire [255:0] rx_data,
-  input  wire [258:0] rx_chain_in,
-  output wire [258:0] rx_chain_out,
+  input  wire [259:0] rx_chain_in,
+  output wire [259:0] rx_chain_out,
 
   input  wire         message_pick,
   output reg          message_grant,
@@ -58,8 +60,8 @@ module qpc_spine_tap (
   end
 
   // Chain stages
-  assign tx_chain_out      = tx_chain_in | ({tx_sequence, tx_data} & {259{tx_grant}});
-  assign rx_chain_out      = rx_chain_in | ({rx_sequence, rx_data} & {259{rx_grant}});
+  assign tx_chain_out      = tx_chain_in | ({tx_valid, tx_sequence, tx_data} & {260{tx_grant}});
+  assign rx_chain_out      = rx_chain_in | ({rx_valid, rx_sequence, rx_data} & {260{rx_grant}});
   assign message_chain_out = message_chain_in | ({message_kind, message_qpn, message_dirty, message_data} & {289{message_grant}});
 
 endmodule

@@ -1,2 +1,2 @@
 # reset_xcheck_unreset.sed : drops the reset of the request-queue view at the port
-0,/queued <= 2'd0;/s//queued <= queued;/
+0,/queued <= 3'd0;/s//queued <= queued;/
