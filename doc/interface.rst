@@ -35,7 +35,7 @@ Context line              256 bit    32 byte lanes, 8 fields of 4 bytes
 Queue-pair number         24 bit
 Slices                    8          128 lines per bank, 2 banks
 Read reorder buffer       8          entries per engine, sequence tag 3 bits
-Request queue             3          entries per engine, in the top
+Request queue             4          requests per engine, in the top
 Slice input queue         4          entries per engine, one credit each
 Slice output queue        3          entries per engine
 Write buffer              2          entries per bank (``WRITE_BUFFER_DEPTH``, 2 to 8)
@@ -92,9 +92,9 @@ stay stable until the request is accepted.
 
 * the core is in reset or initialising (section 6);
 * ``CTRL.ENABLE`` is 0 in the core's copy of the configuration;
-* the engine's request queue (3 entries) is full by the count kept at the
-  engine's port, which learns one cycle late that a request has left for its
-  slice;
+* four requests of the engine are on their way to the slices by the count
+  kept at the engine's port, which learns one cycle late that a request has
+  left for its slice;
 * the engine's reorder buffer has no free entry (checked for every request,
   read or write).
 

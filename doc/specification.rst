@@ -794,14 +794,15 @@ write-buffer entries               slice     1 a lane     256
 MSHR request and line              slice     2 an MSHR    4
 output-queue entries               slice     1 an entry   6
 message head, fill input register  slice     1 each       2
-request-queue entries              top       1 an entry   6
+ingress registers                  top       1 each       2
+request-queue entries, head        top       4 an engine  8
 reorder-buffer entries, output     top       9 an engine  18
 return registers                   top       1 each       4
 fill-link middle, port, response   top       1 each       3
 snapshot held and APB copies       top       1 each       2
 =================================  ========  ===========  ===================
 
-A slice has 276 gates and the top 33. The test enable of every gate is
+A slice has 276 gates and the top 37. The test enable of every gate is
 ``scan_en``, and every gated register shifts in ``shift`` mode. The payload
 stages are not gated.
 

@@ -38,6 +38,8 @@ module qpc_input_queue (
   wire [7:0]               tail_q;
   reg  [2:0]               head_q;
   reg  [2:0]               issue_q;
+  reg  [7:0]               issue_select;
+  reg  [ENTRIES-1:0]       candidate_select;
 
   wire [ENTRIES*24-1:0]    entry_qpn;
   wire [ENTRIES-1:0]       entry_write;
@@ -54,7 +56,6 @@ module qpc_input_queue (
   assign tail_q = valid_q ? {tail_base_q[6:0], tail_base_q[7]} : tail_base_q;
 
   wire [7:0]         head_select  = 8'b0000_0001 << head_q;
-  wire [7:0]         issue_select = 8'b0000_0001 << issue_q;
   wire               full         = |(tail_q & {head_select[3:0], head_select[7:4]});
   wire [ENTRIES-1:0] capture      = (tail_q[7:4] | tail_q[3:0]) & {ENTRIES{!full}};
 
@@ -111,6 +112,23 @@ module qpc_input_queue (
     end
   end
 
+  // One-hot copies of the issue pointer
+  // The S1 candidate select starts the path to the macros' read address, so
+  // it comes decoded from flops rather than through a decoder behind a
+  // pointer of high fanout.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      issue_select     <= 8'b0000_0001;
+      candidate_select <= 4'b0001;
+    end else if (replay) begin
+      issue_select     <= 8'b0000_0001 << stage2_pointer;
+      candidate_select <= 4'b0001 << stage2_pointer[1:0];
+    end else if (issue) begin
+      issue_select     <= {issue_select[6:0], issue_select[7]};
+      candidate_select <= {candidate_select[ENTRIES-2:0], candidate_select[ENTRIES-1]};
+    end
+  end
+
   // Credit for each released entry
   always @(posedge clk) begin
     if (!reset_n)
@@ -120,7 +138,6 @@ module qpc_input_queue (
   end
 
   // Entry selection, one-hot
-  wire [ENTRIES-1:0] candidate_select = 4'b0001 << issue_q[1:0];
   wire [ENTRIES-1:0] stage2_select    = 4'b0001 << stage2_pointer[1:0];
 
   reg  [23:0]  select_qpn;
