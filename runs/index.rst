@@ -328,7 +328,10 @@ the placement that a clean checkout of commit 374c6d8 builds with
 2 RTL freeze
 ============
 
-The RTL is frozen at commit 27b705e, the RTL of runs S8, S9 and T7. The
+2.1 First freeze
+----------------
+
+The RTL was frozen at commit 27b705e, the RTL of runs S8, S9 and T7. The
 testbench passes on it at both levels with 100% of lines and branches
 covered, and CI runs the coverage and mutant checks on every landing. The misses
 that the routed runs left were read back to their causes. Only the top's
@@ -352,4 +355,18 @@ Top equivalence at u_slice0's scan     the top's own scan segment stitched ahead
 inputs (T7)                            the first slice
 =====================================  ==============================================
 
-A later change to the RTL is made as an ECO, with its patch in ``eco/``.
+2.2 Revision 1 and second freeze
+--------------------------------
+
+The RTL was reopened for revision 1 of the spine pipeline (Ifakara-QPC
+specification, sections 3.2 and 5.3; design review, R17 and R23). Run T12
+showed that the legs of the request could not close with the request queue
+written from the port in cycle 0, and the return arbiter let younger
+responses pass a held read. The revision moves the response announce into
+S2 with a cancel one cycle later, adds an ingress register at each engine's
+port, a head register at the request queue with its slice select decoded,
+and a return pick by age. The hit latency stays at seven cycles.
+
+The RTL is frozen again at commit FREEZE_COMMIT. The testbench passes on it
+at both levels (FREEZE_FIGURES). A later change to the RTL is made as an ECO,
+with its patch in ``eco/``.
