@@ -16,6 +16,7 @@ help:
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
 	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
 	@echo "check-reset check-scan-slice check-scan-top check-levels flat-timing (own checks)"
+	@echo "lane-char      delay of a repeated spine lane on M4 and M6 at SS"
 	@echo "ci             the checks that run on every landing"
 	@echo "signoff        every level to GDS, the sign-off runs and own checks (make -k signoff)"
 
