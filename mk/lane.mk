@@ -25,7 +25,8 @@ lane_run = $(LANE_ENV) $(1) openroad -no_init -threads $(LANE_THREADS) -exit flo
   > $(LANE_WORK)/$(2).log 2>&1 || { tail -n 40 $(LANE_WORK)/$(2).log; exit 1; }
 
 # Tab-separated table in columns
-lane_table = awk -F'\t' '{ line = ""; for (i = 1; i <= NF; i++) line = line sprintf("%-22s", $$i); print line }' $(1) | cut -c1-220
+lane_table = awk -F'\t' 'NR == FNR { for (i = 1; i <= NF; i++) if (length($$i) > width[i]) width[i] = length($$i); next } \
+  { line = ""; for (i = 1; i <= NF; i++) line = line sprintf("%-" width[i] + 2 "s", $$i); print line }' $(1) $(1)
 
 .PHONY: lane-char lane-sweep
 
