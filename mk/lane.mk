@@ -37,22 +37,24 @@ $(LANE_WORK)/platform.txt: flow/top/config.mk
 	  WORK_HOME=$(LANE_WORK) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	  print-WC_NLDM_LIB_FILES print-RCX_RULES > $@
 
-$(LANE_WORK)/placement.tsv: $(LANE_WORK)/platform.txt $(call stamp,lane-place,$(LANE_INPUTS))
-	$(call lane_run,LANE_STEP=place LANE_LAYERS="M4 M6" LANE_CELLS="$(LANE_CELLS)",place)
+$(LANE_WORK)/placement_%.tsv: $(LANE_WORK)/platform.txt $(call stamp,lane-place,$(LANE_INPUTS))
+	$(call lane_run,LANE_STEP=place LANE_LAYER=$* LANE_CELLS="$(LANE_CELLS)",place_$*)
 
-# One session at a time, whatever -j says, each on LANE_THREADS threads
-$(LANE_WORK)/route_%.tsv: $(LANE_WORK)/placement.tsv
+$(LANE_WORK)/route_%.tsv: $(LANE_WORK)/placement_%.tsv
 	$(call lane_run,LANE_STEP=route LANE_LAYER=$* LANE_CELL=$(LANE_CELL_$*),route_$*)
 
+# One session at a time, whatever -j says, each on LANE_THREADS
+$(LANE_WORK)/placement_M6.tsv: | $(LANE_WORK)/placement_M4.tsv
+$(LANE_WORK)/route_M4.tsv: | $(LANE_WORK)/placement_M6.tsv
 $(LANE_WORK)/route_M6.tsv: | $(LANE_WORK)/route_M4.tsv
 
 # The sweep alone, for other cells or spacings in a folder of their own:
 # make lane-sweep LANE_WORK=$(CURDIR)/build/lane_small LANE_CELLS=...
-lane-sweep: $(LANE_WORK)/placement.tsv
-	@$(call lane_table,$<)
+lane-sweep: $(LANE_ROUTES:%=$(LANE_WORK)/placement_%.tsv)
+	@for file in $^; do $(call lane_table,$$file); done
 
 lane-char: $(LANE_ROUTES:%=$(LANE_WORK)/route_%.tsv)
-	@for file in placement $(LANE_ROUTES:%=route_%); do \
+	@for file in $(LANE_ROUTES:%=placement_%) $(LANE_ROUTES:%=route_%); do \
 	  echo "== $$file"; \
 	  $(call lane_table,$(LANE_WORK)/$$file.tsv); \
 	done

@@ -4,6 +4,7 @@
 
 set work     $::env(LANE_WORK)
 set step     $::env(LANE_STEP)
+set layer    $::env(LANE_LAYER)
 set spacings $::env(LANE_SPACINGS)
 set reach    $::env(LANE_LENGTH)
 set flop     $::env(LANE_FLOP)
@@ -168,23 +169,25 @@ set columns "layer\tcell\tvt\tspacing_um\thops\tlength_um\tclock_to_d_ps\tlane_p
 set d_cap [get_property [lindex [get_lib_pins */$flop/D] 0] capacitance]
 utl::info FLW 940 "capture pin $flop/D [format %.3f $d_cap] fF"
 
+# One layer for each session. set_wire_rc keeps every layer it is given in
+# a list, and the placement estimate then counts the via stack up to the
+# lowest of them, so M6 timed after M4 came out 0.005 ps/um fast.
+set_wire_rc -layer $layer
+
 # ===========================================================================
-# Placement parasitics, every cell and layer
+# Placement parasitics, every cell
 # ===========================================================================
 
 if {$step eq "place"} {
-  set table [open $work/placement.tsv w]
+  set table [open $work/placement_$layer.tsv w]
   puts $table $columns
-  foreach layer $::env(LANE_LAYERS) {
-    set_wire_rc -layer $layer
-    foreach cell $::env(LANE_CELLS) {
-      use_cell $cell
-      estimate_parasitics -placement
-      record $table "" $layer $cell
-    }
+  foreach cell $::env(LANE_CELLS) {
+    use_cell $cell
+    estimate_parasitics -placement
+    record $table "" $layer $cell
   }
   close $table
-  utl::info FLW 941 "[llength $::env(LANE_LAYERS)] layers, [llength $::env(LANE_CELLS)] cells, [llength $spacings] spacings timed on placement parasitics"
+  utl::info FLW 941 "[llength $::env(LANE_CELLS)] cells, [llength $spacings] spacings timed on $layer"
   exit
 }
 
@@ -194,15 +197,14 @@ if {$step eq "place"} {
 
 # Without LANE_CELL the lanes take the fastest cell of the placement sweep
 # on this layer whose repeater inputs stay within the slew limit.
-set layer $::env(LANE_LAYER)
-set cell  $::env(LANE_CELL)
+set cell $::env(LANE_CELL)
 if {$cell eq ""} {
   set best 1e9
-  set sweep [open $work/placement.tsv]
+  set sweep [open $work/placement_$layer.tsv]
   gets $sweep
   while {[gets $sweep line] >= 0} {
-    lassign [split $line \t] row_layer row_cell - - - - - - per_um - slew
-    if {$row_layer eq $layer && $slew <= $::env(LANE_SLEW_LIMIT) && $per_um < $best} {
+    lassign [split $line \t] - row_cell - - - - - - per_um - slew
+    if {$slew <= $::env(LANE_SLEW_LIMIT) && $per_um < $best} {
       set best $per_um
       set cell $row_cell
     }
@@ -212,7 +214,6 @@ if {$cell eq ""} {
 utl::info FLW 942 "lanes on $layer with $cell"
 use_cell $cell
 
-set_wire_rc -layer $layer
 estimate_parasitics -placement
 set table [open $work/route_${layer}.tsv w]
 puts $table "parasitics\t$columns"
