@@ -320,6 +320,20 @@ and DRC are left blank where the run did not reach them.
      -
      -
      - Run F2: flat timing of T12 with the slices of S10, section 4
+   * - L1
+     - lane
+     -
+     - placement estimate, detailed route
+     -
+     -
+     -
+     -
+     - 0 after detailed route
+     -
+     - Run L1: repeated lane on M4 and M6 at SS
+
+L1 times one repeated lane on its own, so its figures (delay per
+micrometre by cell, spacing and layer) are in its record alone.
 
 The cell count is given where the run's own floorplan check counted it. S4 is
 the placement that a clean checkout of commit 374c6d8 builds with
