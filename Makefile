@@ -12,6 +12,7 @@ all: help
 
 help:
 	@echo "model          Murphi protocol models (outside CI)"
+	@echo "model-bad      model variants that must fail, each with its expected error"
 	@echo "bench          testbench runs on the RTL (Verilator)"
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
 	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
