@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. protocol_models.rst : Murphi models of the fill link and slice pipeline
+.. protocol_models.rst : Murphi models of the fill link, slice and returns
 .. ===========================================================================
 
 ==============================
@@ -9,14 +9,22 @@ Ifakara-QPC protocol models
 1 Models
 ========
 
-Two Murphi models check the ordering and replay rules of Ifakara-QPC. The
-fill link model follows whole messages between two slices, the top and the
-CFU. The slice pipeline model follows one slice cycle by cycle, with the top's
-ingress, output grants and reorder buffers and a CFU around it. Both are
-checked with rumur, an explicit-state model checker. ``make model`` builds each
-model with rumur, compiles the verifier with ``gcc -std=gnu11 -O2 -mcx16``,
-runs it on four threads, and fails on any failed assertion, invariant or
-liveness property and on a deadlock. Build output and logs go to
+Four Murphi models check the ordering, replay and return rules of
+Ifakara-QPC. The fill link model follows whole messages between two slices,
+the top and the CFU. The slice pipeline model follows one slice cycle by
+cycle, with the top's ingress, output grants and reorder buffers and a CFU
+around it. The return path model follows two slices of one half row and their
+return arbiter cycle by cycle, from the announce in S2 to the reorder buffer.
+The return delay model runs the return path twice side by side, once with one
+read held for an extra cycle, and compares the two.
+
+All four are checked with rumur, an explicit-state model checker. ``make
+model`` builds each model with rumur, compiles the verifier with ``gcc
+-std=gnu11 -O2 -mcx16``, runs it on four threads, and fails on any failed
+assertion, invariant or liveness property and on a deadlock. ``make
+model-bad`` builds variants with a rule removed or replaced. Each runs on one
+thread, so that its trace is the shortest one, and the target fails unless
+every variant stops with its expected error. Build output and logs go to
 ``build/model``.
 
 The sources are listed in this table.
@@ -26,7 +34,12 @@ File                           Content
 =============================  =============================================
 model/murphi/fill_link.m       fill link messages, credits and CFU
 model/murphi/slice_pipeline.m  one slice, cycle by cycle, with top and CFU
-mk/model.mk                    the ``model`` target and its five runs
+model/murphi/return_path.m     two slices of a half row, announce to reorder
+                               buffer
+model/murphi/return_delay.m    two copies of the return path, one with an
+                               extra hold
+mk/model.mk                    the ``model`` and ``model-bad`` targets and
+                               their runs
 =============================  =============================================
 
 1.1 Fill link model
@@ -127,19 +140,95 @@ slice_one_bank_live   1      3         safety and liveness
 slice_two_bank_live   2      3         safety and liveness
 ====================  =====  ========  ===============================
 
+1.3 Return path model
+---------------------
+
+The return path model holds two slices of one half row, one engine, the
+half row's return arbiter for that engine and the engine's reorder buffer.
+It follows the return path of revision 1 (Ifakara-QPC specification,
+sections 4.7 and 5.3). Each slice has an input queue, S1, S2, one MSHR and an
+output queue of three entries. The model chooses whether a read in S2 hits,
+misses or replays. A hit that finds the output queue full replays, and so
+does a miss while the MSHR is busy. The fill of a waiting MSHR arrives in any
+later cycle and moves it to ``ANSWER``, and the answer is pushed in a cycle
+with S2 empty and room in the queue. S1 is held in the fill cycle and while
+the MSHR is in ``ANSWER``. A hold input stands for a conflict with the other
+engine or a fill of the candidate's bank.
+
+The announce flop of a slice is loaded with the S2 valid and the read's
+sequence tag, and with the answer's tag in the cycle of its push. The cancel
+flop is loaded when the read in S2 does not push. The arbiter keeps the tags
+of each slice that are announced and not picked, picks the oldest by its
+distance from the reorder-buffer head, and writes the pick into the slice's
+grant copy. In the next cycle the grant pops the head of the output queue if
+it is full. The chain carries the head's valid bit, the return register loads
+only a valid chain, and the reorder buffer takes the register in the cycle
+after. The reorder buffer retires one response a cycle in tag order.
+
+The sizes of the return path model are listed in this table.
+
+===========================  ==================  ==================
+Item                         Model               Design
+===========================  ==================  ==================
+Slices of a half row         2                   4
+Engines                      1                   2
+Input queue per engine       2                   4
+Output queue per engine      3                   3
+Arbiter tags per slice       4                   4
+MSHRs per engine             1                   1
+Sequence tags                4, 6 or 8           8
+Reads per run                5, 7 or 9           unbounded
+===========================  ==================  ==================
+
+The tags are absolute and wrap, so the run with four tags and five reads
+takes the pick across the wrap. The model is run in five configurations,
+listed in this table. "Leave out" is the pick rule of the specification, in
+which a slice whose cancel arrives is not picked. "After cancel" picks from
+the count that the cancel leaves (section 5.6).
+
+=============================  ====  =====  ======  ============  ===================
+Run                            Tags  Reads  Misses  Pick          Checks
+=============================  ====  =====  ======  ============  ===================
+return_path                    4     5      yes     leave out     safety and liveness
+return_path_wide               6     7      yes     leave out     safety
+return_path_deep               8     9      no      leave out     safety and liveness
+return_path_after_cancel       4     5      yes     after cancel  safety and liveness
+return_path_after_cancel_wide  6     7      yes     after cancel  safety
+=============================  ====  =====  ======  ============  ===================
+
+Only the run with eight tags fills all four arbiter tags of a slice. With
+misses, eight tags and nine reads took 18 minutes, so that run leaves misses
+out.
+
+1.4 Return delay model
+----------------------
+
+The return delay model checks that a read held one cycle in S1 delays the
+later responses of its engine by at most one cycle (Ifakara-QPC
+specification, section 5.3). It holds two copies of the return path of one
+engine and two slices, clocked together and given the same reads in the same
+cycles. Copy 1 holds one S1 candidate of its choice for one cycle, once in a
+run, and copy 0 does not. Every read hits. A read may be sent with a stall,
+which holds it once in S1, or with a replay, which sends it back once from
+S2, and both copies apply them. The copies therefore differ only by the
+extra hold and what follows from it. The model has no MSHR, its tags do not
+wrap, and its input queues are deep enough that no read waits for a credit.
+The run ``return_delay_after_cancel`` sends seven reads and uses the pick
+after the cancel.
+
 2 Properties
 ============
 
 2.1 Reference data
 ------------------
 
-Both models keep the expected value of every field of every queue pair. The
-value changes when a write takes effect, which is at the end of S2 for a write
-hit and in the fill cycle for a parked write. The ordering rules of
-Ifakara-QPC interface, section 4, put the effect of a request at its pass
-through S1, and S2 keeps that order one cycle later. Reads in S2 are compared
-before the writes of the same cycle take effect, which is the read-beside-write
-rule of the same section.
+The fill link and slice models keep the expected value of every field of every
+queue pair. The value changes when a write takes effect, which is at the end
+of S2 for a write hit and in the fill cycle for a parked write. The ordering
+rules of Ifakara-QPC interface, section 4, put the effect of a request at its
+pass through S1, and S2 keeps that order one cycle later. Reads in S2 are
+compared before the writes of the same cycle take effect, which is the
+read-beside-write rule of the same section.
 
 In the fill link model a field holds version 0 or 1. Every write stores 0
 except one write at a time, which stores 1. Control never depends on data, so
@@ -148,10 +237,13 @@ one. In the slice model a write of A stores a version that names its engine
 and its ordinal, so every value of A traces back to exactly one write. Writes
 of C store 0 and only load the buffer and the bank.
 
+The return models carry no data. A response is known by its sequence tag,
+which the checks follow from the input queue to the reorder buffer.
+
 2.2 Checks
 ----------
 
-The checks of both models are listed in this table.
+The checks of the four models are listed in this table.
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +257,28 @@ The checks of both models are listed in this table.
      - credits plus messages in flight equal the maximum, and a returned
        credit never exceeds it
    * - Ownership
-     - both
+     - fill link, slice
      - at most one MSHR waits on a line, at most one fill request or response
        of a queue pair is in flight, and the CFU fails on a second fill
        request of a line and on an eviction of a line with a fill pending
    * - Message order
-     - both
+     - fill link, slice
      - the CFU fails when it serves a fill request of a queue pair whose
        eviction is still upstream, or a fill request ahead of the eviction of
        its own miss
    * - Unexpected messages
-     - both
+     - fill link, slice
      - a fill response ahead of its request, a response matching two MSHRs, a
        grant of an empty queue, a response for a tag that is not waiting, and
        an overrun of any queue or buffer are errors
    * - Read data
-     - both
+     - fill link, slice
      - every read hit and every parked read returns the expected line
    * - Fill data
-     - both
+     - fill link, slice
      - every fill returns the expected line
    * - Lost writes
-     - both
+     - fill link, slice
      - after an eviction is merged, the CFU copy equals the expected line, and
        the CFU copy of a clean victim equals it too
    * - Macro edge rule
@@ -208,8 +300,42 @@ The checks of both models are listed in this table.
      - slice
      - two lines of one bank are never in S2 together, and two writes of one
        field are never merged
+   * - Arbiter count
+     - return
+     - at every cycle boundary, the tags that the arbiter holds for a slice,
+       less an announce whose cancel is still to arrive, equal the announced
+       responses in the slice's output queue that no grant will pop
+   * - Grants
+     - return
+     - a grant pops only an announced response, and only the one it was
+       picked for. A grant that finds the queue empty belongs to an announce
+       picked in its own cycle and cancelled
+   * - Cancels
+     - return
+     - a cancel removes the latest tag of its slice, which must be the
+       cancelled read's, or belongs to an announce picked in its own cycle.
+       The count never falls below zero or above four
+   * - Chain valid
+     - return
+     - the return register never loads an empty chain
+   * - Announces
+     - return
+     - a slice with a read in S2 announces that read, two slices never offer
+       one tag, a fill answer's announce never meets a cancel, and a read
+       hit and an answer are never pushed in one cycle
+   * - Read answers
+     - return
+     - every waiting tag is held exactly once (input queue, MSHR, output
+       queue or return register), the reorder buffer takes each response
+       once, and every read is answered (by liveness)
+   * - Held read
+     - delay
+     - after every cycle copy 1 has retired at least as many responses as
+       copy 0 had one cycle earlier, and the copies are equal until the hold.
+       In each copy a grant pops the response it was picked for and no
+       response returns twice
    * - No deadlock
-     - both
+     - fill link, slice, return
      - from every state, a state with no request outstanding and every queue,
        buffer and register empty can be reached (the fill link model also
        uses the stuttering deadlock check of rumur)
@@ -274,6 +400,54 @@ microarchitecture:
 * The inputs of a cycle are picked in one rule and applied by the clock rule
   in the next, so every cycle has an intermediate state. The state counts in
   section 5.1 include those states.
+* The top grants only a queue that holds a response. A grant that finds the
+  queue empty pops nothing and is covered by the return path model.
+
+3.3 Return path model
+---------------------
+
+The return path model rests on these readings of revision 1:
+
+* The announce flop is loaded on the edge on which the read enters S2, so the
+  announce, the S2 outcome and a pick of that announce fall in one cycle. The
+  cancel flop is loaded on the next edge with the S2 valid of a read that
+  did not push.
+* The outcome of a read in S2 is free. A replay stands for every cause
+  outside the model, such as the other engine's MSHR on the line, and a
+  miss can be chosen for any read.
+* The fill of an MSHR can arrive in any cycle after the miss. The fill
+  link's timing is left to the fill link model.
+* S2 and the answer both see the output queue full when it holds three
+  entries, the head under grant included.
+* The arbiter's tag queue moves its head and tail as counters. When a
+  variant pops and drops the same tag in one cycle, an announce added in
+  that cycle is lost, as it would be with pointers.
+* The pick measures age from the reorder-buffer head of the same cycle. The
+  registered copy of the head in the specification is not modelled.
+* The top sends at most one read a cycle, to a slice with room in its input
+  queue and while the reorder buffer has a free tag. It may send into an
+  entry one cycle after its release, a cycle earlier than the credit allows.
+* The flag that marks a response as announced, the tag that a pick was made
+  on and the flag that marks an announce as an answer are kept for the checks
+  alone.
+* The inputs of a cycle are chosen in the clock rule itself. Each slice
+  takes one event (an S2 outcome with run, hold or fill for S1), and events
+  that change nothing are not offered, so each next state is reached once.
+
+3.4 Return delay model
+----------------------
+
+The return delay model rests on these readings:
+
+* A stall or replay belongs to a read, not to a cycle. A conflict fixed to a
+  cycle would meet a different read in each copy and delay copy 1 for
+  reasons outside the return path.
+* The delay is measured where responses leave the reorder buffer. Copy 1 may
+  retire no later than one cycle behind copy 0 at every point of the run,
+  which for in-order retirement is the same as every response being at
+  most one cycle late.
+* The state of each copy sits in arrays of its own at the top level of the
+  model. Deeper records made rumur's C take minutes to compile.
 
 4 What the small sizes leave out
 ================================
@@ -294,6 +468,20 @@ Both models have two fields, so merges of eight fields are covered only in
 the form of two. Neither holds the counters, the payload bus, the APB side,
 the clock crossings or scan.
 
+The return path model has two slices of the four of a half row and one
+engine. The other half row, its return register and the reorder buffer's
+second port are left out, as are writes, the request queue, the ingress
+register and the credit delay. Its age order uses the current head of the
+reorder buffer. The specification lets the arbiter use a copy up to three
+cycles old, which rests on the reuse distance of a tag through the front of
+the pipeline, and the model's front is two cycles shorter than the design's.
+The run with eight tags has no misses, and the runs with misses stop at seven
+reads.
+
+The return delay model has only hits, so a fill answer and its announce
+never take part, and cancels come only from replays. Each read is stalled or
+replayed at most once, and a run sends seven reads.
+
 5 Results
 =========
 
@@ -302,23 +490,68 @@ the clock crossings or scan.
 
 The runs of ``make model`` gave the figures in this table on four threads.
 Seconds are the verifier's own time, without rumur and gcc, and vary by about
-a quarter with the load of the machine. The whole target took 6 min 40 s with
-compilation. The rows marked "dec." are the slice model with ``ANSWER_FIX``
-set to 0, which is the decided microarchitecture without the fix of section
-5.2.
+a quarter with the load of the machine. The whole target took 10 min 22 s
+with compilation, of which the return delay model's gcc step takes about 20 s.
+The rows marked "dec." are the slice model with ``ANSWER_FIX`` set to 0, which
+is the decided microarchitecture without the fix of section 5.2, and come from
+an earlier run by hand.
 
-=========================  ==========  ===========  =======  ==================
-Run                        States      Rules fired  Seconds  Result
-=========================  ==========  ===========  =======  ==================
-fill_link                  1,131,339   4,781,316    104      pass
-slice_one_bank             3,990,382   6,843,161    51       pass
-slice_two_bank             3,484,524   5,970,338    40       pass
-slice_one_bank_live        276,164     417,131      25       pass
-slice_two_bank_live        251,166     378,858      22       pass
-slice_one_bank, dec.       3,990,382   6,843,161    42       pass
-slice_one_bank_live, dec.  276,164     417,131      20       pass
-slice_two_bank, dec.       516,292     709,604      4        fails (5.2)
-=========================  ==========  ===========  =======  ==================
+=============================  ==========  ===========  =======  ============
+Run                            States      Rules fired  Seconds  Result
+=============================  ==========  ===========  =======  ============
+fill_link                      1,131,339   4,781,316    82       pass
+slice_one_bank                 3,990,382   6,843,161    36       pass
+slice_two_bank                 3,484,524   5,970,338    32       pass
+slice_one_bank_live            276,164     417,131      19       pass
+slice_two_bank_live            251,166     378,858      15       pass
+return_path                    29,386      150,274      9        pass
+return_path_wide               681,983     4,861,207    45       pass
+return_path_deep               99,010      639,910      34       pass
+return_path_after_cancel       23,614      128,914      8        pass
+return_path_after_cancel_wide  431,429     3,354,795    35       pass
+return_delay_after_cancel      7,935,289   23,700,449   158      pass
+slice_one_bank, dec.           3,990,382   6,843,161    42       pass
+slice_one_bank_live, dec.      276,164     417,131      20       pass
+slice_two_bank, dec.           516,292     709,604      4        fails (5.2)
+=============================  ==========  ===========  =======  ============
+
+The return path runs with liveness spend most of their time on the liveness
+proof. The run with four tags takes 2 s without it, and the liveness proof
+at six tags took 315 s, which is why the wide runs check safety alone. The
+return delay run needs about 700 MB.
+
+``make model-bad`` gave the figures in the next table, on one thread each.
+The whole target took 2 min 19 s with compilation. Sections 5.5 and 5.6 give
+the traces.
+
+==========================  ==========  ===========  =======  ==================================
+Run                         States      Rules fired  Seconds  First error
+==========================  ==========  ===========  =======  ==================================
+return_path_naive           102         124          0        arbiter count below zero
+return_path_naive_pick      2,066       4,576        0        arbiter count below zero
+return_path_naive_cancel    102         124          0        arbiter count below zero
+return_path_no_chain_valid  102         124          0        return register loaded an empty
+                                                              chain
+return_delay_leave_out      1,510,292   4,007,638    79       held read delays the engine by at
+                                                              most one cycle
+return_delay_round_robin    741,550     998,785      20       held read delays the engine by at
+                                                              most one cycle
+==========================  ==========  ===========  =======  ==================================
+
+The variants are listed in this table.
+
+==========================  ===================================================
+Run                         Change
+==========================  ===================================================
+return_path_naive           the pick sees the count before the cancel, and
+                            every cancel subtracts
+return_path_naive_pick      the pick sees the count before the cancel
+return_path_naive_cancel    every cancel subtracts
+return_path_no_chain_valid  the return register's valid is the pick one cycle
+                            late, as before revision 1
+return_delay_leave_out      the pick rule of the specification
+return_delay_round_robin    round-robin pick, with the count after the cancel
+==========================  ===================================================
 
 To show that the checks can fail, each rule in the next table was removed from
 a copy of the slice model, and both safety runs were repeated. Every removal
@@ -406,7 +639,118 @@ slice drops them by tag.
 Two faults of the slice model itself were found and fixed while it was
 written, and neither bears on the design. The request decoder was evaluated
 for an empty request slot, and the queue shift read undefined entries
-beyond the queue count.
+beyond the queue count. The return path model had one fault of its own,
+also without bearing on the design. Its check of a cancel read the answer
+flag of an announce flop that held nothing.
+
+5.5 Cancel beside a pick
+------------------------
+
+Ifakara-QPC design review, R22, found that a pick from the count before a
+cancel leaves the arbiter's count wrong, and that a cancel that always
+subtracts fails too. The return path model finds both faults, each alone and
+together, and passes every run of section 5.1 with the rule of the
+specification.
+
+With every cancel subtracting, the shortest trace needs a single read. It is
+listed in this table. Cycle 0 is the cycle in which the first read is written
+into its slice's input queue.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+0      read 0 is written into the input queue of slice 0
+1      read 0 passes S1
+2      read 0 is in S2, is announced and is picked in its own cycle, since
+       slice 0 has no tag waiting. It misses
+3      slice 0 cancels read 0, and the cancel subtracts from a count of 0
+=====  ======================================================================
+
+The variant without the chain valid fails on the same reads in cycle 3. The
+grant of read 0 finds the output queue empty, and the return register,
+loaded from the pick, takes the empty chain.
+
+With the pick from the count before the cancel, the shortest trace is the
+case of R22 without the read Y behind X. It is listed in this table.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+0      read 0 is written into slice 0
+1      read 1 is written into slice 1, and read 0 is held in S1 by a
+       conflict
+2      reads 0 and 1 pass S1
+3      both are in S2 and announced. The arbiter picks read 0, the older, in
+       its own cycle and queues read 1. Read 0 hits and read 1 misses
+4      slice 1 cancels read 1. The pick still counts read 1 and takes slice
+       1, and the pick and the cancel both remove read 1 from a count of 1
+=====  ======================================================================
+
+A copy of the model that stops the count at zero, run by hand, reaches the
+case of R22 as written, with Y behind X. The tag queue's pointers move as
+counters, so the count after the cycle of the cancel is 0, not the 1 that
+R22 gives, and Y's tag is lost. When Y hits, the grant pops Y for a pick that
+was made on the age of X. When Y misses as well, the arbiter count check
+fails at the end of that cycle, and Y's own cancel would take the count below
+zero. Under the rule of the specification slice 1 is left out in that cycle,
+the cancel removes X, and Y is queued alone.
+
+5.6 Held read beside a cancel
+-----------------------------
+
+The return delay model finds that the pick rule of the specification does
+not meet the claim that a read held one cycle delays the later responses of
+its engine by at most one cycle. A cancel leaves its slice out of the pick
+even when an older response of that slice waits. A hold in another slice can
+move the pick of that older response into the cycle of the cancel, and the
+response then waits one more cycle, two in all.
+
+The shortest trace is listed in this table. Read 0 is sent with a stall and
+read 3 with a replay, and both copies apply them. Reads 0 and 1 go to slice
+0, reads 2 and 3 to slice 1.
+
+=====  ===================================  ===================================
+Cycle  Copy 0                               Copy 1
+=====  ===================================  ===================================
+0      read 0 is written                    the same
+1      read 1 is written, read 0 is         the same
+       stalled in S1
+2      read 2 is written, read 0 passes S1  read 2 is written, read 0 is held
+                                            for the extra cycle
+3      read 3 is written. Read 0 is         read 3 is written. Reads 0 and 2
+       picked in its own cycle, reads 1     pass S1
+       and 2 pass S1
+4      reads 1 and 2 are announced, read 1  reads 0 and 2 are announced, read 0
+       is picked and read 2 queued          is picked and read 2 queued
+5      read 3 replays, read 2 is picked     read 1 is picked as the older, read
+                                            3 replays
+6      slice 1 cancels read 3, nothing      slice 1 cancels read 3 and is left
+       waits                                out, with read 2 waiting
+7      read 2 retires                       read 2 is picked
+8                                           read 2 is loaded into the return
+                                            register
+=====  ===================================  ===================================
+
+The check fails at the end of cycle 8, when copy 1 has still not retired
+read 2. The replay of read 3 stands for any cancel, and a miss of read 3
+cancels and leaves slice 1 out in the same way. A copy of the model without
+replays from outside, run by hand, has cancels only from a full output queue
+and meets the claim with seven reads.
+
+A pick from the count that the cancel leaves meets the claim in every run of
+``return_delay_after_cancel``. It also passes the return path runs
+``return_path_after_cancel`` and ``return_path_after_cancel_wide``. A slice
+then stays eligible in the cycle of its cancel while it has another tag
+waiting, and the cancel and the pick remove the tail and the head in one
+cycle. The cancel also decides which tag of a slice with one tag waiting
+goes into the age compare, which puts it ahead of that compare. The timing
+of that path is not checked here. Which rule the design takes is open.
+
+The round-robin variant fails in six cycles. Read 0 goes to slice 1 and read
+1 to slice 0 one cycle later, copy 1 holds read 0 for one cycle, and both
+reads are announced together in copy 1. Round robin picks read 1 first, and
+read 0 retires two cycles after copy 0, which is the case of design review
+R17 in its smallest form.
 
 6 Test cases
 ============
@@ -482,14 +826,49 @@ that slice. Each test is also run with the engines swapped.
        read of B, then three rx reads of C before B's fill returns.
      - the answer for B waits in ``ANSWER`` with S1 held, and every read
        returns in acceptance order once grants resume
+   * - cancel_after_own_pick
+     - No tag of slice 0 waits at its arbiter. Cycle 0 tx read of a line
+       that slice 0 does not hold, alone.
+     - the read is picked in its own cycle and cancelled, its grant pops
+       nothing, the return register stays empty, the count returns to zero,
+       and the read returns once after its fill
+   * - cancel_beside_pick
+     - Two slices of one half row. Cycle 0 tx read X0 into slice 0, cycle 1
+       tx read X into slice 1 with X0 held one cycle in S1, so that both
+       announce together. X misses, and tx read Y follows X into slice 1 one
+       cycle later, once hitting and once missing.
+     - slice 1 is not picked in the cycle of X's cancel, and X0, X and Y
+       each return once
+   * - held_read_beside_cancel
+     - Two slices of one half row. Tx reads 0 and 1 into slice 0 in cycles
+       0 and 1, reads 2 and 3 into slice 1 in cycles 2 and 3. Read 0 is held
+       in S1 by a conflict in cycle 1, and read 3 misses. The run is made
+       with and without a second one-cycle hold of read 0 in cycle 2.
+     - each response leaves the engine at most one cycle later than without
+       the hold (fails with the pick rule of the specification, section
+       5.6)
+   * - held_read_beside_younger
+     - Two slices of one half row. Cycle 0 tx read 0 into slice 1, cycle 1
+       tx read 1 into slice 0. The run is made with and without a one-cycle
+       hold of read 0 in S1.
+     - read 0 leaves the engine at most one cycle later than without the
+       hold, and read 1 is not picked ahead of it
 
 7 Running the models
 ====================
 
-``make model`` runs the five runs of section 5.1 one after another. Each
-slice run is the slice model with some constants replaced by ``sed``. The
-constants are ``SECOND_BANK``, ``TOTAL`` (requests per run), ``LIVE_CHECK``
-and ``ANSWER_FIX``. A failing run prints the first line of its error and
-leaves its full trace in ``build/model/<run>.log``. The verifier exits with a
+``make model`` runs the eleven runs of section 5.1 one after another, and
+``make model-bad`` the six failing variants. Each run is its model with some
+constants replaced by ``sed``. The constants of the slice model are
+``SECOND_BANK``, ``TOTAL`` (requests per run), ``LIVE_CHECK`` and
+``ANSWER_FIX``. Those of the return path model are ``TAGS``, ``TOTAL`` (reads
+per run), ``MISSES``, ``LIVE_CHECK``, ``PICK_RULE`` (0 leave out, 1 count
+before the cancel, 2 count after it), ``NAIVE_CANCEL`` and ``CHAIN_VALID``.
+The return delay model takes ``TOTAL``, ``PICK_RULE`` and ``ROUND_ROBIN``.
+
+A failing run of ``make model`` prints the first line of its error and
+leaves its full trace in ``build/model/<run>.log``. A variant of ``make
+model-bad`` passes when its verifier stops with the error listed in section
+5.1, and its trace stays in the same place. The verifier exits with a
 non-zero status on every error. ``make model-clean`` removes the build
 directory.

@@ -95,10 +95,17 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
-| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes | `make model` |
+| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes; return path five sizes, up to 0.68 M states; return delay 7.94 M states with the pick after the cancel; six failing variants fail as expected | `make model`, `make model-bad` |
 
 ## Open items
 
+- Return pick rule. The return delay model finds that the pick rule of
+  revision 1, which leaves out a slice whose cancel arrives, can return
+  a response two cycles late after a one-cycle hold. The slice's older
+  response waits out the cycle of a younger read's cancel (Ifakara-QPC
+  protocol models, section 5.6). A pick from the count that the cancel
+  leaves meets the one-cycle claim and every return path check. Its
+  timing is not checked, and the choice of rule is open.
 - Top timing. Each of three legs of a request crosses about 0.7 mm of
   spine in one cycle: from the engine's port to the queue at the middle,
   from the queue to the far slice, and from the far slice back to its
@@ -183,7 +190,8 @@ models.
 |---|---|
 | `bash .ci/run` | the test command: everything that runs on every landing |
 | `make bench` | all testbench runs on the RTL (Verilator) |
-| `make model` | the two Murphi protocol models (rumur) |
+| `make model` | the four Murphi protocol models (rumur) |
+| `make model-bad` | model variants with a rule removed or replaced, each of which must fail with its expected error |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final` | slice flow stages, each rerun when its inputs' content changes |
 | `make top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds` | top flow stages |
 | `make check-reset check-floorplan check-levels check-scan-slice check-scan-top` | own checks, each with a `-bad` twin that must reject a bad input |
