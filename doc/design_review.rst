@@ -314,9 +314,14 @@ every kind. The revision and the faults found are listed in the table below.
        own cycle (count -1). Return slots are lost and the oldest-first
        order is wrong for a while.
      - low
-     - A pick leaves out a slice whose cancel arrives in that cycle, and the
-       cancel of an announce picked in its own cycle removes nothing
-       (section 5.3).
-     - ``make model`` (slice pipeline, the return arbiter's cases); the
-       directed bench case is named in the testbench
+     - A cancel removes its announce before the pick of its cycle, so the
+       pick sees the tags left after it, and the cancel of an announce
+       picked in its own cycle removes nothing (section 5.3). Of the two
+       rules that the finding offered, leaving the cancelling slice out of
+       the pick also keeps the count exact, but the return delay model shows
+       it holding an older response back so that a held read costs two
+       cycles.
+     - ``make model`` (return path and return delay) and ``make
+       model-bad`` (the two naive rules and the leave-out rule fail);
+       ``+test=collide``
 

@@ -181,20 +181,19 @@ Reads per run                5, 7 or 9           unbounded
 ===========================  ==================  ==================
 
 The tags are absolute and wrap, so the run with four tags and five reads
-takes the pick across the wrap. The model is run in five configurations,
-listed in this table. "Leave out" is the pick rule of the specification, in
-which a slice whose cancel arrives is not picked. "After cancel" picks from
-the count that the cancel leaves (section 5.6).
+takes the pick across the wrap. The arbiter picks from the tags that the
+cancel of the cycle leaves, as the specification states. A pick that leaves
+out a slice whose cancel arrives was the first choice and fails the return
+delay model (section 5.6). The model is run in three configurations, listed
+in this table.
 
-=============================  ====  =====  ======  ============  ===================
-Run                            Tags  Reads  Misses  Pick          Checks
-=============================  ====  =====  ======  ============  ===================
-return_path                    4     5      yes     leave out     safety and liveness
-return_path_wide               6     7      yes     leave out     safety
-return_path_deep               8     9      no      leave out     safety and liveness
-return_path_after_cancel       4     5      yes     after cancel  safety and liveness
-return_path_after_cancel_wide  6     7      yes     after cancel  safety
-=============================  ====  =====  ======  ============  ===================
+=============================  ====  =====  ======  ===================
+Run                            Tags  Reads  Misses  Checks
+=============================  ====  =====  ======  ===================
+return_path                    4     5      yes     safety and liveness
+return_path_wide               6     7      yes     safety
+return_path_deep               8     9      no      safety and liveness
+=============================  ====  =====  ======  ===================
 
 Only the run with eight tags fills all four arbiter tags of a slice. With
 misses, eight tags and nine reads took 18 minutes, so that run leaves misses
@@ -213,8 +212,7 @@ which holds it once in S1, or with a replay, which sends it back once from
 S2, and both copies apply them. The copies therefore differ only by the
 extra hold and what follows from it. The model has no MSHR, its tags do not
 wrap, and its input queues are deep enough that no read waits for a credit.
-The run ``return_delay_after_cancel`` sends seven reads and uses the pick
-after the cancel.
+The run ``return_delay`` sends seven reads.
 
 2 Properties
 ============
@@ -549,7 +547,8 @@ return_path_naive_pick      the pick sees the count before the cancel
 return_path_naive_cancel    every cancel subtracts
 return_path_no_chain_valid  the return register's valid is the pick one cycle
                             late, as before revision 1
-return_delay_leave_out      the pick rule of the specification
+return_delay_leave_out      a slice whose cancel arrives is left out of the
+                            pick
 return_delay_round_robin    round-robin pick, with the count after the cancel
 ==========================  ===================================================
 
@@ -692,15 +691,16 @@ counters, so the count after the cycle of the cancel is 0, not the 1 that
 R22 gives, and Y's tag is lost. When Y hits, the grant pops Y for a pick that
 was made on the age of X. When Y misses as well, the arbiter count check
 fails at the end of that cycle, and Y's own cancel would take the count below
-zero. Under the rule of the specification slice 1 is left out in that cycle,
-the cancel removes X, and Y is queued alone.
+zero. Under the rule of the specification the cancel removes X before the
+pick, and Y, announced in the same cycle, is the only tag of slice 1.
 
 5.6 Held read beside a cancel
 -----------------------------
 
-The return delay model finds that the pick rule of the specification does
-not meet the claim that a read held one cycle delays the later responses of
-its engine by at most one cycle. A cancel leaves its slice out of the pick
+The return delay model finds that a pick that leaves out the cancelling
+slice, the rule first chosen, does not meet the claim that a read held one
+cycle delays the later responses of its engine by at most one cycle. A
+cancel leaves its slice out of the pick
 even when an older response of that slice waits. A hold in another slice can
 move the pick of that older response into the cycle of the cancel, and the
 response then waits one more cycle, two in all.
@@ -737,14 +737,13 @@ cancels and leaves slice 1 out in the same way. A copy of the model without
 replays from outside, run by hand, has cancels only from a full output queue
 and meets the claim with seven reads.
 
-A pick from the count that the cancel leaves meets the claim in every run of
-``return_delay_after_cancel``. It also passes the return path runs
-``return_path_after_cancel`` and ``return_path_after_cancel_wide``. A slice
-then stays eligible in the cycle of its cancel while it has another tag
-waiting, and the cancel and the pick remove the tail and the head in one
-cycle. The cancel also decides which tag of a slice with one tag waiting
-goes into the age compare, which puts it ahead of that compare. The timing
-of that path is not checked here. Which rule the design takes is open.
+A pick from the tags that the cancel leaves meets the claim in every run of
+``return_delay`` and passes every return path run, so the specification
+takes it. A slice then stays eligible in the cycle of its cancel while it
+has another tag waiting, and the cancel and the pick remove the tail and the
+head in one cycle. The cancel also decides which tag of a slice with one tag
+waiting goes into the age compare, which puts it ahead of that compare in
+the cycle-4 leg of the spine (Ifakara-QPC specification, section 5.8).
 
 The round-robin variant fails in six cycles. Read 0 goes to slice 1 and read
 1 to slice 0 one cycle later, copy 1 holds read 0 for one cycle, and both
@@ -837,16 +836,14 @@ that slice. Each test is also run with the engines swapped.
        tx read X into slice 1 with X0 held one cycle in S1, so that both
        announce together. X misses, and tx read Y follows X into slice 1 one
        cycle later, once hitting and once missing.
-     - slice 1 is not picked in the cycle of X's cancel, and X0, X and Y
-       each return once
+     - X0, X and Y each return once, in order
    * - held_read_beside_cancel
      - Two slices of one half row. Tx reads 0 and 1 into slice 0 in cycles
        0 and 1, reads 2 and 3 into slice 1 in cycles 2 and 3. Read 0 is held
        in S1 by a conflict in cycle 1, and read 3 misses. The run is made
        with and without a second one-cycle hold of read 0 in cycle 2.
      - each response leaves the engine at most one cycle later than without
-       the hold (fails with the pick rule of the specification, section
-       5.6)
+       the hold (fails with the leave-out rule, section 5.6)
    * - held_read_beside_younger
      - Two slices of one half row. Cycle 0 tx read 0 into slice 1, cycle 1
        tx read 1 into slice 0. The run is made with and without a one-cycle
@@ -857,7 +854,7 @@ that slice. Each test is also run with the engines swapped.
 7 Running the models
 ====================
 
-``make model`` runs the eleven runs of section 5.1 one after another, and
+``make model`` runs the nine runs of section 5.1 one after another, and
 ``make model-bad`` the six failing variants. Each run is its model with some
 constants replaced by ``sed``. The constants of the slice model are
 ``SECOND_BANK``, ``TOTAL`` (requests per run), ``LIVE_CHECK`` and

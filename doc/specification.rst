@@ -465,13 +465,18 @@ A cancel removes the slice's latest announce, which is the one of the
 previous cycle, with the following rule. It keeps the count exact through
 every mix of announces, cancels and picks.
 
-* A pick leaves out every slice whose cancel arrives in that cycle, so a
-  cancelled announce can only have been picked in its own cycle.
 * An announce picked in its own cycle, with no older tag of its slice
   waiting, is remembered for one cycle. Its cancel removes nothing, and its
   grant finds the slice's head empty and pops nothing.
-* Any other cancel removes the latest tag of its slice. A new announce in the
-  cycle of the cancel is added after that.
+* Any other cancel removes the latest tag of its slice before the pick of
+  that cycle, so the pick sees only the tags left after the cancel. A new
+  announce in the cycle of the cancel is added after that.
+
+A rule that leaves a slice out of the pick in the cycle of its cancel also
+keeps the count exact, but it holds back an older response of that slice by
+one cycle. Together with a read held in S1 elsewhere in the half, that
+delays a response by two cycles, which the return delay model finds
+(Ifakara-QPC protocol models, section 5.6).
 
 A grant that meets an empty head is harmless, because the chain carries the
 slice's ``tx_rsp_valid`` as its valid bit and the return register loads only
@@ -595,6 +600,54 @@ core ready             clk to pclk  none (``STATUS.INIT_DONE``)
 In the constraints each crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``, each with its written
 reason.
+
+5.8 Spine legs
+--------------
+
+Every leg of the spine is budgeted at SS from the 815 ps left of the period
+after the setup uncertainty. The fixed part of a leg holds the launching
+register's clock to output (about 60 ps), the logic of the leg, the setup of
+the capturing register (about 40 ps) and, at a slice pin, the slice's share
+of budget version 1. The rest is left for the lane. A lane is repeated with
+``BUFx12f`` every 100 um, which the characterisation of one lane at SS found
+best on both layers (Ifakara-QPC flow runs, record of run L1). Routed between
+neighbouring wires, with 5% of net derate, such a lane crosses the distances
+below at 0.598 ps/um on M4 and 0.539 ps/um on M6 with the LVT cell, and at
+0.534 ps/um and 0.475 ps/um with the SLVT cell. The legs are listed in the
+table below for the transmit engine, with the lane delays in ps. The
+receive engine's port legs have 80 ps less, given in parentheses.
+
+=====  ==================================  =======  ==========  =========  ======  ======  =======
+Cycle  Leg                                 Longest  Fixed (ps)  Left (ps)  M4 LVT  M6 LVT  M6 SLVT
+=====  ==================================  =======  ==========  =========  ======  ======  =======
+0      port to ingress register            0.06 mm  430 (510)   385 (305)  36      32      29
+1      ingress register to queue           0.73 mm  100         715        437     393     347
+2      head register to slice pin          0.75 mm  210         605        449     404     356
+5      slice credit to counter             0.75 mm  305         510        449     404     356
+4      announce to arbiter to grant copy   0.54 mm  430         385        323     291     257
+5      slice head through four taps to     0.69 mm  440         375        413     372     328
+       the return register
+5      message head through four taps to   0.69 mm  440         375        413     372     328
+       the fill-link middle register
+6      far return register to output       0.70 mm  180         635        419     377     333
+       register
+7      output register to port             0.06 mm  450 (530)   365 (285)  36      32      29
+=====  ==================================  =======  ==========  =========  ======  ======  =======
+
+The fixed parts are made up as follows. Cycle 0 holds the port's input delay
+(340 ps, receive 420 ps), the port buffer (50 ps) and the setup. Cycle 2
+holds the valid's AND gate (20 ps) and the slice's input share of 130 ps.
+The credit leg holds the slice's output share of 195 ps and the credit
+counter (70 ps). Cycle 4 holds the slice's output share of 240 ps and the
+pick by age (150 ps). The chains of cycle 5 hold the same share and four
+merge stages (160 ps). Cycle 6 holds the reorder buffer's select (80 ps).
+
+Only the chains of cycle 5, return and fill message alike, do not fit on M4.
+They go on M6, where the LVT cell leaves 3 ps and the SLVT cell 47 ps, so
+their repeaters are SLVT. Every other leg fits on M4 with at least 62 ps
+to spare, and each lane's layer follows from the wire count of section 10.2.
+These budgets hold until the flat run of budget version 2 replaces the slice
+shares with measured ones.
 
 6 Memories
 ==========

@@ -18,9 +18,7 @@ MODEL_RUNS := fill_link \
               return_path \
               return_path_wide \
               return_path_deep \
-              return_path_after_cancel \
-              return_path_after_cancel_wide \
-              return_delay_after_cancel
+              return_delay
 
 # Each of these must fail, with the message given below.
 MODEL_BAD_RUNS := return_path_naive \
@@ -53,22 +51,15 @@ MODEL_CONST_return_path_deep              := $(call model_const,TAGS,8) \
                                              $(call model_const,TOTAL,9) \
                                              $(call model_const,MISSES,false) \
                                              $(call model_const,LIVE_CHECK,true)
-MODEL_CONST_return_path_after_cancel      := $(call model_const,PICK_RULE,2) \
-                                             $(call model_const,LIVE_CHECK,true)
-MODEL_CONST_return_path_after_cancel_wide := $(call model_const,PICK_RULE,2) \
-                                             $(call model_const,TAGS,6) \
-                                             $(call model_const,TOTAL,7)
 MODEL_CONST_return_path_naive             := $(call model_const,PICK_RULE,1) \
                                              $(call model_const,NAIVE_CANCEL,true)
 MODEL_CONST_return_path_naive_pick        := $(call model_const,PICK_RULE,1)
 MODEL_CONST_return_path_naive_cancel      := $(call model_const,NAIVE_CANCEL,true)
 MODEL_CONST_return_path_no_chain_valid    := $(call model_const,CHAIN_VALID,false)
 
-MODEL_CONST_return_delay_after_cancel     := $(call model_const,PICK_RULE,2) \
-                                             $(call model_const,TOTAL,7)
+MODEL_CONST_return_delay                  := $(call model_const,TOTAL,7)
 MODEL_CONST_return_delay_leave_out        := $(call model_const,PICK_RULE,0)
-MODEL_CONST_return_delay_round_robin      := $(call model_const,PICK_RULE,2) \
-                                             $(call model_const,ROUND_ROBIN,true)
+MODEL_CONST_return_delay_round_robin      := $(call model_const,ROUND_ROBIN,true)
 
 # The slice and return models prove deadlock freedom through a liveness
 # property or a drained end state. Their idle cycles would otherwise count
@@ -82,9 +73,7 @@ MODEL_FLAGS_slice_two_bank_live := --deadlock-detection off
 MODEL_FLAGS_return_path                   := --deadlock-detection off
 MODEL_FLAGS_return_path_wide              := --deadlock-detection off
 MODEL_FLAGS_return_path_deep              := --deadlock-detection off
-MODEL_FLAGS_return_path_after_cancel      := --deadlock-detection off
-MODEL_FLAGS_return_path_after_cancel_wide := --deadlock-detection off
-MODEL_FLAGS_return_delay_after_cancel     := --deadlock-detection off
+MODEL_FLAGS_return_delay                  := --deadlock-detection off
 MODEL_FLAGS_return_path_naive             := --deadlock-detection off
 MODEL_FLAGS_return_path_naive_pick        := --deadlock-detection off
 MODEL_FLAGS_return_path_naive_cancel      := --deadlock-detection off
@@ -142,6 +131,9 @@ $(MODEL_BUILD)/return_path.m: $(MODEL_DIR)/return_path.m | $(MODEL_BUILD)
 $(MODEL_BUILD)/return_path%.m: $(MODEL_DIR)/return_path.m | $(MODEL_BUILD)
 	sed $(MODEL_CONST_return_path$*) $< > $@
 
+$(MODEL_BUILD)/return_delay.m: $(MODEL_DIR)/return_delay.m | $(MODEL_BUILD)
+	sed $(MODEL_CONST_return_delay) $< > $@
+
 $(MODEL_BUILD)/return_delay%.m: $(MODEL_DIR)/return_delay.m | $(MODEL_BUILD)
 	sed $(MODEL_CONST_return_delay$*) $< > $@
 
@@ -173,9 +165,7 @@ $(MODEL_BUILD)/slice_two_bank_live.pass: | $(MODEL_BUILD)/slice_one_bank_live.pa
 $(MODEL_BUILD)/return_path.pass:                   | $(MODEL_BUILD)/slice_two_bank_live.pass
 $(MODEL_BUILD)/return_path_wide.pass:              | $(MODEL_BUILD)/return_path.pass
 $(MODEL_BUILD)/return_path_deep.pass:              | $(MODEL_BUILD)/return_path_wide.pass
-$(MODEL_BUILD)/return_path_after_cancel.pass:      | $(MODEL_BUILD)/return_path_deep.pass
-$(MODEL_BUILD)/return_path_after_cancel_wide.pass: | $(MODEL_BUILD)/return_path_after_cancel.pass
-$(MODEL_BUILD)/return_delay_after_cancel.pass:     | $(MODEL_BUILD)/return_path_after_cancel_wide.pass
+$(MODEL_BUILD)/return_delay.pass:                  | $(MODEL_BUILD)/return_path_deep.pass
 
 $(MODEL_BUILD)/return_path_naive_pick.fail:     | $(MODEL_BUILD)/return_path_naive.fail
 $(MODEL_BUILD)/return_path_naive_cancel.fail:   | $(MODEL_BUILD)/return_path_naive_pick.fail

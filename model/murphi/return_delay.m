@@ -19,7 +19,7 @@ const
   OUT_DEPTH     : 3;
   PENDING_DEPTH : 4;
   TOTAL         : 6;
-  PICK_RULE     : 0;
+  PICK_RULE     : 2;
   ROUND_ROBIN   : false;
 
 -- ===========================================================================

@@ -21,7 +21,7 @@ const
   TOTAL         : 5;
   MISSES        : true;
   LIVE_CHECK    : false;
-  PICK_RULE     : 0;
+  PICK_RULE     : 2;
   NAIVE_CANCEL  : false;
   CHAIN_VALID   : true;
 

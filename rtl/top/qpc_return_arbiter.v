@@ -36,8 +36,8 @@ module qpc_return_arbiter #(
   // A slice holds at most three responses and one read in S2 whose push is
   // not yet known, so four places are enough. A cancel takes back the
   // announce of the previous cycle, which is the tail, unless that announce
-  // was picked in its own cycle. The slice is left out of the pick in the
-  // cycle of its cancel.
+  // was picked in its own cycle. The pick sees the tags left after the
+  // cancel, so an older response of the same slice is not held back by it.
   wire [3:0]  eligible;
   wire [11:0] age;
 
@@ -51,13 +51,15 @@ module qpc_return_arbiter #(
       reg        picked_own;
       wire       waiting;
       wire       remove;
+      wire [2:0] left;
       wire       insert;
       wire       pop;
       wire [1:0] slot_write;
       wire [2:0] oldest;
 
-      assign waiting    = |count;
       assign remove     = slice_cancel[k] & !picked_own;
+      assign left       = count - {2'b00, remove};
+      assign waiting    = |left;
       assign insert     = slice_announce[k] & !(slice_pick[k] & !waiting);
       assign pop        = slice_pick[k] & waiting;
       assign slot_write = remove ? tail - 2'd1 : tail;
@@ -69,7 +71,7 @@ module qpc_return_arbiter #(
           tail       <= 2'd0;
           picked_own <= 1'b0;
         end else begin
-          count      <= count + {2'b00, insert} - {2'b00, remove} - {2'b00, pop};
+          count      <= left + {2'b00, insert} - {2'b00, pop};
           first      <= first + {1'b0, pop};
           tail       <= slot_write + {1'b0, insert};
           picked_own <= slice_pick[k] & !waiting;
@@ -83,7 +85,7 @@ module qpc_return_arbiter #(
 
       assign oldest = waiting ? slot[first] : slice_announce_seq[3*k +: 3];
 
-      assign eligible[k]   = !slice_cancel[k] & (waiting | slice_announce[k]);
+      assign eligible[k]   = waiting | slice_announce[k];
       assign age[3*k +: 3] = oldest - head;
     end
   endgenerate

@@ -99,13 +99,6 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Return pick rule. The return delay model finds that the pick rule of
-  revision 1, which leaves out a slice whose cancel arrives, can return
-  a response two cycles late after a one-cycle hold. The slice's older
-  response waits out the cycle of a younger read's cancel (Ifakara-QPC
-  protocol models, section 5.6). A pick from the count that the cancel
-  leaves meets the one-cycle claim and every return path check. Its
-  timing is not checked, and the choice of rule is open.
 - Top timing. Each of three legs of a request crosses about 0.7 mm of
   spine in one cycle: from the engine's port to the queue at the middle,
   from the queue to the far slice, and from the far slice back to its
