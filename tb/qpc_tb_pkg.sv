@@ -91,6 +91,32 @@ package qpc_tb_pkg;
     logic [255:0] data;
   } message_t;
 
+  // Accepted request, for the return timing
+  typedef struct packed {
+    logic        engine;
+    logic        write;
+    logic [23:0] qpn;
+    logic        hit;
+  } accepted_t;
+
+  // Read of one engine, in acceptance order. Hit: the line is resident and
+  // nothing is pending at its place. Settled: no request was waiting for a
+  // fill or a miss register when it was accepted.
+  typedef struct packed {
+    logic [31:0] id;
+    logic [23:0] qpn;
+    logic [63:0] accept;
+    logic        hit;
+    logic        settled;
+  } timed_read_t;
+
+  // Request that can still miss, replay or wait for a fill
+  typedef struct packed {
+    logic [31:0] id;
+    logic [23:0] qpn;
+    logic [63:0] accept;
+  } unsettled_t;
+
   // =========================================================================
   // Address mapping
   // =========================================================================

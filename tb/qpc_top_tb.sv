@@ -707,6 +707,199 @@ module qpc_top_tb;
   longint       window_latency_max;
 
   // =========================================================================
+  // Conflict stall
+  // =========================================================================
+
+  // A read and a request of the other engine that are accepted in one cycle,
+  // to one slice and bank but to different lines, meet in S1, and one of the
+  // two is held for a cycle. Each such read opens an episode: the read and
+  // up to seven later reads of its engine, as long as the model expects
+  // each to hit with no other cause of delay. Every read of the episode is
+  // scheduled at the hit latency after its acceptance and at least one cycle
+  // after the read before it, starting from the response that precedes the
+  // episode. The stall of the episode is the largest lateness of a response
+  // against that schedule, and it must not exceed one cycle.
+  // conflict_stall_cycles is the largest stall of the run.
+  //
+  // A read has no other cause of delay when its line is resident, when no
+  // request waits for a fill or a miss register as it is accepted, and when
+  // from 16 cycles before it to 2 cycles after it no request that can miss
+  // is accepted, its engine sends no write, no write goes to its slice, and
+  // no other request of the other engine goes to its slice and bank within
+  // 2 cycles of it. No fill response may arrive within 8 cycles of it.
+  // Anything less lets a replay, a full input queue or a fill answer delay
+  // it in the request queue, the slice or the reorder buffer.
+
+  accepted_t   accepted_at [longint][$];
+  logic [7:0]  filled_at   [longint];
+  timed_read_t timed_reads [2][$];
+  unsettled_t  unsettled   [8][$];
+  int          stall_episodes;
+  longint      stall_worst;
+
+  function automatic bit place_pending(input logic [23:0] qpn);
+    foreach (unsettled[slice_of(qpn)][index])
+      if (place_of(unsettled[slice_of(qpn)][index].qpn) == place_of(qpn))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Before the model takes the request
+  function automatic void time_request(input int engine, input request_t request);
+    accepted_t   entry;
+    timed_read_t read;
+    unsettled_t  waiting;
+    int          place;
+    int          slice;
+    place = place_of(request.qpn);
+    slice = slice_of(request.qpn);
+    entry.engine = 1'(engine);
+    entry.write  = request.write;
+    entry.qpn    = request.qpn;
+    entry.hit    = resident_at.exists(place) && resident_at[place] == request.qpn && !fill_outstanding(request.qpn, 1'b1)
+                   && !place_pending(request.qpn);
+    accepted_at[cycle].push_back(entry);
+    if (!request.write) begin
+      read.id      = request.id;
+      read.qpn     = request.qpn;
+      read.accept  = 64'(cycle);
+      read.hit     = entry.hit;
+      read.settled = 1'b1;
+      for (int other = 0; other < 8; other++)
+        if (unsettled[other].size() != 0)
+          read.settled = 1'b0;
+      timed_reads[engine].push_back(read);
+    end
+    if (!entry.hit) begin
+      waiting.id     = request.id;
+      waiting.qpn    = request.qpn;
+      waiting.accept = 64'(cycle);
+      unsettled[slice].push_back(waiting);
+    end
+  endfunction
+
+  function automatic void time_fill(input logic [23:0] qpn);
+    int slice;
+    slice = slice_of(qpn);
+    if (!filled_at.exists(cycle))
+      filled_at[cycle] = 8'd0;
+    filled_at[cycle][slice] = 1'b1;
+    for (int index = unsettled[slice].size() - 1; index >= 0; index--)
+      if (unsettled[slice][index].qpn == qpn && longint'(unsettled[slice][index].accept) < cycle)
+        unsettled[slice].delete(index);
+  endfunction
+
+  function automatic void time_response(input logic [31:0] id, input logic [23:0] qpn);
+    int slice;
+    slice = slice_of(qpn);
+    for (int index = unsettled[slice].size() - 1; index >= 0; index--)
+      if (unsettled[slice][index].id == id)
+        unsettled[slice].delete(index);
+  endfunction
+
+  function automatic void timing_clear();
+    accepted_at.delete();
+    filled_at.delete();
+    for (int engine = 0; engine < 2; engine++)
+      timed_reads[engine].delete();
+    for (int slice = 0; slice < 8; slice++)
+      unsettled[slice].delete();
+  endfunction
+
+  function automatic bit read_conflicts(input int engine, input timed_read_t read);
+    accepted_t other;
+    longint    accept;
+    accept = longint'(read.accept);
+    if (!accepted_at.exists(accept))
+      return 1'b0;
+    foreach (accepted_at[accept][index]) begin
+      other = accepted_at[accept][index];
+      if (int'(other.engine) != engine && other.qpn != read.qpn && slice_of(other.qpn) == slice_of(read.qpn)
+          && bank_of(other.qpn) == bank_of(read.qpn))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The first read of an episode shares its cycle with the other engine's
+  // request to its slice, which is the conflict itself
+  function automatic bit read_clean(input int engine, input timed_read_t read, input bit first);
+    accepted_t other;
+    longint    accept;
+    int        slice;
+    bit        same_slice;
+    accept = longint'(read.accept);
+    slice  = slice_of(read.qpn);
+    if (!read.hit || !read.settled || !response_cycle_of.exists(int'(read.id)))
+      return 1'b0;
+    for (longint at = accept - 8; at <= accept + 8; at++)
+      if (filled_at.exists(at))
+        return 1'b0;
+    for (longint at = accept - 16; at <= accept + 2; at++) begin
+      if (!accepted_at.exists(at))
+        continue;
+      foreach (accepted_at[at][index]) begin
+        other      = accepted_at[at][index];
+        same_slice = slice_of(other.qpn) == slice;
+        if (at == accept && (int'(other.engine) == engine || (first && same_slice)))
+          continue;
+        if (!other.hit)
+          return 1'b0;
+        if (other.write && (same_slice || (int'(other.engine) == engine && at <= accept)))
+          return 1'b0;
+        if (int'(other.engine) != engine && same_slice && bank_of(other.qpn) == bank_of(read.qpn) && at >= accept - 2)
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void measure_episode(input int engine, input int start, input longint previous);
+    timed_read_t read;
+    longint      schedule;
+    longint      lateness;
+    longint      stall;
+    string       reads;
+    schedule = previous;
+    stall    = 0;
+    reads    = "";
+    for (int index = start; index < start + 8 && index < timed_reads[engine].size(); index++) begin
+      read = timed_reads[engine][index];
+      if (index > start && !read_clean(engine, read, 1'b0))
+        break;
+      schedule = longint'(read.accept) + HIT_LATENCY > schedule + 1 ? longint'(read.accept) + HIT_LATENCY : schedule + 1;
+      lateness = response_cycle_of[int'(read.id)] - schedule;
+      if (lateness > stall)
+        stall = lateness;
+      reads = {reads, $sformatf(" %06h %0d-%0d", read.qpn, read.accept, response_cycle_of[int'(read.id)])};
+    end
+    stall_episodes++;
+    if (stall > stall_worst)
+      stall_worst = stall;
+    if (stall > 1)
+      fail($sformatf("%s read held by a bank conflict delays its engine's responses by %0d cycles (qpn accepted-returned:%s)",
+                     engine == 1 ? "rx" : "tx", stall, reads));
+  endfunction
+
+  // In a quiet state, when every response and fill of the episodes is known
+  function automatic void measure_stalls();
+    timed_read_t read;
+    longint      previous;
+    for (int engine = 0; engine < 2; engine++) begin
+      previous = -1;
+      for (int index = 0; index < timed_reads[engine].size(); index++) begin
+        read = timed_reads[engine][index];
+        if (!response_cycle_of.exists(int'(read.id)))
+          break;
+        if (read_conflicts(engine, read) && read_clean(engine, read, 1'b1))
+          measure_episode(engine, index, previous);
+        previous = response_cycle_of[int'(read.id)];
+      end
+    end
+    timing_clear();
+  endfunction
+
+  // =========================================================================
   // Reset tracking
   // =========================================================================
 
@@ -756,6 +949,7 @@ module qpc_top_tb;
     fills_since_reset     = 0;
     evictions_since_reset = 0;
     attribution_exact     = 1'b1;
+    timing_clear();
   endfunction
 
   always @(negedge rst_n)
@@ -817,6 +1011,7 @@ module qpc_top_tb;
     end
     if (window_start > 0 && cycle > window_start && cycle <= window_end)
       window_accepts[engine]++;
+    time_request(engine, request);
     if (request.write) begin
       if (!written_fields.exists(int'(request.qpn)))
         written_fields[int'(request.qpn)] = 8'd0;
@@ -844,6 +1039,7 @@ module qpc_top_tb;
     end
     entry = expected[engine].pop_front();
     responses_since_reset[engine]++;
+    time_response(entry.id, entry.qpn);
     response_cycle_of[int'(entry.id)] = cycle;
     response_of[int'(entry.id)]       = got;
     latency = cycle - longint'(entry.accept_cycle);
@@ -961,6 +1157,8 @@ module qpc_top_tb;
       end
       if (fl_req_credit)
         dut_req_credits++;
+      if (fl_rsp_valid)
+        time_fill(fl_rsp_qpn);
       if (trace && fl_rsp_valid)
         $display("TRACE %0d fill response qpn %06h", cycle, fl_rsp_qpn);
       if (trace && fl_rsp_credit === 1'b1)
@@ -1170,6 +1368,7 @@ module qpc_top_tb;
         return;
       end
     end
+    measure_stalls();
     if (cfu_rsp_credits + stray_count < FILL_RESPONSE_CREDITS)
       fail($sformatf("%s: the top holds back %0d fill response credits", what, FILL_RESPONSE_CREDITS - cfu_rsp_credits));
   endtask
@@ -1618,6 +1817,40 @@ module qpc_top_tb;
     end
     sweep_pools("random");
     check_counters("random end");
+    random_reads();
+    if (stall_episodes == 0)
+      fail("random: no bank conflict was timed");
+  endtask
+
+  // Read hits of resident lines at random gaps. Four slices hold a line of
+  // each engine in one bank, so that the engines meet in S1 often, and the
+  // other lines spread over the row.
+  task automatic random_reads();
+    int          slices [4];
+    logic [23:0] line;
+    profile_clear();
+    for (int index = 0; index < 4; index++)
+      slices[index] = (index < 2 ? 0 : 4) + random_below(4);
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int index = 0; index < 4; index++) begin
+        line = fresh_qpn(slices[index], 110 + engine, index % 2);
+        pool_add(engine, line, 1'b0);
+        touch(engine, line);
+      end
+      for (int index = 0; index < 4; index++) begin
+        line = fresh_qpn(random_below(8), 112 + 2 * index + engine, random_below(2));
+        pool_add(engine, line, 1'b0);
+        touch(engine, line);
+      end
+      traffic_write_pct[engine] = 0;
+      traffic_busy_pct[engine]  = 60 + 20 * engine;
+    end
+    wait_quiet("random reads setup");
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(1500);
+    wait_quiet("random reads");
+    check_counters("random reads");
   endtask
 
   // =========================================================================
@@ -1839,7 +2072,10 @@ module qpc_top_tb;
       if (stall > worst_stall)
         worst_stall = stall;
     end
-    $display("FIGURE conflict_stall_cycles %0d", worst_stall);
+    if (worst_stall > 1)
+      fail($sformatf("burst behind a bank conflict: the last read returned %0d cycles late", worst_stall));
+    if (worst_stall > stall_worst)
+      stall_worst = worst_stall;
 
     // Write then read of one line in consecutive cycles
     line = fresh_qpn(5, 40, 0);
@@ -1965,8 +2201,11 @@ module qpc_top_tb;
       void'(read_of(step % 2, first));
     end
     wait_quiet("bank neighbours");
+
     sweep_pools("collide");
     check_counters("collide");
+    if (stall_episodes == 0)
+      fail("collide: no bank conflict was timed");
   endtask
 
   // =========================================================================
@@ -2969,6 +3208,10 @@ module qpc_top_tb;
   function automatic void finish_run();
     finishing = 1'b1;
     $display("FIGURE cycles %0d", cycle);
+    if (stall_episodes > 0) begin
+      note($sformatf("%0d bank conflicts timed", stall_episodes));
+      $display("FIGURE conflict_stall_cycles %0d", stall_worst);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3030,6 +3273,8 @@ module qpc_top_tb;
     window_end      = 0;
     window_latency_max = 0;
     snapshot_ns     = 0.0;
+    stall_episodes  = 0;
+    stall_worst     = 0;
     for (int engine = 0; engine < 2; engine++) begin
       current_valid[engine]  = 1'b0;
       accepted_now[engine]   = 1'b0;
