@@ -2123,6 +2123,9 @@ module qpc_top_tb;
       wait_quiet("write stream");
       stream_gps = 64.0 / (real'(accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] + 1) * period_ns);
       $display("FIGURE write_stream_gps %0.4f", stream_gps);
+      if (accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] != 63)
+        fail($sformatf("write stream: 64 writes of one line took %0d cycles to be accepted",
+                       accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] + 1));
       id = read_of(0, line);
       id = read_of(1, line);
       wait_quiet("write stream read");
