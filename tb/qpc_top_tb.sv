@@ -2205,10 +2205,166 @@ module qpc_top_tb;
     end
     wait_quiet("bank neighbours");
 
+    // Cancelled announces beside an older response, both engines and halves
+    for (int engine = 0; engine < 2; engine++) begin
+      return_cancel(engine, 1, 3);
+      return_cancel(engine, 6, 4);
+    end
     sweep_pools("collide");
     check_counters("collide");
     if (stall_episodes == 0)
       fail("collide: no bank conflict was timed");
+  endtask
+
+  // =========================================================================
+  // Return arbitration around a cancelled announce
+  // =========================================================================
+
+  // Leaves the engine as the winner of the last bank conflict in the slice
+  // of the two lines, so that it loses the next one there
+  task automatic win_conflict(input int engine, input logic [23:0] own, input logic [23:0] other, input string what);
+    int own_id;
+    int other_id;
+    for (int round = 0; round < 2; round++) begin
+      own_id   = read_of(engine, own);
+      other_id = read_of(1 - engine, other);
+      wait_quiet(what);
+      if (!accepted_together(own_id, other_id, what))
+        return;
+      if (latency_of(own_id) == HIT_LATENCY)
+        return;
+    end
+    fail($sformatf("%s: %s lost two bank conflicts in a row", what, engine == 1 ? "rx" : "tx"));
+  endtask
+
+  // One hit alone, then a burst over both slices, each back after exactly
+  // the hit latency
+  task automatic returns_normal(input int engine, input logic [23:0] line_a, input logic [23:0] line_b, input string what);
+    int ids [9];
+    ids[0] = read_of(engine, line_a);
+    wait_quiet(what);
+    for (int index = 1; index < 9; index++)
+      ids[index] = read_of(engine, index % 3 == 2 ? line_b : line_a);
+    wait_quiet(what);
+    for (int index = 0; index < 9; index++)
+      if (latency_of(ids[index]) != HIT_LATENCY)
+        fail($sformatf("%s: later read %0d returned after %0d cycles", what, index, latency_of(ids[index])));
+  endtask
+
+  function automatic void expect_consecutive(input int first, input int second, input string what);
+    if (!accept_cycle_of.exists(first) || !accept_cycle_of.exists(second)
+        || accept_cycle_of[second] != accept_cycle_of[first] + 1)
+      fail($sformatf("%s: requests %0d and %0d were not accepted in consecutive cycles", what, first, second));
+  endfunction
+
+  // A read that misses announces in S2 and is cancelled in the next cycle,
+  // in which the engine's next read of slice A, a hit, announces. In the
+  // first two cases slice B of the same half holds an older response then:
+  // (a) it was held one cycle in S1 and is picked while the miss announces,
+  // (b) the miss was held one cycle in S1 and picked first, and the older
+  // response of B waits. In (c) the miss is picked alone. In the sweep the
+  // older response is a fill answer of B, released at a fixed time while the
+  // miss follows one cycle later in each step, so that the answer announces
+  // in every cycle around the miss and its cancel.
+  task automatic return_cancel(input int engine, input int slice_a, input int slice_b);
+    logic [23:0] hit_a;
+    logic [23:0] own_a;
+    logic [23:0] other_a;
+    logic [23:0] own_b;
+    logic [23:0] other_b;
+    logic [23:0] cold;
+    logic [23:0] cold_b;
+    string       what;
+    int          older;
+    int          miss;
+    int          hit;
+    int          partner;
+    longint      since;
+    int          other;
+    other = 1 - engine;
+    hit_a   = fresh_qpn(slice_a, 100, 0);
+    own_a   = fresh_qpn(slice_a, 101, 1);
+    other_a = fresh_qpn(slice_a, 102, 1);
+    own_b   = fresh_qpn(slice_b, 103, 1);
+    other_b = fresh_qpn(slice_b, 104, 1);
+    touch(engine, hit_a);
+    touch(engine, own_a);
+    touch(other, other_a);
+    touch(engine, own_b);
+    touch(other, other_b);
+    wait_quiet("cancel setup");
+
+    // (a) B held in S1 and picked beside the miss
+    what = $sformatf("%s cancel, slices %0d and %0d, older response held", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    win_conflict(engine, own_b, other_b, what);
+    cold    = fresh_qpn(slice_a, 105, 1);
+    since   = cycle;
+    older   = read_of(engine, own_b);
+    miss    = read_of(engine, cold);
+    hit     = read_of(engine, hit_a);
+    partner = read_of(other, other_b);
+    wait_quiet(what);
+    if (accepted_together(older, partner, what)) begin
+      expect_consecutive(older, miss, what);
+      expect_consecutive(miss, hit, what);
+      if (latency_of(older) != HIT_LATENCY + 1)
+        fail($sformatf("%s: the read held one cycle in S1 returned after %0d cycles", what, latency_of(older)));
+    end
+    if (count_messages(1'b0, cold, since) != 1 || count_messages(1'b0, hit_a, since) != 0)
+      fail($sformatf("%s: %0d fill requests for the miss and %0d for the hit", what, count_messages(1'b0, cold, since),
+                     count_messages(1'b0, hit_a, since)));
+    returns_normal(engine, hit_a, own_b, what);
+
+    // (b) the miss held in S1 and picked first
+    what = $sformatf("%s cancel, slices %0d and %0d, miss held", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    win_conflict(engine, own_a, other_a, what);
+    cold    = fresh_qpn(slice_a, 105, 1);
+    since   = cycle;
+    miss    = read_of(engine, cold);
+    older   = read_of(engine, own_b);
+    hit     = read_of(engine, hit_a);
+    partner = read_of(other, other_a);
+    wait_quiet(what);
+    if (accepted_together(miss, partner, what)) begin
+      expect_consecutive(miss, older, what);
+      expect_consecutive(older, hit, what);
+      if (latency_of(partner) != HIT_LATENCY)
+        fail($sformatf("%s: the other engine's read returned after %0d cycles, so the miss was not held", what,
+                       latency_of(partner)));
+    end
+    if (count_messages(1'b0, cold, since) != 1)
+      fail($sformatf("%s: %0d fill requests for the miss", what, count_messages(1'b0, cold, since)));
+    returns_normal(engine, hit_a, own_b, what);
+
+    // (c) the miss picked alone
+    what = $sformatf("%s cancel, slices %0d and %0d, miss alone", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    cold  = fresh_qpn(slice_a, 105, 1);
+    miss  = read_of(engine, cold);
+    hit   = read_of(engine, hit_a);
+    older = read_of(engine, own_b);
+    wait_quiet(what);
+    expect_consecutive(miss, hit, what);
+    expect_consecutive(hit, older, what);
+    returns_normal(engine, hit_a, own_b, what);
+
+    // Sweep: the older response of B is a fill answer
+    for (int step = 0; step < 14; step++) begin
+      what   = $sformatf("%s cancel, slices %0d and %0d, miss %0d cycles after the answer's release",
+                         engine == 1 ? "rx" : "tx", slice_a, slice_b, step);
+      cold_b = fresh_qpn(slice_b, 106, 0);
+      cfu_hold_fills = 1'b1;
+      older = read_of(engine, cold_b);
+      wait_fill_request(cold_b, what);
+      cfu_hold_fills = 1'b0;
+      cfu_release(cold_b, cycle + 4);
+      wait_cycles(step);
+      cold = fresh_qpn(slice_a, 105, 1);
+      miss = read_of(engine, cold);
+      hit  = read_of(engine, hit_a);
+      wait_quiet(what);
+      expect_consecutive(miss, hit, what);
+      returns_normal(engine, hit_a, own_b, what);
+    end
   endtask
 
   // =========================================================================
@@ -3312,7 +3468,7 @@ module qpc_top_tb;
     case (test_name)
       "workload":    max_cycles = 20000;
       "random":      max_cycles = 30000;
-      "collide":     max_cycles = 30000;
+      "collide":     max_cycles = 80000;
       "miss":        max_cycles = 40000;
       "pressure":    max_cycles = 40000;
       "apb":         max_cycles = 30000;
