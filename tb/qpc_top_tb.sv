@@ -1038,6 +1038,8 @@ module qpc_top_tb;
       return;
     end
     entry = expected[engine].pop_front();
+    if (trace)
+      $display("TRACE %0d %s response qpn %06h id %0d", cycle, engine == 1 ? "rx" : "tx", entry.qpn, entry.id);
     responses_since_reset[engine]++;
     time_response(entry.id, entry.qpn);
     response_cycle_of[int'(entry.id)] = cycle;
@@ -2205,6 +2207,18 @@ module qpc_top_tb;
     end
     wait_quiet("bank neighbours");
 
+    // Every slice: a request held one cycle proceeds against a new conflict
+    for (int slice = 0; slice < 8; slice++)
+      for (int holder = 0; holder < 2; holder++) begin
+        held_field_proceeds(slice, holder);
+        held_read_proceeds(slice, holder);
+      end
+
+    // Backlog of one cycle behind a held read, over every slice of each half
+    for (int engine = 0; engine < 2; engine++)
+      for (int half = 0; half < 2; half++)
+        backlog_order(engine, half);
+
     // Cancelled announces beside an older response, both engines and halves
     for (int engine = 0; engine < 2; engine++) begin
       return_cancel(engine, 1, 3);
@@ -2214,6 +2228,132 @@ module qpc_top_tb;
     check_counters("collide");
     if (stall_episodes == 0)
       fail("collide: no bank conflict was timed");
+  endtask
+
+  // =========================================================================
+  // Conflicts in consecutive cycles and the return order behind them
+  // =========================================================================
+
+  function automatic int owned_field(input int engine, input int slice);
+    for (int step = 0; step < FIELDS; step++)
+      if (field_owner_apb[(slice + step) % FIELDS] == 1'(engine))
+        return (slice + step) % FIELDS;
+    return -1;
+  endfunction
+
+  // Both engines write one field of a line in one cycle, and the owner's
+  // write proceeds. In the next cycle the owner reads another line of the
+  // bank, which meets the held write and is held in its turn.
+  task automatic held_field_proceeds(input int slice, input int holder);
+    logic [23:0]  line;
+    logic [23:0]  neighbour;
+    logic [255:0] held_data;
+    logic [255:0] owner_data;
+    logic [31:0]  lanes;
+    string        what;
+    int           owner;
+    int           field;
+    int           held_id;
+    int           owner_id;
+    int           read_id;
+    int           id;
+    owner = 1 - holder;
+    field = owned_field(owner, slice);
+    what  = $sformatf("slice %0d: %s write held by the owner of field %0d", slice, holder == 1 ? "rx" : "tx", field);
+    if (field < 0) begin
+      fail($sformatf("%s: FIELD_OWNER %02h gives %s no field", what, field_owner_apb, owner == 1 ? "rx" : "tx"));
+      return;
+    end
+    line      = fresh_qpn(slice, 86, holder);
+    neighbour = fresh_qpn(slice, 87, holder);
+    touch(owner, line);
+    touch(owner, neighbour);
+    wait_quiet({what, ": setup"});
+    held_data  = random_line();
+    owner_data = random_line();
+    lanes      = lanes_of_fields(8'(1 << field));
+    held_id  = write_of(holder, line, held_data, lanes);
+    owner_id = write_of(owner, line, owner_data, lanes);
+    read_id  = read_of(owner, neighbour);
+    wait_quiet(what);
+    if (accepted_together(held_id, owner_id, what)) begin
+      expect_consecutive(owner_id, read_id, what);
+      if (latency_of(read_id) != HIT_LATENCY + 1)
+        fail($sformatf("%s: the owner's read behind it returned after %0d cycles", what, latency_of(read_id)));
+    end
+    id = read_of(holder, line);
+    expect_line(id, merge_line(base_of(line), held_data, lanes), what);
+    wait_quiet(what);
+  endtask
+
+  // Reads of two lines of one bank meet in S1 and one is held. In the next
+  // cycle the winner reads a third line of the bank, which meets the held
+  // read and is held in its turn.
+  task automatic held_read_proceeds(input int slice, input int holder);
+    logic [23:0] held_line;
+    logic [23:0] winner_line;
+    logic [23:0] next_line;
+    string       what;
+    int          winner;
+    int          held_id;
+    int          winner_id;
+    int          next_id;
+    winner      = 1 - holder;
+    what        = $sformatf("slice %0d: %s read held by a bank conflict", slice, holder == 1 ? "rx" : "tx");
+    held_line   = fresh_qpn(slice, 88, 1 - holder);
+    winner_line = fresh_qpn(slice, 89, 1 - holder);
+    next_line   = fresh_qpn(slice, 90, 1 - holder);
+    touch(holder, held_line);
+    touch(winner, winner_line);
+    touch(winner, next_line);
+    wait_quiet({what, ": setup"});
+    win_conflict(holder, held_line, winner_line, what);
+    held_id   = read_of(holder, held_line);
+    winner_id = read_of(winner, winner_line);
+    next_id   = read_of(winner, next_line);
+    wait_quiet(what);
+    if (accepted_together(held_id, winner_id, what)) begin
+      expect_consecutive(winner_id, next_id, what);
+      if (latency_of(winner_id) != HIT_LATENCY || latency_of(held_id) != HIT_LATENCY + 1
+          || latency_of(next_id) != HIT_LATENCY + 1)
+        fail($sformatf("%s: latencies %0d for the held read, %0d and %0d for the winner's two", what,
+                       latency_of(held_id), latency_of(winner_id), latency_of(next_id)));
+    end
+  endtask
+
+  // A read held one cycle in S1 and then a read in every cycle over the four
+  // slices of the half in turn. Each response is picked one cycle after its
+  // announce, behind the older one of the slice before, so every read
+  // returns after exactly one cycle more than the hit latency.
+  task automatic backlog_order(input int engine, input int half);
+    logic [23:0] lines [4];
+    logic [23:0] partner_line;
+    string       what;
+    int          ids [32];
+    int          partner;
+    what = $sformatf("%s backlog in the %s half", engine == 1 ? "rx" : "tx", half == 1 ? "east" : "west");
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = fresh_qpn(4 * half + index, 91, index % 2);
+      touch(engine, lines[index]);
+    end
+    partner_line = fresh_qpn(4 * half, 92, 0);
+    touch(1 - engine, partner_line);
+    wait_quiet({what, ": setup"});
+    win_conflict(engine, lines[0], partner_line, what);
+    for (int index = 0; index < 32; index++)
+      ids[index] = read_of(engine, lines[index % 4]);
+    partner = read_of(1 - engine, partner_line);
+    wait_quiet(what);
+    if (!accepted_together(ids[0], partner, what))
+      return;
+    for (int index = 1; index < 32; index++)
+      expect_consecutive(ids[index - 1], ids[index], what);
+    for (int index = 0; index < 32; index++)
+      if (latency_of(ids[index]) != HIT_LATENCY + 1) begin
+        fail($sformatf("%s: read %0d (slice %0d) returned after %0d cycles", what, index, 4 * half + index % 4,
+                       latency_of(ids[index])));
+        break;
+      end
   endtask
 
   // =========================================================================
