@@ -707,6 +707,199 @@ module qpc_top_tb;
   longint       window_latency_max;
 
   // =========================================================================
+  // Conflict stall
+  // =========================================================================
+
+  // A read and a request of the other engine that are accepted in one cycle,
+  // to one slice and bank but to different lines, meet in S1, and one of the
+  // two is held for a cycle. Each such read opens an episode: the read and
+  // up to seven later reads of its engine, as long as the model expects
+  // each to hit with no other cause of delay. Every read of the episode is
+  // scheduled at the hit latency after its acceptance and at least one cycle
+  // after the read before it, starting from the response that precedes the
+  // episode. The stall of the episode is the largest lateness of a response
+  // against that schedule, and it must not exceed one cycle.
+  // conflict_stall_cycles is the largest stall of the run.
+  //
+  // A read has no other cause of delay when its line is resident, when no
+  // request waits for a fill or a miss register as it is accepted, and when
+  // from 16 cycles before it to 2 cycles after it no request that can miss
+  // is accepted, its engine sends no write, no write goes to its slice, and
+  // no other request of the other engine goes to its slice and bank within
+  // 2 cycles of it. No fill response may arrive within 8 cycles of it.
+  // Anything less lets a replay, a full input queue or a fill answer delay
+  // it in the request queue, the slice or the reorder buffer.
+
+  accepted_t   accepted_at [longint][$];
+  logic [7:0]  filled_at   [longint];
+  timed_read_t timed_reads [2][$];
+  unsettled_t  unsettled   [8][$];
+  int          stall_episodes;
+  longint      stall_worst;
+
+  function automatic bit place_pending(input logic [23:0] qpn);
+    foreach (unsettled[slice_of(qpn)][index])
+      if (place_of(unsettled[slice_of(qpn)][index].qpn) == place_of(qpn))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Before the model takes the request
+  function automatic void time_request(input int engine, input request_t request);
+    accepted_t   entry;
+    timed_read_t read;
+    unsettled_t  waiting;
+    int          place;
+    int          slice;
+    place = place_of(request.qpn);
+    slice = slice_of(request.qpn);
+    entry.engine = 1'(engine);
+    entry.write  = request.write;
+    entry.qpn    = request.qpn;
+    entry.hit    = resident_at.exists(place) && resident_at[place] == request.qpn && !fill_outstanding(request.qpn, 1'b1)
+                   && !place_pending(request.qpn);
+    accepted_at[cycle].push_back(entry);
+    if (!request.write) begin
+      read.id      = request.id;
+      read.qpn     = request.qpn;
+      read.accept  = 64'(cycle);
+      read.hit     = entry.hit;
+      read.settled = 1'b1;
+      for (int other = 0; other < 8; other++)
+        if (unsettled[other].size() != 0)
+          read.settled = 1'b0;
+      timed_reads[engine].push_back(read);
+    end
+    if (!entry.hit) begin
+      waiting.id     = request.id;
+      waiting.qpn    = request.qpn;
+      waiting.accept = 64'(cycle);
+      unsettled[slice].push_back(waiting);
+    end
+  endfunction
+
+  function automatic void time_fill(input logic [23:0] qpn);
+    int slice;
+    slice = slice_of(qpn);
+    if (!filled_at.exists(cycle))
+      filled_at[cycle] = 8'd0;
+    filled_at[cycle][slice] = 1'b1;
+    for (int index = unsettled[slice].size() - 1; index >= 0; index--)
+      if (unsettled[slice][index].qpn == qpn && longint'(unsettled[slice][index].accept) < cycle)
+        unsettled[slice].delete(index);
+  endfunction
+
+  function automatic void time_response(input logic [31:0] id, input logic [23:0] qpn);
+    int slice;
+    slice = slice_of(qpn);
+    for (int index = unsettled[slice].size() - 1; index >= 0; index--)
+      if (unsettled[slice][index].id == id)
+        unsettled[slice].delete(index);
+  endfunction
+
+  function automatic void timing_clear();
+    accepted_at.delete();
+    filled_at.delete();
+    for (int engine = 0; engine < 2; engine++)
+      timed_reads[engine].delete();
+    for (int slice = 0; slice < 8; slice++)
+      unsettled[slice].delete();
+  endfunction
+
+  function automatic bit read_conflicts(input int engine, input timed_read_t read);
+    accepted_t other;
+    longint    accept;
+    accept = longint'(read.accept);
+    if (!accepted_at.exists(accept))
+      return 1'b0;
+    foreach (accepted_at[accept][index]) begin
+      other = accepted_at[accept][index];
+      if (int'(other.engine) != engine && other.qpn != read.qpn && slice_of(other.qpn) == slice_of(read.qpn)
+          && bank_of(other.qpn) == bank_of(read.qpn))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The first read of an episode shares its cycle with the other engine's
+  // request to its slice, which is the conflict itself
+  function automatic bit read_clean(input int engine, input timed_read_t read, input bit first);
+    accepted_t other;
+    longint    accept;
+    int        slice;
+    bit        same_slice;
+    accept = longint'(read.accept);
+    slice  = slice_of(read.qpn);
+    if (!read.hit || !read.settled || !response_cycle_of.exists(int'(read.id)))
+      return 1'b0;
+    for (longint at = accept - 8; at <= accept + 8; at++)
+      if (filled_at.exists(at))
+        return 1'b0;
+    for (longint at = accept - 16; at <= accept + 2; at++) begin
+      if (!accepted_at.exists(at))
+        continue;
+      foreach (accepted_at[at][index]) begin
+        other      = accepted_at[at][index];
+        same_slice = slice_of(other.qpn) == slice;
+        if (at == accept && (int'(other.engine) == engine || (first && same_slice)))
+          continue;
+        if (!other.hit)
+          return 1'b0;
+        if (other.write && (same_slice || (int'(other.engine) == engine && at <= accept)))
+          return 1'b0;
+        if (int'(other.engine) != engine && same_slice && bank_of(other.qpn) == bank_of(read.qpn) && at >= accept - 2)
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void measure_episode(input int engine, input int start, input longint previous);
+    timed_read_t read;
+    longint      schedule;
+    longint      lateness;
+    longint      stall;
+    string       reads;
+    schedule = previous;
+    stall    = 0;
+    reads    = "";
+    for (int index = start; index < start + 8 && index < timed_reads[engine].size(); index++) begin
+      read = timed_reads[engine][index];
+      if (index > start && !read_clean(engine, read, 1'b0))
+        break;
+      schedule = longint'(read.accept) + HIT_LATENCY > schedule + 1 ? longint'(read.accept) + HIT_LATENCY : schedule + 1;
+      lateness = response_cycle_of[int'(read.id)] - schedule;
+      if (lateness > stall)
+        stall = lateness;
+      reads = {reads, $sformatf(" %06h %0d-%0d", read.qpn, read.accept, response_cycle_of[int'(read.id)])};
+    end
+    stall_episodes++;
+    if (stall > stall_worst)
+      stall_worst = stall;
+    if (stall > 1)
+      fail($sformatf("%s read held by a bank conflict delays its engine's responses by %0d cycles (qpn accepted-returned:%s)",
+                     engine == 1 ? "rx" : "tx", stall, reads));
+  endfunction
+
+  // In a quiet state, when every response and fill of the episodes is known
+  function automatic void measure_stalls();
+    timed_read_t read;
+    longint      previous;
+    for (int engine = 0; engine < 2; engine++) begin
+      previous = -1;
+      for (int index = 0; index < timed_reads[engine].size(); index++) begin
+        read = timed_reads[engine][index];
+        if (!response_cycle_of.exists(int'(read.id)))
+          break;
+        if (read_conflicts(engine, read) && read_clean(engine, read, 1'b1))
+          measure_episode(engine, index, previous);
+        previous = response_cycle_of[int'(read.id)];
+      end
+    end
+    timing_clear();
+  endfunction
+
+  // =========================================================================
   // Reset tracking
   // =========================================================================
 
@@ -756,6 +949,7 @@ module qpc_top_tb;
     fills_since_reset     = 0;
     evictions_since_reset = 0;
     attribution_exact     = 1'b1;
+    timing_clear();
   endfunction
 
   always @(negedge rst_n)
@@ -817,6 +1011,7 @@ module qpc_top_tb;
     end
     if (window_start > 0 && cycle > window_start && cycle <= window_end)
       window_accepts[engine]++;
+    time_request(engine, request);
     if (request.write) begin
       if (!written_fields.exists(int'(request.qpn)))
         written_fields[int'(request.qpn)] = 8'd0;
@@ -843,7 +1038,10 @@ module qpc_top_tb;
       return;
     end
     entry = expected[engine].pop_front();
+    if (trace)
+      $display("TRACE %0d %s response qpn %06h id %0d", cycle, engine == 1 ? "rx" : "tx", entry.qpn, entry.id);
     responses_since_reset[engine]++;
+    time_response(entry.id, entry.qpn);
     response_cycle_of[int'(entry.id)] = cycle;
     response_of[int'(entry.id)]       = got;
     latency = cycle - longint'(entry.accept_cycle);
@@ -961,6 +1159,8 @@ module qpc_top_tb;
       end
       if (fl_req_credit)
         dut_req_credits++;
+      if (fl_rsp_valid)
+        time_fill(fl_rsp_qpn);
       if (trace && fl_rsp_valid)
         $display("TRACE %0d fill response qpn %06h", cycle, fl_rsp_qpn);
       if (trace && fl_rsp_credit === 1'b1)
@@ -1170,6 +1370,7 @@ module qpc_top_tb;
         return;
       end
     end
+    measure_stalls();
     if (cfu_rsp_credits + stray_count < FILL_RESPONSE_CREDITS)
       fail($sformatf("%s: the top holds back %0d fill response credits", what, FILL_RESPONSE_CREDITS - cfu_rsp_credits));
   endtask
@@ -1618,6 +1819,40 @@ module qpc_top_tb;
     end
     sweep_pools("random");
     check_counters("random end");
+    random_reads();
+    if (stall_episodes == 0)
+      fail("random: no bank conflict was timed");
+  endtask
+
+  // Read hits of resident lines at random gaps. Four slices hold a line of
+  // each engine in one bank, so that the engines meet in S1 often, and the
+  // other lines spread over the row.
+  task automatic random_reads();
+    int          slices [4];
+    logic [23:0] line;
+    profile_clear();
+    for (int index = 0; index < 4; index++)
+      slices[index] = (index < 2 ? 0 : 4) + random_below(4);
+    for (int engine = 0; engine < 2; engine++) begin
+      for (int index = 0; index < 4; index++) begin
+        line = fresh_qpn(slices[index], 110 + engine, index % 2);
+        pool_add(engine, line, 1'b0);
+        touch(engine, line);
+      end
+      for (int index = 0; index < 4; index++) begin
+        line = fresh_qpn(random_below(8), 112 + 2 * index + engine, random_below(2));
+        pool_add(engine, line, 1'b0);
+        touch(engine, line);
+      end
+      traffic_write_pct[engine] = 0;
+      traffic_busy_pct[engine]  = 60 + 20 * engine;
+    end
+    wait_quiet("random reads setup");
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(1500);
+    wait_quiet("random reads");
+    check_counters("random reads");
   endtask
 
   // =========================================================================
@@ -1839,7 +2074,10 @@ module qpc_top_tb;
       if (stall > worst_stall)
         worst_stall = stall;
     end
-    $display("FIGURE conflict_stall_cycles %0d", worst_stall);
+    if (worst_stall > 1)
+      fail($sformatf("burst behind a bank conflict: the last read returned %0d cycles late", worst_stall));
+    if (worst_stall > stall_worst)
+      stall_worst = worst_stall;
 
     // Write then read of one line in consecutive cycles
     line = fresh_qpn(5, 40, 0);
@@ -1887,6 +2125,9 @@ module qpc_top_tb;
       wait_quiet("write stream");
       stream_gps = 64.0 / (real'(accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] + 1) * period_ns);
       $display("FIGURE write_stream_gps %0.4f", stream_gps);
+      if (accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] != 63)
+        fail($sformatf("write stream: 64 writes of one line took %0d cycles to be accepted",
+                       accept_cycle_of[stream_ids[63]] - accept_cycle_of[stream_ids[0]] + 1));
       id = read_of(0, line);
       id = read_of(1, line);
       wait_quiet("write stream read");
@@ -1965,8 +2206,305 @@ module qpc_top_tb;
       void'(read_of(step % 2, first));
     end
     wait_quiet("bank neighbours");
+
+    // Every slice: a request held one cycle proceeds against a new conflict
+    for (int slice = 0; slice < 8; slice++)
+      for (int holder = 0; holder < 2; holder++) begin
+        held_field_proceeds(slice, holder);
+        held_read_proceeds(slice, holder);
+      end
+
+    // Backlog of one cycle behind a held read, over every slice of each half
+    for (int engine = 0; engine < 2; engine++)
+      for (int half = 0; half < 2; half++)
+        backlog_order(engine, half);
+
+    // Cancelled announces beside an older response, both engines and halves
+    for (int engine = 0; engine < 2; engine++) begin
+      return_cancel(engine, 1, 3);
+      return_cancel(engine, 6, 4);
+    end
     sweep_pools("collide");
     check_counters("collide");
+    if (stall_episodes == 0)
+      fail("collide: no bank conflict was timed");
+  endtask
+
+  // =========================================================================
+  // Conflicts in consecutive cycles and the return order behind them
+  // =========================================================================
+
+  function automatic int owned_field(input int engine, input int slice);
+    for (int step = 0; step < FIELDS; step++)
+      if (field_owner_apb[(slice + step) % FIELDS] == 1'(engine))
+        return (slice + step) % FIELDS;
+    return -1;
+  endfunction
+
+  // Both engines write one field of a line in one cycle, and the owner's
+  // write proceeds. In the next cycle the owner reads another line of the
+  // bank, which meets the held write and is held in its turn.
+  task automatic held_field_proceeds(input int slice, input int holder);
+    logic [23:0]  line;
+    logic [23:0]  neighbour;
+    logic [255:0] held_data;
+    logic [255:0] owner_data;
+    logic [31:0]  lanes;
+    string        what;
+    int           owner;
+    int           field;
+    int           held_id;
+    int           owner_id;
+    int           read_id;
+    int           id;
+    owner = 1 - holder;
+    field = owned_field(owner, slice);
+    what  = $sformatf("slice %0d: %s write held by the owner of field %0d", slice, holder == 1 ? "rx" : "tx", field);
+    if (field < 0) begin
+      fail($sformatf("%s: FIELD_OWNER %02h gives %s no field", what, field_owner_apb, owner == 1 ? "rx" : "tx"));
+      return;
+    end
+    line      = fresh_qpn(slice, 86, holder);
+    neighbour = fresh_qpn(slice, 87, holder);
+    touch(owner, line);
+    touch(owner, neighbour);
+    wait_quiet({what, ": setup"});
+    held_data  = random_line();
+    owner_data = random_line();
+    lanes      = lanes_of_fields(8'(1 << field));
+    held_id  = write_of(holder, line, held_data, lanes);
+    owner_id = write_of(owner, line, owner_data, lanes);
+    read_id  = read_of(owner, neighbour);
+    wait_quiet(what);
+    if (accepted_together(held_id, owner_id, what)) begin
+      expect_consecutive(owner_id, read_id, what);
+      if (latency_of(read_id) != HIT_LATENCY + 1)
+        fail($sformatf("%s: the owner's read behind it returned after %0d cycles", what, latency_of(read_id)));
+    end
+    id = read_of(holder, line);
+    expect_line(id, merge_line(base_of(line), held_data, lanes), what);
+    wait_quiet(what);
+  endtask
+
+  // Reads of two lines of one bank meet in S1 and one is held. In the next
+  // cycle the winner reads a third line of the bank, which meets the held
+  // read and is held in its turn.
+  task automatic held_read_proceeds(input int slice, input int holder);
+    logic [23:0] held_line;
+    logic [23:0] winner_line;
+    logic [23:0] next_line;
+    string       what;
+    int          winner;
+    int          held_id;
+    int          winner_id;
+    int          next_id;
+    winner      = 1 - holder;
+    what        = $sformatf("slice %0d: %s read held by a bank conflict", slice, holder == 1 ? "rx" : "tx");
+    held_line   = fresh_qpn(slice, 88, 1 - holder);
+    winner_line = fresh_qpn(slice, 89, 1 - holder);
+    next_line   = fresh_qpn(slice, 90, 1 - holder);
+    touch(holder, held_line);
+    touch(winner, winner_line);
+    touch(winner, next_line);
+    wait_quiet({what, ": setup"});
+    win_conflict(holder, held_line, winner_line, what);
+    held_id   = read_of(holder, held_line);
+    winner_id = read_of(winner, winner_line);
+    next_id   = read_of(winner, next_line);
+    wait_quiet(what);
+    if (accepted_together(held_id, winner_id, what)) begin
+      expect_consecutive(winner_id, next_id, what);
+      if (latency_of(winner_id) != HIT_LATENCY || latency_of(held_id) != HIT_LATENCY + 1
+          || latency_of(next_id) != HIT_LATENCY + 1)
+        fail($sformatf("%s: latencies %0d for the held read, %0d and %0d for the winner's two", what,
+                       latency_of(held_id), latency_of(winner_id), latency_of(next_id)));
+    end
+  endtask
+
+  // A read held one cycle in S1 and then a read in every cycle over the four
+  // slices of the half in turn. Each response is picked one cycle after its
+  // announce, behind the older one of the slice before, so every read
+  // returns after exactly one cycle more than the hit latency.
+  task automatic backlog_order(input int engine, input int half);
+    logic [23:0] lines [4];
+    logic [23:0] partner_line;
+    string       what;
+    int          ids [32];
+    int          partner;
+    what = $sformatf("%s backlog in the %s half", engine == 1 ? "rx" : "tx", half == 1 ? "east" : "west");
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = fresh_qpn(4 * half + index, 91, index % 2);
+      touch(engine, lines[index]);
+    end
+    partner_line = fresh_qpn(4 * half, 92, 0);
+    touch(1 - engine, partner_line);
+    wait_quiet({what, ": setup"});
+    win_conflict(engine, lines[0], partner_line, what);
+    for (int index = 0; index < 32; index++)
+      ids[index] = read_of(engine, lines[index % 4]);
+    partner = read_of(1 - engine, partner_line);
+    wait_quiet(what);
+    if (!accepted_together(ids[0], partner, what))
+      return;
+    for (int index = 1; index < 32; index++)
+      expect_consecutive(ids[index - 1], ids[index], what);
+    for (int index = 0; index < 32; index++)
+      if (latency_of(ids[index]) != HIT_LATENCY + 1) begin
+        fail($sformatf("%s: read %0d (slice %0d) returned after %0d cycles", what, index, 4 * half + index % 4,
+                       latency_of(ids[index])));
+        break;
+      end
+  endtask
+
+  // =========================================================================
+  // Return arbitration around a cancelled announce
+  // =========================================================================
+
+  // Leaves the engine as the winner of the last bank conflict in the slice
+  // of the two lines, so that it loses the next one there
+  task automatic win_conflict(input int engine, input logic [23:0] own, input logic [23:0] other, input string what);
+    int own_id;
+    int other_id;
+    for (int round = 0; round < 2; round++) begin
+      own_id   = read_of(engine, own);
+      other_id = read_of(1 - engine, other);
+      wait_quiet(what);
+      if (!accepted_together(own_id, other_id, what))
+        return;
+      if (latency_of(own_id) == HIT_LATENCY)
+        return;
+    end
+    fail($sformatf("%s: %s lost two bank conflicts in a row", what, engine == 1 ? "rx" : "tx"));
+  endtask
+
+  // One hit alone, then a burst over both slices, each back after exactly
+  // the hit latency
+  task automatic returns_normal(input int engine, input logic [23:0] line_a, input logic [23:0] line_b, input string what);
+    int ids [9];
+    ids[0] = read_of(engine, line_a);
+    wait_quiet(what);
+    for (int index = 1; index < 9; index++)
+      ids[index] = read_of(engine, index % 3 == 2 ? line_b : line_a);
+    wait_quiet(what);
+    for (int index = 0; index < 9; index++)
+      if (latency_of(ids[index]) != HIT_LATENCY)
+        fail($sformatf("%s: later read %0d returned after %0d cycles", what, index, latency_of(ids[index])));
+  endtask
+
+  function automatic void expect_consecutive(input int first, input int second, input string what);
+    if (!accept_cycle_of.exists(first) || !accept_cycle_of.exists(second)
+        || accept_cycle_of[second] != accept_cycle_of[first] + 1)
+      fail($sformatf("%s: requests %0d and %0d were not accepted in consecutive cycles", what, first, second));
+  endfunction
+
+  // A read that misses announces in S2 and is cancelled in the next cycle,
+  // in which the engine's next read of slice A, a hit, announces. In the
+  // first two cases slice B of the same half holds an older response then:
+  // (a) it was held one cycle in S1 and is picked while the miss announces,
+  // (b) the miss was held one cycle in S1 and picked first, and the older
+  // response of B waits. In (c) the miss is picked alone. In the sweep the
+  // older response is a fill answer of B, released at a fixed time while the
+  // miss follows one cycle later in each step, so that the answer announces
+  // in every cycle around the miss and its cancel.
+  task automatic return_cancel(input int engine, input int slice_a, input int slice_b);
+    logic [23:0] hit_a;
+    logic [23:0] own_a;
+    logic [23:0] other_a;
+    logic [23:0] own_b;
+    logic [23:0] other_b;
+    logic [23:0] cold;
+    logic [23:0] cold_b;
+    string       what;
+    int          older;
+    int          miss;
+    int          hit;
+    int          partner;
+    longint      since;
+    int          other;
+    other = 1 - engine;
+    hit_a   = fresh_qpn(slice_a, 100, 0);
+    own_a   = fresh_qpn(slice_a, 101, 1);
+    other_a = fresh_qpn(slice_a, 102, 1);
+    own_b   = fresh_qpn(slice_b, 103, 1);
+    other_b = fresh_qpn(slice_b, 104, 1);
+    touch(engine, hit_a);
+    touch(engine, own_a);
+    touch(other, other_a);
+    touch(engine, own_b);
+    touch(other, other_b);
+    wait_quiet("cancel setup");
+
+    // (a) B held in S1 and picked beside the miss
+    what = $sformatf("%s cancel, slices %0d and %0d, older response held", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    win_conflict(engine, own_b, other_b, what);
+    cold    = fresh_qpn(slice_a, 105, 1);
+    since   = cycle;
+    older   = read_of(engine, own_b);
+    miss    = read_of(engine, cold);
+    hit     = read_of(engine, hit_a);
+    partner = read_of(other, other_b);
+    wait_quiet(what);
+    if (accepted_together(older, partner, what)) begin
+      expect_consecutive(older, miss, what);
+      expect_consecutive(miss, hit, what);
+      if (latency_of(older) != HIT_LATENCY + 1)
+        fail($sformatf("%s: the read held one cycle in S1 returned after %0d cycles", what, latency_of(older)));
+    end
+    if (count_messages(1'b0, cold, since) != 1 || count_messages(1'b0, hit_a, since) != 0)
+      fail($sformatf("%s: %0d fill requests for the miss and %0d for the hit", what, count_messages(1'b0, cold, since),
+                     count_messages(1'b0, hit_a, since)));
+    returns_normal(engine, hit_a, own_b, what);
+
+    // (b) the miss held in S1 and picked first
+    what = $sformatf("%s cancel, slices %0d and %0d, miss held", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    win_conflict(engine, own_a, other_a, what);
+    cold    = fresh_qpn(slice_a, 105, 1);
+    since   = cycle;
+    miss    = read_of(engine, cold);
+    older   = read_of(engine, own_b);
+    hit     = read_of(engine, hit_a);
+    partner = read_of(other, other_a);
+    wait_quiet(what);
+    if (accepted_together(miss, partner, what)) begin
+      expect_consecutive(miss, older, what);
+      expect_consecutive(older, hit, what);
+      if (latency_of(partner) != HIT_LATENCY)
+        fail($sformatf("%s: the other engine's read returned after %0d cycles, so the miss was not held", what,
+                       latency_of(partner)));
+    end
+    if (count_messages(1'b0, cold, since) != 1)
+      fail($sformatf("%s: %0d fill requests for the miss", what, count_messages(1'b0, cold, since)));
+    returns_normal(engine, hit_a, own_b, what);
+
+    // (c) the miss picked alone
+    what = $sformatf("%s cancel, slices %0d and %0d, miss alone", engine == 1 ? "rx" : "tx", slice_a, slice_b);
+    cold  = fresh_qpn(slice_a, 105, 1);
+    miss  = read_of(engine, cold);
+    hit   = read_of(engine, hit_a);
+    older = read_of(engine, own_b);
+    wait_quiet(what);
+    expect_consecutive(miss, hit, what);
+    expect_consecutive(hit, older, what);
+    returns_normal(engine, hit_a, own_b, what);
+
+    // Sweep: the older response of B is a fill answer
+    for (int step = 0; step < 14; step++) begin
+      what   = $sformatf("%s cancel, slices %0d and %0d, miss %0d cycles after the answer's release",
+                         engine == 1 ? "rx" : "tx", slice_a, slice_b, step);
+      cold_b = fresh_qpn(slice_b, 106, 0);
+      cfu_hold_fills = 1'b1;
+      older = read_of(engine, cold_b);
+      wait_fill_request(cold_b, what);
+      cfu_hold_fills = 1'b0;
+      cfu_release(cold_b, cycle + 4);
+      wait_cycles(step);
+      cold = fresh_qpn(slice_a, 105, 1);
+      miss = read_of(engine, cold);
+      hit  = read_of(engine, hit_a);
+      wait_quiet(what);
+      expect_consecutive(miss, hit, what);
+      returns_normal(engine, hit_a, own_b, what);
+    end
   endtask
 
   // =========================================================================
@@ -2969,6 +3507,10 @@ module qpc_top_tb;
   function automatic void finish_run();
     finishing = 1'b1;
     $display("FIGURE cycles %0d", cycle);
+    if (stall_episodes > 0) begin
+      note($sformatf("%0d bank conflicts timed", stall_episodes));
+      $display("FIGURE conflict_stall_cycles %0d", stall_worst);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -3030,6 +3572,8 @@ module qpc_top_tb;
     window_end      = 0;
     window_latency_max = 0;
     snapshot_ns     = 0.0;
+    stall_episodes  = 0;
+    stall_worst     = 0;
     for (int engine = 0; engine < 2; engine++) begin
       current_valid[engine]  = 1'b0;
       accepted_now[engine]   = 1'b0;
@@ -3064,7 +3608,7 @@ module qpc_top_tb;
     case (test_name)
       "workload":    max_cycles = 20000;
       "random":      max_cycles = 30000;
-      "collide":     max_cycles = 30000;
+      "collide":     max_cycles = 80000;
       "miss":        max_cycles = 40000;
       "pressure":    max_cycles = 40000;
       "apb":         max_cycles = 30000;
