@@ -488,8 +488,8 @@ replayed at most once, and a run sends seven reads.
 
 The runs of ``make model`` gave the figures in this table on four threads.
 Seconds are the verifier's own time, without rumur and gcc, and vary by about
-a quarter with the load of the machine. The whole target took 10 min 22 s
-with compilation, of which the return delay model's gcc step takes about 20 s.
+a quarter with the load of the machine. The whole target took 10 min 50 s
+with compilation, beside a detailed route on ten threads, of which the return delay model's gcc step takes about 20 s.
 The rows marked "dec." are the slice model with ``ANSWER_FIX`` set to 0, which
 is the decided microarchitecture without the fix of section 5.2, and come from
 an earlier run by hand.
@@ -502,12 +502,10 @@ slice_one_bank                 3,990,382   6,843,161    36       pass
 slice_two_bank                 3,484,524   5,970,338    32       pass
 slice_one_bank_live            276,164     417,131      19       pass
 slice_two_bank_live            251,166     378,858      15       pass
-return_path                    29,386      150,274      9        pass
-return_path_wide               681,983     4,861,207    45       pass
-return_path_deep               99,010      639,910      34       pass
-return_path_after_cancel       23,614      128,914      8        pass
-return_path_after_cancel_wide  431,429     3,354,795    35       pass
-return_delay_after_cancel      7,935,289   23,700,449   158      pass
+return_path                    23,614      128,914      8        pass
+return_path_wide               431,429     3,354,795    36       pass
+return_path_deep               70,578      463,500      22       pass
+return_delay                   7,935,289   23,700,449   159      pass
 slice_one_bank, dec.           3,990,382   6,843,161    42       pass
 slice_one_bank_live, dec.      276,164     417,131      20       pass
 slice_two_bank, dec.           516,292     709,604      4        fails (5.2)
@@ -519,7 +517,7 @@ at six tags took 315 s, which is why the wide runs check safety alone. The
 return delay run needs about 700 MB.
 
 ``make model-bad`` gave the figures in the next table, on one thread each.
-The whole target took 2 min 19 s with compilation. Sections 5.5 and 5.6 give
+The whole target took 3 min 4 s with compilation. Sections 5.5 and 5.6 give
 the traces.
 
 ==========================  ==========  ===========  =======  ==================================
@@ -530,7 +528,7 @@ return_path_naive_pick      2,066       4,576        0        arbiter count belo
 return_path_naive_cancel    102         124          0        arbiter count below zero
 return_path_no_chain_valid  102         124          0        return register loaded an empty
                                                               chain
-return_delay_leave_out      1,510,292   4,007,638    79       held read delays the engine by at
+return_delay_leave_out      1,510,292   4,007,638    105      held read delays the engine by at
                                                               most one cycle
 return_delay_round_robin    741,550     998,785      20       held read delays the engine by at
                                                               most one cycle

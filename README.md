@@ -95,7 +95,7 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
-| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes; return path five sizes, up to 0.68 M states; return delay 7.94 M states with the pick after the cancel; six failing variants fail as expected | `make model`, `make model-bad` |
+| Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes; return path three sizes, up to 0.43 M states; return delay 7.94 M states; six failing variants fail as expected | `make model`, `make model-bad`, commit 4a02764 |
 
 ## Open items
 
