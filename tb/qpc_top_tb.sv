@@ -2405,7 +2405,10 @@ module qpc_top_tb;
   // response of B waits. In (c) the miss is picked alone. In the sweep the
   // older response is a fill answer of B, released at a fixed time while the
   // miss follows one cycle later in each step, so that the answer announces
-  // in every cycle around the miss and its cancel.
+  // in every cycle around the miss and its cancel. In (d) a miss in A is
+  // followed by two reads of its line, which replay, announcing and
+  // cancelling on every pass until the fill, and an older fill answer of B
+  // lands among the passes.
   task automatic return_cancel(input int engine, input int slice_a, input int slice_b);
     logic [23:0] hit_a;
     logic [23:0] own_a;
@@ -2503,6 +2506,31 @@ module qpc_top_tb;
       hit  = read_of(engine, hit_a);
       wait_quiet(what);
       expect_consecutive(miss, hit, what);
+      returns_normal(engine, hit_a, own_b, what);
+    end
+
+    // (d) replays beside an older fill answer of B
+    for (int step = 0; step < 6; step++) begin
+      logic [23:0] line;
+      what = $sformatf("%s cancel, slices %0d and %0d, replays with the answer of B at step %0d",
+                       engine == 1 ? "rx" : "tx", slice_a, slice_b, step);
+      line   = fresh_qpn(slice_a, 107, 1);
+      cold_b = fresh_qpn(slice_b, 106, 0);
+      cfu_hold_fills = 1'b1;
+      older = read_of(engine, cold_b);
+      wait_fill_request(cold_b, what);
+      miss = read_of(engine, line);
+      void'(read_of(engine, line));
+      partner = read_of(engine, line);
+      hit  = read_of(engine, hit_a);
+      wait_fill_request(line, what);
+      wait_cycles(4);
+      cfu_hold_fills = 1'b0;
+      cfu_release(cold_b, cycle + 2 * step);
+      cfu_release(line, cycle + 6);
+      wait_quiet(what);
+      expect_consecutive(partner, hit, what);
+      expect_line(partner, store_of(line), what);
       returns_normal(engine, hit_a, own_b, what);
     end
   endtask
