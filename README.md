@@ -24,12 +24,29 @@ its routing channel.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 27b705e
-(Ifakara-QPC flow runs, section 2).
+The design is not signed off. Revision 1 of the spine pipeline has changed
+the RTL of both levels: a slice announces a read in S2, before its hit is
+known, and cancels the announce one cycle later if the read pushed no
+response; each engine's port has an ingress register; the request queue has
+a head register with its slice select decoded; and each half row's return
+arbiter picks the oldest response first. The hit latency stays at seven
+cycles. The RTL is frozen again at commit FREEZE_COMMIT (Ifakara-QPC flow
+runs, section 2), and the testbench, coverage, mutants and the protocol
+models pass on it (table below).
 
-Both levels have a GDS from the flow on main: the slice of run S10 and
-the top of run T12, which `make signoff-top-build` rebuilt from the final
-slice of S10. Each level has had a whole `signoff` run on that GDS.
+The leg budgets of the spine now use the repeated lane measured in run L1
+(0.598 ps/um on M4 and 0.539 ps/um on M6 with LVT `BUFx12f` every 100 um,
+0.534 and 0.475 ps/um with SLVT). Every leg fits on M4 except the return and
+fill-message chains of cycle 5, which fit on M6 with SLVT repeaters
+(Ifakara-QPC specification, section 5.8).
+
+The routed databases with sign-off figures, slice S10 and top T12, are of
+the RTL before the revision, and the figures below that name them describe
+that RTL. S11_STATUS The revised top has not been built yet.
+
+Before the revision both levels had a GDS from the flow: the slice of run
+S10 and the top of run T12, which `make signoff-top-build` rebuilt from the
+final slice of S10. Each level had a whole `signoff` run on that GDS.
 
 - Slice (S10): SIGNOFF OPEN, 24 checks passed and four open: setup by
   22.1 ps, hold by 25.4 ps, slew on five pins, and 9 routing violations
@@ -48,12 +65,12 @@ slice of S10. Each level has had a whole `signoff` run on that GDS.
   `signoff/pending` did not list when it started and lists now (record
   of run T12, section 7).
 
-Three legs of a request cross about 0.7 mm of spine in one cycle each
-(engine port to queue, queue to the far slice, far slice to the return
-register), and a repeated lane crosses about 0.87 ps/um at the slow
-corner, so none of them fits the period (record of run T12, section 4).
-Five spine designs (T7 to T11) and the rebuild T12 have missed the top's
-setup target, which stays listed with its best figure.
+Before the revision, three legs of a request crossed about 0.7 mm of
+spine in one cycle each with the port's input delay or a late queue head in
+front, and the lanes lay mostly on M2 at about 0.87 ps/um (record of run
+T12, section 4). Five spine designs (T7 to T11) and the rebuild T12 missed
+the top's setup target, whose best figure stays listed until the revised
+top is built.
 
 Flat timing across the top and all eight slices (run F2, and F3 with the
 sign-off's extraction of the top, which gives the same figures) gives
@@ -77,11 +94,12 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 5832c88 |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 5832c88 |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 5832c88 |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 3494acb |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 3494acb |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 3494acb |
+| Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit 3494acb |
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 and T12 runs and CI |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 5832c88 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 3494acb (CI steps in a clean clone) |
 | Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
@@ -155,14 +173,14 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   serve the input hold misses, which budget version 2 is to settle first.
 - Three mutants survive, and none changes a port behaviour that the
   interface fixes.
-  - Top 91 (`!request` stuck at 1 in `qpc_config_sync`) reloads the held
+  - Top 91 (`request` stuck at 0 in `!request`, `qpc_config_sync`) reloads the held
     configuration while a transfer waits for its acknowledge, so a write
     made during a core reset reaches the core at its release instead of one
     transfer (about 60 ns) later, inside the 128-cycle tag clear. Only an
     APB reset in those 60 ns makes the difference last until the ports are
     ready, and the interface then allows either value, because the write
     had less than its 200 ns to reach the core.
-  - Top 104 (`!acknowledge` stuck at 1 in `qpc_config_sync`) makes the core
+  - Top 102 (`acknowledge` stuck at 0 in `!acknowledge`, `qpc_config_sync`) makes the core
     capture in every cycle of a transfer, but the held value does not change
     while the request is seen, so the core's copy is the same.
   - Slice 13 (write-buffer entry 0 valid out of reset) drains in the first
