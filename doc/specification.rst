@@ -1143,10 +1143,14 @@ Run                                      Covers
                                          ``hit_latency_cycles``, activity
                                          for power
 ``+test=random`` (seeds 1 to 3)          mixed traffic with misses,
-                                         evictions and conflicts
+                                         evictions and conflicts, then read
+                                         hits at random gaps that meet in
+                                         S1, conflict stall
 ``+test=collide``                        the one-cycle cases of the
                                          interface, forwarding, write
-                                         stream, conflict stall
+                                         stream, conflict stall, held
+                                         requests in every slice, return
+                                         order and cancelled announces
 ``+test=miss``                           misses, fills, evictions, replays
                                          and fill-link credits
 ``+test=apb``                            register map, reset values, errors,
@@ -1157,7 +1161,13 @@ Run                                      Covers
 =======================================  ====================================
 
 Every run also checks that ``pl_out_*`` follows ``pl_in_*`` by the eight
-stages of the payload bus. Two Murphi models (``make model``) check the
+stages of the payload bus. Every run times the reads that the reference
+model sees meet a request of the other engine in S1 (one slice and bank,
+another line) together with the reads of the same engine that follow them,
+as long as the model expects each to hit with no other cause of delay. No
+response of such a group may return more than one cycle later than the hit
+latency and the response order allow, and ``conflict_stall_cycles`` is the
+largest lateness of a run. Two Murphi models (``make model``) check the
 fill-link messages and the slice pipeline cycle by cycle. A four-state
 simulation in Icarus (``make check-reset``) checks that no control output is
 unknown after reset.
