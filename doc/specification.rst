@@ -1282,7 +1282,8 @@ another line) together with the reads of the same engine that follow them,
 as long as the model expects each to hit with no other cause of delay. No
 response of such a group may return more than one cycle later than the hit
 latency and the response order allow, and ``conflict_stall_cycles`` is the
-largest lateness of a run. Two Murphi models (``make model``) check the
-fill-link messages and the slice pipeline cycle by cycle. A four-state
+largest lateness of a run. Four Murphi models (``make model``) check the
+fill-link messages, the slice pipeline cycle by cycle, the return path from
+the announce to the reorder buffer, and the delay that a held read causes. A four-state
 simulation in Icarus (``make check-reset``) checks that no control output is
 unknown after reset.
