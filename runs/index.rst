@@ -381,6 +381,9 @@ S2 with a cancel one cycle later, adds an ingress register at each engine's
 port, a head register at the request queue with its slice select decoded,
 and a return pick by age. The hit latency stays at seven cycles.
 
-The RTL is frozen again at commit FREEZE_COMMIT. The testbench passes on it
-at both levels (FREEZE_FIGURES). A later change to the RTL is made as an ECO,
+The RTL is frozen again at commit 4a02764. The testbench passes on it at
+both levels with 100% of lines and branches covered, and the mutant runs
+catch 29 of 30 and 20 of 20 at the slice and 30 of 30 and 18 of 20 at the
+top (the CI steps in a clean clone at commit 3494acb, which holds the same
+RTL). A later change to the RTL is made as an ECO,
 with its patch in ``eco/``.

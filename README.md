@@ -30,7 +30,7 @@ known, and cancels the announce one cycle later if the read pushed no
 response; each engine's port has an ingress register; the request queue has
 a head register with its slice select decoded; and each half row's return
 arbiter picks the oldest response first. The hit latency stays at seven
-cycles. The RTL is frozen again at commit FREEZE_COMMIT (Ifakara-QPC flow
+cycles. The RTL is frozen again at commit 4a02764 (Ifakara-QPC flow
 runs, section 2), and the testbench, coverage, mutants and the protocol
 models pass on it (table below).
 
@@ -187,6 +187,10 @@ whose views the top was built with, and T12, F2 and F3 use S10.
     cycle after reset, when the tag clear owns the write port. The entry
     lands at the cleared index with its valid bit at 0, and the fill that
     later makes a line resident there rewrites the whole line and tag word.
+- A weakness of the testbench, found by a probe on a broken copy of the
+  RTL: a return arbiter that ignores cancels is caught only by the cold
+  reads of the miss run, not by the directed cancel cases of the collide
+  run.
 - `signoff/pending` lists every item that the `signoff` runs of either
   level fail, with the run behind each figure.
 
