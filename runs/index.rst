@@ -320,6 +320,17 @@ and DRC are left blank where the run did not reach them.
      -
      -
      - Run F2: flat timing of T12 with the slices of S10, section 4
+   * - S11
+     - slice
+     - 5fa2247 (revision 1)
+     - global route; detailed route stopped by the out-of-memory killer in its third pass
+     - -16.3 (before the repair at global route: -63.4)
+     - -0.08
+     - -15.2 ps (global route)
+     - 0 (global route)
+     - 886 at 80% of the third detailed-route pass
+     - -
+     - Run S11: the slice of revision 1
    * - L1
      - lane
      -

@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. s11_slice.rst : slice run S11, the slice of revision 1
+.. ===========================================================================
+
+========================================
+Run S11: the slice of revision 1
+========================================
+
+1 Change
+========
+
+S11 is the slice of revision 1 (RTL of commit 5fa2247, the slice RTL of the
+second freeze) with the flow of that commit, built from synthesis through
+global route on six threads and detailed routing on ten. The revision
+changes the slice's return interface (Ifakara-QPC specification, sections
+4.4 and 4.7): the announce, its sequence tag, the cancel and the head's
+valid leave from registers, and the output queue's head entry drives the
+response pins with no multiplexer after it. The grant copies of S10, at
+which S10 missed its outputs, are gone.
+
+The flow changes answer the misses of S10 at their causes where one was
+found:
+
+- Setup at the stage-1 issue pointer into a data macro's read address. The
+  input queue keeps one-hot copies of its issue pointer in flops, so the
+  candidate select no longer passes a decoder behind a pointer net of 20
+  loads (RTL, ``qpc_input_queue``).
+- Hold at the input pins. A load pin that the hold repair leaves gets a
+  delay buffer of its own when its own setup slack covers it
+  (``hold_loads.tcl``, after the repair of the tree stage).
+- Slew. Repair at global route aims 30% inside the limit, not 20%.
+- The M3 spacings and the short to VDD that S10's router left after its
+  fourth pass. Routing may now run up to the eighth pass.
+- Slice port budgets of the revision (Slice port budgets, section 4.3):
+  the new outputs take the response budget of 600 ps, and the response
+  grant, which now drives the queue's shift, has 290 ps.
+
+2 Results before detailed routing
+=================================
+
+The flow's own figures are listed in the table below against S10, at the
+slow corner for setup and over both corners for hold.
+
+===========================================  ======================  ======================
+Figure                                       S10                     S11
+===========================================  ======================  ======================
+Cells after synthesis                        not recorded            31,479 (7,245.7 um2)
+Utilisation at the floorplan                 52.6% (check-levels)    52.1% (floorplan log)
+Setup at placement (ideal clocks)            not recorded            +5.9 ps, issue pointer
+                                                                     to a macro's read enable
+Hold buffers after the tree                  176                     4,158, and 11 at single
+                                                                     load pins
+Setup after the tree                         -1.9 ps                 -14.7 ps, receive mask
+                                                                     inputs
+Hold after the tree                          -23.4 ps                -15.4 ps, transmit data
+                                                                     inputs
+Global route                                 543,830 um, 0 overflow  539,717 um, 0 overflow
+Setup at global route, before its repair     -100.9 ps, -21.36 ns    -63.4 ps, -6.82 ns
+Setup at global route, after its repair      -25.1 ps, -1.03 ns      -16.3 ps, -0.08 ns
+Hold at global route                         -24.7 ps                -15.2 ps
+===========================================  ======================  ======================
+
+The outputs of the revised interface left the slice with 75 to 94 ps to
+spare at placement (``tx_rsp_data[0]`` 74.7 ps, ``tx_rsp_announce``
+93.6 ps, ``tx_rsp_cancel`` 88.3 ps, ``tx_rsp_valid`` 80.5 ps), and the
+grant's paths into the output queue 101 ps. The sign-off's early run on the
+placement (``--early``) passed lock, taps, exceptions, constrained and sdc,
+with 39,804 timed endpoints.
+
+3 Input hold against budget version 1
+=====================================
+
+The per-pin delay buffers mended almost nothing (11 buffers after the tree,
+74 in a trial on S10's tree). Every input-queue pin that misses hold has
+too little setup slack for one buffer, because the window between the two
+checks at an input is narrow. An input launched at the mean clock arrival
+with 685 ps of maximum and 25 ps of minimum delay meets a capture register
+whose clock the tree delivers at about 290 ps. The 5% early and late
+derates then take about 30 ps of that latency from each check, and the
+clock path from the mean's reference is not shared, so no pessimism is
+given back. On S10's tree, the transmit input queue's registers arrived at
+270 to 306 ps against a register mean of 289 ps. A register clocked early
+misses setup, one clocked late misses hold, and the sum of the two slacks
+was 9.7 ps at the worst of the 1,623 pins under the hold margin. A shift of
+the clock helps one check only by taking from the other.
+
+The window widens only with the early times of budget version 2. Flat
+timing measured every request, grant, fill response, configuration and
+reset input arriving at least 44 ps after the mean clock (75 ps for the
+request data), against the 25 ps of version 1 (run F2, per-port table).
+
+4 Detailed route
+================
+
+Detailed routing left 8,132 violations after its first pass and 1,276
+after its second (S10: 1,716 and 1,052), slower than S10 beside the top's
+runs on the same machine. The third pass stood at 886 violations at 80%
+when the kernel's out-of-memory killer stopped it, 1 h 56 min after the
+start (17.3 GB peak, with about 30 GB taken by power-grid analyses of the
+top at the same time). No routed database of S11 exists.
+The global route is kept in the stage cache, and the next run starts from
+it.
+
+5 Open
+======
+
+- Detailed routing, the final stage and the sign-off of S11.
+- Input hold and setup at budget version 1 (section 3), left to budget
+  version 2.
+- The slice views for the revised top, which need a routed S11.
