@@ -78,10 +78,11 @@ with 685 ps of maximum and 25 ps of minimum delay meets a capture register
 whose clock the tree delivers at about 290 ps. The 5% early and late
 derates then take about 30 ps of that latency from each check, and the
 clock path from the mean's reference is not shared, so no pessimism is
-given back. On S10's tree, the transmit input queue's registers arrived at
-270 to 306 ps against a register mean of 289 ps. A register clocked early
-misses setup, one clocked late misses hold, and the sum of the two slacks
-was 9.7 ps at the worst of the 1,623 pins under the hold margin. A shift of
+given back. On S11's tree, the transmit input queue's registers arrived at
+270 to 306 ps at SS against a register mean of 289 ps. A register clocked
+early misses setup, one clocked late misses hold. On S10's tree the sum of
+the two slacks was 9.7 ps at the worst of the 1,623 pins under the hold
+margin. A shift of
 the clock helps one check only by taking from the other.
 
 The window widens only with the early times of budget version 2. Flat
