@@ -351,15 +351,16 @@ end, and a request queue (module ``qpc_request_queue``) at the middle. The
 ingress holds the handshake and the ingress register, which loads the port
 bus in every cycle in which ready is 1. Its valid flop loads the accept, so
 the port's valid reaches that flop but never a clock gate. In the next cycle
-the ingress register writes the queue at the middle. A read takes the
-reorder-buffer tail as its sequence tag. A write takes no reorder-buffer
+the ingress register writes the queue at the middle. The one-hot slice
+select is hashed from the port bus in cycle 0, where the port leaves time to
+spare, and travels with the request. A read takes the reorder-buffer tail as
+its sequence tag. A write takes no reorder-buffer
 entry, and its sequence tag is not used.
 
 The queue holds four requests, a head register and three entries behind it,
 and one credit counter for each slice. The head register is loaded ahead of
 its send, from the oldest entry or straight from the ingress register when
-the queue is empty, together with the one-hot slice select of its queue-pair
-number. The slice's decoded valid is therefore one AND of registered bits:
+the queue is empty, together with its slice select. The slice's decoded valid is therefore one AND of registered bits:
 the head's valid, its select bit for the slice and the slice's registered
 credit-available bit. The head is sent in the first cycle in which its slice
 has a credit. The credit is taken when the request is sent, not at
