@@ -360,8 +360,9 @@ entry, and its sequence tag is not used.
 The queue holds four requests, a head register and three entries behind it,
 and one credit counter for each slice. The head register is loaded ahead of
 its send, from the oldest entry or straight from the ingress register when
-the queue is empty, together with its slice select. The slice's decoded valid is therefore one AND of registered bits:
-the head's valid, its select bit for the slice and the slice's registered
+the queue is empty, together with its slice select. The slice's decoded
+valid is therefore one AND of registered bits: the head's valid, its select
+bit for the slice and the slice's registered
 credit-available bit. The head is sent in the first cycle in which its slice
 has a credit. The credit is taken when the request is sent, not at
 acceptance, and the slice's ``tx_req_credit`` pulse gives it back. Requests
