@@ -362,11 +362,11 @@ and one credit counter for each slice. The head register is loaded ahead of
 its send, from the oldest entry or straight from the ingress register when
 the queue is empty, together with its slice select. The slice's decoded
 valid is therefore one AND of registered bits: the head's valid, its select
-bit for the slice and the slice's registered
-credit-available bit. The head is sent in the first cycle in which its slice
-has a credit. The credit is taken when the request is sent, not at
-acceptance, and the slice's ``tx_req_credit`` pulse gives it back. Requests
-leave the queue in the order in which they were accepted.
+bit for the slice and the slice's registered credit-available bit. The head
+is sent in the first cycle in which its slice has a credit. The credit is
+taken when the request is sent, not at acceptance, and the slice's
+``tx_req_credit`` pulse gives it back. Requests leave the queue in the
+order in which they were accepted.
 
 The port's ready is a function of registered state at the engine's end
 alone. It is 1 when the ingress's copy of core ready and enable is 1, the
