@@ -98,9 +98,11 @@ after its second (S10: 1,716 and 1,052), slower than S10 beside the top's
 runs on the same machine. The third pass stood at 886 violations at 80%
 when the kernel's out-of-memory killer stopped it, 1 h 56 min after the
 start (17.3 GB peak, with about 30 GB taken by power-grid analyses of the
-top at the same time). No routed database of S11 exists.
-The global route is kept in the stage cache, and the next run starts from
-it.
+top at the same time). A second detailed route, started from a
+global route that repeated the first one's figures exactly, was stopped by
+hand in its first pass when the other runs took the memory again. No routed
+database of S11 exists. The global route is kept in the stage cache, and
+the next run starts from it.
 
 5 Open
 ======
