@@ -42,7 +42,10 @@ fill-message chains of cycle 5, which fit on M6 with SLVT repeaters
 
 The routed databases with sign-off figures, slice S10 and top T12, are of
 the RTL before the revision, and the figures below that name them describe
-that RTL. S11_STATUS The revised top has not been built yet.
+that RTL. The revised slice (run S11) has been built through global
+route, with no overflow, -16.3 ps of setup and -15.2 ps of hold; its
+detailed route did not finish (record of run S11). The revised top has not
+been built yet.
 
 Before the revision both levels had a GDS from the flow: the slice of run
 S10 and the top of run T12, which `make signoff-top-build` rebuilt from the
@@ -117,19 +120,17 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Top timing. Each of three legs of a request crosses about 0.7 mm of
-  spine in one cycle: from the engine's port to the queue at the middle,
-  from the queue to the far slice, and from the far slice back to its
-  half row's return register. A lane repeated every 100 um crosses about
-  0.87 ps/um at the slow corner, and the fixed part of each leg (the
-  port's input delay, the head select, or the slice's clock-to-output)
-  leaves 300 to 530 ps for some 610 ps of lane (record of run T12,
-  section 4). The lanes cannot hold all the buses on M6, the only layer
-  about twice as fast (record of run T9), and a register stage on each
-  leg would break the latency limit of seven cycles. Moving the slice
-  clocks trades the leg into the slices against the leg out of them
-  (record of run T12, section 2). The best figure is T12's sign-off,
-  -494.4 ps at SS, which stands in `signoff/pending`.
+- Revised top. The top of revision 1 has not been built. Its legs are
+  budgeted with the lane of run L1 (Ifakara-QPC specification, section
+  5.8), and the return and fill-message chains need M6 with SLVT
+  repeaters. The best routed figure of the top stays T12's sign-off of
+  the RTL before the revision, -494.4 ps at SS, which stands in
+  `signoff/pending`.
+- Revised slice. S11 stopped in detailed routing (record of run S11). At
+  budget version 1 the input-queue registers have a window of about 10 ps
+  between setup and hold at SS, so a register clocked a little early
+  misses setup and one clocked late misses hold; the early times of
+  budget version 2 widen it.
 - Top routing. The end bands' inner edges (x = 1,380 um and 70 um) hold
   the global route's overflow in T12 as in T7, and there the detailed
   route left most of its violations, shorts and DRC markers.
