@@ -1,52 +1,141 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# bump_sources.py : bump feed points of the top grid for sign-off
+# bump_sources.py : bump feed points of the top grid
 # ---------------------------------------------------------------------------
 
-"""Writes signoff/qpc_top.power.toml from the bump grid of flow/top/pdn.tcl.
+# Run inside OpenROAD on a top database that holds the grid:
+#   openroad -python -exit scripts/bump_sources.py DATABASE [TOML]
 
-Bumps stand on a checkerboard (x = 12 + 35.76 i, y = 18.48 + 35 j, VDD
-where i + j is even). Each bump's 16 um pad lands on the M9 strap of its
-own net, 3.2 um east (VDD) or west (VSS) of the bump centre, and feeds it at
-three points 6 um apart along the strap.
-"""
-
+import os
 import sys
 
-DIE_WIDTH = 1454.4
-DIE_HEIGHT = 227.88
-PITCH_X = 35.76
-PITCH_Y = 35.0
-FIRST_X = 12.0
-FIRST_Y = 18.48
-STRAP_OFFSET = 3.2
-PAD_HALF = 8.0
-FEED_STEP = 6.0
+PAD = 16.0
+COLUMNS_PER_SLICE = 5
+ROW_PITCH = 30.0
+EDGE = 1.0
+FEED_STEP = 1.0
+SUPPLIES = {"VDD": 0.7, "VSS": 0.0}
 
 
-def main(path):
-    sources = {"VDD": [], "VSS": []}
-    i = 0
-    while FIRST_X + PITCH_X * i + PAD_HALF <= DIE_WIDTH:
-        j = 0
-        while FIRST_Y + PITCH_Y * j + PAD_HALF <= DIE_HEIGHT:
-            x = FIRST_X + PITCH_X * i
-            y = FIRST_Y + PITCH_Y * j
+def um(value, block):
+    return value / block.getDbUnitsPerMicron()
+
+
+# ---------------------------------------------------------------------------
+# Bump grid
+# ---------------------------------------------------------------------------
+
+def slice_middles(block):
+    slices = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+                    key=lambda inst: inst.getLocation()[0])
+    if len(slices) < 2:
+        raise RuntimeError(f"expected the placed slices, found {len(slices)}")
+    middles = []
+    for inst in slices:
+        boxes = [box for mterm in inst.getMaster().getMTerms() if mterm.getName() == "VDD"
+                 for mpin in mterm.getMPins() for box in mpin.getGeometry()
+                 if box.getTechLayer().getName() == "M6"]
+        if not boxes:
+            raise RuntimeError(f"no M6 supply stripes on {inst.getName()}")
+        x = inst.getLocation()[0] + (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2
+        middles.append(um(x, block))
+    return middles
+
+
+# Bump centres (x, y, net) in um. Columns stand on the slice middles, five
+# to a slice pitch. Rows are counted from the top edge, where the slices
+# stand, so that a taller die adds rows in the spine.
+def bumps(block):
+    die = block.getDieArea()
+    left, bottom = um(die.xMin(), block), um(die.yMin(), block)
+    right, top = um(die.xMax(), block), um(die.yMax(), block)
+    middles = slice_middles(block)
+    pitch = (middles[1] - middles[0]) / COLUMNS_PER_SLICE
+    reach = PAD / 2 + EDGE
+    x = middles[0] - int((middles[0] - left - reach) // pitch) * pitch
+    columns = []
+    while x + reach <= right:
+        columns.append(x)
+        x += pitch
+    y = top - reach
+    rows = []
+    while y - reach >= bottom:
+        rows.append(y)
+        y -= ROW_PITCH
+    result = []
+    for i, x in enumerate(columns):
+        for j, y in enumerate(rows):
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            strap_x = x + STRAP_OFFSET if net == "VDD" else x - STRAP_OFFSET
-            for step in (-1, 0, 1):
-                sources[net].append((round(strap_x, 3), round(y + step * FEED_STEP, 3)))
-            j += 1
-        i += 1
+            result.append((round(x, 4), round(y, 4), net))
+    return result
 
+
+# ---------------------------------------------------------------------------
+# Feed points
+# ---------------------------------------------------------------------------
+
+def m9_straps(block, net):
+    centres = set()
+    for wire in block.findNet(net).getSWires():
+        for box in wire.getWires():
+            if not box.isVia() and box.getTechLayer().getName() == "M9":
+                centres.add(um((box.xMin() + box.xMax()) / 2, block))
+    return sorted(centres)
+
+
+# A pad's vias reach every M9 strap of its own net whose centre line runs
+# under it, so each such strap is fed along the whole height of the pad
+def feed_points(block):
+    straps = {net: m9_straps(block, net) for net in SUPPLIES}
+    steps = int(PAD / 2 // FEED_STEP)
+    points = {net: [] for net in SUPPLIES}
+    for x, y, net in bumps(block):
+        under = [centre for centre in straps[net] if abs(centre - x) <= PAD / 2]
+        if not under:
+            raise RuntimeError(f"no {net} strap on M9 under the bump at {x:.3f} {y:.3f}")
+        for centre in under:
+            for step in range(-steps, steps + 1):
+                points[net].append((round(centre, 4), round(y + step * FEED_STEP, 4)))
+    return points
+
+
+# ---------------------------------------------------------------------------
+# Output
+# ---------------------------------------------------------------------------
+
+def write_toml(path, points):
     with open(path, "w") as out:
         out.write("# Generated by scripts/bump_sources.py; do not edit.\n")
-        out.write("# Bump feed points of the qpc_top grid, three on the own M9 strap under each pad\n")
+        out.write("# Bump feed points of the qpc_top grid, along every own M9 strap under each pad\n")
         out.write("[power]\n")
-        for net in ("VDD", "VSS"):
-            points = ", ".join(f'["M9", {x}, {y}]' for x, y in sources[net])
-            out.write(f"sources.{net} = [{points}]\n")
+        for net in SUPPLIES:
+            line = ", ".join(f'["M9", {x}, {y}]' for x, y in points[net])
+            out.write(f"sources.{net} = [{line}]\n")
+
+
+def write_vsrc(path, points, net, size=0.5):
+    with open(path, "w") as out:
+        for x, y in points[net]:
+            out.write(f"{x},{y},{size},{SUPPLIES[net]}\n")
+
+
+def main(args):
+    import odb
+    if not args:
+        sys.exit("usage: bump_sources.py DATABASE [TOML]")
+    if not os.path.isfile(args[0]):
+        sys.exit(f"bump_sources: cannot read {args[0]}")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args[0])
+    chip = database.getChip()
+    if chip is None:
+        sys.exit(f"bump_sources: cannot read {args[0]}")
+    points = feed_points(chip.getBlock())
+    path = args[1] if len(args) > 1 else "signoff/qpc_top.power.toml"
+    write_toml(path, points)
+    print(f"bump_sources: {len(bumps(chip.getBlock()))} bumps, "
+          f"{len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points in {path}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1] if len(sys.argv) > 1 else "signoff/qpc_top.power.toml")
+    main(sys.argv[1:])
