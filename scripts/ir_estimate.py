@@ -40,9 +40,9 @@ PATH_LAYERS = ("M9", "M8", "M7", "M6")
 # ===========================================================================
 
 # The solver takes a cell's power from its Liberty model, where it has one,
-# and not the power set below: about 1 W over the top's cells at the default
-# activity. The only Liberty file read holds none of the design's cells and
-# sets the units that set_layer_rc needs.
+# and not the power set below: about 1.9 W over the top's cells at the
+# default activity. The only Liberty file read holds none of the design's
+# cells and sets the units that set_layer_rc needs.
 UNITS = f"{PLATFORM}/lib/NLDM/asap7sc7p5t_DFFHQNV4X_LVT_TT_nldm_FAKE.lib"
 
 for path in [DATABASE, LAYER_RC, UNITS, f"{PLATFORM}/setRC.tcl"] + [path for path in (EDIT, SOURCES) if path]:
@@ -50,8 +50,6 @@ for path in [DATABASE, LAYER_RC, UNITS, f"{PLATFORM}/setRC.tcl"] + [path for pat
         fail(f"cannot read {path}")
 os.makedirs(OUT, exist_ok=True)
 
-import odb
-import openroad
 from openroad import Design, Tech
 
 tech = Tech()
