@@ -161,13 +161,17 @@ credits.
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh of
 M8 and M9 over the whole block, which the chip feeds from bumps. The bumps
-stand on a checkerboard of 41 columns 35.76 um apart from x = 12 um and six
-rows 35 um apart from y = 18.48 um, VDD where the column and row numbers add up
-to an even number, and each 16 um pad lands on an M9 strap of its own net. The
-static IR drop of the block is budgeted at 3% of the supply, 1.0% inside each
-slice and 2.0% in the top grid, counted from the bumps. The chip's own drop to
-the bumps comes on top of it. For the IR analysis each of the 80 macros is
-taken at 3 mW, an estimate, because the macros have no power model.
+stand on a checkerboard of 40 columns 35.597 um apart (a fifth of the slice
+pitch, one column on the middle of each slice, the first at x = 32.81 um) and
+seven rows 30 um apart from y = 218.88 um down, VDD where the column and row
+numbers, counted from the west column and the top row, add up to an even
+number. Each 16 um pad lands on every M9 strap of its own net that runs under
+it. The rows are counted from the top edge, where the slices stand, so a
+taller die adds rows at the bottom. The static IR drop of the block is
+budgeted at 3% of the supply, 1.0% inside each slice and 2.0% in the top grid,
+counted from the bumps. The chip's own drop to the bumps comes on top of it.
+For the IR analysis each of the 80 macros is taken at 3 mW, an estimate,
+because the macros have no power model.
 
 9 Open items
 ============

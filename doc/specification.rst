@@ -955,10 +955,71 @@ across. The grid's pins are the M6 straps, which the top reaches from M7.
 
 The top grid has M1 and M2 rails in the spine, M5 and M6 straps there, M7
 straps over the whole die, and a mesh of M8 and M9 fed from the bumps (see
-Ifakara-QPC integration notes, section 8). Over each slice the M7 straps drop
-onto the slice's M6 pins. The vias from M6 to M7 and from M8 to M9 are placed
-at a cut pitch wider than the tool's default, because the default breaks the
-via spacing rules.
+Ifakara-QPC integration notes, section 8). The slices draw about 1.3 A of
+the top's 1.39 A on each net (eight at 115.3 mW, the top's own cells at
+about 50 mW), and the analysis draws each slice's 165 mA at the middle of
+its 18 M6 stripes, 9.2 mA a stripe. A stripe is 0.288 um wide at
+1.3 ohm/um, so each micrometre between that middle and the nearest via of
+its net costs 12 mV. The straps above M6 are therefore laid out from the
+placed slices, with the slice pitch (177.984 um), the middle of the stripes
+and the stripe pitch (5.4 um) read from the database, and they keep their
+place over the slices when the die changes height.
+
+The straps of the top grid are listed in the table below. Widths, spacings
+and pitches are in micrometres, and a pitch holds one VDD and one VSS strap.
+
+=====  ==========  =====  =======  =======  ==================================
+Layer  Direction   Width  Spacing  Pitch    Place
+=====  ==========  =====  =======  =======  ==================================
+M1     horizontal  0.018           0.54     rails of the spine rows
+M2     horizontal  0.018           0.54     over the M1 rails
+M5     vertical    0.12   0.072    10.8     spine
+M6     horizontal  0.288  0.096    10.8     spine
+M7     vertical    0.544  0.072    11.124   whole die, a sixteenth of the
+                                            slice pitch, pairs centred half a
+                                            pitch from each slice middle
+M7     vertical    0.544  0.072    177.984  three pairs 0.2 apart, centred on
+                                            each slice middle
+M8     horizontal  1.7    1.0      5.4      whole die, each strap 1.158 from
+                                            its own net's slice stripe
+M9     vertical    2.708  1.0      7.416    whole die, one 24th of the
+                                            slice pitch, a pair centred on
+                                            each slice middle
+=====  ==========  =====  =======  =======  ==================================
+
+The three M7 pairs at each slice middle give every net vias to the stripes
+0.31, 1.05 and 1.67 um from the middle. M8 takes half the stripe pitch less
+the 1.0 um spacing that M8 needs beside a strap wider than 1 um, and its
+straps lie 1.158 um from their stripes, so that the M7 run from an M8 strap
+down to a stripe stays short. M8 and M9 carry no signals. The M7 straps
+block 14.1% of the M7 tracks (the grid of run T12 blocked 13.1%). The vias
+from M6 to M7 and from M8 to M9 are placed at a cut pitch of 0.078 um and
+0.114 um, wider than the tool's default, because the default breaks the via
+spacing rules.
+
+The bumps stand on a checkerboard of VDD and VSS. Their grid is listed in
+the table below.
+
+==================  ========================================================
+Item                Value
+==================  ========================================================
+Pad                 16 um square, at least 1 um inside the die
+Column pitch        35.597 um, a fifth of the slice pitch, one column on
+                    each slice middle
+Row pitch           30 um, the top row 9 um below the die's top edge, rows
+                    down to the bottom edge
+Net                 VDD where the column and row numbers, counted from the
+                    west column and the top row, add up to an even number
+Feed points         every M9 strap of the pad's net whose centre line runs
+                    under the pad, at 17 points 1 um apart along it
+==================  ========================================================
+
+The die of 1,454.4 x 227.88 um holds 40 columns and 7 rows, 280 bumps.
+``scripts/bump_sources.py`` writes the feed points of the sign-off from the
+database, and ``make top-ir-estimate`` estimates the drop on a top database
+with OpenROAD's solver, each slice at 115.3 mW and 50 mW over the top's
+cells. On the floorplan it gives 1.27% at the slices' pins and 0.37% at the
+top's cells, at this die and at one 21.6 um taller (record of run T13g).
 
 Static IR drop is limited to 3% of the supply in total, divided between the
 levels because their drops add. The shares are listed in the table below, at
