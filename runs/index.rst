@@ -331,6 +331,17 @@ and DRC are left blank where the run did not reach them.
      - 886 at 80% of the third detailed-route pass
      - -
      - Run S11: the slice of revision 1
+   * - T13g
+     - top (grid)
+     - 27b705e (flow 697f20e)
+     - floorplan, own drop estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run T13g: top grid for the slices' current
    * - L1
      - lane
      -

@@ -143,12 +143,16 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   the tree), against a planned 28,000; most are spine buffers. The
   sign-off's size check counts the synthesised netlist (35,458 cells,
   buffers aside) and passes.
-- Top IR drop. The sign-off now counts each slice with the 115.3 mW of
-  its own run (T7 counted 0 W). Top cells then drop 3.45% (VDD) and
-  3.05% (VSS) and the slices' supply nodes 13.74% and 13.43%, against
-  the top's 2.0% (record of run T12, section 7). The bumps and the M8
-  and M9 straps must carry about 1.3 A to the slices, and the grid
-  needs more feed points and wider top straps.
+- Top IR drop. The sign-off counts each slice with the 115.3 mW of its
+  own run. On T12's grid the slices' supply nodes dropped 13.74% (VDD)
+  and 13.43% (VSS) and the top cells 3.45% and 3.05%, against the top's
+  2.0% (record of run T12, section 7). The grid is now redesigned (M7
+  pairs on the slice middles, M8 1.7 um at 5.4 um, M9 2.708 um at
+  7.416 um, bumps 35.597 x 30 um with feed points along every strap under
+  a pad). The own estimate of run T13g, on a floorplan with the cells'
+  power spread evenly, reads 1.27% at the slices and 0.37% at the top
+  cells; the sign-off's own check needs a routed top, and placement,
+  routing and the decks have not yet seen the new straps.
 - Slice budget version 2. Flat timing gives the times at every slice pin.
   With the top some 500 ps short of the period, its late times would hand
   the slice the top's miss. Its early times can be used: requests,
