@@ -63,11 +63,14 @@ export SKIP_REPORT_METRICS = 1
 # channels, the step of the vertical track grid below 12 um) make a
 # 1412.42 um row. Each end keeps about 21 um beside the row, where rows of
 # cells at slice-row height hold the payload port buffers level with their
-# pins. Height: 1.08 um margin, 128.52 um spine (the wire count at its
-# quarter cuts, in the specification), 97.2 um slice row, 1.08 um margin.
-export DIE_AREA           = 0 0 1454.4 227.88
-export CORE_AREA          = 1.08 1.08 1453.32 226.80
-export SPINE_HEIGHT       = 128.52
+# pins. Height: 1.08 um margin, 161.352 um spine, 97.2 um slice row,
+# 1.08 um margin. The spine is the tallest that keeps the die within
+# 380,000 um2 with the slice row's lower edge on the common M4 and M6 track
+# grid (y = 162.432 um). Its lanes hold the buses on M4 and M6 at about
+# 72% of the tracks that the grid leaves them (record of run T13).
+export DIE_AREA           = 0 0 1454.4 260.82
+export CORE_AREA          = 1.08 1.08 1453.32 259.74
+export SPINE_HEIGHT       = 161.352
 export SLICE_CHANNEL      = 12.0
 export MACRO_ROWS_HALO_X  = 2.16
 export MACRO_ROWS_HALO_Y  = 2.16
@@ -115,21 +118,23 @@ export GPL_KEEP_OVERFLOW      = 0
 # repair_design strings repeaters at their delay-optimal spacing, about
 # 90 um on the signal estimate, along every long net whatever its slack:
 # 29,000 of them on the spine's 6,100 return and fill buses and its request
-# buses. resize.tcl strings the spine nets first, one BUFx12f every
-# REPEATER_SPACING um. At 200 um (T7 to T9) the router laid 58% of the lane
-# wires on M2, whose 46 ohm/um made a 200 um hop take 190 to 400 ps, where
-# the same hop on M4 takes about 110 ps. Two 100 um hops on M2 take about
-# 160 ps.
+# buses. resize.tcl strings the spine nets first, one REPEATER_CELL every
+# REPEATER_SPACING um along the row. The hops of 100 um in T10 to T12 took
+# 85 to 97 ps each, mostly on M2. With the lane wires on M4 and M6 the hops
+# are 200 um long, until a characterisation of one lane at the slow corner
+# gives the best spacing and cell.
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
-export REPEATER_SPACING       = 100
+export REPEATER_SPACING       = 200
 export REPEATER_CELL          = BUFx12f_ASAP7_75t_L
 export LANE_MARGIN            = 8
 
-# Each slice pin of a strung net hangs on a drop buffer at the lane, and
-# each hop of the chains between taps gets repeaters in the tap bands.
+# Each slice pin of a strung net hangs on a drop buffer at the lane. The
+# chain hops between taps longer than CHAIN_LANE_LENGTH go down to a lane
+# as well, through a lane repeater below the driver and a drop buffer below
+# each load, because the tap bands hold too few tracks for the 800 chain
+# bits.
 export DROP_CELL              = BUFx4f_ASAP7_75t_L
-export CHAIN_REPEATER_CELL    = BUFx4f_ASAP7_75t_L
-export CHAIN_REPEATER_LENGTH  = 100
+export CHAIN_LANE_LENGTH      = 100
 
 # ---------------------------------------------------------------------------
 # Later stages

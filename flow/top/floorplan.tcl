@@ -88,8 +88,13 @@ set row_h  [$site getHeight]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set half   [expr {round($::env(MIDDLE_FENCE_WIDTH) * $dbu / 2) / $site_w * $site_w}]
 set west   [expr {[$core xMin] + ($middle - $half - [$core xMin]) / $site_w * $site_w}]
-set low    [expr {[$core yMin] + (10 * $dbu + $row_h - 1) / $row_h * $row_h}]
-set high   [expr {[$core yMin] + ($spine_top - 30 * $dbu - [$core yMin]) / $row_h * $row_h}]
+# The fences end where the tap bands begin. Rounded on their own, the two
+# overlapped by a row once the spine grew from 128.52 um, and the
+# legaliser's region check failed on the tap cells of that row.
+set band     [expr {round($::env(TAP_BAND_HEIGHT) * $dbu) / $row_h * $row_h}]
+set band_top [expr {[$core yMin] + ($spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - [$core yMin]) / $row_h * $row_h}]
+set low      [expr {[$core yMin] + (10 * $dbu + $row_h - 1) / $row_h * $row_h}]
+set high     [expr {$band_top - $band}]
 proc fence {name type box patterns} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -126,6 +131,45 @@ set end_w [expr {round($::env(END_FENCE_WIDTH) * $dbu) / $site_w * $site_w}]
 fence west_end INCLUSIVE [list [$core xMin] $low [expr {[$core xMin] + $end_w}] $high] $::env(WEST_END_CELLS)
 fence east_end INCLUSIVE [list [expr {[$core xMax] - $end_w}] $low [$core xMax] $high] $::env(EAST_END_CELLS)
 
+# The patterns name the registers of the reorder buffer, the ingress and
+# the return register, but synthesis gives their gates generic names. Left
+# out, the entry and output multiplexers of the reorder buffer spread east
+# of the band, and about 4,000 of T12's global-route wires crossed the
+# band's inner edge between them and their registers. Each gate whose loads
+# all lie in an end band joins that band, until no more do.
+proc loads_in {inst group} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getBTerms]]} { return 0 }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      if {[[$load getInst] getGroup] ne $group} { return 0 }
+      incr count
+    }
+  }
+  return $count
+}
+foreach name {west_end east_end} {
+  set group [$block findGroup $name]
+  set joined 0
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]
+          || [$master getType] ne "CORE"} continue
+      if {[loads_in $inst $group]} {
+        $group addInst $inst
+        incr added
+      }
+    }
+    incr joined $added
+  }
+  utl::info FLW 906 "$joined gates joined $name"
+}
+
 # ---------------------------------------------------------------------------
 # Taps under their slices
 # ---------------------------------------------------------------------------
@@ -135,8 +179,6 @@ fence east_end INCLUSIVE [list [expr {[$core xMax] - $end_w}] $low [$core xMax] 
 # band right below its slice, the chains pass each point of the spine once.
 # The band admits other cells too, since the request buses reach the same
 # pins.
-set band [expr {round($::env(TAP_BAND_HEIGHT) * $dbu) / $row_h * $row_h}]
-set band_top [expr {[$core yMin] + ($spine_top - round($::env(MACRO_ROWS_HALO_Y) * $dbu) - [$core yMin]) / $row_h * $row_h}]
 # Neighbouring bands meet in the middle of each channel, and the end bands
 # reach the core's edges, so that the legaliser finds a legal site for
 # every tap cell.

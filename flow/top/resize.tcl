@@ -179,8 +179,7 @@ set lane_high [expr {$band_low - [um_to_dbu $::env(LANE_MARGIN)]}]
 set lane_fraction 0.0
 
 set drop_cell    $::env(DROP_CELL)
-set chain_cell   $::env(CHAIN_REPEATER_CELL)
-set chain_length [um_to_dbu $::env(CHAIN_REPEATER_LENGTH)]
+set chain_length [um_to_dbu $::env(CHAIN_LANE_LENGTH)]
 set inserted 0
 set upsized 0
 set drops 0
@@ -260,11 +259,12 @@ utl::info FLW 935 "$drops drop buffers under slice pins"
 # Chains between taps
 # ===========================================================================
 
-# A chain stage drives the next tap's stage, 178 um away, and four such
-# stages unbuffered took 150 to 160 ps each (T7). Each hop gets repeaters
-# at most CHAIN_REPEATER_LENGTH apart, at the height of its driver, so that
-# they stay in the tap bands, which meet in the middle of each channel. On
-# a lane, the hop would run down through the spine and back.
+# A chain stage drives the next tap's stage, 178 um away. Kept in the tap
+# bands, the 800 chain bits took the band's tracks and most of them ran on
+# M2. Each hop now goes down to a lane of its own: a drop buffer stands on
+# the lane below each load, and a lane repeater below the driver takes the
+# hop along the lane, so that its horizontal wire lies there and nowhere
+# else.
 set chained 0
 foreach net $chains {
   set driver [$net getFirstOutput]
@@ -273,23 +273,36 @@ foreach net $chains {
     [$driver getInst] swapMaster $twin
   }
   lassign [pin_xy $driver] x y
-  set far_x $x
-  set pins {}
+  set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
+  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
-    set load_x [lindex [pin_xy $load] 0]
-    if {abs($load_x - $x) > abs($far_x - $x)} { set far_x $load_x }
-    lappend pins [sta::find_pin [$load getName]]
-  }
-  set steps [expr {(abs($far_x - $x) + $chain_length - 1) / $chain_length}]
-  for {set step 1} {$step < $steps} {incr step} {
-    insert_buffer -buffer_cell $chain_cell -load_pins $pins \
-      -location [list [dbu_to_um [expr {$x + ($far_x - $x) * $step / $steps}]] [dbu_to_um $y]] \
-      -buffer_name chain_repeater -net_name chain_net
+    insert_buffer -buffer_cell $drop_cell -load_pins [sta::find_pin [$load getName]] \
+      -location [list [dbu_to_um [lindex [pin_xy $load] 0]] [dbu_to_um $lane]] \
+      -buffer_name chain_drop -net_name chain_drop_net
     incr chained
   }
+
+  set drops {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend drops [list {*}[pin_xy $load] [sta::find_pin [$load getName]]]
+    }
+  }
+  insert_buffer -buffer_cell $cell -load_pins [lmap drop $drops {lindex $drop 2}] \
+    -location [list [dbu_to_um $x] [dbu_to_um $lane]] \
+    -buffer_name chain_repeater -net_name chain_net
+  incr chained
+  set east {}
+  set west {}
+  foreach drop $drops {
+    if {[lindex $drop 0] >= $x} { lappend east $drop } else { lappend west $drop }
+  }
+  incr chained [expr {[string_repeaters $x $lane $east 1 $spacing $cell] +
+                      [string_repeaters $x $lane $west -1 $spacing $cell]}]
 }
-utl::info FLW 936 "$chained repeaters on [llength $chains] chain hops between taps"
+utl::info FLW 936 "$chained buffers on [llength $chains] chain hops between taps"
 
 # Wide nets
 # Buffered for slew alone, a register that selects a whole bus (the reorder

@@ -19,11 +19,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 
 # Shares of layers taken from the lanes between the dense blocks, so that
-# the spine's long wires go up from M2. None is taken. On T8's tree, with
-# the clock spacing rules dropped, M2 cut by half moved setup at global
-# route from -737.2 to -684.7 ps but left 26,008 track units of overflow,
-# most of it on M2 and M4, against 5,687 uncut.
-export LANE_ADJUSTMENTS        =
+# the spine's long wires go up from M2. On T8's spine a cut of M2 moved the
+# wires to M4 and overflowed it (record of run T9). On the spine of
+# 161.352 um, M2 cut by 80% left 198 track units of overflow, and the lane
+# wire lay 10 to 15% on M2, 40 to 76% on M4 and 10 to 47% on M6 (T13a).
+export LANE_ADJUSTMENTS        = M2 0.8
 
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
