@@ -89,7 +89,8 @@ TOP_IN_CTS   := flow/top/cts.mk flow/top/cts_pre.tcl flow/top/clock_trunk.tcl fl
                 flow/top/report.tcl flow/top/layer_rc.tcl constraints/qpc_top.sdc \
                 $(TOP_VIEWS)/qpc_slice_slow.lib $(TOP_VIEWS)/qpc_slice_fast.lib \
                 flow/top/slice_open.tcl flow/top/slice_access.tcl $(TOP_VIEWS)/qpc_slice.lef
-TOP_IN_GRT   := flow/top/cts.mk flow/top/route.mk flow/top/grt_pre.tcl flow/top/grt.tcl flow/top/report.tcl
+TOP_IN_GRT   := flow/top/cts.mk flow/top/route.mk flow/top/grt_pre.tcl flow/top/grt.tcl flow/top/report.tcl \
+                flow/top/lane_plan.tcl flow/top/spine_buses.tcl
 TOP_IN_ROUTE := flow/top/route.mk
 TOP_IN_FINAL := flow/top/final.mk flow/top/final.tcl flow/top/report.tcl
 TOP_IN_GDS   := flow/top/final.mk $(wildcard build/slice/results/asap7/qpc_slice/base/6_final.gds)

@@ -25,6 +25,24 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 # wire lay 10 to 15% on M2, 40 to 76% on M4 and 10 to 47% on M6 (T13a).
 export LANE_ADJUSTMENTS        = M2 0.8
 
+# Lane wires routed by plan after global route: triples of bus (as named
+# by spine_buses.tcl), load pin pattern and layer, the first match
+# counting, for every net of a bus leg that spans LANE_PLAN_SPAN um or
+# more. The router's own layer choice left the chains 55% on M4 and the
+# broadcasts 74% on M4, whatever their timing (T13a).
+export LANE_LAYERS             = return_chain       *            M6 \
+                                 fill_message_chain *            M6 \
+                                 request_broadcast  *_req_qpn*   M6 \
+                                 request_broadcast  *_req_mask*  M6 \
+                                 request_broadcast  *_req_seq*   M6 \
+                                 request_broadcast  *_req_write  M6 \
+                                 request_broadcast  *_req_valid  M6 \
+                                 request_broadcast  *            M4 \
+                                 port_to_queue      *            M4 \
+                                 fill_response      *            M4 \
+                                 far_return_leg     *            M4
+export LANE_PLAN_SPAN          = 20
+
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
 # threads beside a slice route, the first pass of T7 took about 10 minutes
