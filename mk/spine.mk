@@ -11,7 +11,7 @@ SPINE_CONGESTION ?= $(wildcard $(dir $(SPINE_DB))../../../../reports/asap7/qpc_t
 
 # The script reads its own names from the environment, since make passes
 # SPINE_DB on to the flow's make and would override them there
-SPINE_RUN = SPINE_INPUT=$(abspath $(1)) SPINE_OUTPUT=$(abspath $(2)) SPINE_CONGESTION=$(abspath $(SPINE_CONGESTION)) \
+SPINE_RUN = SPINE_INPUT=$(abspath $(1)) SPINE_OUTPUT=$(abspath $(2)) SPINE_MARKERS=$(abspath $(SPINE_CONGESTION)) \
   $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/spine_layers.tcl RUN_LOG_NAME_STEM=spine_layers
 
 .PHONY: spine-layers spine-layers-bad spine-picture

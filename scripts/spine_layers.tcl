@@ -325,7 +325,7 @@ foreach cut $cuts {
 }
 
 # Global-route overflow by place, from the router's congestion report
-set congestion [expr {[info exists ::env(SPINE_CONGESTION)] ? $::env(SPINE_CONGESTION) : ""}]
+set congestion [expr {[info exists ::env(SPINE_MARKERS)] ? $::env(SPINE_MARKERS) : ""}]
 if {$congestion ne "" && [file exists $congestion]} {
   set west_edge [expr {([$core xMin] + $end_width) / double($dbu)}]
   set east_edge [expr {([$core xMax] - $end_width) / double($dbu)}]
