@@ -331,6 +331,28 @@ and DRC are left blank where the run did not reach them.
      - 886 at 80% of the third detailed-route pass
      - -
      - Run S11: the slice of revision 1
+   * - T13a
+     - top (spine wiring)
+     - 27b705e (flow 7dd1205)
+     - global route
+     -
+     - -4,058
+     -
+     - 198
+     -
+     -
+     - commit 7dd1205
+   * - T13c
+     - top (spine wiring)
+     - 27b705e (flow a618dc5)
+     - global route with the lane plan
+     -
+     - -3,180
+     -
+     -
+     -
+     -
+     - commit a618dc5
    * - T13g
      - top (grid)
      - 27b705e (flow 697f20e)
