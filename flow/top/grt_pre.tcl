@@ -1,12 +1,54 @@
 # ---------------------------------------------------------------------------
-# grt_pre.tcl : scan hops buffered, overflow kept in global route
+# grt_pre.tcl : slice drops, scan hops and router settings
+# ---------------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Drops to the slices
+# ---------------------------------------------------------------------------
+
+# resize.tcl strings nets longer than the repeater spacing and gives each
+# slice pin on them but the last at each end a drop buffer. The last pins
+# and the slice pins of shorter nets hung on their driver over up to
+# 200 um of lane and a climb of up to 150 um to the slice row. The transmit
+# valid of u_slice6, 183 um along and 67 um up from an INVx3, reached its
+# pin at 804 ps of slew, the worst path of the global route (T13c). Each
+# slice pin farther than SLICE_DROP_LENGTH from a driver that is not a
+# drop buffer gets one below it, at the driver's height.
+set reach [expr {round($::env(SLICE_DROP_LENGTH) * $dbu)}]
+set drops 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+        || [regexp {_drop[0-9]*$} [[$driver getInst] getName]]} continue
+    set pin_box [$iterm getBBox]
+    set driver_box [$driver getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    if {abs($pin_x - $driver_x) + [$pin_box yMin] - $driver_y < $reach} continue
+    insert_buffer -buffer_cell $::env(DROP_CELL) -load_pins [sta::find_pin [$iterm getName]] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+      -buffer_name slice_drop -net_name slice_drop_net
+    incr drops
+  }
+}
+utl::info FLW 972 "$drops slice pins given a drop buffer"
+
+# ---------------------------------------------------------------------------
+# Scan hops
 # ---------------------------------------------------------------------------
 
 # Regrouping the scan chains by clock gate before the tree left the hops
 # from one branch's region to the next unbuffered, some of them hundreds of
 # microns long. They are buffered for slew and load here, on the placement
 # estimate, because the global route skips the stock repair.
-set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
 detailed_placement
@@ -22,8 +64,6 @@ detailed_placement
 # tracks: the end bands, the middle fence, the receive queue and the tap
 # bands above the lanes. The fences are gone by now, so the tap bands are
 # found below the top of the spine's rows, which end under the slice row.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 if {[llength $::env(LANE_ADJUSTMENTS)]} {
   set rows_top [$core yMin]

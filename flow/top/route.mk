@@ -29,19 +29,20 @@ export LANE_ADJUSTMENTS        = M2 0.8
 # by spine_buses.tcl), load pin pattern and layer, the first match
 # counting, for every net of a bus leg that spans LANE_PLAN_SPAN um or
 # more. The router's own layer choice left the chains 55% on M4 and the
-# broadcasts 74% on M4, whatever their timing (T13a).
+# broadcasts 74% on M4, whatever their timing (T13a). With the 136 control
+# bits of the broadcasts alone on M6, the cut beside the middle fence held
+# 95% of its free M4 tracks (T13c). The whole broadcasts on M6 bring it to
+# 72%, with M6 at 62% at most (T13d).
 export LANE_LAYERS             = return_chain       *            M6 \
                                  fill_message_chain *            M6 \
-                                 request_broadcast  *_req_qpn*   M6 \
-                                 request_broadcast  *_req_mask*  M6 \
-                                 request_broadcast  *_req_seq*   M6 \
-                                 request_broadcast  *_req_write  M6 \
-                                 request_broadcast  *_req_valid  M6 \
-                                 request_broadcast  *            M4 \
+                                 request_broadcast  *            M6 \
                                  port_to_queue      *            M4 \
                                  fill_response      *            M4 \
                                  far_return_leg     *            M4
 export LANE_PLAN_SPAN          = 20
+
+# Slice pins farther than this from their driver get a drop buffer
+export SLICE_DROP_LENGTH       = 100
 
 # Detailed routing stops after four passes and reports the violations
 # left, which then stand in the sign-off's routing and DRC results. On six
