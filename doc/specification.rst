@@ -856,7 +856,7 @@ one slice face those of the next across the channel. The channels are 12 um
 wide at most, and the payload crosses them straight. The slices of
 166.536 um stand on a pitch of 177.984 um (11.448 um channels, the step of
 the vertical track grid below 12 um), which gives a row of 1,412.4 um, a die
-of 1,454.4 x 227.88 um and the middle at x = 727.2 um. The slices are placed
+of 1,454.4 x 260.82 um and the middle at x = 727.2 um. The slices are placed
 by a script that finds them by query, on a grid common to the tracks of the
 routing layers. Standard-cell rows in the spine stop one macro halo
 (2.16 um) below the slice row across the whole width, because row pieces
@@ -891,17 +891,25 @@ configuration and ``init_done``                              10       12
 total                                                        2,343    2,104
 ==========================================================  =======  ======
 
-The quarter cut carries the most, because the near engine's request crosses
-it twice, on the way to the queue and back to the near slices. The horizontal
-layers M4 and M6 offer 36.5 tracks a micrometre. With half of them left to the
-spine's own cells, repeaters and grid, 2,343 wires need 128.4 um, so the spine
-must be 476 rows (128.52 um) high, 44 rows more than the 116.64 um of run T2.
+The quarter cut carries the most, because the near engine's request crosses it
+twice, on the way to the queue and back to the near slices. M4 and M6 offer
+20.8 and 15.6 tracks a micrometre, of which the top grid leaves 13.9 and 14.5
+to a wire that crosses its straps. The via stacks from the rails to every M5
+strap block a third of the M4 tracks, and the M6 straps 7% of M6. The lanes
+span the spine less two margins of 8 um, the tap band and the macro halo. At
+65% of the free tracks, M4's share of about 1,380 wires would need a spine of
+199 um and a die over the top's limit of 380,000 um2. The spine is therefore
+161.352 um high, the tallest within the limit with the slice row on the grid
+common to the M4 and M6 tracks, and its lanes of 115.1 um hold the 2,343 wires
+at 72% of the free tracks (record of run T13).
 By the same count the middle cut held 2,059 wires before the request queues
 and taps. Run T2, whose return and fill gates the placer pulled to the middle,
 crossed it with about 4,480.
 
-No wide bus runs more than 0.7 mm in one cycle. The port buses, the
-broadcasts, the chains and the fill response use M4 and M6 with repeaters.
+No wide bus runs more than 0.7 mm in one cycle. The chains and the
+broadcasts run on M6, and the port buses, the far return legs and the fill
+response on M4, with repeaters every 200 um. Each of their lane wires is
+routed on its layer by plan after global route.
 
 Each net that is strung with repeaters gets a lane, a height between 8 um
 above the core's lower edge and 8 um below the tap bands, and its repeaters
@@ -909,9 +917,9 @@ stand on it. The lanes are spread over the nets by the golden ratio. Strung
 towards their loads instead, the repeaters of every bus ended up along the
 slices' lower edge, where the first global route of the spine found four
 times the horizontal tracks in demand. In the same way the cells of each tap
-keep their x and are spread over the whole height of the tap band, so that
-the 800 chain wires between neighbouring taps use the band's tracks rather
-than a strip along the slice's pins.
+keep their x and are spread over the whole height of the tap band. Each hop
+of the chains between neighbouring taps goes down to a lane of its own,
+because the band holds too few M6 tracks for the 800 chain wires.
 
 The transmit ingress, its reorder buffer and its west return register stand
 at the west end of the spine, and the receive ones at the east end. The
@@ -935,7 +943,8 @@ Region                 Kind        Place
 ``receive_queue``      exclusive   60 um wide, centred 125 um east of the
                                    centre
 ``west_end``           inclusive   the first 70 um: transmit ingress, reorder
-                                   buffer and west return register
+                                   buffer and west return register, with
+                                   every gate whose loads all lie in it
 ``east_end``           inclusive   the last 70 um: the receive ones
 ``tap0`` to ``tap7``   inclusive   the top 28.08 um of the rows under each
                                    slice, to the middle of each channel
@@ -1121,7 +1130,7 @@ slice core                       about 157 x 90 um    52% utilisation at start
 macro channel                    12 um, 308 nets      about 580 vertical tracks
 south pins of a data column      400                  about 470 slots
 payload over the macro row       450 bits             525 M6 tracks less straps
-spine (quarter cut)              2,343 wires          128.52 um for 128.4 needed
+spine (quarter cut)              2,343 wires          72% of free M4 and M6
 top channels                     12 um                at the limit of 12 um
 static IR drop                   slice 1.0%, top 2%   3% in total
 SLVT share                       at most 35%          counted on each database
