@@ -331,28 +331,17 @@ and DRC are left blank where the run did not reach them.
      - 886 at 80% of the third detailed-route pass
      - -
      - Run S11: the slice of revision 1
-   * - T13a
+   * - T13
      - top (spine wiring)
-     - 27b705e (flow 7dd1205)
-     - global route
+     - 27b705e (flow of the record)
+     - global route (six routes of one tree, T13a to T13f)
+     - -607.3 (T13f; T13a: -834.0)
+     - -2,933.7
      -
-     - -4,058
-     -
-     - 198
-     -
-     -
-     - commit 7dd1205
-   * - T13c
-     - top (spine wiring)
-     - 27b705e (flow a618dc5)
-     - global route with the lane plan
-     -
-     - -3,180
+     - 167 (T13f; T12: 5,241)
      -
      -
-     -
-     -
-     - commit a618dc5
+     - Run T13: spine wiring by layer
    * - T13g
      - top (grid)
      - 27b705e (flow 697f20e)

@@ -131,17 +131,16 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   between setup and hold at SS, so a register clocked a little early
   misses setup and one clocked late misses hold; the early times of
   budget version 2 widen it.
-- Spine wiring (runs T13a and T13c, on the RTL before the revision, with
-  the views of S10; their record is not yet written, and their figures
-  stand in the commit messages of 7dd1205 and a618dc5). A spine of
-  161.352 um (die 1,454.4 x 260.82 um, 379,337 um2), lane repeaters every
-  200 um and M2 cut by 80% in the lanes took the global route's overflow
-  from 5,241 (T12) to 198, none of it at the end bands' inner edges. The
-  lane plan after global route puts the chains 97% on M6 and the other
-  buses 77 to 100% on M4, at 0.55 ps/um on the chain hops and 0.68 ps/um
-  on the fill response (0.77 and 1.05 before it). `make spine-layers`
-  reports each bus's layer share and delay per micrometre. The lane
-  spacing of 200 um predates run L1, which found 100 um best.
+- Spine wiring (record of run T13, on the RTL before the revision with the
+  views of S10). A spine of 161.352 um (die 1,454.4 x 260.82 um,
+  379,337 um2), M2 cut by 80% in the lanes and a lane plan by route guides
+  took the global route's overflow from 5,241 (T12) to 167, none of it at
+  the end bands' inner edges, and put the chains on M6 and the other buses
+  mostly on M4. Setup at global route is -607.3 ps (T12: -523.1 ps): the
+  queue's head select loses about 350 ps to wires around the middle fence,
+  and a logic cell that drives a whole lane hop is not strung. The lane
+  spacing of 200 um predates run L1, which found 100 um best. `make
+  spine-layers` reports each bus's layer share and delay per micrometre.
 - Top routing. The end bands' inner edges (x = 1,380 um and 70 um) hold
   the global route's overflow in T12 as in T7, and there the detailed
   route left most of its violations, shorts and DRC markers.
