@@ -244,6 +244,13 @@ the far return legs and port buses about half onto M6, and what was left
 on M2 sat in the middle of lane hops: one 200 um hop of the receive
 broadcast ran 134 um of its length on M2 and took 194 ps.
 
+A further route with M4 cut by 40% in the lanes as well as M2, without
+the plan, was meant to show whether a cut of M4 sends the buses to M6.
+The cut took M4's resources from 6.74 M to 4.89 M units. The router's
+second extra round was still running after 25 minutes, where the rounds
+of T13a took about 5 minutes each, and the run ended in that round after
+50 minutes with no figure.
+
 Resistance-aware and timing-critical routing (T13b) added 0.43 M units of
 routing demand on M6 and 0.49 M on M7 to T13a's, and gave the broadcasts'
 longest leg 0.552 ps/um. It chose by net, not by bus. The chains went 56 to
@@ -355,6 +362,8 @@ hop of 200 um (190 ps), because only buffers count as lane repeaters::
 - The flow's report of a planned route gives a TNS about 720 ns lower
   than the saved database (T13f), so the figures of ``make spine-layers``
   stand in this record.
+- Whether a cut of M4 in the lanes sends the buses to M6 is not known,
+  since the route that tried it ended without a figure (section 6).
 - No detailed route was run. The planned layers reach the detailed router
   only as guides, and whether it keeps them, and what it leaves at the
   middle fence's edges, is not known.
