@@ -83,7 +83,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # Placement to GDS, each from the saved database of the stage before
 # ---------------------------------------------------------------------------
 
-TOP_IN_PLACE := flow/top/config.mk flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/resize.tcl \
+TOP_IN_PLACE := flow/top/place.mk flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/resize.tcl \
                 flow/top/place.tcl flow/top/layer_rc.tcl
 TOP_IN_CTS   := flow/top/cts.mk flow/top/cts_pre.tcl flow/top/clock_trunk.tcl flow/top/scan_order.tcl flow/top/cts_post.tcl flow/top/slice_clock.tcl \
                 flow/top/report.tcl flow/top/layer_rc.tcl constraints/qpc_top.sdc \

@@ -90,58 +90,12 @@ export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER  = M7
 
 # ---------------------------------------------------------------------------
-# Placement
-# ---------------------------------------------------------------------------
-
-export IO_PLACER_H            = M4 M6
-export IO_PLACER_V            = M5 M7
-export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
-export PLACE_DENSITY          = 0.30
-
-# The timing-driven placer's trial buffering stopped on a port buffer of the
-# request bus (RSZ-2008, no wire step options) once that bus ran from the
-# port to the queue at the middle. The fences and tap bands fix where the
-# spine's logic goes, so the placer minimises wire length only.
-export GPL_TIMING_DRIVEN      = 0
-
-# Routability-driven placement did not converge on the sparse spine, so
-# congestion is judged at global route instead.
-export GPL_ROUTABILITY_DRIVEN = 0
-
-# The timing-driven placer buffers the netlist on trial at each of its timing
-# passes. That buffering stays virtual, so that every net is buffered once,
-# after global placement.
-export GPL_KEEP_OVERFLOW      = 0
-
-# repair_design strings repeaters at their delay-optimal spacing, about
-# 90 um on the signal estimate, along every long net whatever its slack:
-# 29,000 of them on the spine's 6,100 return and fill buses and its request
-# buses. resize.tcl strings the spine nets first, one REPEATER_CELL every
-# REPEATER_SPACING um along the row. The hops of 100 um in T10 to T12 took
-# 85 to 97 ps each, mostly on M2. With the lane wires on M4 and M6 the hops
-# are 200 um long, until a characterisation of one lane at the slow corner
-# gives the best spacing and cell.
-export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
-export REPEATER_SPACING       = 200
-export REPEATER_CELL          = BUFx12f_ASAP7_75t_L
-export LANE_MARGIN            = 8
-
-# Each slice pin of a strung net hangs on a drop buffer at the lane. The
-# chain hops between taps longer than CHAIN_LANE_LENGTH go down to a lane
-# as well, through a lane repeater below the driver and a drop buffer below
-# each load, because the tap bands hold too few tracks for the 800 chain
-# bits.
-export DROP_CELL              = BUFx4f_ASAP7_75t_L
-export CHAIN_LANE_LENGTH      = 100
-
-# ---------------------------------------------------------------------------
 # Later stages
 # ---------------------------------------------------------------------------
 
 # Each stage has its own file, so that its content stamp follows only the
 # settings that the stage reads.
+include $(TOP_FLOW)/place.mk
 include $(TOP_FLOW)/cts.mk
 include $(TOP_FLOW)/route.mk
 include $(TOP_FLOW)/final.mk

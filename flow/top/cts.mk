@@ -18,8 +18,10 @@ export CLOCK_TRUNK_SPACING    = 90
 export CLOCK_TRUNK_HEIGHT     = 50
 export CLOCK_TRUNK_LEVELS     = 4
 
-# Branch heads held later than the balanced branches, in ps
-export CLOCK_BRANCH_LAG       = u_fill_link.u_middle_gate*/CLK 75
+# Branch heads held later than the balanced branches, in ps. None: the fill
+# link's middle registers, held 75 ps late in T12, missed hold by 56.9 ps on
+# the slices' fill-request outputs behind five delay buffers.
+export CLOCK_BRANCH_LAG       =
 
 # Clock gates are cloned for each square of this size that holds their flops
 export GATE_SPLIT_PITCH       = 20
@@ -39,7 +41,3 @@ export HOLD_SLACK_MARGIN      = 10
 # the total creeping down.
 export TNS_END_PERCENT        = 5
 
-# Mean internal clock delay of the slice from its timing views (S8: 180 to
-# 292 ps at the slow corner, 119 to 193 ps at the fast one). The slice pins
-# are clocked that much before the top's registers.
-export SLICE_CLOCK_INTERNAL   = 193

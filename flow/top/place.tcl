@@ -20,18 +20,26 @@ foreach inst [$block getInsts] {
   set row_west [expr {min($row_west, [[$inst getBBox] xMin])}]
   set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
 }
+# A band at the core's edge reaches on past the die's edge, where the port
+# buffers and the repeaters beside them stand at their pins.
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set beyond [expr {10 * $micron}]
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
   set joined 0
   foreach box [$region getBoundaries] {
-    set top [expr {[string match tap* [$region getName]] ? $core_top : [$box yMax]}]
+    set top   [expr {[string match tap* [$region getName]] ? $core_top : [$box yMax]}]
+    set left  [expr {[$box xMin] - [$core xMin] < $micron ? [$die xMin] - $beyond : [$box xMin]}]
+    set right [expr {[$core xMax] - [$box xMax] < $micron ? [$die xMax] + $beyond : [$box xMax]}]
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
       set bbox [$inst getBBox]
       set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
       set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
       if {$y >= [$box yMax] && ($x < $row_west || $x > $row_east)} continue
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < $top} {
+      if {$x > $left && $x < $right && $y > [$box yMin] && $y < $top} {
         $group addInst $inst
         incr joined
       }

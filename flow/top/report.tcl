@@ -42,14 +42,29 @@ proc report_tree {name} {
     }
     puts $file [format "%-5s clock-pin slew max %6.1f ps" $clock [tcl::mathfunc::max {*}$slews]]
   }
+  set slice_arrivals {}
   foreach pin [get_pins -quiet u_slice*/clk] {
     set vertex [lindex [$pin vertices] 0]
     dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
       dict for {corner time} $corners {
         puts $file [format "%-5s %-5s %-16s arrival %6.1f  slew %6.1f" $clock $corner \
           [get_full_name $pin] [expr {$time * 1e12}] [get_property $pin slew_max]]
+        dict set slice_arrivals $corner [get_full_name $pin] [expr {$time * 1e12}]
       }
     }
+  }
+
+  # Neighbour skew, which the payload's slice-to-slice hold budget bounds
+  dict for {corner arrivals} $slice_arrivals {
+    set worst 0.0
+    for {set index 0} {$index < 7} {incr index} {
+      set pair [list u_slice$index/clk u_slice[expr {$index + 1}]/clk]
+      if {![dict exists $arrivals [lindex $pair 0]] || ![dict exists $arrivals [lindex $pair 1]]} continue
+      set west [dict get $arrivals [lindex $pair 0]]
+      set east [dict get $arrivals [lindex $pair 1]]
+      set worst [expr {max($worst, abs($east - $west))}]
+    }
+    puts $file [format "clk   %-5s neighbour slice pin skew max %6.1f ps" $corner $worst]
   }
   puts $file "own cells: [own_cells]"
   close $file

@@ -46,6 +46,43 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 930 "$moved port buffers moved to their pins"
 
+# Output registers beside their port buffers
+# A reorder-buffer register placed by wire length among its select logic
+# drove 485 ps of wire to its port, 94 ps too late at the output budget
+# (T12). The register behind each output buffer, through at most two
+# single-load inverters or buffers, is moved next to the buffer with those
+# cells, so that the long wires lie ahead of the register.
+set beside 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^output[0-9]+$} [[$driver getInst] getName]]} continue
+  set port_buffer [$driver getInst]
+  lassign [$port_buffer getLocation] x y
+  set path {}
+  set input [$port_buffer findITerm A]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set net [$input getNet]
+    if {$net eq "NULL"} break
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} break
+    set inst [$source getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} break
+    if {[$master isSequential]} {
+      foreach moved_inst [linsert $path 0 $inst] { $moved_inst setLocation $x $y }
+      incr beside
+      break
+    }
+    if {![regexp {^(BUF|INV)} [$master getName]] || [llength [$net getITerms]] != 2} break
+    lappend path $inst
+    set input [$inst findITerm A]
+  }
+}
+utl::info FLW 937 "$beside output registers moved beside their port buffers"
+
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -219,6 +256,19 @@ foreach net [$block getNets] {
   }
   if {$span <= $spacing} continue
 
+  # A tap's own fanout, such as its grant to every bit of the chain and to
+  # its slice, stays in the tap band. Strung on a lane, each of its loads
+  # went down and back up.
+  set group [[$driver getInst] getGroup]
+  if {$group ne "NULL" && [string match tap* [$group getName]]} {
+    set inside 1
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[$inst getGroup] ne $group && ![[$inst getMaster] isBlock]} { set inside 0 }
+    }
+    if {$inside} continue
+  }
+
   # A single-drive cell at the head of a strung net gets a stronger twin.
   # The port buffers keep their BUFx2: swapped for the repeater cell, 314 of
   # them found no site at the die's edge (DPL-0036).
@@ -232,24 +282,26 @@ foreach net [$block getNets] {
   set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
   incr drops [drop_buffers $net $x $lane $drop_cell]
 
-  set east {}
-  set west {}
+  set loads {}
   foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    lassign [pin_xy $load] load_x load_y
-    set pin [sta::find_pin [$load getName]]
-    if {$load_x >= $x} {
-      lappend east [list $load_x $load_y $pin]
-    } else {
-      lappend west [list $load_x $load_y $pin]
+    if {[$load isInputSignal]} {
+      lappend loads [list {*}[pin_xy $load] [sta::find_pin [$load getName]]]
     }
   }
-  set count [expr {[string_repeaters $x $lane $east 1 $spacing $cell] +
-                     [string_repeaters $x $lane $west -1 $spacing $cell]}]
-  if {$count} {
-    incr nets
-    incr inserted $count
+
+  # A lane repeater below the driver takes the first hop. Left to the
+  # driver, an INVx4 of a valid's decode drove a whole hop at 190 ps (T13f).
+  insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 2}] \
+    -location [list [dbu_to_um $x] [dbu_to_um $lane]] \
+    -buffer_name spine_repeater -net_name spine_net
+  set east {}
+  set west {}
+  foreach load $loads {
+    if {[lindex $load 0] >= $x} { lappend east $load } else { lappend west $load }
   }
+  incr nets
+  incr inserted [expr {1 + [string_repeaters $x $lane $east 1 $spacing $cell] +
+                           [string_repeaters $x $lane $west -1 $spacing $cell]}]
 }
 utl::info FLW 931 "$inserted repeaters on $nets nets, every $::env(REPEATER_SPACING) um"
 utl::info FLW 932 "$upsized net drivers upsized"
@@ -261,10 +313,56 @@ utl::info FLW 935 "$drops drop buffers under slice pins"
 
 # A chain stage drives the next tap's stage, 178 um away. Kept in the tap
 # bands, the 800 chain bits took the band's tracks and most of them ran on
-# M2. Each hop now goes down to a lane of its own: a drop buffer stands on
-# the lane below each load, and a lane repeater below the driver takes the
-# hop along the lane, so that its horizontal wire lies there and nowhere
-# else.
+# M2 (T12). Taken down to lanes from the bands, each hop went down and back
+# up, and a hop of 178 um took about 270 ps in four stages (T14a). The
+# chain's own cells now leave their tap band and stand on the chain's
+# lane, one lane for each chain of cells, so that a hop runs along its
+# lane alone, from a lane repeater beside the driver through a repeater
+# every spacing into the next stage.
+array set ::chain_parent {}
+proc chain_root {name} {
+  while {$::chain_parent($name) ne $name} {
+    set name $::chain_parent($name)
+  }
+  return $name
+}
+proc chain_join {first second} {
+  foreach name [list $first $second] {
+    if {![info exists ::chain_parent($name)]} { set ::chain_parent($name) $name }
+  }
+  set ::chain_parent([chain_root $first]) [chain_root $second]
+}
+proc is_chain_cell {inst} {
+  set group [$inst getGroup]
+  return [expr {$group ne "NULL" && [string match tap* [$group getName]] && ![[$inst getMaster] isSequential]}]
+}
+
+foreach net $chains {
+  set driver [[$net getFirstOutput] getInst]
+  chain_join [$driver getName] [$driver getName]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_chain_cell [$load getInst]]} {
+      chain_join [$driver getName] [[$load getInst] getName]
+    }
+  }
+}
+
+set chain_lanes {}
+set moved 0
+foreach name [lsort [array names ::chain_parent]] {
+  set root [chain_root $name]
+  if {![dict exists $chain_lanes $root]} {
+    set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
+    dict set chain_lanes $root [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  }
+  set inst [$block findInst $name]
+  [$inst getGroup] removeInst $inst
+  $inst setLocation [lindex [$inst getLocation] 0] [dict get $chain_lanes $root]
+  incr moved
+}
+utl::info FLW 939 "$moved chain cells on [dict size $chain_lanes] chain lanes"
+
+set chain_cell $::env(CHAIN_CELL)
 set chained 0
 foreach net $chains {
   set driver [$net getFirstOutput]
@@ -273,36 +371,64 @@ foreach net $chains {
     [$driver getInst] swapMaster $twin
   }
   lassign [pin_xy $driver] x y
-  set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
-  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  set lane [dict get $chain_lanes [chain_root [[$driver getInst] getName]]]
 
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    insert_buffer -buffer_cell $drop_cell -load_pins [sta::find_pin [$load getName]] \
-      -location [list [dbu_to_um [lindex [pin_xy $load] 0]] [dbu_to_um $lane]] \
-      -buffer_name chain_drop -net_name chain_drop_net
-    incr chained
-  }
-
-  set drops {}
+  set loads {}
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
-      lappend drops [list {*}[pin_xy $load] [sta::find_pin [$load getName]]]
+      lappend loads [list {*}[pin_xy $load] [sta::find_pin [$load getName]]]
     }
   }
-  insert_buffer -buffer_cell $cell -load_pins [lmap drop $drops {lindex $drop 2}] \
+  insert_buffer -buffer_cell $chain_cell -load_pins [lmap load $loads {lindex $load 2}] \
     -location [list [dbu_to_um $x] [dbu_to_um $lane]] \
     -buffer_name chain_repeater -net_name chain_net
   incr chained
   set east {}
   set west {}
-  foreach drop $drops {
-    if {[lindex $drop 0] >= $x} { lappend east $drop } else { lappend west $drop }
+  foreach load $loads {
+    if {[lindex $load 0] >= $x} { lappend east $load } else { lappend west $load }
   }
-  incr chained [expr {[string_repeaters $x $lane $east 1 $spacing $cell] +
-                      [string_repeaters $x $lane $west -1 $spacing $cell]}]
+  incr chained [expr {[string_repeaters $x $lane $east 1 $spacing $chain_cell] +
+                      [string_repeaters $x $lane $west -1 $spacing $chain_cell]}]
 }
 utl::info FLW 936 "$chained buffers on [llength $chains] chain hops between taps"
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+
+# Rebuffered as a wide net, the scan enable became a chain of buffers more
+# than twelve deep, each driving about 55 pins spread along the spine, and
+# 375 of T12's slew misses were scan-enable pins. It is built as a tree by
+# location instead: one leaf buffer for each square of SCAN_ENABLE_PITCH um
+# that holds scan flops, one branch buffer for each square of ten pitches
+# over the leaves, and a trunk that repair_design strings.
+set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+set enable_buffer [[lindex [[$enable_port getNet] getITerms] 0] getInst]
+set enable_net [[$enable_buffer findITerm Y] getNet]
+
+proc cluster_buffers {net pitch cell name} {
+  set squares {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    dict lappend squares [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $x $y [sta::find_pin [$iterm getName]]]
+  }
+  dict for {square loads} $squares {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 2}] \
+      -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  return [dict size $squares]
+}
+
+set pitch [um_to_dbu $::env(SCAN_ENABLE_PITCH)]
+set leaves [cluster_buffers $enable_net $pitch BUFx4f_ASAP7_75t_L scan_enable_leaf]
+set branches [cluster_buffers $enable_net [expr {10 * $pitch}] BUFx8_ASAP7_75t_L scan_enable_branch]
+set wide [lsearch -all -inline -not -exact $wide [sta::find_pin [$enable_buffer getName]/Y]]
+utl::info FLW 938 "scan enable tree: $leaves leaf and $branches branch buffers"
 
 # Wide nets
 # Buffered for slew alone, a register that selects a whole bus (the reorder

@@ -3,7 +3,17 @@
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set internal [expr {$::env(SLICE_CLOCK_INTERNAL)}]
+
+# Internal clock delay of the slice, the mean of its slow and fast views,
+# as the arrivals below are
+proc internal_arrival {corner} {
+  set channel [open $::env(SLICE_VIEWS)/clock_internal_$corner.txt]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+set internal [expr {([internal_arrival slow] + [internal_arrival fast]) / 2.0}]
+utl::info FLW 960 [format "slice internal clock delay %.1f ps" $internal]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

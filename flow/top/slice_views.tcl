@@ -62,6 +62,22 @@ if {[scan [file tail $slice_db] %d stage] != 1 || $stage < 4} {
 }
 set_propagated_clock [get_clocks clk]
 
+# Internal clock arrival
+# The top clocks each slice pin this much ahead of its own registers, so
+# that the slice's registers meet them. It is the mean arrival at the
+# slice's flops, from the slice's own tree and wires in this corner.
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set channel [open $views/clock_internal_$corner.txt w]
+puts $channel [format "%.1f" [expr {$sum / $count}]]
+close $channel
+utl::info FLW 971 [format "%s: mean clock arrival at %d slice flops %.1f ps" $corner $count [expr {$sum / $count}]]
+
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
