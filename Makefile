@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 NUM_CORES   ?= 4
 SIGNOFF_OUT ?= build/signoff-runs
 
-.PHONY: all help ci signoff signoff-slice signoff-top signoff-top-build signoff-scripts clean
+.PHONY: all help ci signoff signoff-slice signoff-top signoff-top-build signoff-scripts signoff-views clean
 
 all: help
 
@@ -16,10 +16,11 @@ help:
 	@echo "bench          testbench runs on the RTL (Verilator)"
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
 	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
-	@echo "check-reset check-scan-slice check-scan-top check-levels flat-timing (own checks)"
+	@echo "check-reset check-scan-slice check-scan-top check-levels check-views flat-timing (own checks)"
 	@echo "lane-char      delay of a repeated spine lane on M4 and M6 at SS"
+	@echo "views          hand-off views of both levels into build/views (SLICE_FINAL, TOP_FINAL)"
 	@echo "ci             the checks that run on every landing"
-	@echo "signoff        every level to GDS, the sign-off runs and own checks (make -k signoff)"
+	@echo "signoff        every level to GDS, the sign-off runs, hand-off views and own checks (make -k signoff)"
 
 include mk/stamp.mk
 include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
@@ -29,8 +30,8 @@ include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
 # ---------------------------------------------------------------------------
 
 # Every level from its committed inputs to GDS, the sign-off command at each
-# level, then the project's own checks. Run as 'make -k signoff' so that one
-# failing check does not hide the others.
+# level, the hand-off views, then the project's own checks. Run as
+# 'make -k signoff' so that one failing check does not hide the others.
 SLICE_FINAL_DB := build/slice/results/asap7/qpc_slice/base/6_final.odb
 
 signoff-slice: slice-final
@@ -49,7 +50,11 @@ signoff-scripts: signoff-top-build
 	$(MAKE) check-levels check-levels-bad
 	$(MAKE) flat-timing
 
-signoff: signoff-slice signoff-top signoff-scripts
+signoff-views: signoff-top-build
+	$(MAKE) views
+	$(MAKE) check-views check-views-bad
+
+signoff: signoff-slice signoff-top signoff-scripts signoff-views
 
 ci:
 	bash .ci/run

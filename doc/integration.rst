@@ -18,33 +18,93 @@ Ifakara-QPC interface, and the construction in Ifakara-QPC specification.
 ================
 
 Each level is built by its own flow, the slice first and then the top, which
-reads the slice's abstract. The slice's LEF and Liberty views are made by
-``make top-slice-views``. The final netlist and the parasitics of each level
-are written by its sign-off run from the routed database. The views are listed
-in the table below with the place under ``build/`` where they are left
-(``<level>`` is ``qpc_slice`` or ``qpc_top``).
+reads the slice's abstract and timing models from ``make top-slice-views``.
+The views handed to chip integration are written by ``make views`` from the
+final database of each level into ``build/views/<level>/`` (``<level>`` is
+``qpc_slice`` or ``qpc_top``). The results folders are given by
+``SLICE_FINAL`` and ``TOP_FINAL``, which default to
+``build/slice/results/asap7/qpc_slice/base`` and
+``build/top/results/asap7/qpc_top/base``. The views of each level are listed
+in the table below.
 
-==========  ======  ===========================================================
-View        Level   Built at
-==========  ======  ===========================================================
-GDS         slice   ``build/slice/results/asap7/qpc_slice/base/6_final.gds``
-GDS         top     ``build/top/results/asap7/qpc_top/base/6_final.gds``
-LEF         slice   ``build/top/slice_views/qpc_slice.lef``
-Liberty     slice   ``build/top/slice_views/qpc_slice_<corner>.lib``, for the
-                    ``slow``, ``typical`` and ``fast`` corners
-netlist     both    ``build/signoff/<level>/layout/final.v``
-SPEF        both    ``build/signoff/<level>/parasitics/<corner>.spef``
-SDC         both    ``constraints/<level>.sdc``
-==========  ======  ===========================================================
+========  ==========================  =========================================
+View      File                        Written by
+========  ==========================  =========================================
+GDS       ``<level>.gds``             copy of the flow's ``6_final.gds``, the
+                                      top's with the slice GDS merged
+LEF       ``<level>.lef``             ``write_abstract_lef
+                                      -bloat_occupied_layers``, obstructions
+                                      opened at the edge pins, ``VDD`` and
+                                      ``VSS`` pins
+Liberty   ``<level>_<corner>.lib``    ``write_timing_model`` at ``slow``,
+                                      ``typical`` and ``fast``
+netlist   ``<level>.v``               ``write_verilog`` without supply pins,
+                                      fill, tap and decap cells removed
+netlist   ``<level>_pg.v``            ``write_verilog -include_pwr_gnd``, every
+                                      cell including fill, tap and decap
+SPEF      ``<level>_<corner>.spef``   OpenRCX with the kit's
+                                      ``rcx_patterns.rules``
+SDC       ``<level>_<mode>.sdc``      ``write_sdc`` of the mode ``func`` or
+                                      ``shift``
+manifest  ``manifest.tsv``            source database, commit and SHA-256 of
+                                      every view
+========  ==========================  =========================================
 
-One SDC serves both modes of a level. The variable ``SIGNOFF_MODE`` selects
-``func`` or ``shift`` and defaults to ``func``. The SDC units are ps and fF.
-Each Liberty view is written in a session that loads only its own corner,
-because a session with several corners gives the fast view the slow
-clock-to-output delay and hides hold misses at the level above. The top's own
-LEF and Liberty views for the chip are to be written from its final database
-in the same way (section 9). The macros inside the slices have no GDS, and the chip's DRC and LVS must
-treat ``fakeregfile_128x64`` as a black box.
+Each Liberty view is written in an OpenROAD session that loads only its own
+corner, because a session with several corners gives the fast view the slow
+clock-to-output delay and hides hold misses at the level above. The clock
+ports have no driving cell there, because the model would count that cell
+into every arc, and source latency is left to the level above. The clock is
+propagated over the SPEF of the corner, so every arc contains the clock
+insertion delay inside the level. The top's models time each slice by the
+slice model of the same corner. The models list ``VDD`` and ``VSS`` as input
+pins without arcs.
+
+The kit's extraction rules hold one RC model, so the three SPEF files of a
+level come from one extraction and carry the same parasitics. When a SPEF is
+missing (``VIEWS_TOP_SPEF=0`` leaves the top's out), the models of that level
+take their parasitics from placement instead, and the manifest says so.
+
+One constraint file serves both modes of a level, selected by
+``SIGNOFF_MODE``. For each mode it is read with the final database, the three
+corners and their SPEF, and written out by ``write_sdc``, so the views' SDC
+holds only OpenSTA commands and numbers. Each port budget counts from the mean
+clock arrival at the level's registers. The SDC states it as an input or
+output delay with ``-reference_pin`` at the register clock pin nearest that
+mean at every corner, and the clocks are propagated. Times are in ps and
+capacitances in fF, as in the Liberty views.
+
+The register file ``fakeregfile_128x64`` has no layout in the kit, so its
+cell is empty in both GDS files, which the manifest lists. The chip's DRC and
+LVS must treat it as a black box.
+
+``make check-views`` checks that the views of each level agree with each
+other, by the rules in the table below. A rule that cannot be judged, because
+a file is missing or cannot be read, fails.
+
+==========================  ===================================================
+Rule                        Condition
+==========================  ===================================================
+files                       every view of the table above exists
+LEF pins in Liberty         the LEF pins are exactly the pins of the Liberty
+                            cell, at every corner
+LEF pins in netlist         the LEF signal pins are exactly the ports of the
+                            module in ``<level>.v``
+LEF pins in supply netlist  the LEF pins, ``VDD`` and ``VSS`` among them, are
+                            exactly the ports of the module in
+                            ``<level>_pg.v``
+SDC ``<mode>``              the SDC reads in OpenSTA on ``<level>.v`` without
+                            an error or warning and sources no other file
+SPEF ``<corner>``           the design is the level, and every ``*D_NET``
+                            name, through ``*NAME_MAP``, is a net of
+                            ``<level>.v``
+==========================  ===================================================
+
+``make check-views-bad`` runs the same check on four broken copies of the
+slice views, with a LEF pin renamed, an SDC naming a port that the slice
+lacks, a SPEF net renamed and a SPEF missing. It passes only when each copy
+fails on its own rule. ``make signoff`` builds the views after both levels
+and runs both checks.
 
 3 Placement
 ===========
@@ -181,7 +241,7 @@ The items below are not yet signed off.
 * Sign-off of the slice, of the top and of the flat timing run across both
   levels.
 * The second version of the slice port budgets, made once from flat timing.
-* The top's LEF and Liberty views for the chip, and one Makefile target that
-  builds and collects every hand-off view.
+* The hand-off views of the revised slice and top, which ``make views``
+  writes once both levels are routed again.
 * The macro timing and power, which rest on the typical-only macro view and
   stay estimates.

@@ -224,10 +224,11 @@ models.
 | `make model-bad` | model variants with a rule removed or replaced, each of which must fail with its expected error |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final` | slice flow stages, each rerun when its inputs' content changes |
 | `make top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds` | top flow stages |
-| `make check-reset check-floorplan check-levels check-scan-slice check-scan-top` | own checks, each with a `-bad` twin that must reject a bad input |
+| `make check-reset check-floorplan check-levels check-scan-slice check-scan-top check-views` | own checks, each with a `-bad` twin that must reject a bad input |
 | `make flat-timing` | flat timing across the top and its eight slices (OpenSTA) |
 | `make lane-char` | delay of one repeated spine lane by repeater cell, spacing and layer (M4, M6) at SS, placed and routed |
-| `make -k signoff` | both levels rebuilt to GDS, the sign-off runs and the own checks |
+| `make views` | hand-off views of both levels from their final databases into `build/views/` (Ifakara-QPC integration notes, section 2) |
+| `make -k signoff` | both levels rebuilt to GDS, the sign-off runs, the hand-off views and the own checks |
 
 `build/` holds every generated file and is never committed.
 
