@@ -61,9 +61,10 @@ slice model of the same corner. The models list ``VDD`` and ``VSS`` as input
 pins without arcs.
 
 The kit's extraction rules hold one RC model, so the three SPEF files of a
-level come from one extraction and carry the same parasitics. When a SPEF is
-missing (``VIEWS_TOP_SPEF=0`` leaves the top's out), the models of that level
-take their parasitics from placement instead, and the manifest says so.
+level come from one extraction and carry the same parasitics. With
+``VIEWS_TOP_SPEF=0`` the top's extraction is left out. The top's models and
+SDC then take their parasitics from placement, which the manifest states, and
+``make check-views`` fails on the missing files.
 
 One constraint file serves both modes of a level, selected by
 ``SIGNOFF_MODE``. For each mode it is read with the final database, the three

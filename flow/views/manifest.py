@@ -68,9 +68,11 @@ def main():
         if os.path.exists(os.path.join(views, f"{level}_{corner}.spef")):
             rows.append(("SPEF", f"{level}_{corner}.spef", odb,
                          "OpenRCX with the kit's rcx_patterns.rules, whose one RC model serves every corner"))
+    extracted = all(os.path.exists(os.path.join(views, f"{level}_{corner}.spef")) for corner in CORNERS)
     for mode in MODES:
         rows.append(("SDC", f"{level}_{mode}.sdc", f"constraints/{level}.sdc {odb}",
-                     f"write_sdc of mode {mode}, budgets from the mean clock arrival at every corner"))
+                     f"write_sdc of mode {mode}, budgets from the mean clock arrival at every corner, "
+                     f"parasitics from {'the SPEF' if extracted else 'placement estimate'}"))
 
     revision = commit()
     missing = []
