@@ -34,7 +34,7 @@ SLICE_IN_CTS       := flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/slice/
 SLICE_IN_ROUTE     := flow/slice/grt_pre.tcl flow/slice/grt_post.tcl
 SLICE_IN_FINAL     :=
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco slice-check
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -63,6 +63,34 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice-rout
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice-final,$(SLICE_IN_FINAL))
 	$(SLICE_ORFS) do-finish
 	$(SLICE_ORFS) do-gds
+
+# ---------------------------------------------------------------------------
+# Threshold-swap ECO on the routed slice
+# ---------------------------------------------------------------------------
+
+# The swaps are judged on the sign-off's own extraction of the routed slice,
+# which its parasitics check writes. The ECO's database, DEF and netlist go
+# to the flow variant eco, whose GDS the flow streams as for base.
+SLICE_ECO_RESULTS    := $(SLICE_WORK)/results/asap7/qpc_slice/eco
+SLICE_ECO_REPORTS    := $(SLICE_WORK)/reports/asap7/qpc_slice/eco
+SLICE_ECO_PARASITICS := $(CURDIR)/build/slice_eco_parasitics/parasitics
+SLICE_IN_ECO         := flow/slice/eco.tcl constraints/qpc_slice.sdc
+
+$(SLICE_ECO_PARASITICS)/SS.spef: $(SLICE_RESULTS)/6_final.gds
+	signoff run signoff/qpc_slice_route.toml --only parasitics --out $(CURDIR)/build/slice_eco_parasitics
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,slice-eco,$(SLICE_IN_ECO))
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS)
+	SLICE_ECO_SOURCE=$(SLICE_RESULTS)/6_final.odb SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) \
+	  SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+	  SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLICE_ECO_SETUP_MARGIN=3 SLICE_ECO_HOLD_GUARD=2 SLICE_ECO_ROUNDS=40 \
+	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco.log 2>&1 \
+	  || { tail -n 40 $(SLICE_WORK)/eco.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
+
+slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
 
 slice-synth:     $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb

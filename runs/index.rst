@@ -331,6 +331,17 @@ and DRC are left blank where the run did not reach them.
      - 886 at 80% of the third detailed-route pass
      - -
      - Run S11: the slice of revision 1
+   * - T14
+     - top
+     - 4a02764 (flow eb73602)
+     - global route (views of S11's global route)
+     - -723.5 (after the tree: -252.5)
+     - -917.8
+     - -29.2 ps (FF, global route)
+     - 188
+     -
+     - 97,148 own cells after the tree
+     - Run T14: the revised top through global route
    * - T13
      - top (spine wiring)
      - 27b705e (flow of the record)

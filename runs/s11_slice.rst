@@ -100,9 +100,29 @@ when the kernel's out-of-memory killer stopped it, 1 h 56 min after the
 start (17.3 GB peak, with about 30 GB taken by power-grid analyses of the
 top at the same time). A second detailed route, started from a
 global route that repeated the first one's figures exactly, was stopped by
-hand in its first pass when the other runs took the memory again. No routed
-database of S11 exists. The global route is kept in the stage cache, and
-the next run starts from it.
+hand in its first pass when the other runs took the memory again.
+
+The third detailed route ran from the stage cache's global route on twelve
+threads, with the top's placement and tree beside it on four, and ended
+clean after seven passes in 1 h 47 min (17.6 GB peak). The violations
+after each pass, by the router's count at the pass's end (DRT-0199, which
+reads 13,159 where the progress line of the first pass reads 8,132), are
+listed in the table below against S10.
+
+=====  ==========  ==========
+Pass   S10         S11
+=====  ==========  ==========
+1      1,716       13,159
+2      1,052       1,637
+3      16          961
+4      not run     21
+5      not run     4
+6      not run     4
+7      not run     0
+=====  ==========  ==========
+
+The routed S11 has 464,788 um of wire (S10: 467,647 um). The final stage
+and the GDS followed with the flow's settings (``make slice-final``).
 
 5 Open
 ======

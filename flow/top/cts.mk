@@ -41,3 +41,8 @@ export HOLD_SLACK_MARGIN      = 10
 # the total creeping down.
 export TNS_END_PERCENT        = 5
 
+# Repair after the tree removed 105 lane repeaters on the placement's wire
+# estimate, and the hops of 200 um that it left took 180 to 310 ps at
+# global route (T14).
+export SKIP_BUFFER_REMOVAL    = 1
+

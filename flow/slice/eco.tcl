@@ -1,0 +1,168 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : threshold swaps on the routed slice
+# ---------------------------------------------------------------------------
+
+# The three threshold flavours of an ASAP7 cell share one layout, so a swap
+# changes no wire and needs no routing, only a new GDS. Setup misses that
+# the sign-off finds on the routed slice are closed here by swapping the
+# cells of each failing path to SLVT, one stage at a time, while hold at
+# every corner keeps its margin.
+set platform $::env(PLATFORM_DIR)
+set parasitics $::env(SLICE_ECO_PARASITICS)
+
+# ===========================================================================
+# Routed slice with the sign-off parasitics
+# ===========================================================================
+
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
+  foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$date.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+}
+
+read_db $::env(SLICE_ECO_SOURCE)
+set block [ord::get_db_block]
+foreach {corner tag} {slow SS typical TT fast FF} {
+  read_spef -corner $corner $parasitics/$tag.spef
+}
+
+# The port budgets count from the routed mean clock arrival
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+
+proc report_slack {title} {
+  puts [format "eco: %-28s setup SS %8.1f ps  hold SS %7.1f  TT %7.1f  FF %7.1f ps" $title \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] \
+    [sta::worst_slack -min -corner typical] [sta::worst_slack -min -corner fast]]
+}
+report_slack "before"
+
+# ===========================================================================
+# Swaps
+# ===========================================================================
+
+# SLVT twin of a logic cell, or nothing for a register, a macro or a cell
+# that is SLVT already
+proc faster_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} { return "" }
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base]} { return "" }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+# Least hold slack over the corners of the paths through an instance's
+# outputs
+proc hold_after {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::find_pin [$iterm getName]] slack_min]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+# Times in ps, the SDC's unit
+set margin     $::env(SLICE_ECO_SETUP_MARGIN)
+set hold_guard $::env(SLICE_ECO_HOLD_GUARD)
+proc max_arrival {pin} {
+  set latest -1e9
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $arrival]} { set latest [expr {max($latest, $arrival)}] }
+  }
+  return $latest
+}
+
+# Each round swaps the two slowest stages of every failing path at once, so
+# that timing is brought up to date once a round and not once a swap.
+set swapped {}
+for {set round 0} {$round < $::env(SLICE_ECO_ROUNDS)} {incr round} {
+
+  # Paths from the input ports are left to the port budgets, because their
+  # window between setup and hold is narrow (record of run S11, section 3).
+  # The endpoints are taken out first, because a later query of arrivals
+  # can free the path objects.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    if {![get_property [get_property $path startpoint] is_port]} {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {![llength $ends]} break
+
+  set chosen {}
+  foreach end $ends {
+
+    # Stages of the path, traced back from the endpoint through the latest
+    # input of each cell
+    set stages {}
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} { set pin [get_ports $end] }
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isSequential] || [$master isBlock]} break
+      set latest ""
+      set latest_arrival -1e9
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set arrival [max_arrival $input]
+        if {$arrival > $latest_arrival} {
+          set latest $input
+          set latest_arrival $arrival
+        }
+      }
+      if {$latest eq ""} break
+      set inst [sta::sta_to_db_inst $cell]
+      if {[faster_twin $inst] ni {"" NULL}} {
+        lappend stages [list [expr {[max_arrival $driver] - $latest_arrival}] $inst]
+      }
+      set pin $latest
+    }
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 1] {
+      dict set chosen [lindex $stage 1] 1
+    }
+  }
+  if {![dict size $chosen]} break
+
+  foreach inst [dict keys $chosen] {
+    dict set swapped $inst [$inst getMaster]
+    $inst swapMaster [faster_twin $inst]
+  }
+  report_slack "round $round, [llength $ends] paths, [dict size $chosen] swaps"
+}
+
+# Swaps that leave a hold path under its guard at any corner go back
+set reverted 0
+dict for {inst master} $swapped {
+  if {[hold_after $inst] < $hold_guard} {
+    $inst swapMaster $master
+    dict unset swapped $inst
+    incr reverted
+  }
+}
+utl::info FLW 981 "[dict size $swapped] cells swapped to SLVT, $reverted swapped back for hold"
+
+# ===========================================================================
+# Check and write
+# ===========================================================================
+
+report_slack "after"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  > $::env(SLICE_ECO_REPORTS)/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  > $::env(SLICE_ECO_REPORTS)/eco_hold.rpt
+
+# The flow streams the GDS from the DEF
+set results $::env(SLICE_ECO_RESULTS)
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
