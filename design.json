@@ -25,6 +25,8 @@
     "rtl/top/qpc_request_queue.v",
     "rtl/top/qpc_reset_copy.v",
     "rtl/top/qpc_return_arbiter.v",
+    "rtl/top/qpc_return_next.v",
+    "rtl/top/qpc_return_pick.v",
     "rtl/top/qpc_return_register.v",
     "rtl/top/qpc_rob.v",
     "rtl/top/qpc_round_robin.v",

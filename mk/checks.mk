@@ -25,6 +25,34 @@ check-reset-bad:
 	grep -q "RESET XCHECK FAIL" build/xcheck_bad/sim.log
 
 # ---------------------------------------------------------------------------
+# Return arbiter against its previous version
+# ---------------------------------------------------------------------------
+
+# SymbiYosys with PDR, an unbounded proof for both head-copy depths. A task
+# that ends in anything but its expected verdict (an error, a time-out or an
+# undecided proof) fails the target.
+EQUIV_DIR := build/equiv
+
+.PHONY: check-arbiter-equiv check-arbiter-equiv-bad
+
+check-arbiter-equiv:
+	mkdir -p $(EQUIV_DIR)
+	rm -f $(EQUIV_DIR)/arbiter_near/status $(EQUIV_DIR)/arbiter_far/status
+	sby -f -j 2 scripts/return_arbiter_equiv.sby --prefix $(EQUIV_DIR)/arbiter near far | tee $(EQUIV_DIR)/arbiter.log || true
+	grep -q "^PASS" $(EQUIV_DIR)/arbiter_near/status
+	grep -q "^PASS" $(EQUIV_DIR)/arbiter_far/status
+
+# The same proof must find a counterexample in a copy with the tie rule changed
+check-arbiter-equiv-bad:
+	mkdir -p $(EQUIV_DIR)
+	sed -f tests/cases/return_arbiter/tie_to_upper.sed rtl/top/qpc_return_pick.v > $(EQUIV_DIR)/qpc_return_pick_bad.v
+	cmp -s rtl/top/qpc_return_pick.v $(EQUIV_DIR)/qpc_return_pick_bad.v && { echo "bad case did not apply"; exit 2; } || true
+	rm -f $(EQUIV_DIR)/arbiter_near_bad/status $(EQUIV_DIR)/arbiter_far_bad/status
+	sby -f -j 2 scripts/return_arbiter_equiv.sby --prefix $(EQUIV_DIR)/arbiter near_bad far_bad | tee $(EQUIV_DIR)/arbiter_bad.log || true
+	grep -q "^FAIL" $(EQUIV_DIR)/arbiter_near_bad/status
+	grep -q "^FAIL" $(EQUIV_DIR)/arbiter_far_bad/status
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed slice
 # ---------------------------------------------------------------------------
 

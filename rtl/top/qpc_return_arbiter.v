@@ -11,7 +11,7 @@ module qpc_return_arbiter #(
   input  wire [3:0]  slice_announce,
   input  wire [11:0] slice_announce_seq,
   input  wire [3:0]  slice_cancel,
-  output reg  [3:0]  slice_pick
+  output wire [3:0]  slice_pick
 );
 
   // Reorder-buffer head, copied towards this arbiter
@@ -32,16 +32,39 @@ module qpc_return_arbiter #(
     end
   endgenerate
 
+  // The announce, its tag and the cancel arrive late from the slices, and
+  // the pick drives the grant copies beside them. Everything that depends
+  // only on registers is prepared here, and the late inputs select from it.
+
+  // Distance of every tag value from the head
+  // A tag below the head has wrapped, so {tag < head, tag} orders the tags
+  // as their distance from the head does.
+  wire [23:0] tag_age;
+  wire [7:0]  below_head;
+
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_tag
+      assign tag_age[3*s +: 3] = s - head;
+      assign below_head[s]     = s < head;
+    end
+  endgenerate
+
   // Tags announced and not yet picked, one FIFO per slice
   // A slice holds at most three responses and one read in S2 whose push is
   // not yet known, so four places are enough. A cancel takes back the
   // announce of the previous cycle, which is the tail, unless that announce
   // was picked in its own cycle. The pick sees the tags left after the
   // cancel, so an older response of the same slice is not held back by it.
-  wire [3:0]  eligible;
-  wire [11:0] age;
+  wire [3:0]  waiting_kept;
+  wire [3:0]  waiting_cancelled;
+  wire [11:0] stored_age;
+  wire [31:0] stored_le;
+  wire [31:0] stored_lt;
+  wire [3:0]  waiting;
 
   genvar k;
+  genvar t;
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_slice
       reg  [2:0] slot [0:3];
@@ -49,20 +72,78 @@ module qpc_return_arbiter #(
       reg  [1:0] first;
       reg  [1:0] tail;
       reg        picked_own;
-      wire       waiting;
-      wire       remove;
-      wire [2:0] left;
-      wire       insert;
-      wire       pop;
-      wire [1:0] slot_write;
-      wire [2:0] oldest;
+      wire [2:0] tag;
 
-      assign remove     = slice_cancel[k] & !picked_own;
-      assign left       = count - {2'b00, remove};
-      assign waiting    = |left;
-      assign insert     = slice_announce[k] & !(slice_pick[k] & !waiting);
-      assign pop        = slice_pick[k] & waiting;
-      assign slot_write = remove ? tail - 2'd1 : tail;
+      assign tag = slice_announce_seq[3*k +: 3];
+
+      // Waiting after either cancel outcome
+      // A cancel that meets a count of 0 wraps it to 7, which counts as
+      // waiting. A slice never does this, and it is kept as it was.
+      assign waiting_kept[k]      = |count;
+      assign waiting_cancelled[k] = picked_own ? |count : (count != 3'd1);
+
+      // Oldest stored tag against every announce tag
+      wire [2:0] oldest;
+      wire [2:0] age;
+
+      assign oldest                = slot[first];
+      assign age                   = oldest - head;
+      assign stored_age[3*k +: 3]  = age;
+
+      for (t = 0; t < 8; t = t + 1) begin : g_against
+        assign stored_le[8*k + t] = age <= tag_age[3*t +: 3];
+        assign stored_lt[8*k + t] = age < tag_age[3*t +: 3];
+      end
+
+      // Next state, from candidates of the registers
+      wire [2:0] count_less;
+      wire [2:0] count_less_two;
+      wire [2:0] count_more;
+      wire [1:0] tail_less;
+      wire [1:0] tail_more;
+      wire [1:0] first_more;
+      wire [2:0] count_picked;
+      wire [2:0] count_unpicked;
+      wire [1:0] tail_picked;
+      wire [1:0] tail_unpicked;
+      wire [1:0] first_picked;
+      wire [1:0] first_unpicked;
+      wire [3:0] write_picked;
+      wire [3:0] write_unpicked;
+      wire [3:0] write;
+
+      assign count_less     = count - 3'd1;
+      assign count_less_two = count - 3'd2;
+      assign count_more     = count + 3'd1;
+      assign tail_less      = tail - 2'd1;
+      assign tail_more      = tail + 2'd1;
+      assign first_more     = first + 2'd1;
+
+      qpc_return_next u_next (
+        .announce       (slice_announce[k]),
+        .cancel         (slice_cancel[k]),
+        .waiting        (waiting[k]),
+        .picked_own     (picked_own),
+        .count          (count),
+        .count_less     (count_less),
+        .count_less_two (count_less_two),
+        .count_more     (count_more),
+        .tail           (tail),
+        .tail_less      (tail_less),
+        .tail_more      (tail_more),
+        .first          (first),
+        .first_more     (first_more),
+        .count_picked   (count_picked),
+        .count_unpicked (count_unpicked),
+        .tail_picked    (tail_picked),
+        .tail_unpicked  (tail_unpicked),
+        .first_picked   (first_picked),
+        .first_unpicked (first_unpicked),
+        .write_picked   (write_picked),
+        .write_unpicked (write_unpicked)
+      );
+
+      assign write = slice_pick[k] ? write_picked : write_unpicked;
 
       always @(posedge clk) begin
         if (!reset_n) begin
@@ -71,41 +152,56 @@ module qpc_return_arbiter #(
           tail       <= 2'd0;
           picked_own <= 1'b0;
         end else begin
-          count      <= left + {2'b00, insert} - {2'b00, pop};
-          first      <= first + {1'b0, pop};
-          tail       <= slot_write + {1'b0, insert};
-          picked_own <= slice_pick[k] & !waiting;
+          count      <= slice_pick[k] ? count_picked : count_unpicked;
+          first      <= slice_pick[k] ? first_picked : first_unpicked;
+          tail       <= slice_pick[k] ? tail_picked : tail_unpicked;
+          picked_own <= slice_pick[k] & !waiting[k];
         end
       end
 
-      always @(posedge clk) begin
-        if (insert)
-          slot[slot_write] <= slice_announce_seq[3*k +: 3];
+      for (t = 0; t < 4; t = t + 1) begin : g_write
+        always @(posedge clk) begin
+          if (write[t])
+            slot[t] <= tag;
+        end
       end
-
-      assign oldest = waiting ? slot[first] : slice_announce_seq[3*k +: 3];
-
-      assign eligible[k]   = waiting | slice_announce[k];
-      assign age[3*k +: 3] = oldest - head;
     end
   endgenerate
 
-  // Pick, written into the grant copies beside the slices
-  // The oldest tag from the head goes first. Two slices never hold one tag,
-  // and ties go to the lower slice only to keep the pick one-hot.
-  integer i;
-  integer j;
+  // Stored tags against each other, ties to the lower slice
+  // stored_order[4*i+j] holds when the stored tag of slice j goes before
+  // that of slice i.
+  wire [15:0] stored_order;
 
-  always @(*) begin
-    for (i = 0; i < 4; i = i + 1) begin
-      slice_pick[i] = eligible[i];
-      for (j = 0; j < 4; j = j + 1) begin
-        if (j < i && eligible[j] && age[3*j +: 3] <= age[3*i +: 3])
-          slice_pick[i] = 1'b0;
-        if (j > i && eligible[j] && age[3*j +: 3] < age[3*i +: 3])
-          slice_pick[i] = 1'b0;
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_order
+      for (j = 0; j < 4; j = j + 1) begin : g_rival
+        if (j < i) begin : g_lower
+          assign stored_order[4*i + j] = stored_age[3*j +: 3] <= stored_age[3*i +: 3];
+        end else if (j > i) begin : g_upper
+          assign stored_order[4*i + j] = stored_age[3*j +: 3] < stored_age[3*i +: 3];
+        end else begin : g_self
+          assign stored_order[4*i + j] = 1'b0;
+        end
       end
     end
-  end
+  endgenerate
+
+  // Pick from the late inputs, in a module of its own
+  qpc_return_pick u_pick (
+    .slice_announce     (slice_announce),
+    .slice_announce_seq (slice_announce_seq),
+    .slice_cancel       (slice_cancel),
+    .below_head         (below_head),
+    .waiting_kept       (waiting_kept),
+    .waiting_cancelled  (waiting_cancelled),
+    .stored_order       (stored_order),
+    .stored_le          (stored_le),
+    .stored_lt          (stored_lt),
+    .waiting            (waiting),
+    .slice_pick         (slice_pick)
+  );
 
 endmodule
