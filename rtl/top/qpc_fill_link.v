@@ -46,6 +46,19 @@ module qpc_fill_link (
   reg  [7:0]    middle_dirty;
   reg  [255:0]  middle_data;
 
+  // Message announces, registered where they arrive
+  // The announce of an end slice crosses about 0.7 mm of lane and gets a
+  // cycle of its own. A slice keeps its message head until the grant, so
+  // the count, the pick and the grant follow one cycle later.
+  reg  [7:0]    avail_seen;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      avail_seen <= 8'h00;
+    else
+      avail_seen <= slice_message_avail;
+  end
+
   // Messages announced and not yet granted
   // A slice holds at most four unsent messages, an eviction and a fill for
   // each of its two miss registers.
@@ -54,13 +67,13 @@ module qpc_fill_link (
     for (k = 0; k < 8; k = k + 1) begin : g_slice
       reg [2:0] waiting;
 
-      assign pending[k] = (|waiting) | slice_message_avail[k];
+      assign pending[k] = (|waiting) | avail_seen[k];
 
       always @(posedge clk) begin
         if (!reset_n)
           waiting <= 3'd0;
         else
-          waiting <= waiting + {2'b00, slice_message_avail[k]} - {2'b00, pick[k]};
+          waiting <= waiting + {2'b00, avail_seen[k]} - {2'b00, pick[k]};
       end
     end
   endgenerate
