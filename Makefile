@@ -16,7 +16,7 @@ help:
 	@echo "bench          testbench runs on the RTL (Verilator)"
 	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
 	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
-	@echo "check-reset check-scan-slice check-scan-top check-levels check-views flat-timing (own checks)"
+	@echo "check-reset check-scan-slice check-scan-top check-levels check-views check-arbiter-equiv flat-timing (own checks)"
 	@echo "lane-char      delay of a repeated spine lane on M4 and M6 at SS"
 	@echo "views          hand-off views of both levels into build/views (SLICE_FINAL, TOP_FINAL)"
 	@echo "ci             the checks that run on every landing"

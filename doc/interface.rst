@@ -443,7 +443,9 @@ the other inputs pass at most one gate that decodes the slice.
 * ``fl_req_avail`` is 1 for one cycle for each message written into the
   message head, and ``fl_req_kind`` to ``fl_req_data`` show the head. The
   slice clears the head at the end of a cycle in which ``fl_req_grant`` is 1.
-  Messages of one slice leave in the order in which they were written.
+  ``fl_req_grant`` comes three cycles after ``fl_req_avail`` at the
+  earliest, and the head must not change before it. Messages of one slice
+  leave in the order in which they were written.
 * ``fl_rsp_valid`` delivers one fill response, which the slice always
   accepts.
 * ``tx_hit``, ``tx_miss`` and ``tx_evict`` are one-cycle events, each at

@@ -484,6 +484,43 @@ A grant that meets an empty head is harmless, because the chain carries the
 slice's ``tx_rsp_valid`` as its valid bit and the return register loads only
 a valid chain.
 
+The announce, its tag and the cancel reach the arbiter late, after up to
+0.3 mm of lane, so the arbiter prepares from its registers every term that
+does not depend on them. These are whether a tag waits for each outcome of
+the cancel, the distance of each slice's oldest stored tag from the head,
+and a table of that distance against every value an announce tag can take.
+The late inputs then only select. The cancel selects a waiting bit, each
+announce tag indexes the tables of the other slices, and the waiting bits
+select one of four relations for each pair of slices. Two announce tags are
+compared by the wrap bit of each tag against the head and a sum-of-products
+compare of the tags themselves, which selects last. The next state of each
+tag queue is prepared for both outcomes of the pick, and the pick selects it
+at the registers. The late logic stands in two modules of its own
+(``qpc_return_pick``, and ``qpc_return_next`` for each slice) whose
+hierarchy is kept through synthesis. The mapper takes every input as
+arriving at once, and in a flattened arbiter it places the late inputs deep
+in the cone.
+
+The table below compares the arbiter of one cone, as it was before, with
+the present one. It gives the levels from the late inputs in generic gates
+and the delay of one arbiter mapped alone with the flow's mapping script on
+the LVT cells at SS, with ideal wires.
+
+=========================  ==================  =================
+Path from the late inputs  Before              Present
+=========================  ==================  =================
+generic gates to the pick  21 levels           9 levels
+generic gates to a flop    29 levels           12 levels
+mapped, to the pick        458.3 ps            286.5 ps
+mapped, to a flop          549.3 ps            436.9 ps
+cells of one arbiter       860                 1,638
+=========================  ==================  =================
+
+The pick still takes about 290 ps, against the 150 ps that the leg of cycle
+4 budgets for it (section 5.8). About 60 ps of it are the buffers that
+spread each announce tag to the tables and compares of the three other
+slices.
+
 Under each slice stands a tap (module ``qpc_spine_tap``, instances
 ``u_tap0`` to ``u_tap7``). It holds the slice's grant copies of both engines
 and of the fill link, the AND of each of the slice's heads with its grant
@@ -520,8 +557,10 @@ entries absorb every burst and no arbiter needs back-pressure.
 -------------
 
 The fill link (module ``qpc_fill_link``) sits at the middle of the spine. On
-the request side it counts, for each slice, the messages announced by
-``fl_req_avail`` and not yet granted. It picks one slice a cycle, round robin,
+the request side each slice's ``fl_req_avail`` is registered where it arrives
+at the middle, because the end slices' announces cross about 0.7 mm of lane.
+From that register the fill link counts, for each slice, the messages
+announced and not yet granted. It picks one slice a cycle, round robin,
 while a request credit is available, and the pick uses the credit. The
 one-hot pick register at the middle is copied one cycle later into the grant
 copy of the slice's tap, which drives ``fl_req_grant``. The granted slice's
@@ -531,11 +570,31 @@ come from a flop that holds the OR of the pick register one cycle late.
 Messages therefore leave in grant order, which is the order the CFU serves
 (Ifakara-QPC interface, section 2.4).
 
-Every message leaves one cycle later than it would with the grant driven from
-the middle, and a request credit comes back after 7 cycles at the earliest
-with no delay in the CFU, which the 8 credits cover at one message a cycle. A
-slice never announces a message between the pick and its grant copy, because
-its message head loads only after ``fl_req_grant``.
+A message passes the steps in the table below, counted from the cycle in
+which its slice raises ``fl_req_avail``, when a credit is available and no
+other slice is picked first.
+
+=====  ======================================================================
+Cycle  Step
+=====  ======================================================================
+0      ``fl_req_avail`` from the slice's register, into its register at the
+       middle
+1      counted as waiting, picked and the credit taken, pick register loaded
+2      pick register copied into the grant copy of the slice's tap
+3      ``fl_req_grant`` high, the message head through the taps of its half
+       into the middle register, the head cleared in the slice
+4      middle register into the ``fl_req_*`` port registers
+5      ``fl_req_valid`` and the message at the port
+=====  ======================================================================
+
+The grant copy and the announce register each cost a cycle of the message,
+and neither changes the credit loop, which runs from the pick. A request
+credit comes back after 7 cycles at the earliest with no delay in the CFU,
+which the 8 credits cover at one message a cycle. A slice announces no
+further message before its grant, because its message head loads only after
+``fl_req_grant``, and its next ``fl_req_avail`` comes two cycles after the
+grant at the earliest. One slice therefore sends a message every five
+cycles, and the eight slices together can still fill every cycle.
 
 On the response side, ``fl_rsp_*`` is captured in a port register together
 with the one-hot slice of its queue-pair number. In the next cycle that
@@ -1263,7 +1322,8 @@ The top holds about 9,400 flops, of which the reorder buffers take 4,600,
 the request queues 1,900 and the return registers 1,040. Its logic is
 dominated by the spine. A trial mapping of the top's RTL onto the kit's RVT
 cells, with the slices as black boxes and without repeaters or timing repair,
-gives 28,200 cells. The taps take 6,500 of them, one AND-OR cell for each bit
+gives 28,200 cells. The return arbiters of section 5.3 have since grown by about
+780 cells each, 3,100 in all, measured by mapping one arbiter alone. The taps take 6,500 of them, one AND-OR cell for each bit
 of each chain at each slice, and the second write port of the reorder buffers
 takes 4,100. The same mapping gives 16,500 cells for the previous top, with
 one return arbiter for each engine and the grant registers at the middle.
@@ -1358,4 +1418,8 @@ largest lateness of a run. Four Murphi models (``make model``) check the
 fill-link messages, the slice pipeline cycle by cycle, the return path from
 the announce to the reorder buffer, and the delay that a held read causes. A four-state
 simulation in Icarus (``make check-reset``) checks that no control output is
-unknown after reset.
+unknown after reset. SymbiYosys proves the return arbiter equal at its ports, in every cycle,
+to the version before its late inputs were moved to the end, which is kept
+as a test input (``make check-arbiter-equiv``). The proof is unbounded
+(PDR) for both head-copy depths, from any power-up state shared by both
+versions and with every input free in every cycle.

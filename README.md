@@ -213,8 +213,8 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 The project needs these installed tools: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS is a sign-off), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, and rumur for the protocol
-models.
+OpenROAD and Yosys, Verilator, Icarus Verilog, rumur for the protocol
+models, and SymbiYosys for the return arbiter's equivalence proof.
 
 | Command | What it does |
 |---|---|
@@ -224,7 +224,7 @@ models.
 | `make model-bad` | model variants with a rule removed or replaced, each of which must fail with its expected error |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final` | slice flow stages, each rerun when its inputs' content changes |
 | `make top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds` | top flow stages |
-| `make check-reset check-floorplan check-levels check-scan-slice check-scan-top check-views` | own checks, each with a `-bad` twin that must reject a bad input |
+| `make check-reset check-floorplan check-levels check-scan-slice check-scan-top check-views check-arbiter-equiv` | own checks, each with a `-bad` twin that must reject a bad input |
 | `make flat-timing` | flat timing across the top and its eight slices (OpenSTA) |
 | `make lane-char` | delay of one repeated spine lane by repeater cell, spacing and layer (M4, M6) at SS, placed and routed |
 | `make views` | hand-off views of both levels from their final databases into `build/views/` (Ifakara-QPC integration notes, section 2) |
