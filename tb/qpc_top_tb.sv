@@ -509,6 +509,7 @@ module qpc_top_tb;
 
   // Counts since the last core reset
   longint accepted_since_reset [2];
+  longint reads_since_reset [2];
   longint responses_since_reset [2];
   longint fills_since_reset;
   longint evictions_since_reset;
@@ -927,6 +928,7 @@ module qpc_top_tb;
       current_valid[engine]         = 1'b0;
       accepted_now[engine]          = 1'b0;
       accepted_since_reset[engine]  = 0;
+      reads_since_reset[engine]     = 0;
       responses_since_reset[engine] = 0;
       fills_by[engine]              = 0;
       evictions_by[engine]          = 0;
@@ -1018,6 +1020,7 @@ module qpc_top_tb;
       written_fields[int'(request.qpn)] |= fields_of_lanes(request.mask);
       model_write(engine, request.qpn, request.data, request.mask);
     end else begin
+      reads_since_reset[engine]++;
       entry.id           = request.id;
       entry.qpn          = request.qpn;
       entry.own_writes   = 32'(writes_of(engine, request.qpn));
@@ -2214,10 +2217,16 @@ module qpc_top_tb;
         held_read_proceeds(slice, holder);
       end
 
-    // Backlog of one cycle behind a held read, over every slice of each half
+    // Backlog of one cycle behind a held read, from every slice of each half
     for (int engine = 0; engine < 2; engine++)
       for (int half = 0; half < 2; half++)
-        backlog_order(engine, half);
+        for (int start = 0; start < 4; start++)
+          backlog_order(engine, half, start, 3 + start % 2);
+
+    // Stored tags of two slices behind a fill answer, both engines and halves
+    for (int engine = 0; engine < 2; engine++)
+      for (int half = 0; half < 2; half++)
+        backlog_answer(engine, half);
 
     // Cancelled announces beside an older response, both engines and halves
     for (int engine = 0; engine < 2; engine++) begin
@@ -2321,39 +2330,87 @@ module qpc_top_tb;
     end
   endtask
 
-  // A read held one cycle in S1 and then a read in every cycle over the four
-  // slices of the half in turn. Each response is picked one cycle after its
-  // announce, behind the older one of the slice before, so every read
-  // returns after exactly one cycle more than the hit latency.
-  task automatic backlog_order(input int engine, input int half);
+  // A read held one cycle in S1 and then a read in every cycle over slices
+  // of the half in turn, from the held read's slice on. Each response is
+  // picked one cycle after its announce, behind the older one of the slice
+  // before, so every read returns after exactly one cycle more than the hit
+  // latency. The held read takes each sequence tag in turn, set by hits of
+  // the next slice beforehand. Over three slices the tags that a slice has
+  // stored are taken again by reads of other slices, over four by its own.
+  task automatic backlog_order(input int engine, input int half, input int start, input int width);
     logic [23:0] lines [4];
     logic [23:0] partner_line;
     string       what;
-    int          ids [32];
+    int          ids [16];
     int          partner;
-    what = $sformatf("%s backlog in the %s half", engine == 1 ? "rx" : "tx", half == 1 ? "east" : "west");
-    for (int index = 0; index < 4; index++) begin
-      lines[index] = fresh_qpn(4 * half + index, 91, index % 2);
+    int          shift;
+    for (int index = 0; index < width; index++) begin
+      lines[index] = fresh_qpn(4 * half + (start + index) % 4, 91, index % 2);
       touch(engine, lines[index]);
     end
-    partner_line = fresh_qpn(4 * half, 92, 0);
+    partner_line = fresh_qpn(4 * half + start, 92, 0);
     touch(1 - engine, partner_line);
-    wait_quiet({what, ": setup"});
-    win_conflict(engine, lines[0], partner_line, what);
-    for (int index = 0; index < 32; index++)
-      ids[index] = read_of(engine, lines[index % 4]);
-    partner = read_of(1 - engine, partner_line);
-    wait_quiet(what);
-    if (!accepted_together(ids[0], partner, what))
-      return;
-    for (int index = 1; index < 32; index++)
-      expect_consecutive(ids[index - 1], ids[index], what);
-    for (int index = 0; index < 32; index++)
-      if (latency_of(ids[index]) != HIT_LATENCY + 1) begin
-        fail($sformatf("%s: read %0d (slice %0d) returned after %0d cycles", what, index, 4 * half + index % 4,
-                       latency_of(ids[index])));
-        break;
-      end
+    wait_quiet("backlog setup");
+    for (int tag = 0; tag < 8; tag++) begin
+      what = $sformatf("%s backlog in the %s half from slice %0d over %0d slices, held tag %0d",
+                       engine == 1 ? "rx" : "tx", half == 1 ? "east" : "west", 4 * half + start, width, tag);
+      win_conflict(engine, lines[0], partner_line, what);
+      shift = int'((longint'(tag) - reads_since_reset[engine]) & 7);
+      for (int index = 0; index < shift; index++)
+        void'(read_of(engine, lines[1]));
+      wait_quiet(what);
+      for (int index = 0; index < 16; index++)
+        ids[index] = read_of(engine, lines[index % width]);
+      partner = read_of(1 - engine, partner_line);
+      wait_quiet(what);
+      if (!accepted_together(ids[0], partner, what))
+        continue;
+      for (int index = 1; index < 16; index++)
+        expect_consecutive(ids[index - 1], ids[index], what);
+      for (int index = 0; index < 16; index++)
+        if (latency_of(ids[index]) != HIT_LATENCY + 1) begin
+          fail($sformatf("%s: read %0d (slice %0d) returned after %0d cycles", what, index,
+                         4 * half + (start + index % width) % 4, latency_of(ids[index])));
+          break;
+        end
+    end
+  endtask
+
+  // A fill answer of the fourth slice of the half lands in a backlog over
+  // the other three, at a step that moves by one cycle each time, so that
+  // two slices hold stored tags behind it. The answer is older than the
+  // backlog, which waits for it in the reorder buffer, so the data and the
+  // completion are checked and not the latency.
+  task automatic backlog_answer(input int engine, input int half);
+    logic [23:0] lines [3];
+    logic [23:0] partner_line;
+    logic [23:0] cold;
+    string       what;
+    int          ids [12];
+    for (int index = 0; index < 3; index++) begin
+      lines[index] = fresh_qpn(4 * half + index, 94, index % 2);
+      touch(engine, lines[index]);
+    end
+    partner_line = fresh_qpn(4 * half, 95, 0);
+    touch(1 - engine, partner_line);
+    wait_quiet("backlog answer setup");
+    for (int step = 0; step < 14; step++) begin
+      what = $sformatf("%s answer in a backlog of the %s half, released at step %0d", engine == 1 ? "rx" : "tx",
+                       half == 1 ? "east" : "west", step);
+      win_conflict(engine, lines[0], partner_line, what);
+      cold = fresh_qpn(4 * half + 3, 93, step % 2);
+      cfu_hold_fills = 1'b1;
+      void'(read_of(engine, cold));
+      wait_fill_request(cold, what);
+      cfu_hold_fills = 1'b0;
+      cfu_release(cold, cycle + step);
+      for (int index = 0; index < 12; index++)
+        ids[index] = read_of(engine, lines[index % 3]);
+      void'(read_of(1 - engine, partner_line));
+      wait_quiet(what);
+      for (int index = 0; index < 12; index++)
+        expect_line(ids[index], store_of(lines[index % 3]), what);
+    end
   endtask
 
   // =========================================================================
