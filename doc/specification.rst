@@ -703,6 +703,11 @@ counter (70 ps). Cycle 4 holds the slice's output share of 240 ps and the
 pick by age (150 ps). The chains of cycle 5 hold the same share and four
 merge stages (160 ps). Cycle 6 holds the reorder buffer's select (80 ps).
 
+The fill-message announce (``fl_req_avail``) of an end slice runs 0.70 mm
+to its register at the middle (section 5.4). It has no logic on the way, so
+its fixed part is the slice's output share of 240 ps and the setup, and the
+535 ps left cover 419 ps of M4 with the LVT cell.
+
 Only the chains of cycle 5, return and fill message alike, do not fit on M4.
 They go on M6, where the LVT cell leaves 3 ps and the SLVT cell 47 ps, so
 their repeaters are SLVT. Every other leg fits on M4 with at least 62 ps
@@ -1397,7 +1402,10 @@ Run                                      Covers
                                          interface, forwarding, write
                                          stream, conflict stall, held
                                          requests in every slice, return
-                                         order and cancelled announces
+                                         order behind a held read from
+                                         every slice and sequence tag,
+                                         fill answers in a return
+                                         backlog, cancelled announces
 ``+test=miss``                           misses, fills, evictions, replays
                                          and fill-link credits
 ``+test=apb``                            register map, reset values, errors,

@@ -32,7 +32,17 @@ a head register with its slice select decoded; and each half row's return
 arbiter picks the oldest response first. The hit latency stays at seven
 cycles. The RTL is frozen again at commit 4a02764 (Ifakara-QPC flow
 runs, section 2), and the testbench, coverage, mutants and the protocol
-models pass on it (table below).
+models pass on it.
+
+Two top modules have changed since. The return arbiter prepares from its
+registers every term that does not depend on the slices' late announce,
+tag and cancel, which then only select (Ifakara-QPC specification, section
+5.3), and `make check-arbiter-equiv` proves it equal to the frozen one at
+its ports in every cycle. The fill link registers `fl_req_avail` where it
+arrives at the middle, which adds one cycle to every fill message
+(section 5.4). The testbench, coverage and mutants of the top pass on
+commit 0642718 (table below). The fill link model does not model the
+announce's timing and was not rerun.
 
 The leg budgets of the spine now use the repeated lane measured in run L1
 (0.598 ps/um on M4 and 0.539 ps/um on M6 with LVT `BUFx12f` every 100 um,
@@ -97,12 +107,12 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 3494acb |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 3494acb |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 3494acb |
-| Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit 3494acb |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 and T12 runs and CI |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 30/30 and 18/20 | `signoff --only ...,mutants`, commit 3494acb (CI steps in a clean clone) |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 0642718 |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 0642718 |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 0642718 |
+| Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit 0642718 |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 run, and commit 0642718 for the top |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only ...,mutants`, slice at commit 3494acb, top at commit 0642718 |
 | Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
@@ -186,7 +196,7 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   but its first incremental detailed-route pass on four threads left
   11,932 violations after 70 minutes and was stopped. Most of its cells
   serve the input hold misses, which budget version 2 is to settle first.
-- Three mutants survive, and none changes a port behaviour that the
+- Four mutants survive, and none changes a port behaviour that the
   interface fixes.
   - Top 91 (`request` stuck at 0 in `!request`, `qpc_config_sync`) reloads the held
     configuration while a transfer waits for its acknowledge, so a write
@@ -195,9 +205,16 @@ whose views the top was built with, and T12, F2 and F3 use S10.
     APB reset in those 60 ns makes the difference last until the ports are
     ready, and the interface then allows either value, because the write
     had less than its 200 ns to reach the core.
-  - Top 102 (`acknowledge` stuck at 0 in `!acknowledge`, `qpc_config_sync`) makes the core
-    capture in every cycle of a transfer, but the held value does not change
-    while the request is seen, so the core's copy is the same.
+  - Top 105 (`acknowledge` stuck at 0 in `!acknowledge`, `qpc_config_sync`, drawn as 102
+    before the return arbiter changed) makes the core capture in every
+    cycle of a transfer, but the held value does not change while the
+    request is seen, so the core's copy is the same.
+  - Top 12 (`count[2]` stuck at 0 in `remove ? count_less : count`,
+    `qpc_return_next`) changes only a tag count of 4 in a cycle without a
+    cancel. A count of 4 is three responses in a full output queue and the
+    announce of the read in S2, which finds the queue full, pushes nothing
+    and is cancelled in the next cycle. The count of 4 therefore always
+    meets a cancel and takes the other arm.
   - Slice 13 (write-buffer entry 0 valid out of reset) drains in the first
     cycle after reset, when the tag clear owns the write port. The entry
     lands at the cleared index with its valid bit at 0, and the fill that
