@@ -14,7 +14,7 @@ help:
 	@echo "model          Murphi protocol models (outside CI)"
 	@echo "model-bad      model variants that must fail, each with its expected error"
 	@echo "bench          testbench runs on the RTL (Verilator)"
-	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final"
+	@echo "slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-eco"
 	@echo "top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds"
 	@echo "check-reset check-scan-slice check-scan-top check-levels check-views check-arbiter-equiv flat-timing (own checks)"
 	@echo "lane-char      delay of a repeated spine lane on M4 and M6 at SS"
@@ -32,12 +32,12 @@ include $(filter-out mk/stamp.mk,$(wildcard mk/*.mk))
 # Every level from its committed inputs to GDS, the sign-off command at each
 # level, the hand-off views, then the project's own checks. Run as
 # 'make -k signoff' so that one failing check does not hide the others.
-SLICE_FINAL_DB := build/slice/results/asap7/qpc_slice/base/6_final.odb
+SLICE_FINAL_DB := build/slice/results/asap7/qpc_slice/eco/6_final.odb
 
-signoff-slice: slice-final
+signoff-slice: slice-eco
 	signoff run signoff/qpc_slice.toml
 
-signoff-top-build: slice-final
+signoff-top-build: slice-eco
 	$(MAKE) top-slice-views SLICE_DB=$(CURDIR)/$(SLICE_FINAL_DB)
 	$(MAKE) top-gds SLICE_DB=$(CURDIR)/$(SLICE_FINAL_DB)
 

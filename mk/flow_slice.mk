@@ -77,17 +77,17 @@ SLICE_ECO_PARASITICS := $(CURDIR)/build/slice_eco_parasitics/parasitics
 SLICE_IN_ECO         := flow/slice/eco.tcl constraints/qpc_slice.sdc
 
 $(SLICE_ECO_PARASITICS)/SS.spef: $(SLICE_RESULTS)/6_final.gds
-	signoff run signoff/qpc_slice_route.toml --only parasitics --out $(CURDIR)/build/slice_eco_parasitics
+	signoff run signoff/qpc_slice.toml -D variant=base --only parasitics --out $(CURDIR)/build/slice_eco_parasitics
 
 $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,slice-eco,$(SLICE_IN_ECO))
-	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS)
+	mkdir -p $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(SLICE_WORK)/logs/asap7/qpc_slice/eco
 	SLICE_ECO_SOURCE=$(SLICE_RESULTS)/6_final.odb SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) \
 	  SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 	  SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLICE_ECO_SETUP_MARGIN=3 SLICE_ECO_HOLD_GUARD=2 SLICE_ECO_ROUNDS=40 \
 	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco.log; exit 1; }
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
 
 slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds

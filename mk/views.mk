@@ -5,7 +5,7 @@
 FLOW_HOME      ?= /opt/orfs/flow
 VIEWS_DIR      := build/views
 VIEWS_BAD_DIR  := build/views_bad
-SLICE_FINAL    ?= build/slice/results/asap7/qpc_slice/base
+SLICE_FINAL    ?= build/slice/results/asap7/qpc_slice/eco
 TOP_FINAL      ?= build/top/results/asap7/qpc_top/base
 VIEWS_THREADS  ?= 4
 VIEWS_CORNERS  := slow typical fast

@@ -429,5 +429,25 @@ The RTL is frozen again at commit 4a02764. The testbench passes on it at
 both levels with 100% of lines and branches covered, and the mutant runs
 catch 29 of 30 and 20 of 20 at the slice and 30 of 30 and 18 of 20 at the
 top (the CI steps in a clean clone at commit 3494acb, which holds the same
-RTL). A later change to the RTL is made as an ECO,
-with its patch in ``eco/``.
+RTL).
+
+2.3 Third freeze
+----------------
+
+The top of run T14 showed two legs that are logic depth, not wire: the
+return arbiter's pick from the slices' late announce, tag and cancel took
+about 400 ps against the 150 ps of its budget, and the fill link counted
+the slices' message announces across 0.7 mm of lane into an 8-way round
+robin in one cycle (run T14, section 4). The RTL was reopened for these two
+top modules. The return arbiter now prepares from its registers every term
+that does not depend on the late inputs (Ifakara-QPC specification, section
+5.3), and ``make check-arbiter-equiv`` proves it equal at its ports in
+every cycle to the arbiter of the second freeze (SymbiYosys, unbounded, with
+a failing twin). The fill link registers ``fl_req_avail`` where it arrives,
+which adds one cycle to a fill message (section 5.4). The slice RTL is
+unchanged.
+
+The RTL is frozen again at commit 0642718. The top's testbench passes on it
+with 100% of lines and branches covered, and its mutants are caught 29 of
+30 and 18 of 20. A later change to the RTL is made as an ECO, with its
+patch in ``eco/``.

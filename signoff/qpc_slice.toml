@@ -5,10 +5,15 @@
 include = "signoff/qpc_slice.limits.toml"
 design  = "designs/qpc_slice.json"
 
+# The threshold-swap ECO of the routed slice is signed off. Its parasitics
+# come from a run with -D variant=base (make slice-eco).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/slice/results/asap7/qpc_slice/base/1_2_yosys.v"
-odb   = "build/slice/results/asap7/qpc_slice/base/6_final.odb"
-gds   = "build/slice/results/asap7/qpc_slice/base/6_final.gds"
+odb   = "build/slice/results/asap7/qpc_slice/$variant/6_final.odb"
+gds   = "build/slice/results/asap7/qpc_slice/$variant/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -46,11 +46,11 @@ report_slack "before"
 # Swaps
 # ===========================================================================
 
-# SLVT twin of a logic cell, or nothing for a register, a macro or a cell
+# SLVT twin of a cell, or nothing for a macro, a clock-tree cell or a cell
 # that is SLVT already
 proc faster_twin {inst} {
   set master [$inst getMaster]
-  if {[$master isSequential] || [$master isBlock]} { return "" }
+  if {[$master isBlock] || [regexp {^(clk|delaybuf)} [$inst getName]]} { return "" }
   if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [$master getName] -> base]} { return "" }
   return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
 }
@@ -110,7 +110,18 @@ for {set round 0} {$round < $::env(SLICE_ECO_ROUNDS)} {incr round} {
       if {$driver eq ""} break
       set cell [get_cells -of_objects $driver]
       set master [[sta::sta_to_db_inst $cell] getMaster]
-      if {[$master isSequential] || [$master isBlock]} break
+      if {[$master isBlock]} break
+
+      # The launching register ends the trace. Its clock to output counts
+      # as its stage.
+      if {[$master isSequential]} {
+        set inst [sta::sta_to_db_inst $cell]
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock ne "" && [faster_twin $inst] ni {"" NULL}} {
+          lappend stages [list [expr {[max_arrival $driver] - [max_arrival [lindex $clock 0]]}] $inst]
+        }
+        break
+      }
       set latest ""
       set latest_arrival -1e9
       foreach input [get_pins -of_objects $cell -filter "direction==input"] {

@@ -32,13 +32,15 @@ export LANE_ADJUSTMENTS        = M2 0.8
 # broadcasts 74% on M4, whatever their timing (T13a). With the 136 control
 # bits of the broadcasts alone on M6, the cut beside the middle fence held
 # 95% of its free M4 tracks (T13c). The whole broadcasts on M6 bring it to
-# 72%, with M6 at 62% at most (T13d).
+# 72%, with M6 at 62% at most (T13d). Other strung nets, left to the
+# router, took M2 in the lanes (T14) and go on M4.
 export LANE_LAYERS             = return_chain       *            M6 \
                                  fill_message_chain *            M6 \
                                  request_broadcast  *            M6 \
                                  port_to_queue      *            M4 \
                                  fill_response      *            M4 \
-                                 far_return_leg     *            M4
+                                 far_return_leg     *            M4 \
+                                 other_lane         *            M4
 export LANE_PLAN_SPAN          = 20
 
 # Slice pins farther than this from their driver get a drop buffer

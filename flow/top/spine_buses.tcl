@@ -89,6 +89,7 @@ set buses {
   fill_message_chain "tap to tap and into the fill link"
   fill_response      "fill link to the slices"
   far_return_leg     "far half's return register to the reorder buffer"
+  other_lane         "other nets strung along a lane"
 }
 
 proc classify {root ends} {
@@ -135,6 +136,12 @@ proc spine_legs {} {
     }
     lassign [leg $net] nets ends
     set bus [classify $root $ends]
+
+    # Any other leg strung along a lane, such as the arbiters' copies of
+    # the reorder-buffer head, which took M2 in the lanes (T14)
+    if {$bus eq "" && [lsearch -glob [lmap leg_net $nets {$leg_net getName}] spine_net*] >= 0} {
+      set bus other_lane
+    }
     if {$bus ne ""} {
       lappend legs [list $bus $root $nets $ends]
     }

@@ -30,19 +30,16 @@ known, and cancels the announce one cycle later if the read pushed no
 response; each engine's port has an ingress register; the request queue has
 a head register with its slice select decoded; and each half row's return
 arbiter picks the oldest response first. The hit latency stays at seven
-cycles. The RTL is frozen again at commit 4a02764 (Ifakara-QPC flow
-runs, section 2), and the testbench, coverage, mutants and the protocol
-models pass on it.
-
-Two top modules have changed since. The return arbiter prepares from its
-registers every term that does not depend on the slices' late announce,
-tag and cancel, which then only select (Ifakara-QPC specification, section
-5.3), and `make check-arbiter-equiv` proves it equal to the frozen one at
-its ports in every cycle. The fill link registers `fl_req_avail` where it
-arrives at the middle, which adds one cycle to every fill message
-(section 5.4). The testbench, coverage and mutants of the top pass on
-commit 0642718 (table below). The fill link model does not model the
-announce's timing and was not rerun.
+cycles. Two top modules were changed once more for timing after run T14:
+the return arbiter prepares from its registers every term that does not
+depend on the slices' late announce, tag and cancel, which then only select
+(Ifakara-QPC specification, section 5.3), and `make check-arbiter-equiv`
+proves it equal at its ports in every cycle to the arbiter before; the fill
+link registers `fl_req_avail` where it arrives at the middle, which adds one
+cycle to every fill message (section 5.4). The RTL is frozen at commit
+0642718 (Ifakara-QPC flow runs, section 2.3). The testbench, coverage and
+mutants pass on it, and the fill link model, which does not model the
+announce's timing, was not rerun.
 
 The leg budgets of the spine now use the repeated lane measured in run L1
 (0.598 ps/um on M4 and 0.539 ps/um on M6 with LVT `BUFx12f` every 100 um,
@@ -50,12 +47,17 @@ The leg budgets of the spine now use the repeated lane measured in run L1
 fill-message chains of cycle 5, which fit on M6 with SLVT repeaters
 (Ifakara-QPC specification, section 5.8).
 
-The routed databases with sign-off figures, slice S10 and top T12, are of
-the RTL before the revision, and the figures below that name them describe
-that RTL. The revised slice (run S11) has been built through global
-route, with no overflow, -16.3 ps of setup and -15.2 ps of hold; its
-detailed route did not finish (record of run S11). The revised top has not
-been built yet.
+The revised slice is routed (run S11, clean after seven detailed-route
+passes) and closed on setup by a threshold-swap ECO on the routed database
+(75 cells to SLVT, no wire moved, `make slice-eco`). Its whole `signoff`
+run before the ECO passed every layout check (routing, LVS, DRC, slew,
+drop, clocks) and missed only setup by 20.8 ps and hold at the inputs by
+14.2 ps at SS, against the 25 ps input minimum of budget version 1 (record
+of run S11, sections 5 and 6). The revised top has been built through
+global route on the views of S11 (run T14): the chains now run on their
+lanes, setup is -252.5 ps after the tree and -723.5 ps at global route with
+188 track units of overflow. The top's sign-off figures below still come
+from T12, of the RTL before the revision.
 
 Before the revision both levels had a GDS from the flow: the slice of run
 S10 and the top of run T12, which `make signoff-top-build` rebuilt from the
