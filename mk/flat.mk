@@ -7,7 +7,7 @@ FLAT_DIR   := build/flat
 FLAT_RUNS  := func_slow func_fast shift_slow shift_fast
 
 # Netlists and parasitics, by default the final stage of each level
-FLAT_SLICE_DIR     ?= build/slice/results/asap7/qpc_slice/base
+FLAT_SLICE_DIR     ?= build/slice/results/asap7/qpc_slice/eco
 FLAT_TOP_DIR       ?= build/top/results/asap7/qpc_top/base
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/6_final.v
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_DIR)/6_final.v

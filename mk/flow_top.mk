@@ -93,7 +93,7 @@ TOP_IN_GRT   := flow/top/cts.mk flow/top/route.mk flow/top/grt_pre.tcl flow/top/
                 flow/top/lane_plan.tcl flow/top/spine_buses.tcl
 TOP_IN_ROUTE := flow/top/route.mk
 TOP_IN_FINAL := flow/top/final.mk flow/top/final.tcl flow/top/report.tcl
-TOP_IN_GDS   := flow/top/final.mk $(wildcard build/slice/results/asap7/qpc_slice/base/6_final.gds)
+TOP_IN_GDS   := flow/top/final.mk $(wildcard build/slice/results/asap7/qpc_slice/eco/6_final.gds)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place,$(TOP_IN_PLACE))
 	$(call top_stage,place,do-place)

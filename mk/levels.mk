@@ -4,6 +4,7 @@
 
 LEVELS_DIR    := build/levels
 LEVELS_SLICE  := build/slice/results/asap7/qpc_slice/base
+LEVELS_SLICE_FINAL := build/slice/results/asap7/qpc_slice/eco
 LEVELS_TOP    := build/top/results/asap7/qpc_top/base
 LEVELS_CHECK   = openroad -no_init -threads 4 -exit scripts/check_levels.tcl
 
@@ -15,7 +16,7 @@ LEVELS_BAD_SLICE ?= $(LEVELS_SLICE)/3_place.odb
 
 check-levels:
 	mkdir -p $(LEVELS_DIR)
-	CHECK_SLICE_FINAL=$(LEVELS_SLICE)/6_final.odb CHECK_TOP_FINAL=$(LEVELS_TOP)/6_final.odb \
+	CHECK_SLICE_FINAL=$(LEVELS_SLICE_FINAL)/6_final.odb CHECK_TOP_FINAL=$(LEVELS_TOP)/6_final.odb \
 	  CHECK_SLICE_FLOORPLAN=$(LEVELS_SLICE)/2_floorplan.odb CHECK_TOP_PLACED=$(LEVELS_TOP)/3_place.odb \
 	  $(LEVELS_CHECK) 2>&1 | tee $(LEVELS_DIR)/check.log | grep -v '^\[WARNING'; \
 	  exit $${PIPESTATUS[0]}

@@ -2,7 +2,7 @@
 # scan.mk : scan shift simulation of the final netlists
 # ---------------------------------------------------------------------------
 
-SCAN_SLICE_NETLIST ?= build/slice/results/asap7/qpc_slice/base/6_final.v
+SCAN_SLICE_NETLIST ?= build/slice/results/asap7/qpc_slice/eco/6_final.v
 SCAN_TOP_NETLIST   ?= build/top/results/asap7/qpc_top/base/6_final.v
 SCAN_DIR           := build/scan
 

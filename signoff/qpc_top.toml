@@ -31,7 +31,7 @@ sdc  = ["constraints/qpc_top.sdc"]
 [[macro]]
 name = "qpc_slice"
 lef  = "build/top/slice_views/qpc_slice.lef"
-gds  = "build/slice/results/asap7/qpc_slice/base/6_final.gds"
+gds  = "build/slice/results/asap7/qpc_slice/eco/6_final.gds"
 lib  = { slow = "build/top/slice_views/qpc_slice_slow.lib", fast = "build/top/slice_views/qpc_slice_fast.lib", typical = "build/top/slice_views/qpc_slice_typical.lib" }
 
 # The shipped model of this macro has other ports than its LEF and Liberty

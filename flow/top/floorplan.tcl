@@ -131,6 +131,19 @@ set end_w [expr {round($::env(END_FENCE_WIDTH) * $dbu) / $site_w * $site_w}]
 fence west_end INCLUSIVE [list [$core xMin] $low [expr {[$core xMin] + $end_w}] $high] $::env(WEST_END_CELLS)
 fence east_end INCLUSIVE [list [expr {[$core xMax] - $end_w}] $low [$core xMax] $high] $::env(EAST_END_CELLS)
 
+# Each half row's two return arbiters stand at the centre of their half,
+# where the longest announce and grant legs are a quarter of the row. Placed
+# by wire length, the arbiters' own cells spread along the spine, and the
+# copy of the reorder-buffer head reached the pick logic over 400 um of lane
+# (T15a).
+set arbiter_half [expr {round($::env(ARBITER_FENCE_WIDTH) * $dbu / 2) / $site_w * $site_w}]
+foreach {name quarter patterns} [list west_arbiters 1 $::env(WEST_ARBITER_CELLS) \
+                                      east_arbiters 3 $::env(EAST_ARBITER_CELLS)] {
+  set centre [expr {[$die xMin] + ([$die xMax] - [$die xMin]) * $quarter / 4}]
+  set x [expr {[$core xMin] + ($centre - $arbiter_half - [$core xMin]) / $site_w * $site_w}]
+  fence $name INCLUSIVE [list $x $low [expr {$x + 2 * $arbiter_half}] $high] $patterns
+}
+
 # The patterns name the registers of the reorder buffer, the ingress and
 # the return register, but synthesis gives their gates generic names. Left
 # out, the entry and output multiplexers of the reorder buffer spread east
@@ -150,7 +163,7 @@ proc loads_in {inst group} {
   }
   return $count
 }
-foreach name {west_end east_end} {
+foreach name {west_end east_end west_arbiters east_arbiters} {
   set group [$block findGroup $name]
   set joined 0
   set added 1

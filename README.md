@@ -99,8 +99,8 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
-| Core clock, routed slice | setup slack at least 0 at SS | -22.1 ps, 146 endpoints (stage-1 issue pointer to a data macro's read address); S9: -98.1 ps | S10, `signoff` |
-| Hold, routed slice | slack at least 0 at every corner | -24.0 ps at SS (request and payload inputs against the 25 ps input minimum), -25.4 ps at FF (a scan hop); S9: -17.2 and -21.7 ps | S10, `signoff` |
+| Core clock, routed slice | setup slack at least 0 at SS | -0.5 ps, 1 endpoint (`rx_req_mask[23]` into an input-queue register, inside the input window of budget version 1) after the threshold-swap ECO; -20.8 ps over 39 endpoints before it; S10: -22.1 ps | S11 with its ECO, `signoff` |
+| Hold, routed slice | slack at least 0 at every corner | -14.2 ps at SS (1,375 endpoints), -9.4 ps at TT, -8.4 ps at FF, all at inputs against the 25 ps input minimum of budget version 1; S10: -24.0 and -25.4 ps | S11 with its ECO, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -303.0 ps with the wire estimate of the router's layers (T12; T10: -334.3 ps); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T12 |
 | Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
@@ -115,15 +115,15 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit 0642718 |
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 run, and commit 0642718 for the top |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only ...,mutants`, slice at commit 3494acb, top at commit 0642718 |
-| Slice cells | 22,000 estimated, 44,000 limit | 39,674 routed, taps, ties and fill aside | S10 final database |
+| Slice cells | 22,000 estimated, 44,000 limit | 31,469 synthesised; 39,674 routed in S10, taps, ties and fill aside | S11 `signoff` (synthesis), S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
-| Slice routing | no overflow, no violation | 9 rule violations and 1 short after three detailed-route passes (S9: 17 and 4) | S10, `signoff` |
-| Static IR drop, slice | 1.0% | VDD 0.91%, VSS 0.70% at 115.3 mW (S9: 0.57% and 0.48%) | S10, `signoff` |
+| Slice routing | no overflow, no violation | clean after seven detailed-route passes (S10: 9 rule violations and 1 short) | S11, `signoff` |
+| Static IR drop, slice | 1.0% | within the limit at 115.1 mW (S10: VDD 0.91%, VSS 0.70% at 115.3 mW) | S11, `signoff` |
 | Static IR drop, top | 2.0% | VDD 13.74%, VSS 13.43% at the slices' supply nodes with each slice at 115.3 mW; top cells 3.45% (VDD) and 3.05% (VSS); T7: 3.04% with the slices at 0 W | T12, `signoff` |
-| DRC and LVS, slice | clean | DRC: clean on the 36 windows checked; LVS: 1 short, at the routing short (S9: 2 M4.AUX.3 markers and 1 short) | S10, `signoff` |
+| DRC and LVS, slice | clean | DRC and LVS pass (S10: LVS 1 short, at a routing short) | S11, `signoff` |
 | DRC and LVS, top | clean | DRC: 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS: 68 shorts, at the shorts that the detailed route left; T7: 199 markers and 105 shorts | T12, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
@@ -132,27 +132,24 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Revised top. The top of revision 1 has not been built. Its legs are
-  budgeted with the lane of run L1 (Ifakara-QPC specification, section
-  5.8), and the return and fill-message chains need M6 with SLVT
-  repeaters. The best routed figure of the top stays T12's sign-off of
-  the RTL before the revision, -494.4 ps at SS, which stands in
+- Revised top (run T14, views of S11's global route). Placement, the tree
+  and global route: setup -252.5 ps after the tree and -723.5 ps at
+  global route, 188 track units of overflow. The chain cells now stand on
+  their lanes (a chain hop went from about 280 ps to a lane's own
+  delay), and the worst legs are logic: the arbiter's pick from the
+  slices' late announce and cancel, and the fill link's announce count.
+  The return arbiter and the fill link were changed for these (third
+  freeze). A repair after the tree removed 105 lane repeaters and left
+  200 um hops of 180 to 310 ps; the flow now keeps them. Detailed route,
+  the final stage and the sign-off have not been run on the revised top,
+  so its best routed figure stays T12's, -494.4 ps at SS, in
   `signoff/pending`.
-- Revised slice. S11 stopped in detailed routing (record of run S11). At
-  budget version 1 the input-queue registers have a window of about 10 ps
-  between setup and hold at SS, so a register clocked a little early
-  misses setup and one clocked late misses hold; the early times of
-  budget version 2 widen it.
-- Spine wiring (record of run T13, on the RTL before the revision with the
-  views of S10). A spine of 161.352 um (die 1,454.4 x 260.82 um,
-  379,337 um2), M2 cut by 80% in the lanes and a lane plan by route guides
-  took the global route's overflow from 5,241 (T12) to 167, none of it at
-  the end bands' inner edges, and put the chains on M6 and the other buses
-  mostly on M4. Setup at global route is -607.3 ps (T12: -523.1 ps): the
-  queue's head select loses about 350 ps to wires around the middle fence,
-  and a logic cell that drives a whole lane hop is not strung. The lane
-  spacing of 200 um predates run L1, which found 100 um best. `make
-  spine-layers` reports each bus's layer share and delay per micrometre.
+- Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
+  260.82 um, 379,337 um2), M2 cut by 80% in the lanes and a lane plan by
+  route guides keep the global route's overflow near 170 units, none at
+  the end bands' inner edges. Nets outside the plan's buses took M2 in
+  T14 and are now planned on M4. `make spine-layers` reports each bus's
+  layer share and delay per micrometre.
 - Top routing. The end bands' inner edges (x = 1,380 um and 70 um) hold
   the global route's overflow in T12 as in T7, and there the detailed
   route left most of its violations, shorts and DRC markers.
@@ -183,21 +180,16 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   the 25 ps input minimum of budget version 1, while the payload from the
   neighbouring slice arrives 1 ps before it and misses hold by 34 ps in
   flat timing (run F2, per-port table).
-- The slice views give the top 193 ps of clock delay inside the slice,
-  where flat timing of F1 found 236 ps at SS, so the trunk's balance is
-  off by about 43 ps.
-- Slice. The misses of S10 stand in `signoff/pending`: setup -22.1 ps
-  over 146 endpoints, outputs -19.3 ps, hold at the inputs (against the
-  25 ps input minimum of budget version 1) and on a scan hop, slew on
-  five pins, 9 routing violations and one short, and LVS at that short.
-- No ECO stage is on main. A first hold ECO on a copy of the routed slice
-  lost the block's routing (run S7, section 6). A closing ECO on a copy of
-  S10 (branch `slice-eco`, not merged) repaired slew on every pin, setup
-  to -3.0 ps and hold to about -9 ps in its own session, with 25 slew
-  buffers, 1,119 resized cells, 788 hold buffers and 1,497 delay cells,
-  but its first incremental detailed-route pass on four threads left
-  11,932 violations after 70 minutes and was stopped. Most of its cells
-  serve the input hold misses, which budget version 2 is to settle first.
+- Slice clock inside the views. The views now measure the slice's own
+  clock delay and the top clocks the slice pins ahead by it: 239.3 ps at
+  SS and 148.5 ps at FF on the routed S11 (182.7 and 106.6 ps on its
+  global route), against the fixed 193 ps used before.
+- Slice (S11 with its ECO). Only the inputs' window at budget version 1
+  stays open: hold -14.2 ps at SS over 1,375 endpoints and one setup
+  endpoint at -0.5 ps, both against the 25 ps input minimum and the
+  input budgets. A hold cell at such an input breaks its setup, so the
+  fix is budget version 2. The threshold-swap ECO (`make slice-eco`)
+  swaps 75 cells to SLVT and moves no wire.
 - Four mutants survive, and none changes a port behaviour that the
   interface fixes.
   - Top 91 (`request` stuck at 0 in `!request`, `qpc_config_sync`) reloads the held
