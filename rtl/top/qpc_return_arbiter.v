@@ -2,6 +2,11 @@
 // qpc_return_arbiter.v : read return pick for one half row
 // ---------------------------------------------------------------------------
 
+// The hierarchy is kept so that each arbiter keeps its own copy of the
+// reorder-buffer head. Flattened, synthesis merged the first head stage of
+// the near and the far arbiter into one register, which could stand beside
+// only one of them.
+(* keep_hierarchy *)
 module qpc_return_arbiter #(
   parameter HEAD_STAGES = 1
 ) (
