@@ -447,7 +447,10 @@ a failing twin). The fill link registers ``fl_req_avail`` where it arrives,
 which adds one cycle to a fill message (section 5.4). The slice RTL is
 unchanged.
 
-The RTL is frozen again at commit 0642718. The top's testbench passes on it
-with 100% of lines and branches covered, and its mutants are caught 29 of
-30 and 18 of 20. A later change to the RTL is made as an ECO, with its
+The RTL is frozen again at commit 1b1d039. The top's testbench passes on
+commit 0642718 with 100% of lines and branches covered, and its mutants are
+caught 29 of 30 and 18 of 20. Commit 1b1d039 adds only the attribute that
+keeps each return arbiter as its own hierarchy (run T15), so that
+synthesis cannot merge the head copies of two arbiters, and the arbiter's
+equivalence proof passes on it. A later change to the RTL is made as an ECO, with its
 patch in ``eco/``.

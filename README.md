@@ -37,7 +37,7 @@ depend on the slices' late announce, tag and cancel, which then only select
 proves it equal at its ports in every cycle to the arbiter before; the fill
 link registers `fl_req_avail` where it arrives at the middle, which adds one
 cycle to every fill message (section 5.4). The RTL is frozen at commit
-0642718 (Ifakara-QPC flow runs, section 2.3). The testbench, coverage and
+1b1d039 (Ifakara-QPC flow runs, section 2.3). The testbench, coverage and
 mutants pass on it, and the fill link model, which does not model the
 announce's timing, was not rerun.
 
