@@ -17,8 +17,9 @@ passes through every slice with one register stage.
 
 ![Routed slice: macros blue, flip-flops green, other cells and fill grey](doc/figures/qpc_slice_final.png)
 
-The picture is the routed slice of run S10 (flow of commit 169f791),
-drawn by `scripts/layout_picture.py` from its final DEF.
+The picture is the routed slice of run S11 after its threshold-swap ECO
+(RTL and flow of commit 5fa2247, ECO of commit 7ec84d7), drawn by
+`scripts/layout_picture.py` from its final DEF.
 The ten macros stand in five pairs along the north edge, each pair facing
 its routing channel.
 
