@@ -87,6 +87,7 @@ export EAST_END_CELLS       = u_rx_ingress.* u_rx_ingress/* u_rx_rob.* u_rx_east
 export ARBITER_FENCE_WIDTH  = 40
 export WEST_ARBITER_CELLS   = u_tx_west_arbiter/* u_rx_west_arbiter/*
 export EAST_ARBITER_CELLS   = u_tx_east_arbiter/* u_rx_east_arbiter/*
+export ARBITER_FENCE_EXCLUDE = ^u_(tx_east|rx_west)_arbiter/head_copy\\?\[[0-2]\\?\]_reg$$
 export SCAN_ENABLE_PORT   = scan_en
 export SCAN_EXCLUDE_PATTERNS = *sync_stage*
 export PDN_TCL            = $(TOP_FLOW)/pdn.tcl

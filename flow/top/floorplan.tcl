@@ -144,6 +144,22 @@ foreach {name quarter patterns} [list west_arbiters 1 $::env(WEST_ARBITER_CELLS)
   fence $name INCLUSIVE [list $x $low [expr {$x + 2 * $arbiter_half}] $high] $patterns
 }
 
+# The far arbiter of each engine takes the reorder-buffer head through two
+# registers. Its first stage stays out of the fence, so that the placer sets
+# it between the engine's end and the arbiter, and each stage crosses about
+# half of the 1.1 mm (T15c).
+foreach name {west_arbiters east_arbiters} {
+  set group [$block findGroup $name]
+  set left 0
+  foreach inst [$group getInsts] {
+    if {[regexp $::env(ARBITER_FENCE_EXCLUDE) [$inst getName]]} {
+      $group removeInst $inst
+      incr left
+    }
+  }
+  utl::info FLW 907 "$left head-copy registers left out of $name"
+}
+
 # The patterns name the registers of the reorder buffer, the ingress and
 # the return register, but synthesis gives their gates generic names. Left
 # out, the entry and output multiplexers of the reorder buffer spread east

@@ -1,0 +1,61 @@
+.. ===========================================================================
+.. t15_top_arbiters.rst : top run T15, the arbiters of the third freeze
+.. ===========================================================================
+
+==================================================
+Run T15: the return arbiters at their half centres
+==================================================
+
+1 Change
+========
+
+T15 is the top of the third freeze: the return arbiter that prepares its
+terms from registers, and the fill link that registers the slices'
+message announces (Ifakara-QPC flow runs, section 2.3). Its slice views
+come from the routed S11 after its threshold-swap ECO, with the slice's
+clock delay measured on the routed slice (239.3 ps at SS, 148.5 ps at FF,
+against 182.7 and 106.6 ps on S11's global route that T14 used). The flow
+adds to T14's the settings listed below.
+
+- The repair after the tree keeps the lane repeaters
+  (``SKIP_BUFFER_REMOVAL``), since in T14 it removed 105 of them and left
+  hops of 200 um that took 180 to 310 ps at global route.
+- Strung nets outside the lane plan's buses are planned on M4
+  (``other_lane``), since in T14 they took M2 in the lanes.
+
+2 Placement
+===========
+
+Three placements were judged with ideal clocks and before repair, by the
+worst slack of each path class (``find_timing_paths`` over every failing
+endpoint). They are listed in the table below.
+
+==========  =======================================================  ===========
+Placement   Change                                                   Worst (ps)
+==========  =======================================================  ===========
+T14b        second freeze, chains on their lanes                     -359.4
+T15a        third freeze                                             -689.5
+T15b        arbiters fenced at the centres of their halves           -543.1
+==========  =======================================================  ===========
+
+In T15a the worst paths ran from each arbiter's copy of the reorder-buffer
+head into its own slots and counts. The arbiter's cells had spread along
+the spine by wire length, and the head copy reached the pick logic over
+five lane repeaters, about 400 um::
+
+  146.37  146.37 ^ u_tx_east_arbiter.head_copy[5]_reg/QN (SDFHx1_ASAP7_75t_L)
+   71.10  217.47 ^ spine_repeater31782/Y (BUFx12f_ASAP7_75t_L)
+  ...
+  135.83 1157.90 ^ u_tx_east_arbiter.u_pick/_687_/Y (AOI221x1_ASAP7_75t_SL)
+  ...
+ -689.5   slack (VIOLATED)
+
+T15b fenced each half row's two arbiters in a band of 40 um at the centre
+of the half (``floorplan.tcl``, ``ARBITER_FENCE_WIDTH``). The worst path
+then ran from ``u_tx_east_arbiter.head_copy`` into the west arbiter's
+slots (-543.1 ps): synthesis had merged the first head stage of the near
+and the far arbiter of each engine, which are equal registers, into one,
+and the fence of the east arbiter held it about 730 um from the west one.
+The return arbiter is now kept as its own hierarchy, so that each arbiter
+keeps its own head copy (commit 1b1d039, an attribute only; the
+arbiter's equivalence proof passes on it).
