@@ -322,14 +322,14 @@ and DRC are left blank where the run did not reach them.
      - Run F2: flat timing of T12 with the slices of S10, section 4
    * - S11
      - slice
-     - 5fa2247 (revision 1)
-     - global route; detailed route stopped by the out-of-memory killer in its third pass
-     - -16.3 (before the repair at global route: -63.4)
-     - -0.08
-     - -15.2 ps (global route)
+     - 5fa2247 (revision 1; ECO 7ec84d7)
+     - GDS and threshold-swap ECO (global route after its repair: -16.3 ps)
+     - -0.5 (before the ECO: -20.8)
+     - -0.0005
+     - -14.2 ps (SS), -8.4 ps (FF)
      - 0 (global route)
-     - 886 at 80% of the third detailed-route pass
-     - -
+     - 0 after seven detailed-route passes
+     - 31,469 synthesised
      - Run S11: the slice of revision 1
    * - T14
      - top

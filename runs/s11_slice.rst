@@ -187,6 +187,32 @@ register through its port buffer and a hold buffer), inside the window of
 section 3. The GDS of the ECO is streamed from its DEF by the flow (flow
 variant ``eco``), and the sign-off configuration now names it.
 
+A whole ``signoff`` run with ``--record`` on the ECO's database (four
+threads, 80 min beside the top's runs and CI) ended as below, with the
+slack check open under the two rows of budget version 1 and every other
+check passed::
+
+  SIGNOFF OPEN qpc_slice (not signed off): 27 passed; open: slack; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are listed in the table below. The 20 figures of the run are
+recorded in ``runs/signoff.csv``.
+
+==================================  =====================================================
+Figure                              S11 with its ECO
+==================================  =====================================================
+Setup, func, SS                     -0.5 ps, 1 endpoint (``rx_req_mask[23]``)
+Hold, SS, TT, FF                    -14.2 ps (1,375), -9.4 ps (546), -8.4 ps (770)
+Slew, capacitance, fanout           pass
+Routing, DRC, LVS                   pass
+Static drop                         VDD 0.77%, VSS 0.81% (limit 1.0%)
+Port skew, SS, TT, FF               25.5, 26.2, 27.2 ps (limit 42 ps, 5,257 registers)
+Clock-pin slew, TT                  50.9 ps (limit 60 ps, 8,303 pins)
+Power, TT, workload                 115.1 mW
+Die area                            16,082 um2 (goal 16,800 um2)
+Wire                                464,788 um
+==================================  =====================================================
+
 7 Open
 ======
 

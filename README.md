@@ -51,10 +51,10 @@ fill-message chains of cycle 5, which fit on M6 with SLVT repeaters
 The revised slice is routed (run S11, clean after seven detailed-route
 passes) and closed on setup by a threshold-swap ECO on the routed database
 (75 cells to SLVT, no wire moved, `make slice-eco`). Its whole `signoff`
-run before the ECO passed every layout check (routing, LVS, DRC, slew,
-drop, clocks) and missed only setup by 20.8 ps and hold at the inputs by
-14.2 ps at SS, against the 25 ps input minimum of budget version 1 (record
-of run S11, sections 5 and 6). The revised top has been built through
+run on the ECO ends in SIGNOFF OPEN with 27 checks passed and only the
+slack check open: hold at the inputs misses by 14.2 ps at SS and one input
+misses setup by 0.5 ps, both against the 25 ps input minimum and the input
+budgets of budget version 1 (record of run S11, sections 5 and 6). The revised top has been built through
 global route on the views of S11 (run T14): the chains now run on their
 lanes, setup is -252.5 ps after the tree and -723.5 ps at global route with
 188 track units of overflow. The top's sign-off figures below still come
@@ -122,7 +122,7 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
 | Slice routing | no overflow, no violation | clean after seven detailed-route passes (S10: 9 rule violations and 1 short) | S11, `signoff` |
-| Static IR drop, slice | 1.0% | within the limit at 115.1 mW (S10: VDD 0.91%, VSS 0.70% at 115.3 mW) | S11, `signoff` |
+| Static IR drop, slice | 1.0% | VDD 0.77%, VSS 0.81% at 115.1 mW (S10: 0.91% and 0.70%) | S11 with its ECO, `signoff` |
 | Static IR drop, top | 2.0% | VDD 13.74%, VSS 13.43% at the slices' supply nodes with each slice at 115.3 mW; top cells 3.45% (VDD) and 3.05% (VSS); T7: 3.04% with the slices at 0 W | T12, `signoff` |
 | DRC and LVS, slice | clean | DRC and LVS pass (S10: LVS 1 short, at a routing short) | S11, `signoff` |
 | DRC and LVS, top | clean | DRC: 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS: 68 shorts, at the shorts that the detailed route left; T7: 199 markers and 105 shorts | T12, `signoff` |
