@@ -213,6 +213,13 @@ Die area                            16,082 um2 (goal 16,800 um2)
 Wire                                464,788 um
 ==================================  =====================================================
 
+The hand-off views of the slice were built from the ECO's database
+(``make views-slice``, about 9 min on four threads) and checked with
+``scripts/check_views.py``, 11 of 11 rules passed: the 3,952 LEF pins are
+in the Liberty cell of each corner and in both netlists, both modes' SDC
+read on the netlist without a warning, and the 40,856 nets of each SPEF
+are all in the netlist.
+
 7 Open
 ======
 

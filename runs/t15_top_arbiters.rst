@@ -36,6 +36,8 @@ Placement   Change                                                   Worst (ps)
 T14b        second freeze, chains on their lanes                     -359.4
 T15a        third freeze                                             -689.5
 T15b        arbiters fenced at the centres of their halves           -543.1
+T15c        each arbiter its own hierarchy                           -303.1
+T15d        far arbiters' first head-copy stage out of the fence     -234.7
 ==========  =======================================================  ===========
 
 In T15a the worst paths ran from each arbiter's copy of the reorder-buffer
@@ -59,3 +61,27 @@ and the fence of the east arbiter held it about 730 um from the west one.
 The return arbiter is now kept as its own hierarchy, so that each arbiter
 keeps its own head copy (commit 1b1d039, an attribute only; the
 arbiter's equivalence proof passes on it).
+
+In T15c the worst path was the receive reorder-buffer head into the first
+head-copy stage of the west arbiter (-303.1 ps). That arbiter is the far
+one of its engine and takes the head through two registers, but the fence
+held both of them at the west arbiter, 1.1 mm from the east end. T15d
+leaves the far arbiters' first stage out of the fence (``floorplan.tcl``,
+``ARBITER_FENCE_EXCLUDE``), and the placer sets it between the engine's end
+and the arbiter. The worst classes of T15d at placement are listed in the
+table below.
+
+======================================================  =========
+Path class                                              T15d (ps)
+======================================================  =========
+Slice credit to the request queue's credit count        -234.7
+Slice announce tag to the far arbiter's slots           -213.7
+Arbiter slots to its own slots                          -187.4
+Message grant through the taps into the fill link       -179.8
+Grant copy through the taps into a return register      -157.5
+======================================================  =========
+
+The paths launched in a slice carry the slice's internal clock delay
+(239.3 ps at SS), which the tree takes back by clocking the slice pins
+early, so the arbiter's own register paths and the chains are the worst
+that the tree does not help.
