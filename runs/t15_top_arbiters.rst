@@ -85,3 +85,28 @@ The paths launched in a slice carry the slice's internal clock delay
 (239.3 ps at SS), which the tree takes back by clocking the slice pins
 early, so the arbiter's own register paths and the chains are the worst
 that the tree does not help.
+
+3 Tree
+======
+
+T15c was taken through the tree while T15d was placed. The figures after
+the tree's repair are listed in the table below against T14.
+
+=================================================  ======================  ======================
+Figure                                             T14                     T15c
+=================================================  ======================  ======================
+Slice internal clock delay (mean of SS and FF)     144.6 ps (global route) 193.9 ps (routed)
+Register clock latency, SS (min, max, mean)        666.3, 746.0, 708.4 ps  707.2, 781.2, 742.1 ps
+Neighbouring slice pins, largest skew (SS, FF)     16.9, 14.4 ps           21.4, 15.2 ps
+Clock-pin slew, largest                            85.0 ps                 93.7 ps
+Setup after the tree's repair                      -252.5 ps, -444.9 ns    -193.0 ps, -474.3 ns
+Hold after the tree's repair (FF)                  +0.9 ps                 -12.1 ps
+Own cells (buffers, hold cells, clock cells)       97,148                  99,879 (54,757, 3,452, 4,236)
+=================================================  ======================  ======================
+
+The worst path after the repair is the fill-message chain from
+``u_tap7/message_grant_reg`` into the fill link's middle register
+(-193.0 ps). Fill messages have no latency limit, so that chain may take a
+register at the centre of its half (Ifakara-QPC specification, section
+5.8). The setup repair resized 1,474 cells (972 by threshold) and added 170
+buffers; hold repair found 3,250 endpoints and stopped with -12.1 ps at FF.

@@ -145,6 +145,14 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   the final stage and the sign-off have not been run on the revised top,
   so its best routed figure stays T12's, -494.4 ps at SS, in
   `signoff/pending`.
+- Top of the third freeze (run T15, views of the routed S11 after its
+  ECO). Each half row's two return arbiters are fenced at the centre of
+  their half, each arbiter is its own hierarchy so that synthesis cannot
+  merge two arbiters' head copies, and the far arbiters' first head-copy
+  stage stays out of the fence. With ideal clocks and before repair the
+  worst placed path went from -359.4 ps (T14b) to -234.7 ps (T15d); the
+  worst that the tree cannot help are the arbiter's own register paths
+  (-187.4 ps) and the chains into the fill link (-179.8 ps).
 - Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
   260.82 um, 379,337 um2), M2 cut by 80% in the lanes and a lane plan by
   route guides keep the global route's overflow near 170 units, none at
