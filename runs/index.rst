@@ -331,6 +331,17 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes
      - 31,469 synthesised
      - Run S11: the slice of revision 1
+   * - T15
+     - top
+     - 1b1d039 (flow 56ad4b0 to 74675de)
+     - tree (T15c); placements T15a to T15d
+     - -193.0 (T15c after the tree; T15d placed with ideal clocks: -234.7)
+     - -474.3
+     - -12.1 ps (FF, after the tree)
+     -
+     -
+     - 99,879 own cells after the tree
+     - Run T15: the return arbiters at their half centres
    * - T14
      - top
      - 4a02764 (flow eb73602)
