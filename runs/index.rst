@@ -334,13 +334,13 @@ and DRC are left blank where the run did not reach them.
    * - T15
      - top
      - 1b1d039 (flow 56ad4b0 to 74675de)
-     - tree (T15c); placements T15a to T15d
-     - -193.0 (T15c after the tree; T15d placed with ideal clocks: -234.7)
-     - -474.3
-     - -12.1 ps (FF, after the tree)
+     - tree (T15c, T15d); placements T15a to T15d
+     - -194.2 (T15d after the tree; T15c: -193.0)
+     - -268.1 (T15c: -474.3)
+     - -13.2 ps (FF, after the tree)
      -
      -
-     - 99,879 own cells after the tree
+     - 99,954 own cells after the tree
      - Run T15: the return arbiters at their half centres
    * - T14
      - top

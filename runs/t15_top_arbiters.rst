@@ -89,20 +89,25 @@ that the tree does not help.
 3 Tree
 ======
 
-T15c was taken through the tree while T15d was placed. The figures after
-the tree's repair are listed in the table below against T14.
+T15c and T15d were taken through the tree. The figures after the tree's
+repair are listed in the table below against T14.
 
-=================================================  ======================  ======================
-Figure                                             T14                     T15c
-=================================================  ======================  ======================
-Slice internal clock delay (mean of SS and FF)     144.6 ps (global route) 193.9 ps (routed)
-Register clock latency, SS (min, max, mean)        666.3, 746.0, 708.4 ps  707.2, 781.2, 742.1 ps
-Neighbouring slice pins, largest skew (SS, FF)     16.9, 14.4 ps           21.4, 15.2 ps
-Clock-pin slew, largest                            85.0 ps                 93.7 ps
-Setup after the tree's repair                      -252.5 ps, -444.9 ns    -193.0 ps, -474.3 ns
-Hold after the tree's repair (FF)                  +0.9 ps                 -12.1 ps
-Own cells (buffers, hold cells, clock cells)       97,148                  99,879 (54,757, 3,452, 4,236)
-=================================================  ======================  ======================
+================================================  ===================  ===================  ===================
+Figure                                            T14                  T15c                 T15d
+================================================  ===================  ===================  ===================
+Slice internal clock delay (mean of SS and FF)    144.6 ps             193.9 ps             193.9 ps
+Register clock latency, SS (min, max)             666.3, 746.0 ps      707.2, 781.2 ps      724.9, 767.7 ps
+Register clock latency, SS (mean)                 708.4 ps             742.1 ps             741.9 ps
+Neighbouring slice pins, largest skew (SS, FF)    16.9, 14.4 ps        21.4, 15.2 ps        17.0, 15.2 ps
+Clock-pin slew, largest                           85.0 ps              93.7 ps              81.9 ps
+Setup after the tree's repair                     -252.5 ps            -193.0 ps            -194.2 ps
+Setup TNS after the tree's repair                 -444.9 ns            -474.3 ns            -268.1 ns
+Hold after the tree's repair (FF)                 +0.9 ps              -12.1 ps             -13.2 ps
+Own cells after the tree                          97,148               99,879               99,954
+================================================  ===================  ===================  ===================
+
+The slice's internal clock delay of T14 comes from S11's global route, and
+that of T15 from the routed S11.
 
 The worst path after the repair is the fill-message chain from
 ``u_tap7/message_grant_reg`` into the fill link's middle register
@@ -110,3 +115,22 @@ The worst path after the repair is the fill-message chain from
 register at the centre of its half (Ifakara-QPC specification, section
 5.8). The setup repair resized 1,474 cells (972 by threshold) and added 170
 buffers; hold repair found 3,250 endpoints and stopped with -12.1 ps at FF.
+
+In T15d the worst path after the repair is the receive return chain from
+``u_tap1/rx_grant_reg`` into ``u_rx_west_return.return_data[69]_reg``
+(-194.2 ps), a cycle-5 leg with the latency limit, and the total negative
+slack is 43% lower than T15c's. T15d was not taken to global route in
+this run, and T15c's global route was stopped when the run ended.
+
+4 Open
+======
+
+- The cycle-5 chains, return and fill message, miss by about 190 ps after
+  the tree. The fill-message chain may take a register at the centre of
+  its half. The return chain cannot, and needs its taps' AND-OR stages and
+  lane repeaters faster, or fewer stages between the slices and the half's
+  return register.
+- The arbiter's own register paths (-187.4 ps at placement) come from the
+  terms that it now prepares from registers.
+- Global and detailed route, the final stage and the sign-off of the
+  revised top.

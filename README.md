@@ -150,9 +150,11 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   their half, each arbiter is its own hierarchy so that synthesis cannot
   merge two arbiters' head copies, and the far arbiters' first head-copy
   stage stays out of the fence. With ideal clocks and before repair the
-  worst placed path went from -359.4 ps (T14b) to -234.7 ps (T15d); the
-  worst that the tree cannot help are the arbiter's own register paths
-  (-187.4 ps) and the chains into the fill link (-179.8 ps).
+  worst placed path went from -359.4 ps (T14b) to -234.7 ps (T15d).
+  After the tree T15d misses setup by 194.2 ps (TNS -268.1 ns, against
+  T14's -252.5 ps and -444.9 ns) and hold by 13.2 ps at FF; the worst
+  paths are the cycle-5 chains into the return and fill-link registers.
+  T15 was not taken through global route in this run.
 - Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
   260.82 um, 379,337 um2), M2 cut by 80% in the lanes and a lane plan by
   route guides keep the global route's overflow near 170 units, none at
