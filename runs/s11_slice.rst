@@ -182,9 +182,9 @@ swapped 75 cells and undid none::
   eco: round 3, 3 paths, 4 swaps    setup SS     -0.3 ps  hold SS   -13.8  TT    -9.3  FF    -8.4 ps
   eco: after                        setup SS     -0.3 ps  hold SS   -13.8  TT    -9.3  FF    -8.4 ps
 
-The last -0.3 ps is an input path (``rx_req_mask[23]`` into an input-queue
-register through its port buffer and a hold buffer), inside the window of
-section 3. The GDS of the ECO is streamed from its DEF by the flow (flow
+The last -0.3 ps (-0.5 ps in the sign-off) is an input path
+(``rx_req_mask[23]`` into an input-queue register through its port buffer
+and a hold buffer), inside the window of section 3. The GDS of the ECO is streamed from its DEF by the flow (flow
 variant ``eco``), and the sign-off configuration now names it.
 
 A whole ``signoff`` run with ``--record`` on the ECO's database (four
@@ -224,5 +224,5 @@ are all in the netlist.
 ======
 
 - Input hold at budget version 1 (section 3): -14.2 ps at SS over 1,375
-  endpoints, left to budget version 2. The last -0.3 ps of setup lies on
+  endpoints, left to budget version 2. The last -0.5 ps of setup lies on
   one of those inputs.
