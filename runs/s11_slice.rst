@@ -226,3 +226,7 @@ are all in the netlist.
 - Input hold at budget version 1 (section 3): -14.2 ps at SS over 1,375
   endpoints, left to budget version 2. The last -0.5 ps of setup lies on
   one of those inputs.
+- The ECO of this record was run with the settings of ``make slice-eco``
+  on the parasitics of the whole sign-off run of section 5. The make
+  target, which takes them from its own ``--only parasitics`` run with
+  ``-D variant=base``, has not yet been run from a clean build.
