@@ -6,14 +6,19 @@
 # clusters of 20 sinks and 40 um, leaves drove 75 fF and 3,950 clock pins
 # had over 60 ps of slew at the slow corner. With the tool's own clustering
 # 188 do, none over 130 ps.
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree is built of SLVT buffers. Every register path that crosses the
+# trunk's halves carries the 5% derate on the whole latency below the root,
+# and SLVT took the mean register latency at SS from 741.9 to 646.8 ps on
+# the T15d placement (about 10 ps of derate a path) and the delay buffers
+# that balance the branches from 1,068 to 951.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # Trunk: 16 leaves, each over 91 um of the spine, a BUFx12f every 90 um or
 # less along each edge, at the height of the spine's lanes. On the T6
 # placement its leaves arrived within 37 ps of each other (444 to 481 ps at
 # the slow corner) and the registers between 505 and 708 ps, against 773
 # to 1,273 ps with the stock tree.
-export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL       = BUFx12f_ASAP7_75t_SL
 export CLOCK_TRUNK_SPACING    = 90
 export CLOCK_TRUNK_HEIGHT     = 50
 export CLOCK_TRUNK_LEVELS     = 4

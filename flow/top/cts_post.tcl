@@ -131,6 +131,21 @@ report_tree cts_tree
 # Repair
 # ---------------------------------------------------------------------------
 
+# The repair's last threshold swap takes the cells of the critical paths,
+# clock buffers too. In T15d it moved 12 trunk buffers of the east half to
+# SLVT, which clocked that half 115 ps ahead of the west and left the worst
+# path 37 ps below the -157.8 ps that the repair had reached. The clock
+# buffers are therefore kept as built. The clock gates stay free, since the
+# repair buffers their enables.
+set clock_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk|delaybuf)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clock_cells
+  }
+}
+utl::info FLW 954 "$clock_cells clock buffers kept as built"
+
 repair_timing_helper -setup
 
 # The platform bars the HB delay cells along with every *xp* cell. With
