@@ -481,8 +481,8 @@ delays a response by two cycles, which the return delay model finds
 (Ifakara-QPC protocol models, section 5.6).
 
 A grant that meets an empty head is harmless, because the chain carries the
-slice's ``tx_rsp_valid`` as its valid bit and the return register loads only
-a valid chain.
+slice's ``tx_rsp_valid`` as its valid bit and the reorder buffer takes a
+return register's data only under that valid.
 
 The announce, its tag and the cancel reach the arbiter late, after up to
 0.3 mm of lane, so the arbiter prepares from its registers every term that
@@ -540,8 +540,14 @@ fill messages, east half  ``u_tap7`` to 4     fill-link middle        middle
 ========================  ==================  ======================  ============
 
 The return registers (module ``qpc_return_register``) of the near half stand
-beside the reorder buffer and those of the far half at the middle. Each loads
-the chain, under a clock gate enabled by the chain's valid bit.
+beside the reorder buffer and those of the far half at the middle. Each
+registers the chain's valid bit, and loads the sequence tag and data on every
+edge without a clock gate. A gate's enable would have to arrive ahead of the
+registers' clock at the end of a cycle-5 leg.
+
+A tap holds eight copies of each return grant and nine of the fill-message
+grant, each selecting 33 bits of its chain. A single grant register drove
+260 gates through a buffer tree of about 250 ps at SS (run T15d).
 
 The taps keep their hierarchy through synthesis (``keep_hierarchy``), so that
 the flow can place each one under its own slice with a region. When they are
@@ -916,12 +922,11 @@ message head, fill input register  slice     1 each       2
 ingress registers                  top       1 each       2
 request-queue entries, head        top       4 an engine  8
 reorder-buffer entries, output     top       9 an engine  18
-return registers                   top       1 each       4
 fill-link middle, port, response   top       1 each       3
 snapshot held and APB copies       top       1 each       2
 =================================  ========  ===========  ===================
 
-A slice has 276 gates and the top 37. The test enable of every gate is
+A slice has 276 gates and the top 33. The test enable of every gate is
 ``scan_en``, and every gated register shifts in ``shift`` mode. The payload
 stages are not gated.
 

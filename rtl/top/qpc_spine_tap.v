@@ -46,8 +46,9 @@ module qpc_spine_tap (
 
   // Grant copies
   // They are reset with the rest of the top, so the slice sees its grants
-  // low through its own reset one edge later.
-  always @(posedge clk) begin
+  // low through its own reset one edge later. Kept apart from the chain
+  // copies below, which synthesis would otherwise merge with them.
+  (* keep *) always @(posedge clk) begin
     if (!slice_reset_n) begin
       tx_grant      <= 1'b0;
       rx_grant      <= 1'b0;
@@ -59,9 +60,56 @@ module qpc_spine_tap (
     end
   end
 
+  // Chain copies of the grants
+  // Each copy selects 33 bits of its chain. One grant register with 260 loads
+  // took about 250 ps through its buffer tree to the chain, most of a
+  // cycle-5 leg. Every copy is kept, since synthesis merges equal registers.
+  reg  [7:0]   tx_grant_copy;
+  reg  [7:0]   rx_grant_copy;
+  reg  [8:0]   message_grant_copy;
+  wire [259:0] tx_select;
+  wire [259:0] rx_select;
+  wire [288:0] message_select;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < 8; copy = copy + 1) begin : g_return_copy
+      (* keep *) always @(posedge clk) begin
+        if (!slice_reset_n) begin
+          tx_grant_copy[copy] <= 1'b0;
+          rx_grant_copy[copy] <= 1'b0;
+        end else begin
+          tx_grant_copy[copy] <= tx_pick;
+          rx_grant_copy[copy] <= rx_pick;
+        end
+      end
+    end
+
+    for (copy = 0; copy < 9; copy = copy + 1) begin : g_message_copy
+      (* keep *) always @(posedge clk) begin
+        if (!slice_reset_n)
+          message_grant_copy[copy] <= 1'b0;
+        else
+          message_grant_copy[copy] <= message_pick;
+      end
+    end
+  endgenerate
+
+  genvar index;
+  generate
+    for (index = 0; index < 260; index = index + 1) begin : g_return_select
+      assign tx_select[index] = tx_grant_copy[index / 33];
+      assign rx_select[index] = rx_grant_copy[index / 33];
+    end
+
+    for (index = 0; index < 289; index = index + 1) begin : g_message_select
+      assign message_select[index] = message_grant_copy[index / 33];
+    end
+  endgenerate
+
   // Chain stages
-  assign tx_chain_out      = tx_chain_in | ({tx_valid, tx_sequence, tx_data} & {260{tx_grant}});
-  assign rx_chain_out      = rx_chain_in | ({rx_valid, rx_sequence, rx_data} & {260{rx_grant}});
-  assign message_chain_out = message_chain_in | ({message_kind, message_qpn, message_dirty, message_data} & {289{message_grant}});
+  assign tx_chain_out      = tx_chain_in | ({tx_valid, tx_sequence, tx_data} & tx_select);
+  assign rx_chain_out      = rx_chain_in | ({rx_valid, rx_sequence, rx_data} & rx_select);
+  assign message_chain_out = message_chain_in | ({message_kind, message_qpn, message_dirty, message_data} & message_select);
 
 endmodule

@@ -268,7 +268,6 @@ module qpc_top (
   qpc_return_register u_tx_west_return (
     .clk             (clk),
     .reset_n         (reset_west_n),
-    .scan_en         (scan_en),
     .chain           (tx_return_chain[259:0]),
     .return_valid    (tx_west_valid),
     .return_sequence (tx_west_sequence),
@@ -278,7 +277,6 @@ module qpc_top (
   qpc_return_register u_tx_east_return (
     .clk             (clk),
     .reset_n         (reset_middle_n),
-    .scan_en         (scan_en),
     .chain           (tx_return_chain[1299:1040]),
     .return_valid    (tx_east_valid),
     .return_sequence (tx_east_sequence),
@@ -419,7 +417,6 @@ module qpc_top (
   qpc_return_register u_rx_west_return (
     .clk             (clk),
     .reset_n         (reset_middle_n),
-    .scan_en         (scan_en),
     .chain           (rx_return_chain[1039:780]),
     .return_valid    (rx_west_valid),
     .return_sequence (rx_west_sequence),
@@ -429,7 +426,6 @@ module qpc_top (
   qpc_return_register u_rx_east_return (
     .clk             (clk),
     .reset_n         (reset_east_n),
-    .scan_en         (scan_en),
     .chain           (rx_return_chain[2079:1820]),
     .return_valid    (rx_east_valid),
     .return_sequence (rx_east_sequence),

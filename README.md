@@ -210,12 +210,13 @@ whose views the top was built with, and T12, F2 and F3 use S10.
     APB reset in those 60 ns makes the difference last until the ports are
     ready, and the interface then allows either value, because the write
     had less than its 200 ns to reach the core.
-  - Top 105 (`acknowledge` stuck at 0 in `!acknowledge`, `qpc_config_sync`, drawn as 102
-    before the return arbiter changed) makes the core capture in every
+  - Top 106 (`acknowledge` stuck at 0 in `!acknowledge`, `qpc_config_sync`, drawn as 102
+    before the return arbiter changed and as 105 before the taps' grant
+    copies) makes the core capture in every
     cycle of a transfer, but the held value does not change while the
     request is seen, so the core's copy is the same.
-  - Top 12 (`count[2]` stuck at 0 in `remove ? count_less : count`,
-    `qpc_return_next`) changes only a tag count of 4 in a cycle without a
+  - Top 13 (`count[2]` stuck at 0 in `remove ? count_less : count`,
+    `qpc_return_next`, drawn as 12 before the taps' grant copies) changes only a tag count of 4 in a cycle without a
     cancel. A count of 4 is three responses in a full output queue and the
     announce of the read in S2, which finds the queue full, pushes nothing
     and is cancelled in the next cycle. The count of 4 therefore always
