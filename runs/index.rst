@@ -463,5 +463,24 @@ commit 0642718 with 100% of lines and branches covered, and its mutants are
 caught 29 of 30 and 18 of 20. Commit 1b1d039 adds only the attribute that
 keeps each return arbiter as its own hierarchy (run T15), so that
 synthesis cannot merge the head copies of two arbiters, and the arbiter's
-equivalence proof passes on it. A later change to the RTL is made as an ECO, with its
-patch in ``eco/``.
+equivalence proof passes on it.
+
+2.4 Fourth freeze
+-----------------
+
+After the tree of run T15d the worst paths were the cycle-5 chains, and
+two of their costs lay in the RTL (record of run T16, section 1). A tap's
+grant register drove all 260 gates of its chain through a buffer tree of
+about 250 ps at SS, and each return register's clock gate took the chain's
+valid bit as its enable, which must arrive about 50 ps ahead of the
+registers' clock. Each tap now holds eight copies of each return grant and
+nine of the fill-message grant, each selecting 33 bits of its chain and
+kept apart through synthesis, and the return registers load data and tag
+on every edge without a gate. The reorder buffer reads them only under the
+registered valid, which is unchanged. The slice RTL is unchanged.
+
+The RTL is frozen again at commit fb1167c. The top's testbench passes on
+it with 100% of lines (536) and branches (279) covered, the bench figures
+are unchanged (1.1905 G lookups/s, hit latency 7, write stream 1.1905 G/s,
+held-read delay 1 cycle), and the mutants are caught 29 of 30 and 18 of 20,
+with the same three survivors as at the third freeze under new numbers.

@@ -37,8 +37,11 @@ depend on the slices' late announce, tag and cancel, which then only select
 (Ifakara-QPC specification, section 5.3), and `make check-arbiter-equiv`
 proves it equal at its ports in every cycle to the arbiter before; the fill
 link registers `fl_req_avail` where it arrives at the middle, which adds one
-cycle to every fill message (section 5.4). The RTL is frozen at commit
-1b1d039 (Ifakara-QPC flow runs, section 2.3). The testbench, coverage and
+cycle to every fill message (section 5.4). Each spine tap holds eight
+copies of each return grant and nine of the fill-message grant, each
+selecting 33 bits of its chain, and the return registers load on every
+edge without a clock gate (section 5.3). The RTL is frozen at commit
+fb1167c (Ifakara-QPC flow runs, section 2.4). The testbench, coverage and
 mutants pass on it, and the fill link model, which does not model the
 announce's timing, was not rerun.
 
@@ -110,12 +113,12 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 0642718 |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 0642718 |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 0642718 |
-| Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit 0642718 |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 run, and commit 0642718 for the top |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only ...,mutants`, slice at commit 3494acb, top at commit 0642718 |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit fb1167c |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit fb1167c |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit fb1167c |
+| Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit fb1167c |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 run, and commit fb1167c for the top |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only ...,mutants`, slice at commit 3494acb, top at commit fb1167c |
 | Slice cells | 22,000 estimated, 44,000 limit | 31,469 synthesised; 39,674 routed in S10, taps, ties and fill aside | S11 `signoff` (synthesis), S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
