@@ -47,5 +47,11 @@ export LANE_MARGIN            = 8
 export DROP_CELL              = BUFx4f_ASAP7_75t_L
 export CHAIN_LANE_LENGTH      = 100
 
+# A slice output whose nearest load lies further than PIN_BUFFER_REACH um
+# from its pin gets a PIN_BUFFER_CELL under the pin, at the top of the tap
+# band.
+export PIN_BUFFER_CELL        = BUFx12f_ASAP7_75t_SL
+export PIN_BUFFER_REACH       = 20
+
 # Leaf squares of the scan enable tree
 export SCAN_ENABLE_PITCH      = 40

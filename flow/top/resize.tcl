@@ -394,6 +394,51 @@ foreach net $chains {
 utl::info FLW 936 "$chained buffers on [llength $chains] chain hops between taps"
 
 # ===========================================================================
+# Buffers under the slices' output pins
+# ===========================================================================
+
+# A slice output pin drove the whole drop from the spine's upper edge to
+# its first load on a lane, up to 150 um and 26.7 fF, which the slice's
+# port driver took 438 ps from the slice clock pin and 172 ps of slew for
+# (T16, an announce tag into its return arbiter). Each slice output whose
+# nearest load lies more than PIN_BUFFER_REACH um away gets a buffer in the
+# top row of the tap bands under its pin, which then drives the drop.
+set band_high [$core yMin]
+foreach region [$block getRegions] {
+  if {[string match tap* [$region getName]]} {
+    set band_high [expr {max($band_high, [[lindex [$region getBoundaries] 0] yMax])}]
+  }
+}
+set pin_y    [expr {$band_high - $row_h}]
+set pin_cell $::env(PIN_BUFFER_CELL)
+set reach    [um_to_dbu $::env(PIN_BUFFER_REACH)]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [pin_xy $iterm] x y
+    set loads {}
+    set nearest -1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [pin_xy $load] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+      lappend loads [sta::find_pin [$load getName]]
+    }
+    if {$nearest <= $reach} continue
+    insert_buffer -buffer_cell $pin_cell -load_pins $loads \
+      -location [list [dbu_to_um $x] [dbu_to_um $pin_y]] \
+      -buffer_name slice_pin_buffer -net_name slice_pin_net
+    incr buffered
+  }
+}
+utl::info FLW 940 "$buffered slice outputs buffered under their pins"
+
+# ===========================================================================
 # Scan enable tree
 # ===========================================================================
 
