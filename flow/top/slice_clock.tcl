@@ -71,10 +71,13 @@ proc driver_arrival {net} {
 # One driver for each slice pin
 # ===========================================================================
 
-# A BUFx12f two rows below the pin drives it alone. Its input goes to the
-# tap whose arrival, plus about 40 ps for the buffer and its wire, comes
-# nearest the target, with 1 ps counted for each 2 um from the tap's driver.
-# The best six by that estimate are tried and timed.
+# A BUFx12f two rows below the pin drives it alone. Its input goes to a
+# tap whose arrival, plus about 60 ps for the buffer and its wire, lies
+# below the target, the nearest first, with 1 ps counted for each 2 um from
+# the tap's driver. The best six by that estimate are tried and timed, and
+# the gap left below the target is then filled with delay buffers. Taps
+# alone left the pins of neighbouring slices up to 80 ps apart on the SLVT
+# trunk (T16), and taps chosen with 40 ps for the buffer up to 56 ps (T17).
 set slice_net [$block findNet slice_clock]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set row [[lindex [$block getRows] 0] getBBox]
@@ -97,12 +100,12 @@ foreach iterm [$slice_net getITerms] {
   set candidates {}
   foreach tap $taps {
     set arrival [driver_arrival $tap]
-    if {$arrival < $target - 200 || $arrival > $target - 10} continue
+    if {$arrival < $target - 250 || $arrival > $target - 60} continue
     set driver [$tap getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found tx ty
     set distance [dbu_to_um [expr {abs($tx - $x) + abs($ty - $y)}]]
-    lappend candidates [list [expr {abs($arrival + 40 - $target) + $distance / 2.0}] $tap]
+    lappend candidates [list [expr {$target - 60 - $arrival + $distance / 2.0}] $tap]
   }
   if {![llength $candidates]} { error "slice_clock: no tap for $name" }
   set candidates [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 5] {lindex $candidate 1}]
@@ -128,7 +131,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   foreach {name tap} $trial {
     set arrival [mean_arrival [get_pins $name/clk]]
-    set error [expr {abs($arrival - $target)}]
+    set error [expr {$arrival > $target + 5 ? 10 * ($arrival - $target) : $target - $arrival}]
     if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
       dict set best $name [list $error $tap $arrival]
     }
@@ -147,3 +150,28 @@ foreach entry $slices {
 }
 odb::dbNet_destroy $slice_net
 estimate_parasitics -placement
+
+# Delay buffers ahead of each slice's pin buffer
+# A BUFx4 adds about 26 ps at the slow corner and 14 ps at the fast one, 20
+# ps to the mean of the two. A second round tops up what the first left.
+set delay_cell BUFx4_ASAP7_75t_L
+set step 20.0
+for {set round 0} {$round < 2} {incr round} {
+  foreach entry $slices {
+    lassign $entry name input
+    set arrival [mean_arrival [get_pins $name/clk]]
+    set count [expr {max(0, round(($target - $arrival) / $step))}]
+    set buffer [$input getInst]
+    lassign [$buffer getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+        -buffer_name clkdelay_slice -net_name clknet_slice_delay
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach entry $slices {
+  set name [lindex $entry 0]
+  utl::info FLW 963 [format "%s pin arrival %.1f ps against %.1f ps" $name [mean_arrival [get_pins $name/clk]] $target]
+}
