@@ -331,6 +331,28 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes
      - 31,469 synthesised
      - Run S11: the slice of revision 1
+   * - T17
+     - top
+     - fb1167c (flow 0f95ee0)
+     - tree
+     - -183.6 (after the tree)
+     - -242.5
+     - -14.8 ps (FF, after the tree)
+     -
+     -
+     - 107,978 own cells after the tree
+     - Runs T16 and T17: the top of the fourth freeze
+   * - T16
+     - top
+     - fb1167c (flow 6fe7f78)
+     - global route
+     - -563.1 (after the tree: -215.3)
+     - -795.1 (after the tree: -267.9)
+     - -49.6 ps (FF, global route)
+     - 201
+     -
+     - 99,841 own cells after the tree
+     - Runs T16 and T17: the top of the fourth freeze
    * - T15
      - top
      - 1b1d039 (flow 56ad4b0 to 74675de)

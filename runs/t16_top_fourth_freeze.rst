@@ -1,0 +1,142 @@
+.. ===========================================================================
+.. t16_top_fourth_freeze.rst : top runs T16 and T17, the fourth freeze
+.. ===========================================================================
+
+==============================================
+Runs T16 and T17: the top of the fourth freeze
+==============================================
+
+1 Causes found in T15d
+======================
+
+After the tree of T15d the worst path ran from ``u_tap1/rx_grant_reg``
+into ``u_rx_west_return.return_data[69]_reg`` (-194.2 ps). Three causes
+were read from it and from the repair's log.
+
+- The repair's last threshold swap, which takes every cell of the
+  critical paths, had moved 12 trunk buffers of the east half and the
+  root to SLVT. The east half was then clocked about 115 ps ahead of the
+  west, and the step took the worst slack from the -157.8 ps that the
+  repair had reached to -195.0 ps::
+
+    1800+ | ... | -157.807 | ... | u_tap0/rx_grant_reg/D
+    final | ... | -195.041 | ... | u_rx_west_return.return_data\[69\]_reg/D
+
+- The tap's grant register drove the 260 chain gates of its slice through
+  a buffer tree (``wire44509``, ``wire44507``, a lane repeater, a
+  ``CKINVDCx16``, a ``BUFx12f`` and a ``BUFx2``), about 250 ps from its
+  clock pin to the first chain gate.
+- The return register's clock gate took the chain's valid bit as its
+  enable. Before any repair the worst endpoint was that enable
+  (``u_rx_west_return.u_return_gate/ENA``, -387.8 ps), since a gate's
+  enable must arrive ahead of the clock of the registers behind it.
+
+2 Changes
+=========
+
+T16 takes the fourth freeze (commit fb1167c): eight copies of each return
+grant and nine of the fill-message grant in every tap, each selecting 33
+bits of its chain, and return registers without a clock gate (Ifakara-QPC
+flow runs, section 2.4). The flow keeps every clock buffer as built
+through the repair (``setDoNotTouch``; the clock gates stay free, since
+the repair buffers their enables) and builds the trunk and the tree of
+SLVT buffers. On the T15d placement the SLVT tree took the mean register
+latency at SS from 741.9 to 646.8 ps and the branch delay buffers from
+1,068 to 951, which lowers the derate on every path that crosses the
+trunk's halves.
+
+T17 adds, at placement, a buffer under every slice output pin whose
+nearest load lies more than 20 um away (7,783 SLVT ``BUFx12f``). In T16 an
+announce tag's pin drove 150 um of wire down to its lane repeater
+(26.7 fF), for which the slice's port driver took 438 ps from the slice
+clock pin, against 368 ps at 2.9 fF in the slice's own view.
+
+3 Tree
+======
+
+The figures after the tree's repair are listed in the table below against
+T15d. Both runs use the views of the routed S11 after its ECO.
+
+================================================  ===================  ===================  ===================
+Figure                                            T15d                 T16                  T17
+================================================  ===================  ===================  ===================
+Register clock latency, SS (min, max, mean)       724.9, 767.7, 741.9  602.7, 659.4, 640.7  597.8, 658.5, 638.9
+Register clock latency, FF (mean)                 461.9 ps             428.0 ps             427.1 ps
+Neighbouring slice pins, largest skew (SS)        17.0 ps              80.1 ps              65.9 ps
+Clock-pin slew, largest                           81.9 ps              50.0 ps              51.2 ps
+Branch delay buffers                              1,068                917                  1,114
+Setup after the tree's repair                     -194.2 ps            -215.3 ps            -183.6 ps
+Setup TNS after the tree's repair                 -268.1 ns            -267.9 ns            -242.5 ns
+Hold after the tree's repair (FF)                 -13.2 ps             -13.1 ps             -14.8 ps
+Own cells after the tree                          99,954               99,841               107,978
+================================================  ===================  ===================  ===================
+
+The return chains left the worst paths. In T17 the grant copy into the
+return register is at -126.7 ps and the message chain into the fill
+link's middle register at -154.5 ps (T15d: -194.2 and -181.2 ps). The
+worst paths are now the announce leg of cycle 4, from a slice's announce
+tag through its return arbiter's pick into the grant copies of a tap::
+
+  442.72 ^ u_slice3/clk (qpc_slice)
+  438.05  880.77 ^ u_slice3/rx_rsp_announce_seq[0] (qpc_slice)
+  ...     1035.44 ^ u_rx_west_arbiter/spine_repeater11757/Y
+  292     1327.05 v u_rx_west_arbiter/u_pick/_630_/Y (AND4x2_ASAP7_75t_SL)
+  ...     1624.38 v u_tap3/rx_grant_copy[7]_reg/D
+  -215.27   slack (VIOLATED)
+
+This is T16's path. The pick itself takes 292 ps from the arbiter's
+inputs, as mapped alone (286.5 ps, Ifakara-QPC specification, section
+5.3), against the 150 ps of its leg budget. The copies spread over the
+tap's 140 um, so the pick now drives nine registers across the tap where
+it drove one.
+
+On the SLVT trunk the slice pins no longer found a tap near their target:
+neighbouring slice pins stood 80.1 ps apart at SS in T16 (17.0 ps in
+T15d). T17 padded each slice pin with delay buffers up to its target but
+still chose its tap with a 40 ps estimate of the pin buffer, so four
+slices stayed about 45 ps late (65.9 ps). The taps are now chosen at least
+60 ps below the target; that form has not been run.
+
+4 Global route of T16
+=====================
+
+T16 was taken through global route (1 h 2 min, 10.3 GB). It left 201
+track units of overflow (M2 107, M4 48, M6 38; T14: 188) and 6,401,024 um
+of wire, with the layers' usage at 23% (M2), 34% (M3), 53% (M4), 23%
+(M5), 41% (M6) and 4% (M7). Setup with the router's parasitics is
+-563.1 ps (TNS -795.1 ns), hold -49.6 ps at FF, against -215.3 ps after
+the tree. The worst path is the announce leg above, and its stages on
+routed wires show where the estimate fails::
+
+  57.37   946.95 v u_rx_west_arbiter/spine_repeater11723/Y (BUFx12f_ASAP7_75t_SL)
+  58.63  1005.58 v u_rx_west_arbiter/spine_repeater11724/Y (BUFx12f_ASAP7_75t_SL)
+  91.96  1097.54 v u_rx_west_arbiter/spine_repeater11725/Y (BUFx12f_ASAP7_75t_SL)
+ 170.71  1268.25 v u_rx_west_arbiter/u_pick/_393_/Y (AND2x4_ASAP7_75t_SL)
+  ...
+  69.80  1546.27 v spine_repeater17247/Y (BUFx16f_ASAP7_75t_SL)
+ 224.09  1770.36 v u_tap3/spine_repeater17248/Y (BUFx16f_ASAP7_75t_SL)
+ 135.90  1906.26 v u_tap3/_1038_/Y (AND2x4_ASAP7_75t_SL)
+ -563.09   slack (VIOLATED)
+
+Both slow stages are vertical drops between a lane and a fence at the
+top of the spine. The last announce repeater stands on its lane at
+y = 35.9 um and drives eleven pick gates in the arbiter's fence at
+y = 114 to 126 um, 80 um east; its guide runs 105 um on M3 and 81 um on
+M4. The pick's lane repeater stands at y = 13.5 um, 108 um below the
+arbiter, and its guide climbs 217 um on M5 to reach both the arbiter and
+the tap's repeater. The lanes of these control nets are spread over the
+spine's height by the golden ratio like the buses', so a net between the
+fences and the tap bands near the top crosses most of the spine twice,
+and the router takes the verticals on M3 and M5 while M7 stays 96% free.
+
+5 Open
+======
+
+- The lanes of control nets whose ends lie near the top of the spine
+  (announce, cancel, pick, credit) should stand near those ends, and
+  their verticals on M5 and M7; judged at global route.
+- The pick of cycle 4 (about 290 ps) and the spread of the grant copies
+  over the tap.
+- Neighbouring slice pin skew on the SLVT trunk (65.9 ps in T17), for
+  which the changed tap choice has not been run.
+- Detailed route, the final stage and the sign-off of the revised top.
