@@ -47,6 +47,11 @@ export LANE_MARGIN            = 8
 export DROP_CELL              = BUFx4f_ASAP7_75t_L
 export CHAIN_LANE_LENGTH      = 100
 
+# A net of a bus of at most CONTROL_BUS_WIDTH bits takes a lane within
+# CONTROL_LANE_SPREAD um of the mean height of its pins.
+export CONTROL_BUS_WIDTH      = 32
+export CONTROL_LANE_SPREAD    = 20
+
 # A slice output whose nearest load lies further than PIN_BUFFER_REACH um
 # from its pin gets a PIN_BUFFER_CELL under the pin, at the top of the tap
 # band.

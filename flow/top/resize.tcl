@@ -221,6 +221,14 @@ set inserted 0
 set upsized 0
 set drops 0
 set nets 0
+set control 0
+
+# Bits of each bus, by net name
+set bus_width {}
+foreach net [$block getNets] {
+  regsub {\\?\[[0-9]+\\?\]$} [$net getName] {} base
+  dict incr bus_width $base
+}
 set wide {}
 set chains {}
 foreach net [$block getNets] {
@@ -278,8 +286,27 @@ foreach net [$block getNets] {
     incr upsized
   }
 
+  # A control net, one bit of a bus of at most CONTROL_BUS_WIDTH bits with
+  # at most 16 loads, takes a lane near the mean height of its pins. The
+  # announce, cancel and pick nets run between the slices, the arbiters'
+  # cells at the top of their fences and the tap bands, and on lanes spread
+  # over the whole spine they crossed it twice; those verticals took 170 and
+  # 224 ps a stage on M3 and M5 at global route (T16).
   set lane_fraction [expr {fmod($lane_fraction + 0.6180339887, 1.0)}]
-  set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  regsub {\\?\[[0-9]+\\?\]$} [$net getName] {} base
+  if {[dict get $bus_width $base] <= $::env(CONTROL_BUS_WIDTH) && [llength $loads] <= 16} {
+    set height [lindex [pin_xy $driver] 1]
+    foreach load $loads {
+      set height [expr {$height + [lindex [pin_xy $load] 1]}]
+    }
+    set height [expr {$height / (1 + [llength $loads])}]
+    set spread [um_to_dbu $::env(CONTROL_LANE_SPREAD)]
+    set lane [expr {round($height + ($lane_fraction - 0.5) * $spread)}]
+    set lane [expr {min(max($lane, $lane_low), $lane_high - round((1 - $lane_fraction) * $spread))}]
+    incr control
+  } else {
+    set lane [expr {$lane_low + round($lane_fraction * ($lane_high - $lane_low))}]
+  }
   incr drops [drop_buffers $net $x $lane $drop_cell]
 
   set loads {}
@@ -306,6 +333,7 @@ foreach net [$block getNets] {
 utl::info FLW 931 "$inserted repeaters on $nets nets, every $::env(REPEATER_SPACING) um"
 utl::info FLW 932 "$upsized net drivers upsized"
 utl::info FLW 935 "$drops drop buffers under slice pins"
+utl::info FLW 941 "$control control nets on lanes near their pins"
 
 # ===========================================================================
 # Chains between taps
