@@ -334,11 +334,11 @@ and DRC are left blank where the run did not reach them.
    * - T17
      - top
      - fb1167c (flow 0f95ee0)
-     - tree
-     - -183.6 (after the tree)
-     - -242.5
-     - -14.8 ps (FF, after the tree)
-     -
+     - global route
+     - -508.9 (after the tree: -183.6)
+     - -951.8 (after the tree: -242.5)
+     - -55.2 ps (FF, global route)
+     - 87,827
      -
      - 107,978 own cells after the tree
      - Runs T16 and T17: the top of the fourth freeze

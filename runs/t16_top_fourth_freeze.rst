@@ -129,7 +129,25 @@ spine's height by the golden ratio like the buses', so a net between the
 fences and the tap bands near the top crosses most of the spine twice,
 and the router takes the verticals on M3 and M5 while M7 stays 96% free.
 
-5 Open
+5 Global route of T17
+=====================
+
+T17's global route left 87,827 track units of overflow (M3 47,029, M2
+14,981, M5 13,968), with setup at -508.9 ps (TNS -951.8 ns) and hold at
+-55.2 ps at FF. Of the 19,732 congested cells of the route, 19,658 lie at
+x = 1,300 to 1,454 um and y = 150 to 260 um, over the east end slice and
+the end strip beside it, and their nets are the pin buffers' nets. The end
+slice's payload outputs leave its east edge at y = 160 to 250 um for the
+port buffers in the end strip. The pin-buffer rule had put a buffer under
+each of them at the tap band, at y = 159.8 um, so that each of the 1,088
+payload bits ran down the slice's edge and back up, where the slice leaves
+no track below M7. The rule now takes only pins on the slice's lower edge,
+and only nets of buses of at most 32 bits (announce, cancel, credit,
+valid and sequence bits). T18, built with the first rule and the control
+lanes, was stopped in its tree once T17's route was read, and T19 repeats
+it with the corrected rule.
+
+6 Open
 ======
 
 - The lanes of control nets whose ends lie near the top of the spine

@@ -52,9 +52,9 @@ export CHAIN_LANE_LENGTH      = 100
 export CONTROL_BUS_WIDTH      = 32
 export CONTROL_LANE_SPREAD    = 20
 
-# A slice output whose nearest load lies further than PIN_BUFFER_REACH um
-# from its pin gets a PIN_BUFFER_CELL under the pin, at the top of the tap
-# band.
+# A slice output of a control net whose nearest load lies further than
+# PIN_BUFFER_REACH um from its pin gets a PIN_BUFFER_CELL under the pin, at
+# the top of the tap band.
 export PIN_BUFFER_CELL        = BUFx12f_ASAP7_75t_SL
 export PIN_BUFFER_REACH       = 20
 

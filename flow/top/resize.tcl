@@ -428,9 +428,13 @@ utl::info FLW 936 "$chained buffers on [llength $chains] chain hops between taps
 # A slice output pin drove the whole drop from the spine's upper edge to
 # its first load on a lane, up to 150 um and 26.7 fF, which the slice's
 # port driver took 438 ps from the slice clock pin and 172 ps of slew for
-# (T16, an announce tag into its return arbiter). Each slice output whose
-# nearest load lies more than PIN_BUFFER_REACH um away gets a buffer in the
-# top row of the tap bands under its pin, which then drives the drop.
+# (T16, an announce tag into its return arbiter). Each slice output of a
+# control net whose nearest load lies more than PIN_BUFFER_REACH um away
+# gets a buffer in the top row of the tap bands under its pin, which then
+# drives the drop. Only pins on the slice's lower edge count: in T17 the
+# end slice's payload outputs on its east edge got buffers down at the
+# tap band, and their detours over the slice's corner left 87,827 track
+# units of overflow at global route.
 set band_high [$core yMin]
 foreach region [$block getRegions] {
   if {[string match tap* [$region getName]]} {
@@ -447,7 +451,10 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    regsub {\\?\[[0-9]+\\?\]$} [$net getName] {} base
+    if {![dict exists $bus_width $base] || [dict get $bus_width $base] > $::env(CONTROL_BUS_WIDTH)} continue
     lassign [pin_xy $iterm] x y
+    if {$y > [[$inst getBBox] yMin] + [um_to_dbu 1]} continue
     set loads {}
     set nearest -1
     foreach load [$net getITerms] {
