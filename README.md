@@ -57,10 +57,11 @@ passes) and closed on setup by a threshold-swap ECO on the routed database
 run on the ECO ends in SIGNOFF OPEN with 27 checks passed and only the
 slack check open: hold at the inputs misses by 14.2 ps at SS and one input
 misses setup by 0.5 ps, both against the 25 ps input minimum and the input
-budgets of budget version 1 (record of run S11, sections 5 and 6). The revised top has been built through
-global route on the views of S11 (run T14): the chains now run on their
-lanes, setup is -252.5 ps after the tree and -723.5 ps at global route with
-188 track units of overflow. The top's sign-off figures below still come
+budgets of budget version 1 (record of run S11, sections 5 and 6). The
+revised top has been built through global route on the views of the
+routed S11 (runs T16 and T17, RTL of the fourth freeze): setup is
+-183.6 ps after the tree (T17) and -563.1 ps at global route with 201
+track units of overflow (T16). The top's sign-off figures below still come
 from T12, of the RTL before the revision.
 
 Before the revision both levels had a GDS from the flow: the slice of run
@@ -136,28 +137,25 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Revised top (run T14, views of S11's global route). Placement, the tree
-  and global route: setup -252.5 ps after the tree and -723.5 ps at
-  global route, 188 track units of overflow. The chain cells now stand on
-  their lanes (a chain hop went from about 280 ps to a lane's own
-  delay), and the worst legs are logic: the arbiter's pick from the
-  slices' late announce and cancel, and the fill link's announce count.
-  The return arbiter and the fill link were changed for these (third
-  freeze). A repair after the tree removed 105 lane repeaters and left
-  200 um hops of 180 to 310 ps; the flow now keeps them. Detailed route,
-  the final stage and the sign-off have not been run on the revised top,
-  so its best routed figure stays T12's, -494.4 ps at SS, in
-  `signoff/pending`.
-- Top of the third freeze (run T15, views of the routed S11 after its
-  ECO). Each half row's two return arbiters are fenced at the centre of
-  their half, each arbiter is its own hierarchy so that synthesis cannot
-  merge two arbiters' head copies, and the far arbiters' first head-copy
-  stage stays out of the fence. With ideal clocks and before repair the
-  worst placed path went from -359.4 ps (T14b) to -234.7 ps (T15d).
-  After the tree T15d misses setup by 194.2 ps (TNS -268.1 ns, against
-  T14's -252.5 ps and -444.9 ns) and hold by 13.2 ps at FF; the worst
-  paths are the cycle-5 chains into the return and fill-link registers.
-  T15 was not taken through global route in this run.
+- Revised top (runs T14 to T17). The top of the fourth freeze (T16, T17,
+  views of the routed S11 after its ECO) misses setup after the tree by
+  183.6 ps (T17, TNS -242.5 ns; T15d -194.2 ps, T14 -252.5 ps) and hold
+  by 14.8 ps at FF. The return chains left the worst paths once each tap
+  held copies of its grants, and the clock buffers are kept as built
+  through the repair, whose threshold swap had clocked one half of the
+  trunk 115 ps ahead of the other. The worst leg is cycle 4: a slice's
+  announce through its return arbiter's pick (about 290 ps against a
+  budget of 150 ps) into a tap's grant copies. At global route T16 misses
+  by 563.1 ps with 201 track units of overflow: the control nets' lanes
+  are spread over the whole spine, so their verticals cross it twice on
+  M3 and M5. Control nets now take lanes near their pins, judged at
+  global route in T19. A buffer under every slice output (T17) left
+  87,827 track units of overflow, from the east end slice's payload
+  outputs, and now stands only under the control outputs of the lower
+  edge. Neighbouring slice pins stand up to 65.9 ps apart on the SLVT
+  trunk (T17): the end slices' pins find no tap early enough near them. Detailed route, the final stage and the
+  sign-off have not been run on the revised top, so its best routed
+  figure stays T12's, -494.4 ps at SS, in `signoff/pending`.
 - Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
   260.82 um, 379,337 um2), M2 cut by 80% in the lanes and a lane plan by
   route guides keep the global route's overflow near 170 units, none at
