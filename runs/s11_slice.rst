@@ -229,4 +229,7 @@ are all in the netlist.
 - The ECO of this record was run with the settings of ``make slice-eco``
   on the parasitics of the whole sign-off run of section 5. The make
   target, which takes them from its own ``--only parasitics`` run with
-  ``-D variant=base``, has not yet been run from a clean build.
+  ``-D variant=base``, was later run on the routed S11 (commit 9ddd4f6):
+  it swapped the same 75 cells, and its final database, netlist and DEF
+  are equal byte for byte to those of this record. The whole chain from
+  a clean build, routing included, has not been run.
