@@ -341,7 +341,7 @@ and DRC are left blank where the run did not reach them.
      - 87,827
      -
      - 107,978 own cells after the tree
-     - Runs T16 and T17: the top of the fourth freeze
+     - Runs T16 to T19: the top of the fourth freeze
    * - T16
      - top
      - fb1167c (flow 6fe7f78)
@@ -352,7 +352,7 @@ and DRC are left blank where the run did not reach them.
      - 201
      -
      - 99,841 own cells after the tree
-     - Runs T16 and T17: the top of the fourth freeze
+     - Runs T16 to T19: the top of the fourth freeze
    * - T15
      - top
      - 1b1d039 (flow 56ad4b0 to 74675de)

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. t16_top_fourth_freeze.rst : top runs T16 and T17, the fourth freeze
+.. t16_top_fourth_freeze.rst : top runs T16 to T19, the fourth freeze
 .. ===========================================================================
 
 ==============================================
-Runs T16 and T17: the top of the fourth freeze
+Runs T16 to T19: the top of the fourth freeze
 ==============================================
 
 1 Causes found in T15d
@@ -147,7 +147,48 @@ valid and sequence bits). T18, built with the first rule and the control
 lanes, was stopped in its tree once T17's route was read, and T19 repeats
 it with the corrected rule.
 
-6 Open
+6 Control lanes (T19)
+=====================
+
+T19 gives every control net a lane near its pins: a net of a bus of at
+most 32 bits with at most 16 loads takes a lane within 20 um of the mean
+height of its driver and loads, clamped to the lanes' range (1,007 of the
+2,343 strung nets). Pin buffers stand only under the control outputs on
+the slices' lower edge (239). The slice pins take their taps at least
+60 ps below the target and delay buffers for the rest. The figures after
+the tree are listed in the table below against T17.
+
+================================================  ===================  ===================
+Figure                                            T17                  T19
+================================================  ===================  ===================
+Register clock latency, SS (min, max, mean)       597.8, 658.5, 638.9  606.0, 694.5, 665.5
+Slice pin arrival, SS (lowest, highest)           350.0, 419.9 ps      362.5, 440.7 ps
+Neighbouring slice pins, largest skew (SS, FF)    65.9, 46.1 ps        66.3, 59.7 ps
+Clock-pin slew, largest                           51.2 ps              55.7 ps
+Setup before the tree's repair                    -362.5 ps            -313.1 ps
+Setup after the tree's repair                     -183.6 ps            -106.5 ps
+Setup TNS after the tree's repair                 -242.5 ns            -47.4 ns
+Hold after the tree's repair (FF)                 -14.8 ps             -25.5 ps
+Own cells after the tree                          107,978              100,460
+================================================  ===================  ===================
+
+In T19 the middle six slices' pins lie within 20 ps of each other at SS
+(362.5 to 382.5 ps) and the end slices' at 440.7 and 435.7 ps.
+
+The announce leg left the failing paths. The worst are now the receive
+return chain into the west return register (-106.5 ps, 102 endpoints),
+the engines' request valid into the reorder buffer's tail and count
+(-105.4 ps) and the slices' fill-message data into the fill link's middle
+register (-101.9 ps); 115 path classes fail in all. The hold that the
+repair left is the payload port into ``u_slice0/pl_in_data`` (-25.6 ps),
+where the slice's own hold at its input meets the port's input minimum
+of 0.
+
+The end slices' pins stay about 60 ps late: near the ends of the row the
+trunk has no tap early enough, and a tap further in costs more in wire
+than it gains.
+
+7 Open
 ======
 
 - The lanes of control nets whose ends lie near the top of the spine
