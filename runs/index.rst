@@ -331,6 +331,17 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes
      - 31,469 synthesised
      - Run S11: the slice of revision 1
+   * - T19
+     - top
+     - fb1167c (flow ae830a3)
+     - tree
+     - -106.5 (after the tree)
+     - -47.4
+     - -25.5 ps (FF, after the tree)
+     -
+     -
+     - 100,460 own cells after the tree
+     - Runs T16 to T19: the top of the fourth freeze
    * - T17
      - top
      - fb1167c (flow 0f95ee0)

@@ -59,9 +59,10 @@ slack check open: hold at the inputs misses by 14.2 ps at SS and one input
 misses setup by 0.5 ps, both against the 25 ps input minimum and the input
 budgets of budget version 1 (record of run S11, sections 5 and 6). The
 revised top has been built through global route on the views of the
-routed S11 (runs T16 and T17, RTL of the fourth freeze): setup is
--183.6 ps after the tree (T17) and -563.1 ps at global route with 201
-track units of overflow (T16). The top's sign-off figures below still come
+routed S11 (runs T16 to T19, RTL of the fourth freeze): setup is
+-106.5 ps after the tree with TNS -47.4 ns (T19), and -563.1 ps at global
+route with 201 track units of overflow in T16, before the control nets
+took lanes near their pins. The top's sign-off figures below still come
 from T12, of the RTL before the revision.
 
 Before the revision both levels had a GDS from the flow: the slice of run
@@ -137,10 +138,11 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Revised top (runs T14 to T17). The top of the fourth freeze (T16, T17,
-  views of the routed S11 after its ECO) misses setup after the tree by
-  183.6 ps (T17, TNS -242.5 ns; T15d -194.2 ps, T14 -252.5 ps) and hold
-  by 14.8 ps at FF. The return chains left the worst paths once each tap
+- Revised top (runs T14 to T19). The top of the fourth freeze (T16 to
+  T19, views of the routed S11 after its ECO) misses setup after the tree
+  by 106.5 ps (T19, TNS -47.4 ns; T17 -183.6 ps, T15d -194.2 ps, T14
+  -252.5 ps) and hold by 25.5 ps at FF, at the payload port into the
+  first slice. The return chains left the worst paths once each tap
   held copies of its grants, and the clock buffers are kept as built
   through the repair, whose threshold swap had clocked one half of the
   trunk 115 ps ahead of the other. The worst leg is cycle 4: a slice's
@@ -148,8 +150,10 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   budget of 150 ps) into a tap's grant copies. At global route T16 misses
   by 563.1 ps with 201 track units of overflow: the control nets' lanes
   are spread over the whole spine, so their verticals cross it twice on
-  M3 and M5. Control nets now take lanes near their pins, judged at
-  global route in T19. A buffer under every slice output (T17) left
+  M3 and M5. With control nets on lanes near their pins (T19) the
+  announce leg left the failing paths after the tree; the worst are now
+  the receive return chain, the engines' request valid into the reorder
+  buffer and the fill-message data (-101.9 to -106.5 ps). A buffer under every slice output (T17) left
   87,827 track units of overflow, from the east end slice's payload
   outputs, and now stands only under the control outputs of the lower
   edge. Neighbouring slice pins stand up to 65.9 ps apart on the SLVT
