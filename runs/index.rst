@@ -334,11 +334,11 @@ and DRC are left blank where the run did not reach them.
    * - T19
      - top
      - fb1167c (flow ae830a3)
-     - tree
-     - -106.5 (after the tree)
-     - -47.4
-     - -25.5 ps (FF, after the tree)
-     -
+     - global route
+     - -258.9 (after the tree: -106.5)
+     - -410.6 (after the tree: -47.4)
+     - -22.4 ps (FF, global route)
+     - 236
      -
      - 100,460 own cells after the tree
      - Runs T16 to T19: the top of the fourth freeze

@@ -188,14 +188,34 @@ The end slices' pins stay about 60 ps late: near the ends of the row the
 trunk has no tap early enough, and a tap further in costs more in wire
 than it gains.
 
+T19 was taken through global route (about 55 minutes). It left 236 track
+units of overflow (M2 93, M4 90, M6 47; T16: 201), and setup with the
+router's parasitics is -258.9 ps (TNS -410.6 ns), against -563.1 ps and
+-795.1 ns in T16; hold is -22.4 ps at FF. The worst path is still the
+announce leg, now into ``u_tap4`` from the east arbiter, and two of its
+stages carry most of the loss against the tree's estimate::
+
+  168.51 1003.85 v u_rx_east_arbiter/spine_repeater11733/Y (BUFx12f_ASAP7_75t_L)
+  122.18 1184.31 v u_rx_east_arbiter/u_pick/_407_/Y (BUFx3_ASAP7_75t_SL)
+  ...
+   38.91 1599.68 v u_tap4/_1038_/Y (AND2x6_ASAP7_75t_SL)
+  107.55 1707.23 v u_tap4/rx_grant_copy[1]_reg/D (SDFHx1_ASAP7_75t_L)
+ -258.91   slack (VIOLATED)
+
+The pick's AND gate in the tap drives all nine copies across the tap's
+140 um on one net (36.7 fF, 323.9 ps of slew at the far copy), and a lane
+hop of the announce and the arbiter's fanout buffer take 168.5 and
+122.2 ps on routed wire.
+
 7 Open
 ======
 
-- The lanes of control nets whose ends lie near the top of the spine
-  (announce, cancel, pick, credit) should stand near those ends, and
-  their verticals on M5 and M7; judged at global route.
-- The pick of cycle 4 (about 290 ps) and the spread of the grant copies
-  over the tap.
-- Neighbouring slice pin skew on the SLVT trunk (65.9 ps in T17), for
-  which the changed tap choice has not been run.
+- The pick of cycle 4 (about 290 ps), and the nine grant copies of a
+  tap on one net behind the pick's AND gate (T19 at global route).
+- The loss between the tree's estimate and global route (-106.5 to
+  -258.9 ps in T19), on lane hops and fanout nets of the announce leg.
+- Neighbouring slice pin skew on the SLVT trunk: the end slices' pins
+  are about 60 ps later than their neighbours' (66.3 ps in T19).
+- Hold at the payload port into the first slice (-25.6 ps after the
+  tree), a matter of the port's input minimum and the slice's own hold.
 - Detailed route, the final stage and the sign-off of the revised top.

@@ -60,9 +60,8 @@ misses setup by 0.5 ps, both against the 25 ps input minimum and the input
 budgets of budget version 1 (record of run S11, sections 5 and 6). The
 revised top has been built through global route on the views of the
 routed S11 (runs T16 to T19, RTL of the fourth freeze): setup is
--106.5 ps after the tree with TNS -47.4 ns (T19), and -563.1 ps at global
-route with 201 track units of overflow in T16, before the control nets
-took lanes near their pins. The top's sign-off figures below still come
+-106.5 ps after the tree with TNS -47.4 ns and -258.9 ps at global route
+with 236 track units of overflow (T19; T16 at global route: -563.1 ps). The top's sign-off figures below still come
 from T12, of the RTL before the revision.
 
 Before the revision both levels had a GDS from the flow: the slice of run
@@ -153,11 +152,14 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   M3 and M5. With control nets on lanes near their pins (T19) the
   announce leg left the failing paths after the tree; the worst are now
   the receive return chain, the engines' request valid into the reorder
-  buffer and the fill-message data (-101.9 to -106.5 ps). A buffer under every slice output (T17) left
+  buffer and the fill-message data (-101.9 to -106.5 ps). At global route
+  T19 misses by 258.9 ps (TNS -410.6 ns, 236 track units of overflow),
+  again on the announce leg, where the pick drives a tap's nine grant
+  copies on one net. A buffer under every slice output (T17) left
   87,827 track units of overflow, from the east end slice's payload
   outputs, and now stands only under the control outputs of the lower
-  edge. Neighbouring slice pins stand up to 65.9 ps apart on the SLVT
-  trunk (T17): the end slices' pins find no tap early enough near them. Detailed route, the final stage and the
+  edge. Neighbouring slice pins stand up to 66.3 ps apart on the SLVT
+  trunk (T19): the end slices' pins find no tap early enough near them. Detailed route, the final stage and the
   sign-off have not been run on the revised top, so its best routed
   figure stays T12's, -494.4 ps at SS, in `signoff/pending`.
 - Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
