@@ -61,8 +61,9 @@ budgets of budget version 1 (record of run S11, sections 5 and 6). The
 revised top has been built through global route on the views of the
 routed S11 (runs T16 to T19, RTL of the fourth freeze): setup is
 -106.5 ps after the tree with TNS -47.4 ns and -258.9 ps at global route
-with 236 track units of overflow (T19; T16 at global route: -563.1 ps). The top's sign-off figures below still come
-from T12, of the RTL before the revision.
+with 236 track units of overflow (T19; T16 at global route: -563.1 ps).
+The top's sign-off figures below still come from T12, of the RTL before
+the revision.
 
 Before the revision both levels had a GDS from the flow: the slice of run
 S10 and the top of run T12, which `make signoff-top-build` rebuilt from the
@@ -144,9 +145,9 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   first slice. The return chains left the worst paths once each tap
   held copies of its grants, and the clock buffers are kept as built
   through the repair, whose threshold swap had clocked one half of the
-  trunk 115 ps ahead of the other. The worst leg is cycle 4: a slice's
-  announce through its return arbiter's pick (about 290 ps against a
-  budget of 150 ps) into a tap's grant copies. At global route T16 misses
+  trunk 115 ps ahead of the other. In T16 and T17 the worst leg was
+  cycle 4: a slice's announce through its return arbiter's pick (about
+  290 ps against a budget of 150 ps) into a tap's grant copies. At global route T16 misses
   by 563.1 ps with 201 track units of overflow: the control nets' lanes
   are spread over the whole spine, so their verticals cross it twice on
   M3 and M5. With control nets on lanes near their pins (T19) the
@@ -159,9 +160,10 @@ whose views the top was built with, and T12, F2 and F3 use S10.
   87,827 track units of overflow, from the east end slice's payload
   outputs, and now stands only under the control outputs of the lower
   edge. Neighbouring slice pins stand up to 66.3 ps apart on the SLVT
-  trunk (T19): the end slices' pins find no tap early enough near them. Detailed route, the final stage and the
-  sign-off have not been run on the revised top, so its best routed
-  figure stays T12's, -494.4 ps at SS, in `signoff/pending`.
+  trunk (T19): the end slices' pins find no tap early enough near them.
+  Detailed route, the final stage and the sign-off have not been run on
+  the revised top, so its best routed figure stays T12's, -494.4 ps at
+  SS, in `signoff/pending`.
 - Spine wiring (record of run T13). A spine of 161.352 um (die 1,454.4 x
   260.82 um, 379,337 um2), M2 cut by 80% in the lanes and a lane plan by
   route guides keep the global route's overflow near 170 units, none at
