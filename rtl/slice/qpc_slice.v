@@ -198,6 +198,8 @@ module qpc_slice #(
   // ---------------------------------------------------------------------------
 
   wire [1:0]  fill_write_bank;
+  wire [1:0]  tx_drain_hold;
+  wire [1:0]  rx_drain_hold;
   wire        tx_answer_valid;
   wire        rx_answer_valid;
   wire        bank0_read_enable;
@@ -221,6 +223,7 @@ module qpc_slice #(
     .tx_candidate_mask    (tx_candidate_mask),
     .tx_answer_waiting    (tx_answer_valid),
     .tx_squash            (tx_replay),
+    .tx_drain_hold        (|tx_drain_hold),
     .tx_issue             (tx_issue),
     .rx_candidate_valid   (rx_candidate_valid),
     .rx_candidate_pointer (rx_candidate_pointer),
@@ -229,6 +232,7 @@ module qpc_slice #(
     .rx_candidate_mask    (rx_candidate_mask),
     .rx_answer_waiting    (rx_answer_valid),
     .rx_squash            (rx_replay),
+    .rx_drain_hold        (|rx_drain_hold),
     .rx_issue             (rx_issue),
     .bank0_read_enable    (bank0_read_enable),
     .bank0_read_index     (bank0_read_index),
@@ -422,6 +426,8 @@ module qpc_slice #(
     .rx_candidate_bank  (rx_candidate_qpn[0]),
     .rx_candidate_index (rx_candidate_qpn[10:4]),
     .fill_write         (fill_write_bank[0]),
+    .tx_drain_hold      (tx_drain_hold[0]),
+    .rx_drain_hold      (rx_drain_hold[0]),
     .read_index         (bank0_stage2_index),
     .read_line          (bank0_read_line),
     .line               (bank0_line),
@@ -457,6 +463,8 @@ module qpc_slice #(
     .rx_candidate_bank  (rx_candidate_qpn[0]),
     .rx_candidate_index (rx_candidate_qpn[10:4]),
     .fill_write         (fill_write_bank[1]),
+    .tx_drain_hold      (tx_drain_hold[1]),
+    .rx_drain_hold      (rx_drain_hold[1]),
     .read_index         (bank1_stage2_index),
     .read_line          (bank1_read_line),
     .line               (bank1_line),

@@ -16,6 +16,7 @@ module qpc_stage1 (
   input  wire [31:0] tx_candidate_mask,
   input  wire        tx_answer_waiting,
   input  wire        tx_squash,
+  input  wire        tx_drain_hold,
   output wire        tx_issue,
 
   input  wire        rx_candidate_valid,
@@ -25,6 +26,7 @@ module qpc_stage1 (
   input  wire [31:0] rx_candidate_mask,
   input  wire        rx_answer_waiting,
   input  wire        rx_squash,
+  input  wire        rx_drain_hold,
   output wire        rx_issue,
 
   output wire        bank0_read_enable,
@@ -67,8 +69,8 @@ module qpc_stage1 (
   endgenerate
 
   // Holds that do not depend on the other engine
-  wire tx_present = tx_candidate_valid & init_done & !fill_write_bank[tx_bank] & !tx_answer_waiting;
-  wire rx_present = rx_candidate_valid & init_done & !fill_write_bank[rx_bank] & !rx_answer_waiting;
+  wire tx_present = tx_candidate_valid & init_done & !fill_write_bank[tx_bank] & !tx_answer_waiting & !tx_drain_hold;
+  wire rx_present = rx_candidate_valid & init_done & !fill_write_bank[rx_bank] & !rx_answer_waiting & !rx_drain_hold;
 
   // Conflicts between the two candidates
   wire       both_present   = tx_present & rx_present;

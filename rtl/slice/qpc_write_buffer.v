@@ -17,6 +17,8 @@ module qpc_write_buffer #(
   input  wire         rx_candidate_bank,
   input  wire [6:0]   rx_candidate_index,
   input  wire         fill_write,
+  output wire         tx_drain_hold,
+  output wire         rx_drain_hold,
 
   input  wire [6:0]   read_index,
   input  wire [255:0] read_line,
@@ -117,7 +119,17 @@ module qpc_write_buffer #(
   wire tx_reads_head = tx_candidate_valid & (tx_candidate_bank == THIS_BANK) & (tx_candidate_index == drain_index);
   wire rx_reads_head = rx_candidate_valid & (rx_candidate_bank == THIS_BANK) & (rx_candidate_index == drain_index);
 
-  assign drain_write = head_valid & !fill_write & !tx_reads_head & !rx_reads_head;
+  // A full buffer whose head has waited a cycle drains first. The head's
+  // readers are then held in S1 for that cycle, because a stream to the
+  // head's line would otherwise stop the drain, and with it every write
+  // that needs a new entry, for as long as the stream lasts.
+  reg  drain_first_q;
+  wire free;
+
+  assign tx_drain_hold = drain_first_q & tx_reads_head;
+  assign rx_drain_hold = drain_first_q & rx_reads_head;
+
+  assign drain_write = head_valid & !fill_write & (drain_first_q | (!tx_reads_head & !rx_reads_head));
 
   // Dropped entries leave holes that are skipped at the head
   wire             head_hole = !head_valid & (count_q != {COUNT_WIDTH{1'b0}});
@@ -136,7 +148,7 @@ module qpc_write_buffer #(
 
   wire [DEPTH-1:0] coalesce     = match & ~draining;
   wire             coalesce_any = |coalesce;
-  wire             free         = count_q != DEPTH[COUNT_WIDTH-1:0];
+  assign free = count_q != DEPTH[COUNT_WIDTH-1:0];
   wire [DEPTH-1:0] target       = coalesce_any ? coalesce : tail_onehot;
   wire             new_entry    = insert & !coalesce_any;
 
@@ -157,11 +169,13 @@ module qpc_write_buffer #(
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      valid_q <= {DEPTH{1'b0}};
-      head_q  <= {POINTER_WIDTH{1'b0}};
-      tail_q  <= {POINTER_WIDTH{1'b0}};
-      count_q <= {COUNT_WIDTH{1'b0}};
+      valid_q       <= {DEPTH{1'b0}};
+      head_q        <= {POINTER_WIDTH{1'b0}};
+      tail_q        <= {POINTER_WIDTH{1'b0}};
+      count_q       <= {COUNT_WIDTH{1'b0}};
+      drain_first_q <= 1'b0;
     end else begin
+      drain_first_q <= head_valid & !free & !drain_write;
       valid_q <= (valid_q & ~draining & ~(match & {DEPTH{drop}})) | (tail_onehot & {DEPTH{new_entry}});
       if (advance)
         head_q <= (head_q == LAST_ENTRY[POINTER_WIDTH-1:0]) ? {POINTER_WIDTH{1'b0}} : head_q + 1'b1;

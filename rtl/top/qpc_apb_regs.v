@@ -94,11 +94,13 @@ module qpc_apb_regs (
   // Read data and error, registered in the setup phase
   // The port has no combinational path from paddr to prdata, because the
   // input and output budgets of the APB port each take half the period.
+  // The error is loaded at every setup edge, in reset too, since a transfer
+  // set up while the APB side is in reset completes after the release.
   always @(posedge pclk) begin
-    if (!reset_n)
+    if (setup)
+      apb_pslverr <= !mapped;
+    else if (!reset_n & !apb_penable)
       apb_pslverr <= 1'b0;
-    else
-      apb_pslverr <= setup & !mapped;
   end
 
   always @(posedge pclk) begin

@@ -79,19 +79,21 @@ module qpc_snapshot_sync (
   // Core side
   // ==========================================================================
 
-  // A request seen after a core reset is answered again, so the APB side
-  // never waits on an acknowledge that the reset removed.
   qpc_sync u_request_sync (
     .clk      (clk),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  assign capture = request_sync & !acknowledge;
+  // The core reset stops a capture and a rising acknowledge, but never
+  // clears a raised one. The APB side may already copy under that
+  // acknowledge, so the held set stays as it is until the request falls,
+  // and a request still waiting at the release is captured after it.
+  assign capture = request_sync & !acknowledge & core_reset_n;
 
   always @(posedge clk) begin
     if (!core_reset_n)
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_sync;
     else
       acknowledge <= request_sync;
   end
