@@ -103,7 +103,8 @@ Only reads are answered. Each accepted read produces exactly one response,
 one engine come back in the order in which the reads were accepted. There is
 no backpressure on the response port.
 
-A write with ``tx_req_mask`` all zeros is legal and changes nothing. A write
+A write with ``tx_req_mask`` all zeros is legal and changes no data. It is
+counted, and a miss fills the line, as for any other write. A write
 stores each byte lane whose mask bit is 1 and marks dirty each field (bytes
 4f+3:4f) that has at least one such lane.
 
@@ -171,8 +172,10 @@ dropped.
 ``apb_pslverr`` follow AMBA APB3. Every transfer completes in its first
 access cycle (``apb_pready`` is 1) except while the APB side is in reset,
 when ``apb_pready`` is 0. ``apb_pslverr`` is 1 for an access to an address
-that is not in the register map, and 0 otherwise. Writes to read-only
-registers are ignored without an error.
+that is not in the register map, and 0 otherwise. An address whose
+``apb_paddr[1:0]`` is not 0 is not in the register map. Writes to read-only
+registers are ignored without an error. The master must drop a transfer that
+is in progress when ``presetn`` is asserted.
 
 3 Registers
 ===========
@@ -189,7 +192,7 @@ Offset    Name             Type  Reset       Description
 0x00C     ``STATUS``       RO    0x00000000  bit 0 ``INIT_DONE``, bit 1
                                              ``SNAP_BUSY``
 0x010     ``SNAPSHOT``     WO    0           write with bit 0 set to take a
-                                             counter snapshot
+                                             counter snapshot, reads as 0
 0x020     ``TX_HITS``      RO    0           snapshot
 0x024     ``TX_MISSES``    RO    0           snapshot
 0x028     ``TX_EVICTS``    RO    0           snapshot
@@ -252,6 +255,9 @@ both requests are outstanding. The rules that bound it are:
 * Within those bounds each read returns the line as it stood after some
   prefix of the other engine's writes to it.
 
+Requests of the two engines accepted in one cycle, when neither engine has
+another request outstanding, meet in one cycle of S1.
+
 Cases in one cycle of S1, all outcomes fixed:
 
 ===============================  ===========================================
@@ -271,7 +277,8 @@ different banks                  both proceed
 ===============================  ===========================================
 
 A request that was held in the previous cycle always proceeds, so no request
-is held two cycles running by the other engine.
+is held two cycles running by the other engine. Every accepted request takes
+effect within a bounded number of cycles, whatever the other engine sends.
 
 4.3 Misses, fills and evictions
 -------------------------------
@@ -355,9 +362,13 @@ both are released the block behaves as after power-up. At power-up,
 ``pclk`` cycles, so that the core never samples an APB handshake register
 that its reset has not yet cleared.
 
-A snapshot in progress when ``presetn`` is asserted is abandoned. One in
-progress when only ``rst_n`` is asserted completes after the core reset with
-the counters' values at that time. In both cases ``SNAP_BUSY`` falls.
+A snapshot in progress when ``presetn`` is asserted is abandoned, and
+``SNAP_BUSY`` falls. A snapshot in progress when only ``rst_n`` is asserted
+returns one whole set of six counters. If the core copied the counters
+before its reset took effect, that set is returned, and ``SNAP_BUSY`` can
+fall while ``rst_n`` is still 0. Otherwise the copy waits for the release,
+the set holds the counters' values after the reset, and ``SNAP_BUSY`` stays
+1 until ``rst_n`` has been released.
 
 7 Slice ports (``qpc_slice``)
 =============================
