@@ -55,9 +55,13 @@ specification unless another document is named.
        on every drain.
      - high
      - A drain waits while an S1 candidate addresses its bank and index, a
-       fill holds S1 of its bank, and S2 never writes the tag macro. The
-       macro model inverts such a read (sections 4.5 and 6).
-     - ``+test=workload``, ``+test=random +seed=1``
+       fill holds S1 of its bank, and S2 never writes the tag macro. A full
+       buffer whose head waited a cycle drains first and holds the head's
+       S1 candidates for that cycle, so a stream to the head's line cannot
+       stop the writes that need an entry. The macro model inverts such a
+       read (sections 4.5 and 6).
+     - ``+test=workload``, ``+test=random +seed=1``, ``+test=drain``,
+       ``make model``
    * - R5
      - The eviction's dirty mask ignores pending writes, so a write then a
        miss on one index inside the drain window loses the write.

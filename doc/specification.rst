@@ -259,8 +259,25 @@ macros under its lane mask, expanded to bits, and sets the dirty bits of its
 fields in the tag macro under a mask of those fields alone. A drain needs no
 read of the tag word. A drain of a bank waits while a fill writes that bank
 and while either engine's S1 candidate addresses the entry's bank and index,
-whether that candidate proceeds or not. The entry keeps forwarding while it
-waits, and no macro word is written on the edge on which it is read.
+whether that candidate proceeds or not. The wait cannot depend on whether a
+candidate proceeds, because a candidate proceeds unless its S2 request
+replays, and a write replays when the buffer has no entry for it. The entry
+keeps forwarding while it waits, and no macro word is written on the edge on
+which it is read.
+
+A full buffer whose head waited in one cycle drains first in the next. A
+register of the bank (drain-first flag) is set at the edge after a cycle in
+which every entry is in use, the head is valid and the head did not drain.
+While it is set, the head drains unless a fill writes the bank, and every S1
+candidate at the bank and the head's index is held for that cycle as if
+absent. A stream of either engine to the head's line would otherwise keep the
+head in the buffer, and every write of the bank that needs a new entry would
+replay as long as the stream lasts. The flag comes from a register and is
+compared with the candidate's index beside the same-line check, so it adds
+one gate ahead of the macro read enable and no loop. A buffer that is not
+full never sets it, which keeps a stream of writes to one line at one write
+a cycle. A held candidate proceeds in the next cycle, so every accepted
+request takes effect within a bounded number of cycles.
 
 Forwarding replaces, lane by lane, the macro data of an S2 read and of a
 victim read with the buffer value of the same bank and index. The buffer as
@@ -616,7 +633,10 @@ The APB3 slave (module ``qpc_apb_regs``) runs on ``pclk`` and holds the
 registers of Ifakara-QPC interface, section 3. Read data and ``apb_pslverr``
 are registered in the setup phase. No combinational path runs from
 ``apb_paddr`` to ``apb_prdata``, because the port's input and output budgets
-each take half of the period.
+each take half of the period. Both are loaded at every setup edge, also while
+the APB side is in reset, because a transfer set up then waits with
+``apb_pready`` 0 and completes after the release. The APB reset clears
+``apb_pslverr`` only outside an access phase.
 
 ``CTRL.ENABLE`` and ``FIELD_OWNER`` are copied to the core by module
 ``qpc_config_sync``, a four-phase request and acknowledge handshake that the
@@ -645,6 +665,13 @@ acknowledge is low. On the synchronised request the core copies the counters
 into held snapshot registers and acknowledges. The APB side loads its counter
 registers when it sees the synchronised acknowledge, while the held data are
 stable, and clears ``SNAP_BUSY`` after the acknowledge has fallen.
+
+The held registers change only at a capture, which needs the synchronised
+request, a low acknowledge and the core out of reset, and the acknowledge
+rises with it. The core reset lets the acknowledge fall with the request but
+never clears a raised acknowledge and never raises one. The held set
+therefore stays stable from its capture until the APB side has copied it and
+dropped its request, in every order of the core reset against the handshake.
 
 5.7 Clock-domain crossings
 --------------------------
@@ -845,9 +872,14 @@ What each reset does at the ports is given in Ifakara-QPC interface, section
 of a crossing is reset by its own domain's reset, and the other side recovers
 without a lost or repeated transfer, as follows.
 
-* After a core reset alone, the core acknowledges the first request that it
-  sees. A configuration transfer in progress is captured again and sets the
-  received flag, and a snapshot in progress ends with ``SNAP_BUSY`` falling.
+* After a core reset alone, the core acknowledges the first configuration
+  request that it sees. A configuration transfer in progress is captured
+  again and sets the received flag.
+* A snapshot that the core captured before its reset keeps its acknowledge
+  through the reset, so the APB side copies the captured set and
+  ``SNAP_BUSY`` can fall while the core is still in reset. A snapshot request
+  not yet captured waits for the release, and is then captured from the
+  counters as the reset left them.
 * After an APB reset alone, the APB side raises no request before the
   acknowledge is low. The core keeps its copy of the configuration until the
   next transfer delivers the reset values.

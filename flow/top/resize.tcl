@@ -98,6 +98,20 @@ proc reach {x loads direction} {
 }
 
 # Strongest of the x2 to x4 twins of a single-drive logic cell
+# The strongest drive of a combinational cell, for a tap's own fanout
+proc strongest {master} {
+  if {[$master isSequential] || ![regexp {^(.+)x[0-9p]+_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  foreach drive {6 5 4} {
+    set twin [[ord::get_db] findMaster ${base}x${drive}_$flavour]
+    if {$twin ne "NULL"} {
+      return $twin
+    }
+  }
+  return ""
+}
+
 proc stronger {master} {
   if {[$master isSequential] || ![regexp {^(.+)x1_(ASAP7_75t_[A-Z]+)$} [$master getName] -> base flavour]} {
     return ""
@@ -266,7 +280,9 @@ foreach net [$block getNets] {
 
   # A tap's own fanout, such as its grant to every bit of the chain and to
   # its slice, stays in the tap band. Strung on a lane, each of its loads
-  # went down and back up.
+  # went down and back up. Its gate takes the strongest drive: the reset
+  # AND of a pick, left at AND2x2, drove nine grant copies across the tap
+  # at 323.9 ps of slew (T19).
   set group [[$driver getInst] getGroup]
   if {$group ne "NULL" && [string match tap* [$group getName]]} {
     set inside 1
@@ -274,7 +290,14 @@ foreach net [$block getNets] {
       set inst [$load getInst]
       if {[$inst getGroup] ne $group && ![[$inst getMaster] isBlock]} { set inside 0 }
     }
-    if {$inside} continue
+    if {$inside} {
+      set twin [strongest [[$driver getInst] getMaster]]
+      if {$twin ne ""} {
+        [$driver getInst] swapMaster $twin
+        incr upsized
+      }
+      continue
+    }
   }
 
   # A single-drive cell at the head of a strung net gets a stronger twin.
