@@ -34,7 +34,7 @@ foreach region [$block getRegions] {
     set left  [expr {[$box xMin] - [$core xMin] < $micron ? [$die xMin] - $beyond : [$box xMin]}]
     set right [expr {[$core xMax] - [$box xMax] < $micron ? [$die xMax] + $beyond : [$box xMax]}]
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
       set bbox [$inst getBBox]
       set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
       set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
