@@ -88,9 +88,10 @@ its bank and while its engine's MSHR is in ``ANSWER``. Bank and field
 conflicts between the engines are decided with the conflict history. S2
 classifies a request as a read hit, write hit, miss or replay, with all five
 replay causes. Each bank has a write buffer with coalescing, oldest-first
-drains, the drain wait and forwarding. Each engine has an MSHR with the states
-``IDLE``, ``WAIT_FILL`` and ``ANSWER``. The slice also has the message head,
-the registered fill response, the fill cycle and the output queues.
+drains, the drain wait, the drain-first flag and forwarding. Each engine has
+an MSHR with the states ``IDLE``, ``WAIT_FILL`` and ``ANSWER``. The slice
+also has the message head, the registered fill response, the fill cycle and
+the output queues.
 
 Each macro word holds tag, valid, dirty and data. A word that is read and
 written on one edge is marked, and S2 fails when it uses such a word. The top
@@ -106,39 +107,55 @@ Queue pair  Bank    Index  Requests
 A           0       0      read, write of the own field, write of both fields
 B           0       0      read
 C           1 or 0  1      read, write of the own field
+D           0       2      read, write of the own field
 ==========  ======  =====  ====================================================
 
-C sits in bank 1 in the two-bank runs and in bank 0 in the one-bank runs. The
-field owner is fixed with field 0 owned by tx and field 1 owned by rx, so
-field conflicts are won by either engine. A run starts after the tag clear,
-either with every line invalid or with A and C resident and clean.
+C sits in bank 1 in the two-bank runs and in bank 0 in the one-bank runs. D
+is present only in the stream run. The field owner is fixed with field 0
+owned by tx and field 1 owned by rx, so field conflicts are won by either
+engine. A run starts after the tag clear, either with every line invalid or
+with A, C and D resident and clean.
 
 The sizes of the slice pipeline model are listed in this table.
 
 ==========================  ==================  ==================
 Item                        Model               Design
 ==========================  ==================  ==================
-Input queue per engine      2                   4
+Input queue per engine      2 (3 in the stream  4
+                            run)
 Output queue per engine     2                   3
 Write buffer per bank       2                   4 (legal 2 to 8)
 Reorder buffer per engine   4                   8
 MSHRs per engine            1                   1
-Line slots                  2                   256
+Line slots                  2 (3 in the stream  256
+                            run)
 Fields per line             2                   8
 Requests per run            4 (safety), 3       unbounded
-                            (liveness)
+                            (liveness), 3 of
+                            rx (stream)
 ==========================  ==================  ==================
 
-The slice model is run in four configurations, listed in this table.
+The slice model is run in five configurations, listed in this table.
 
-====================  =====  ========  ===============================
-Run                   Banks  Requests  Checks
-====================  =====  ========  ===============================
-slice_one_bank        1      4         safety
-slice_two_bank        2      4         safety
-slice_one_bank_live   1      3         safety and liveness
-slice_two_bank_live   2      3         safety and liveness
-====================  =====  ========  ===============================
+====================  =====  ==============  ===============================
+Run                   Banks  Requests        Checks
+====================  =====  ==============  ===============================
+slice_one_bank        1      4               safety
+slice_two_bank        2      4               safety
+slice_one_bank_live   1      3               safety and liveness
+slice_two_bank_live   2      3               safety and liveness
+slice_stream          1      3 of rx, tx     safety and liveness of rx
+                             without end
+====================  =====  ==============  ===============================
+
+In the stream run, tx sends a write of its own field of A in every cycle in
+which its input queue has room, and never stops. Its S1 candidate therefore
+sits at the bank and index of A in every cycle. Rx sends three requests of
+its choice, and the liveness property counts the work of rx alone, because
+the stream never leaves the pipeline empty. The input queue has three entries
+in this run. With two, an entry that S2 frees is written again only at the
+end of the next cycle, so the stream's candidate is absent in every other
+cycle and the head drains in those cycles.
 
 1.3 Return path model
 ---------------------
@@ -336,7 +353,8 @@ The checks of the four models are listed in this table.
      - fill link, slice, return
      - from every state, a state with no request outstanding and every queue,
        buffer and register empty can be reached (the fill link model also
-       uses the stuttering deadlock check of rumur)
+       uses the stuttering deadlock check of rumur). In the stream run, a
+       state with no request of rx outstanding can be reached
 
 3 Decisions in the models
 =========================
@@ -369,13 +387,26 @@ The fill link model rests on these readings:
 The slice pipeline model rests on these readings of the slice
 microarchitecture:
 
-* The drain of a bank waits for any S1 candidate at the entry's index,
-  proceeding or not. A wait on proceeding candidates alone would close a loop,
-  because a candidate proceeds unless its S2 request replays. A write replays
-  when it finds no buffer entry, and the buffer entry depends on whether the
-  oldest entry drains.
 * Only the oldest entry of a bank may drain. While it waits, the bank does
   not drain.
+* Without the drain-first flag, the drain of a bank waits while a fill writes
+  the bank and while any S1 candidate is at the entry's bank and index,
+  proceeding or not. A wait on proceeding candidates alone would close a
+  loop, because a candidate proceeds unless its S2 request replays. A write
+  replays when it finds no buffer entry, and the buffer entry depends on
+  whether the oldest entry drains.
+* The drain-first flag is a register of each bank. It is set at the edge
+  after a cycle in which the buffer is full and its oldest entry did not
+  drain, and is clear after every other cycle. While it is set, the oldest
+  entry drains unless a fill writes the bank, and every S1 candidate at the
+  entry's bank and index is held, as if absent. A held candidate neither
+  proceeds nor reads the macros, and it takes no part in the conflict between
+  the engines. The flag and the oldest entry are both registered, so the
+  drain and the hold close no loop through the S1 outcome.
+* The model removes the entries of a victim from the buffer at once. The
+  design leaves a hole that counts as in use until it reaches the head, so
+  its buffer is full, and sets the flag, in some cycles in which the model's
+  is not.
 * A write coalesces into the entry of its bank and index unless that entry
   drains in the same cycle. A free entry is one that is free at the start of
   the cycle. Forwarding and coalescing match bank and index alone, as in
@@ -462,6 +493,16 @@ reads. Stray fill responses and credit stalls on the fill link are left to the
 fill link model. The tag clear after reset, the resets themselves and a
 change of ``FIELD_OWNER`` are not modelled.
 
+The stream run has one streaming line (A), written by tx alone with writes
+of its own field, and three requests of rx. It shows that those three
+requests complete beside a stream without end, not that an endless sequence
+of rx requests does. Streams of reads, streams of rx, a stream in the second
+bank and two streams at once are left out. A stream of reads and writes of A
+by tx, with rx as before, explored more than 14 million states and had not
+finished its liveness proof after five minutes. The drain-first flag is set
+only in slice_one_bank and the stream run. The two-bank runs have one index
+per bank, and three requests do not fill a buffer behind a waiting head.
+
 Both models have two fields, so merges of eight fields are covered only in
 the form of two. Neither holds the counters, the payload bus, the APB side,
 the clock crossings or scan.
@@ -488,67 +529,80 @@ replayed at most once, and a run sends seven reads.
 
 The runs of ``make model`` gave the figures in this table on four threads.
 Seconds are the verifier's own time, without rumur and gcc, and vary by about
-a quarter with the load of the machine. The whole target took 10 min 50 s
-with compilation, beside a detailed route on ten threads, of which the return delay model's gcc step takes about 20 s.
-The rows marked "dec." are the slice model with ``ANSWER_FIX`` set to 0, which
-is the decided microarchitecture without the fix of section 5.2, and come from
-an earlier run by hand.
+a quarter with the load of the machine. The slice rows come from a run of the
+whole target with the current models, on a machine shared with other jobs,
+which took about 6 min 20 s with compilation. The fill link and return runs
+were repeated in it with the states and rules fired listed here, and their
+seconds are from an earlier run beside a detailed route on ten threads. The
+return delay model's gcc step takes about 20 s. The rows marked "dec." are
+the slice model with ``ANSWER_FIX`` set to 0, which is the decided
+microarchitecture without the fix of section 5.2, run by hand with the
+current model.
 
 =============================  ==========  ===========  =======  ============
 Run                            States      Rules fired  Seconds  Result
 =============================  ==========  ===========  =======  ============
 fill_link                      1,131,339   4,781,316    82       pass
-slice_one_bank                 3,990,382   6,843,161    36       pass
-slice_two_bank                 3,484,524   5,970,338    32       pass
-slice_one_bank_live            276,164     417,131      19       pass
-slice_two_bank_live            251,166     378,858      15       pass
+slice_one_bank                 3,991,026   6,843,941    26       pass
+slice_two_bank                 3,484,524   5,970,338    23       pass
+slice_one_bank_live            276,164     417,131      12       pass
+slice_two_bank_live            251,166     378,858      12       pass
+slice_stream                   252,938     421,276      20       pass
 return_path                    23,614      128,914      8        pass
 return_path_wide               431,429     3,354,795    36       pass
 return_path_deep               70,578      463,500      22       pass
 return_delay                   7,935,289   23,700,449   159      pass
-slice_one_bank, dec.           3,990,382   6,843,161    42       pass
-slice_one_bank_live, dec.      276,164     417,131      20       pass
-slice_two_bank, dec.           516,292     709,604      4        fails (5.2)
+slice_one_bank, dec.           3,991,026   6,843,941    27       pass
+slice_one_bank_live, dec.      276,164     417,131      13       pass
+slice_two_bank, dec.           529,078     683,467      2        fails (5.2)
 =============================  ==========  ===========  =======  ============
 
 The return path runs with liveness spend most of their time on the liveness
 proof. The run with four tags takes 2 s without it, and the liveness proof
 at six tags took 315 s, which is why the wide runs check safety alone. The
-return delay run needs about 700 MB.
+return delay run needs about 700 MB. The stream run spends most of its time
+on its liveness proof too, which runs on one thread. The count of a failing
+run on four threads depends on which thread meets the error first.
 
 ``make model-bad`` gave the figures in the next table, on one thread each.
-The whole target took 3 min 4 s with compilation. Sections 5.5 and 5.6 give
-the traces.
+The stream row comes from a run of the whole target, which took 2 min 25 s
+with compilation. The other variants gave the states and rules fired listed
+here in that run, and their seconds are from an earlier run. Sections 5.5 to
+5.7 give the traces.
 
-==========================  ==========  ===========  =======  ==================================
-Run                         States      Rules fired  Seconds  First error
-==========================  ==========  ===========  =======  ==================================
-return_path_naive           102         124          0        arbiter count below zero
-return_path_naive_pick      2,066       4,576        0        arbiter count below zero
-return_path_naive_cancel    102         124          0        arbiter count below zero
-return_path_no_chain_valid  102         124          0        return register loaded an empty
-                                                              chain
-return_delay_leave_out      1,510,292   4,007,638    105      held read delays the engine by at
-                                                              most one cycle
-return_delay_round_robin    741,550     998,785      20       held read delays the engine by at
-                                                              most one cycle
-==========================  ==========  ===========  =======  ==================================
+=============================  ==========  ===========  =======  ==================================
+Run                            States      Rules fired  Seconds  First error
+=============================  ==========  ===========  =======  ==================================
+slice_stream_no_drain_first    247,086     413,653      29       liveness property "pipeline
+                                                                 drains" violated
+return_path_naive              102         124          0        arbiter count below zero
+return_path_naive_pick         2,066       4,576        0        arbiter count below zero
+return_path_naive_cancel       102         124          0        arbiter count below zero
+return_path_no_chain_valid     102         124          0        return register loaded an empty
+                                                                 chain
+return_delay_leave_out         1,510,292   4,007,638    105      held read delays the engine by at
+                                                                 most one cycle
+return_delay_round_robin       741,550     998,785      20       held read delays the engine by at
+                                                                 most one cycle
+=============================  ==========  ===========  =======  ==================================
 
 The variants are listed in this table.
 
-==========================  ===================================================
-Run                         Change
-==========================  ===================================================
-return_path_naive           the pick sees the count before the cancel, and
-                            every cancel subtracts
-return_path_naive_pick      the pick sees the count before the cancel
-return_path_naive_cancel    every cancel subtracts
-return_path_no_chain_valid  the return register's valid is the pick one cycle
-                            late, as before revision 1
-return_delay_leave_out      a slice whose cancel arrives is left out of the
-                            pick
-return_delay_round_robin    round-robin pick, with the count after the cancel
-==========================  ===================================================
+=============================  ===================================================
+Run                            Change
+=============================  ===================================================
+slice_stream_no_drain_first    no drain-first flag, so the drain waits for every
+                               S1 candidate at the oldest entry's bank and index
+return_path_naive              the pick sees the count before the cancel, and
+                               every cancel subtracts
+return_path_naive_pick         the pick sees the count before the cancel
+return_path_naive_cancel       every cancel subtracts
+return_path_no_chain_valid     the return register's valid is the pick one cycle
+                               late, as before revision 1
+return_delay_leave_out         a slice whose cancel arrives is left out of the
+                               pick
+return_delay_round_robin       round-robin pick, with the count after the cancel
+=============================  ===================================================
 
 To show that the checks can fail, each rule in the next table was removed from
 a copy of the slice model, and both safety runs were repeated. Every removal
@@ -570,6 +624,10 @@ replay on a full output queue               output queue index range
 room check before an answer                 output queue index range
 victim entries dropped at the eviction      buffer residency
 ==========================================  ===================================
+
+The hold of S1 candidates in a drain-first cycle was removed in the same way.
+The stream run then fails the macro edge rule, while slice_one_bank passes
+without the hold, so the hold is checked by the stream run alone.
 
 5.2 Two pushes into one output queue
 ------------------------------------
@@ -749,6 +807,40 @@ reads are announced together in copy 1. Round robin picks read 1 first, and
 read 0 retires two cycles after copy 0, which is the case of design review
 R17 in its smallest form.
 
+5.7 Write buffer beside a stream
+--------------------------------
+
+Without the drain-first flag (``DRAIN_FIRST`` false) the stream run fails
+its liveness property. The stream keeps a tx candidate at the bank and index
+of the oldest entry in every cycle, so that entry never drains. Once the
+buffer is full, a write of rx to a further index of the bank finds no entry
+to coalesce into and no free one, and it replays for as long as the stream
+lasts. Every later request of rx waits behind it.
+
+The trace is listed in this table. A, C and D start resident and clean, all
+in bank 0. Cycle numbers count the cycles in which the slice input queue is
+written.
+
+=====  ======================================================================
+Cycle  Event
+=====  ======================================================================
+0      tx write of A and rx write of D are written into the input queues
+1      tx write of A passes S1, and rx write of D loses the bank conflict
+2      tx write of A hits and takes the first buffer entry. Rx write of D
+       passes S1, and rx write of both fields of A is written
+3      rx write of D hits and takes the second entry, so the buffer is full
+       with A at its head. Tx write of A wins the field conflict
+4      rx write of C is written. Tx write of A coalesces into the head, and
+       rx write of both fields of A passes S1
+5      rx write of both fields of A coalesces into the head. Tx write of A
+       passes S1, and rx write of C loses the bank conflict
+=====  ======================================================================
+
+From cycle 5 on, a tx write of A is in S1 in every cycle, A stays at the
+head, and the write of C replays on every pass through S2. With the
+drain-first flag, A drains in the second cycle after the buffer fills, the
+write of C takes the freed entry, and the run passes.
+
 6 Test cases
 ============
 
@@ -823,6 +915,15 @@ that slice. Each test is also run with the engines swapped.
        read of B, then three rx reads of C before B's fill returns.
      - the answer for B waits in ``ANSWER`` with S1 held, and every read
        returns in acceptance order once grants resume
+   * - drain
+     - A resident, and lines at other indices of its bank resident. From
+       cycle 0, tx writes its own field of A in every cycle without end. Rx
+       writes other indices of the bank until the buffer is full with A at
+       its head (D in cycle 0 with the model's two entries), then writes one
+       more index (C in cycle 4) and reads it.
+     - A drains in the second cycle after the buffer fills, with the tx
+       candidate held in S1 for that cycle. The write of C takes effect, the
+       read returns it, and the tx stream goes on
    * - cancel_after_own_pick
      - No tag of slice 0 waits at its arbiter. Cycle 0 tx read of a line
        that slice 0 does not hold, alone.
@@ -852,11 +953,12 @@ that slice. Each test is also run with the engines swapped.
 7 Running the models
 ====================
 
-``make model`` runs the nine runs of section 5.1 one after another, and
-``make model-bad`` the six failing variants. Each run is its model with some
-constants replaced by ``sed``. The constants of the slice model are
-``SECOND_BANK``, ``TOTAL`` (requests per run), ``LIVE_CHECK`` and
-``ANSWER_FIX``. Those of the return path model are ``TAGS``, ``TOTAL`` (reads
+``make model`` runs the ten runs of section 5.1 one after another, and
+``make model-bad`` the seven failing variants. Each run is its model with
+some constants replaced by ``sed``. The constants of the slice model are
+``SECOND_BANK``, ``TOTAL`` (requests per run), ``LIVE_CHECK``,
+``ANSWER_FIX``, ``DRAIN_FIRST``, ``STREAM``, ``LINES`` (3 adds D) and
+``QUEUE_DEPTH``. Those of the return path model are ``TAGS``, ``TOTAL`` (reads
 per run), ``MISSES``, ``LIVE_CHECK``, ``PICK_RULE`` (0 leave out, 1 count
 before the cancel, 2 count after it), ``NAIVE_CANCEL`` and ``CHAIN_VALID``.
 The return delay model takes ``TOTAL``, ``PICK_RULE`` and ``ROUND_ROBIN``.

@@ -15,13 +15,15 @@ MODEL_RUNS := fill_link \
               slice_two_bank \
               slice_one_bank_live \
               slice_two_bank_live \
+              slice_stream \
               return_path \
               return_path_wide \
               return_path_deep \
               return_delay
 
 # Each of these must fail, with the message given below.
-MODEL_BAD_RUNS := return_path_naive \
+MODEL_BAD_RUNS := slice_stream_no_drain_first \
+                  return_path_naive \
                   return_path_naive_pick \
                   return_path_naive_cancel \
                   return_path_no_chain_valid \
@@ -43,6 +45,18 @@ MODEL_CONST_slice_one_bank_live := $(call model_const,SECOND_BANK,false) \
 MODEL_CONST_slice_two_bank_live := $(call model_const,SECOND_BANK,true) \
                                    $(call model_const,TOTAL,3) \
                                    $(call model_const,LIVE_CHECK,true)
+
+# Tx writes A in every cycle it can and never stops, beside three requests
+# of rx. The third input queue entry keeps a tx candidate in S1 in every
+# cycle, which two entries do not.
+MODEL_CONST_slice_stream        := $(call model_const,SECOND_BANK,false) \
+                                   $(call model_const,LINES,3) \
+                                   $(call model_const,QUEUE_DEPTH,3) \
+                                   $(call model_const,TOTAL,3) \
+                                   $(call model_const,STREAM,true) \
+                                   $(call model_const,LIVE_CHECK,true)
+MODEL_CONST_slice_stream_no_drain_first := $(MODEL_CONST_slice_stream) \
+                                           $(call model_const,DRAIN_FIRST,false)
 
 MODEL_CONST_return_path                   := $(call model_const,LIVE_CHECK,true)
 MODEL_CONST_return_path_wide              := $(call model_const,TAGS,6) \
@@ -69,6 +83,8 @@ MODEL_FLAGS_slice_one_bank      := --deadlock-detection off
 MODEL_FLAGS_slice_two_bank      := --deadlock-detection off
 MODEL_FLAGS_slice_one_bank_live := --deadlock-detection off
 MODEL_FLAGS_slice_two_bank_live := --deadlock-detection off
+MODEL_FLAGS_slice_stream        := --deadlock-detection off
+MODEL_FLAGS_slice_stream_no_drain_first := --deadlock-detection off
 
 MODEL_FLAGS_return_path                   := --deadlock-detection off
 MODEL_FLAGS_return_path_wide              := --deadlock-detection off
@@ -83,6 +99,7 @@ MODEL_FLAGS_return_delay_round_robin      := --deadlock-detection off
 
 # A failing run takes one thread, so that its trace is the shortest and the
 # same in every run.
+MODEL_THREADS_slice_stream_no_drain_first := 1
 MODEL_THREADS_return_path_naive          := 1
 MODEL_THREADS_return_path_naive_pick     := 1
 MODEL_THREADS_return_path_naive_cancel   := 1
@@ -90,6 +107,7 @@ MODEL_THREADS_return_path_no_chain_valid := 1
 MODEL_THREADS_return_delay_leave_out     := 1
 MODEL_THREADS_return_delay_round_robin   := 1
 
+MODEL_EXPECT_slice_stream_no_drain_first := liveness property "pipeline drains" violated
 MODEL_EXPECT_return_path_naive          := arbiter count
 MODEL_EXPECT_return_path_naive_pick     := arbiter count
 MODEL_EXPECT_return_path_naive_cancel   := arbiter count
@@ -110,7 +128,7 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
 
 model-bad: $(MODEL_BAD_RUNS:%=$(MODEL_BUILD)/%.fail)
 	@for run in $(MODEL_BAD_RUNS); do \
-	  printf '%-30s %s\n' $$run "$$(sed -n '/error trace for/{n;n;p}' $(MODEL_BUILD)/$$run.log | sed 's/^[[:space:]]*//')"; \
+	  printf '%-30s %s\n' $$run "$$(sed -n -e '/error trace for/{n;n;p}' -e '/liveness property/p' $(MODEL_BUILD)/$$run.log | sed 's/^[[:space:]]*//')"; \
 	done
 
 model-clean:
@@ -145,14 +163,14 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 
 $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	rm -f $@
-	./$< > $(MODEL_BUILD)/$*.log 2>&1 || \
-	  { sed -n '/error trace for/,+3p' $(MODEL_BUILD)/$*.log; echo "model $* failed, see $(MODEL_BUILD)/$*.log"; exit 1; }
+	$(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1 || \
+	  { sed -n -e '/error trace for/,+3p' -e '/liveness property/p' $(MODEL_BUILD)/$*.log; echo "model $* failed, see $(MODEL_BUILD)/$*.log"; exit 1; }
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	touch $@
 
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 	rm -f $@
-	! ./$< > $(MODEL_BUILD)/$*.log 2>&1
+	! $(abspath $<) > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q '$(MODEL_EXPECT_$*)' $(MODEL_BUILD)/$*.log || \
 	  { echo "model $* did not fail as expected, see $(MODEL_BUILD)/$*.log"; exit 1; }
 	touch $@
@@ -162,11 +180,13 @@ $(MODEL_BUILD)/slice_one_bank.pass:      | $(MODEL_BUILD)/fill_link.pass
 $(MODEL_BUILD)/slice_two_bank.pass:      | $(MODEL_BUILD)/slice_one_bank.pass
 $(MODEL_BUILD)/slice_one_bank_live.pass: | $(MODEL_BUILD)/slice_two_bank.pass
 $(MODEL_BUILD)/slice_two_bank_live.pass: | $(MODEL_BUILD)/slice_one_bank_live.pass
-$(MODEL_BUILD)/return_path.pass:                   | $(MODEL_BUILD)/slice_two_bank_live.pass
+$(MODEL_BUILD)/slice_stream.pass:        | $(MODEL_BUILD)/slice_two_bank_live.pass
+$(MODEL_BUILD)/return_path.pass:                   | $(MODEL_BUILD)/slice_stream.pass
 $(MODEL_BUILD)/return_path_wide.pass:              | $(MODEL_BUILD)/return_path.pass
 $(MODEL_BUILD)/return_path_deep.pass:              | $(MODEL_BUILD)/return_path_wide.pass
 $(MODEL_BUILD)/return_delay.pass:                  | $(MODEL_BUILD)/return_path_deep.pass
 
+$(MODEL_BUILD)/return_path_naive.fail:          | $(MODEL_BUILD)/slice_stream_no_drain_first.fail
 $(MODEL_BUILD)/return_path_naive_pick.fail:     | $(MODEL_BUILD)/return_path_naive.fail
 $(MODEL_BUILD)/return_path_naive_cancel.fail:   | $(MODEL_BUILD)/return_path_naive_pick.fail
 $(MODEL_BUILD)/return_path_no_chain_valid.fail: | $(MODEL_BUILD)/return_path_naive_cancel.fail

@@ -9,22 +9,30 @@
 -- TOTAL is the number of requests both engines send in one run.
 -- ANSWER_FIX 0 is the decided design, 1 holds S1 of the answered engine in
 -- the fill cycle, 2 lets the answer wait for a cycle without an S2 push.
+-- DRAIN_FIRST false leaves out the drain-first flag of the write buffer.
+-- With STREAM, tx sends a write of its own field of A in every cycle in
+-- which its input queue has room, without end, and TOTAL counts the
+-- requests of rx alone. LINES 3 adds D at index 2 of bank 0.
 const
   QUEUE_DEPTH   : 2;
   OUT_DEPTH     : 2;
   BUFFER_DEPTH  : 2;
   ROB_SIZE      : 4;
-  QPS           : 3;
+  LINES         : 2;
   TOTAL         : 4;
   SECOND_BANK   : true;
   ANSWER_FIX    : 1;
+  DRAIN_FIRST   : true;
+  STREAM        : false;
   LIVE_CHECK    : false;
 
+  QPS           : LINES + 1;
   TX            : 0;
   RX            : 1;
   QP_A          : 0;
   QP_B          : 1;
   QP_C          : 2;
+  QP_D          : 3;
 
 -- ===========================================================================
 -- Types
@@ -33,14 +41,14 @@ const
 type
   engine_t  : 0..1;
   qp_t      : 0..QPS-1;
-  line_t    : 0..1;
+  line_t    : 0..LINES-1;
   bank_t    : 0..1;
   field_t   : 0..1;
   version_t : 0..2*TOTAL;
   seq_t     : 0..ROB_SIZE-1;
   data_t    : array [field_t] of version_t;
   mask_t    : array [field_t] of boolean;
-  choice_t  : 0..QPS+3;
+  choice_t  : 0..QPS+LINES+1;
   flags_t   : array [engine_t] of boolean;
 
   request_t : record
@@ -125,6 +133,7 @@ var
   -- slice, storage
   macro         : array [line_t] of word_t;
   buffer        : array [bank_t] of buffer_t;
+  drain_first   : array [bank_t] of boolean;
 
   -- slice, fill link
   head          : message_t;
@@ -151,11 +160,13 @@ var
 -- ===========================================================================
 
 -- A and B share bank 0 index 0 with different tags. C sits at index 1, in
--- bank 1 or in bank 0.
+-- bank 1 or in bank 0, and D at index 2 of bank 0.
 function line_of(q : qp_t) : line_t;
 begin
   if q = QP_C then
     return 1;
+  elsif q = QP_D then
+    return 2;
   end;
   return 0;
 end;
@@ -186,10 +197,11 @@ begin
 end;
 
 -- Choice 0 is no request, 1 to QPS a read, then a write of the engine's
--- own field of A, of both fields of A, and of the own field of C. B is only
--- read. A write of A stores a version that names the engine and the
--- write's ordinal, so every value of A can be traced to exactly one write
--- (0 is the CFU's first copy). Writes of C store 0 and only load the
+-- own field of A, of both fields of A, and of the own field of C and of D.
+-- B is only read. A write of A stores a version that names the engine and
+-- the write's ordinal, so every value of A can be traced to exactly one
+-- write (0 is the CFU's first copy). The streaming engine's writes all
+-- store its first version. Writes of C and D store 0 and only load the
 -- buffer and the bank.
 function decode(e : engine_t; c : choice_t) : request_t;
 var r : request_t;
@@ -200,8 +212,8 @@ begin
     r.write := false;
   else
     r.write := true;
-    if c = QPS + 3 then
-      r.qp := QP_C;
+    if c >= QPS + 3 then
+      r.qp := c - QPS - 1;
     else
       r.qp := QP_A;
     end;
@@ -280,6 +292,7 @@ var
 
   drain          : array [bank_t] of boolean;
   drain_line     : array [bank_t] of line_t;
+  full           : array [bank_t] of boolean;
 
   req            : array [engine_t] of request_t;
   kind           : array [engine_t] of s2_kind_t;
@@ -344,6 +357,14 @@ begin
       held[e] := (fill_match & bank_of(cand_line[e]) = bank_of(fill_line)) |
                  mshr[e].state = ANSWER;
 
+      -- drain-first cycle of the candidate's bank
+      alias bk : buffer[bank_of(cand_line[e])] do
+        if drain_first[bank_of(cand_line[e])] & bk.count > 0 &
+           line_of(bk.entry[0].qp) = cand_line[e] then
+          held[e] := true;
+        end;
+      end;
+
       -- Fix 1 holds the engine whose read the fill answers, in either bank,
       -- so that its S2 is empty when the answer is pushed.
       if ANSWER_FIX = 1 & fill_match & fill_engine = e & !mshr[e].req.write then
@@ -384,8 +405,10 @@ begin
     if buffer[b].count > 0 then
       drain_line[b] := line_of(buffer[b].entry[0].qp);
       drain[b] := !(fill_match & bank_of(fill_line) = b) &
-                  !(exists e : engine_t do has_cand[e] & cand_line[e] = drain_line[b] end);
+                  (drain_first[b] |
+                   !(exists e : engine_t do has_cand[e] & cand_line[e] = drain_line[b] end));
     end;
+    full[b] := buffer[b].count = BUFFER_DEPTH;
   end;
 
   -- ----- S2 classification -----
@@ -776,7 +799,9 @@ begin
       end;
       queue[e].entry[queue[e].count] := new_req;
       queue[e].count := queue[e].count + 1;
-      sent[e] := sent[e] + 1;
+      if !(STREAM & e = TX) then
+        sent[e] := sent[e] + 1;
+      end;
     end;
   end;
 
@@ -790,6 +815,9 @@ begin
   end;
   if bank_conflict | field_conflict then
     last_loser := 1 - winner;
+  end;
+  for b : bank_t do
+    drain_first[b] := DRAIN_FIRST & full[b] & !drain[b];
   end;
 end;
 
@@ -819,15 +847,17 @@ begin
   end;
   last_loser := TX;
 
-  -- A and C may start resident and clean, which saves the budget two fills
+  -- A, C and D may start resident and clean, which saves the budget fills
   for l : line_t do
     undefine macro[l];
     macro[l].valid := preload;
     if preload then
       if l = line_of(QP_A) then
         macro[l].tag := QP_A;
-      else
+      elsif l = line_of(QP_C) then
         macro[l].tag := QP_C;
+      else
+        macro[l].tag := QP_D;
       end;
       for f : field_t do
         macro[l].dirty[f] := false;
@@ -838,6 +868,7 @@ begin
   for b : bank_t do
     undefine buffer[b];
     buffer[b].count := 0;
+    drain_first[b] := false;
   end;
 
   undefine head;
@@ -882,10 +913,20 @@ begin
          sent[TX] + sent[RX] < TOTAL;
 end;
 
+function streams(c : choice_t) : boolean;
+begin
+  if queue[TX].count = QUEUE_DEPTH then
+    return c = 0;
+  end;
+  return c = QPS + 1;
+end;
+
 ruleset tx_choice : choice_t; rx_choice : choice_t do
   rule "requests"
-    phase = 0 & may_send(TX, tx_choice) & may_send(RX, rx_choice) &
-    !(tx_choice != 0 & rx_choice != 0 & sent[TX] + sent[RX] + 1 = TOTAL)
+    phase = 0 & may_send(RX, rx_choice) &
+    (STREAM ? streams(tx_choice) :
+              may_send(TX, tx_choice) &
+              !(tx_choice != 0 & rx_choice != 0 & sent[TX] + sent[RX] + 1 = TOTAL))
   ==>
   begin
     request_in[TX] := tx_choice;
@@ -938,11 +979,14 @@ invariant "S2 holds the oldest entry"
     s2_valid[e] -> queue[e].count > 0
   end;
 
+-- A stream never ends, so only the requests of rx count with STREAM
 liveness "pipeline drains"
   !LIVE_CHECK |
   forall e : engine_t do
+    (STREAM & e = TX) |
     queue[e].count = 0 & !s2_valid[e] & mshr[e].state = IDLE &
     out_queue[e].count = 0 & rob_count[e] = 0
   end &
-  !head_valid & !fill_reg.valid &
-  buffer[0].count = 0 & buffer[1].count = 0;
+  (STREAM |
+   !head_valid & !fill_reg.valid &
+   buffer[0].count = 0 & buffer[1].count = 0);
