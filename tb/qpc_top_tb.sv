@@ -1200,6 +1200,7 @@ module qpc_top_tb;
   // =========================================================================
 
   bit   apb_hold_in_reset;
+  bit   apb_direct;
   event apb_done_event;
   int   apb_edges_in_reset;
   real  apb_done_ns;
@@ -1233,9 +1234,11 @@ module qpc_top_tb;
     @(negedge pclk);
     forever begin
       if (apb_requests.size() == 0) begin
-        apb_psel    = 1'b0;
-        apb_penable = 1'b0;
-        apb_pwrite  = 1'b0;
+        if (!apb_direct) begin
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwrite  = 1'b0;
+        end
         @(negedge pclk);
       end else begin
         request = apb_requests.pop_front();
@@ -3586,6 +3589,411 @@ module qpc_top_tb;
   endtask
 
   // =========================================================================
+  // Test: write buffer drain under a stream to one line
+  // =========================================================================
+
+  // Receive stream to one queue pair, topped up every cycle so that its
+  // valid never falls: 0 reads, 1 writes and reads in turn, 2 writes
+  bit          stream_on;
+  int          stream_kind;
+  logic [23:0] stream_qpn;
+  int          stream_step;
+  longint      stream_accepted;
+  longint      stream_last_accept;
+  longint      stream_gap_max;
+
+  always @(posedge clk) begin
+    if (stream_on) begin
+      if (accepted_since_reset[1] != stream_accepted) begin
+        stream_accepted    = accepted_since_reset[1];
+        stream_last_accept = cycle;
+      end else if (cycle - stream_last_accept > stream_gap_max) begin
+        stream_gap_max = cycle - stream_last_accept;
+      end
+      while (pending[1].size() < 2) begin
+        if (stream_kind == 2 || (stream_kind == 1 && stream_step % 2 == 0))
+          void'(write_of(1, stream_qpn, random_line(), random_mask(1)));
+        else
+          void'(read_of(1, stream_qpn));
+        stream_step++;
+      end
+    end
+  end
+
+  localparam int DRAIN_READ_BOUND   = 100;
+  localparam int DRAIN_STREAM_GAP   = 8;
+  localparam int DRAIN_TX_START     = 50;
+  localparam int DRAIN_WAIT_LIMIT   = 3000;
+
+  longint drain_latency_worst;
+  longint drain_gap_worst;
+  int     drain_unanswered;
+
+  task automatic drain_case(input int kind, input int slice, input int bank);
+    logic [23:0]  x;
+    logic [23:0]  y;
+    logic [23:0]  z;
+    logic [255:0] z_data;
+    logic [255:0] z_line;
+    logic [255:0] x_data;
+    longint       start;
+    longint       latency;
+    longint       rx_before;
+    int           z_read;
+    int           waited;
+    string        what;
+    what = $sformatf("drain, rx %s", kind == 0 ? "reads" : kind == 1 ? "writes and reads" : "writes");
+
+    // Three clean resident lines of one slice and bank
+    x = fresh_qpn(slice, 10, bank);
+    y = fresh_qpn(slice, 20, bank);
+    z = fresh_qpn(slice, 30, bank);
+    touch(0, x);
+    touch(0, y);
+    touch(0, z);
+    wait_quiet({what, ": setup"});
+
+    // Stream from cycle 0, transmit requests from cycle 50
+    profile_clear();
+    stream_qpn         = x;
+    stream_kind        = kind;
+    stream_step        = 0;
+    stream_accepted    = accepted_since_reset[1];
+    stream_last_accept = cycle;
+    stream_gap_max     = 0;
+    stream_on          = 1'b1;
+    start     = cycle;
+    rx_before = accepted_since_reset[1];
+    wait_cycles(DRAIN_TX_START);
+    x_data = random_line();
+    z_data = random_line();
+    if (kind == 0)
+      void'(write_of(0, x, x_data, 32'h0000_000F));
+    void'(write_of(0, y, random_line(), 32'h0000_00F0));
+    void'(write_of(0, z, z_data, 32'h0000_0F00));
+    z_read = read_of(0, z);
+
+    // The read of Z must return while the stream goes on
+    wait_accept(z_read, what, DRAIN_WAIT_LIMIT);
+    waited = 0;
+    while (!response_cycle_of.exists(z_read) && waited < DRAIN_WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    latency = latency_of(z_read);
+    if (latency < 0) begin
+      drain_unanswered++;
+      if (accept_cycle_of.exists(z_read))
+        fail($sformatf("%s: read of qpn %06h accepted in cycle %0d has no response after %0d cycles of the stream",
+                       what, z, accept_cycle_of[z_read], waited));
+    end else begin
+      if (latency > DRAIN_READ_BOUND)
+        fail($sformatf("%s: read of qpn %06h returned %0d cycles after its acceptance, more than %0d", what, z,
+                       latency, DRAIN_READ_BOUND));
+      if (latency > drain_latency_worst)
+        drain_latency_worst = latency;
+      z_line = merge_line(base_of(z), z_data, 32'h0000_0F00);
+      if (response_of[z_read] !== z_line)
+        fail($sformatf("%s: read of qpn %06h returned\n      %064h\n  expected\n      %064h", what, z,
+                       response_of[z_read], z_line));
+    end
+    wait_cycles(20);
+
+    // The stream was accepted throughout
+    if (stream_gap_max > DRAIN_STREAM_GAP)
+      fail($sformatf("%s: the rx stream went %0d cycles without an accepted request", what, stream_gap_max));
+    if (stream_gap_max > drain_gap_worst)
+      drain_gap_worst = stream_gap_max;
+    note($sformatf("%s: read of Z answered after %0d cycles, %0d rx requests in %0d cycles, longest rx gap %0d",
+                   what, latency < 0 ? -1 : latency, accepted_since_reset[1] - rx_before, cycle - start,
+                   stream_gap_max));
+
+    // Everything completes once the stream stops
+    stream_on = 1'b0;
+    wait_quiet(what);
+    expect_line(read_of(0, x), settled_line(x), {what, ": X afterwards"});
+    expect_line(read_of(0, y), settled_line(y), {what, ": Y afterwards"});
+    expect_line(read_of(0, z), settled_line(z), {what, ": Z afterwards"});
+    wait_quiet(what);
+  endtask
+
+  task automatic test_drain();
+    int slice;
+    int bank;
+    drain_latency_worst = 0;
+    drain_gap_worst     = 0;
+    drain_unanswered    = 0;
+    slice = random_below(8);
+    bank  = random_below(2);
+    for (int kind = 0; kind < 3; kind++)
+      drain_case(kind, (slice + kind) % 8, bank);
+    note($sformatf("drain: read of Z answered within %0d cycles (bound %0d), %0d of 3 unanswered, longest rx gap %0d cycles (bound %0d)",
+                   drain_latency_worst, DRAIN_READ_BOUND, drain_unanswered, drain_gap_worst, DRAIN_STREAM_GAP));
+  endtask
+
+  // =========================================================================
+  // Test: core reset alone during a counter snapshot
+  // =========================================================================
+
+  // The held set must not change while the APB side can copy it: while copy
+  // is 1, and at the time of a pclk edge at which copy is 1. The copy enable
+  // is sampled in the middle of the pclk cycle, before the edge that can
+  // clear it.
+  bit  held_watch;
+  bit  copy_armed;
+  real copy_edge_ns;
+  real held_change_ns;
+  int  held_violations;
+
+  always @(negedge pclk)
+    copy_armed = dut.u_snapshot_sync.copy === 1'b1;
+
+  always @(posedge pclk) begin
+    if (held_watch && copy_armed) begin
+      copy_edge_ns = $realtime;
+      if (held_change_ns == $realtime) begin
+        held_violations++;
+        fail("snapshot: held_counters changed on a pclk edge at which the APB side copies them");
+      end
+    end
+  end
+
+  always @(dut.u_snapshot_sync.held_counters) begin
+    if (held_watch) begin
+      held_change_ns = $realtime;
+      if (dut.u_snapshot_sync.copy === 1'b1 || copy_edge_ns == $realtime) begin
+        held_violations++;
+        fail($sformatf("snapshot: held_counters changed while the APB side copies them (rst_n %0d)", rst_n));
+      end
+    end
+  end
+
+  function automatic void model_counters(output logic [31:0] values [6]);
+    for (int engine = 0; engine < 2; engine++) begin
+      values[3 * engine]     = 32'(accepted_since_reset[engine] - fills_by[engine]);
+      values[3 * engine + 1] = 32'(fills_by[engine]);
+      values[3 * engine + 2] = 32'(evictions_by[engine]);
+    end
+  endfunction
+
+  function automatic string counter_text(input logic [31:0] values [6]);
+    return $sformatf("%0d/%0d/%0d %0d/%0d/%0d", values[0], values[1], values[2], values[3], values[4], values[5]);
+  endfunction
+
+  function automatic bit same_set(input logic [31:0] first [6], input logic [31:0] second [6]);
+    for (int index = 0; index < 6; index++)
+      if (first[index] !== second[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  int snapshot_before_sets;
+  int snapshot_after_sets;
+  int snapshot_early_falls;
+
+  // Snapshot written, core reset from the given cycle after the write
+  task automatic snapshot_under_reset(input int offset, input int length);
+    logic [31:0] earlier [6];
+    logic [31:0] zeros [6];
+    logic [31:0] values [6];
+    logic [31:0] status;
+    bit          in_reset;
+    bit          early_fall;
+    int          polls;
+    real         delay;
+    string       what;
+    what = $sformatf("snapshot, core reset of %0d cycles at cycle %0d", length, offset);
+
+    // Non-zero counters in a quiet state
+    wait_ready(what, 2000);
+    profile_mixed(0, 2);
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(random_range(30, 60));
+    wait_quiet({what, ": traffic"});
+    if (!attribution_exact)
+      fail({what, ": counters cannot be predicted"});
+    model_counters(earlier);
+    foreach (zeros[index])
+      zeros[index] = 32'd0;
+
+    delay = real'(offset) * period_ns + real'(random_below(1000)) * period_ns / 1000.0;
+    early_fall = 1'b0;
+    fork
+      begin
+        apb_write(REG_SNAPSHOT, 32'd1);
+        polls = 0;
+        do begin
+          in_reset = !rst_n;
+          apb_read(REG_STATUS, status);
+          in_reset = in_reset && !rst_n;
+          polls++;
+        end while (status[1] && polls < 200);
+        if (status[1])
+          fail($sformatf("%s: STATUS.SNAP_BUSY still 1 after %0d reads", what, polls));
+        early_fall = in_reset;
+        apb_read(REG_TX_HITS,   values[0]);
+        apb_read(REG_TX_MISSES, values[1]);
+        apb_read(REG_TX_EVICTS, values[2]);
+        apb_read(REG_RX_HITS,   values[3]);
+        apb_read(REG_RX_MISSES, values[4]);
+        apb_read(REG_RX_EVICTS, values[5]);
+      end
+      begin
+        @(apb_done_event);
+        wait_ns(delay);
+        core_reset_at($realtime, length);
+      end
+    join
+
+    // One whole set, the one from before the reset if SNAP_BUSY fell in it
+    if (same_set(values, earlier)) begin
+      snapshot_before_sets++;
+    end else if (same_set(values, zeros) && !early_fall) begin
+      snapshot_after_sets++;
+    end else begin
+      fail($sformatf("%s: counters read %s, expected %s%s", what, counter_text(values), counter_text(earlier),
+                     early_fall ? " since SNAP_BUSY fell during the reset" : " or all zero"));
+    end
+    if (early_fall)
+      snapshot_early_falls++;
+  endtask
+
+  task automatic test_snapshot_reset();
+    int steps;
+    int lengths [2];
+    lengths[0] = CORE_RESET_CYCLES;
+    lengths[1] = 300;
+    snapshot_before_sets = 0;
+    snapshot_after_sets  = 0;
+    snapshot_early_falls = 0;
+    held_violations      = 0;
+    measure_snapshot();
+    steps = int'(snapshot_ns / period_ns) + 2;
+    note($sformatf("core reset swept over %0d cycles of each snapshot", steps));
+    held_watch = 1'b1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int step = 0; step < steps; step++)
+        snapshot_under_reset(step, lengths[pass]);
+    held_watch = 1'b0;
+    note($sformatf("snapshot: %0d sets from before the reset, %0d after it, %0d with SNAP_BUSY falling in the reset, %0d changes of the held set under a copy",
+                   snapshot_before_sets, snapshot_after_sets, snapshot_early_falls, held_violations));
+    wait_ready("snapshot", 2000);
+    wait_quiet("snapshot");
+    check_counters("snapshot");
+  endtask
+
+  // =========================================================================
+  // Test: unmapped access right after an APB reset
+  // =========================================================================
+
+  // One transfer driven on the bus directly, set up in the first cycle after
+  // the release. Outputs are sampled in the middle of each cycle, where they
+  // hold the value that the next rising edge sees.
+  int first_access_edge;
+
+  task automatic apb_first_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                  input real release_ns, output logic [31:0] rdata, output bit slverr,
+                                  output bit done);
+    int waited;
+    bit ready;
+
+    // Reset of four cycles, released between edges E0 and E1
+    apb_direct = 1'b1;
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    #0.5;
+    presetn = 1'b0;
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    wait_ns(release_ns);
+    presetn = 1'b1;
+    @(posedge pclk);
+
+    // Setup after E1, access after E2
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    done   = 1'b0;
+    waited = 0;
+    while (!done && waited < 8) begin
+      ready  = apb_pready === 1'b1;
+      slverr = apb_pslverr === 1'b1;
+      rdata  = apb_prdata;
+      @(posedge pclk);
+      done = ready;
+      waited++;
+      first_access_edge = 2 + waited;
+      if (!done)
+        @(negedge pclk);
+    end
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_direct  = 1'b0;
+    field_owner_apb = FIELD_OWNER_RESET[7:0];
+    if (!done)
+      fail($sformatf("first %s of %03h after an APB reset did not complete", write ? "write" : "read", address));
+  endtask
+
+  task automatic first_access_case(input bit write, input logic [11:0] address, input bit error_expected,
+                                   input real release_ns, input bit check_data, input logic [31:0] value);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    string       what;
+    what = $sformatf("first %s of %03h, APB reset released %0.1f ns after E0", write ? "write" : "read",
+                     address, release_ns);
+    apb_first_access(write, address, 32'h0000_0000, release_ns, data, slverr, done);
+    if (done && slverr != error_expected)
+      fail($sformatf("%s: pslverr %0d, expected %0d", what, slverr, error_expected));
+    if (done && check_data && data !== value)
+      fail($sformatf("%s: read %08h, expected %08h", what, data, value));
+    if (done)
+      note($sformatf("%s: pslverr %0d, completed at E%0d", what, slverr, first_access_edge));
+
+    // Nothing may have reached CTRL or FIELD_OWNER
+    apb_expect(REG_CTRL,        CTRL_RESET,        what);
+    apb_expect(REG_FIELD_OWNER, FIELD_OWNER_RESET, what);
+  endtask
+
+  task automatic test_apb_error_after_reset();
+    logic [31:0] data;
+    real         release_ns [2];
+    release_ns[0] = 1.3;
+    release_ns[1] = 8.6;
+
+    for (int phase = 0; phase < 2; phase++) begin
+      first_access_case(1'b0, 12'h830, 1'b1, release_ns[phase], 1'b0, 32'd0);
+      first_access_case(1'b1, 12'h830, 1'b1, release_ns[phase], 1'b0, 32'd0);
+      first_access_case(1'b0, REG_ID, 1'b0, release_ns[phase], 1'b1, ID_VALUE);
+      first_access_case(1'b0, REG_FIELD_OWNER, 1'b0, release_ns[phase], 1'b1, FIELD_OWNER_RESET);
+      first_access_case(1'b0, 12'h005, 1'b1, release_ns[phase], 1'b0, 32'd0);
+      first_access_case(1'b1, 12'h005, 1'b1, release_ns[phase], 1'b0, 32'd0);
+      first_access_case(1'b1, 12'h00A, 1'b1, release_ns[phase], 1'b0, 32'd0);
+    end
+
+    // Unaligned addresses away from a reset
+    apb_read(12'h005, data, 1'b1);
+    apb_write(12'h005, 32'd0, 1'b1);
+    apb_write(12'h00A, 32'd0, 1'b1);
+    apb_expect(REG_CTRL,        CTRL_RESET,        "after unaligned writes");
+    apb_expect(REG_FIELD_OWNER, FIELD_OWNER_RESET, "after unaligned writes");
+
+    // The core still takes requests with the reset configuration
+    wait_ns(CONFIG_FOLLOW_NS + 10.0);
+    check_status(1'b1, "after the APB resets");
+    check_owner(FIELD_OWNER_RESET[7:0], "after the APB resets");
+  endtask
+
+  // =========================================================================
   // Run control
   // =========================================================================
 
@@ -3636,6 +4044,14 @@ module qpc_top_tb;
     apb_edges_in_reset = 0;
     apb_requested      = 0;
     apb_hold_in_reset = 1'b0;
+    apb_direct      = 1'b0;
+    stream_on       = 1'b0;
+    stream_kind     = 0;
+    stream_step     = 0;
+    held_watch      = 1'b0;
+    copy_armed      = 1'b0;
+    copy_edge_ns    = -1.0;
+    held_change_ns  = -1.0;
     apb_done_ns     = 0.0;
     disabled_from_ns = -1.0;
     fixed_ready_check = 1'b0;
@@ -3700,6 +4116,9 @@ module qpc_top_tb;
       "reset_core":  max_cycles = 120000;
       "reset_apb":   max_cycles = 120000;
       "reset_both":  max_cycles = 60000;
+      "drain":       max_cycles = 40000;
+      "snapshot_reset":        max_cycles = 400000;
+      "apb_error_after_reset": max_cycles = 20000;
       default:       max_cycles = 20000;
     endcase
 
@@ -3802,7 +4221,32 @@ module qpc_top_tb;
 
   initial begin
     @(start_test);
-    if (!(test_name inside {"workload", "random", "collide", "miss", "pressure", "apb", "reset_core", "reset_apb", "reset_both"})) begin
+    if (test_name == "drain") begin
+      test_drain();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "snapshot_reset") begin
+      test_snapshot_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (test_name == "apb_error_after_reset") begin
+      test_apb_error_after_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_test);
+    if (!(test_name inside {"workload", "random", "collide", "miss", "pressure", "apb", "reset_core", "reset_apb", "reset_both",
+                            "drain", "snapshot_reset", "apb_error_after_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
