@@ -98,6 +98,13 @@ module qpc_snapshot_sync (
       acknowledge <= request_sync;
   end
 
+  // The APB side may copy the held set from the acknowledge it sees until
+  // that acknowledge has fallen, so no capture may come in that time.
+  always @(posedge clk) begin
+    if (capture)
+      assert (!acknowledge_sync);
+  end
+
   qpc_clock_gate u_core_hold_gate (
     .clk         (clk),
     .enable      (capture),
