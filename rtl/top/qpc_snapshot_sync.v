@@ -99,9 +99,10 @@ module qpc_snapshot_sync (
   end
 
   // The APB side may copy the held set from the acknowledge it sees until
-  // that acknowledge has fallen, so no capture may come in that time.
+  // that acknowledge has fallen, so no capture may come in that time. The
+  // check waits for the APB reset, which clears the handshake.
   always @(posedge clk) begin
-    if (capture)
+    if (capture & apb_reset_n)
       assert (!acknowledge_sync);
   end
 
