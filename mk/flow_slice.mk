@@ -85,6 +85,7 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,s
 	  SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) \
 	  SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SLICE_ECO_SETUP_MARGIN=3 SLICE_ECO_HOLD_GUARD=2 SLICE_ECO_ROUNDS=40 \
+	  SLICE_ECO_SLEW_LIMIT=320 SLICE_ECO_SLEW_MARGIN=8 \
 	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco.log; exit 1; }
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/

@@ -163,6 +163,44 @@ dict for {inst master} $swapped {
 utl::info FLW 981 "[dict size $swapped] cells swapped to SLVT, $reverted swapped back for hold"
 
 # ===========================================================================
+# Slew
+# ===========================================================================
+
+# A pin within the margin of the slew limit at SS gets its net's driver in
+# SLVT, whose sharper edge needs no new wire. The limit is tightened in
+# this session alone, to find those pins.
+set_max_transition [expr {$::env(SLICE_ECO_SLEW_LIMIT) - $::env(SLICE_ECO_SLEW_MARGIN)}] [current_design]
+set slew_report $::env(SLICE_ECO_REPORTS)/eco_slew.rpt
+report_check_types -max_slew -violators -corner slow > $slew_report
+
+set slew_swaps 0
+set slew_pins 0
+set report [open $slew_report]
+while {[gets $report line] >= 0} {
+  if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} continue
+  incr slew_pins
+  set net [[sta::find_pin [lindex $line 0]] net]
+  if {$net eq "NULL"} continue
+  foreach driver [get_pins -of_objects [get_nets [get_full_name $net]] -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [dict exists $swapped $inst]} continue
+    set twin [faster_twin $inst]
+    if {$twin eq "" || $twin eq "NULL"} continue
+    set master [$inst getMaster]
+    $inst swapMaster $twin
+    if {[hold_after $inst] < $hold_guard} {
+      $inst swapMaster $master
+    } else {
+      dict set swapped $inst $master
+      incr slew_swaps
+    }
+  }
+}
+close $report
+utl::info FLW 982 "$slew_pins pins near the slew limit, $slew_swaps drivers swapped to SLVT"
+report_check_types -max_slew -violators -corner slow >> $slew_report
+
+# ===========================================================================
 # Check and write
 # ===========================================================================
 
