@@ -79,10 +79,7 @@
       "+test=apb",
       "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_apb +verilator+rand+reset+2",
-      "+test=reset_both +verilator+rand+reset+2",
-      "+test=drain",
-      "+test=snapshot_reset",
-      "+test=apb_error_after_reset"
+      "+test=reset_both +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },
