@@ -331,6 +331,39 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes
      - 31,469 synthesised
      - Run S11: the slice of revision 1
+   * - S12
+     - slice
+     - f0952e2 (fifth freeze; ECO 3334022)
+     - GDS and threshold-swap ECO (global route after its repair: -14.4 ps)
+     - +3.2 (before the ECO: -23.9)
+     - 0
+     - -16.9 ps (SS), -20.1 ps (FF)
+     - 0 (global route)
+     - 0 after four detailed-route passes
+     - 31,384 synthesised
+     - Runs T20 and T21: the top of the fifth freeze, section 3
+   * - T21
+     - top
+     - 15a4146 (flow 351a679)
+     - global route (views of S12 after its ECO)
+     - -282.5 (after the tree: -122.5)
+     - -346.1 (after the tree: -39.3)
+     - -43.0 ps (FF, global route)
+     - 308
+     -
+     - 101,917 own cells at global route
+     - Runs T20 and T21: the top of the fifth freeze
+   * - T20
+     - top
+     - f0952e2 (flow 351a679)
+     - global route (views of S12's tree)
+     - -314.3 (after the tree: -110.6)
+     - -397.4 (after the tree: -62.5)
+     - -54.8 ps (FF, global route)
+     - 264
+     -
+     - 100,919 own cells at global route
+     - Runs T20 and T21: the top of the fifth freeze
    * - T19
      - top
      - fb1167c (flow ae830a3)
@@ -517,3 +550,30 @@ it with 100% of lines (536) and branches (279) covered, the bench figures
 are unchanged (1.1905 G lookups/s, hit latency 7, write stream 1.1905 G/s,
 held-read delay 1 cycle), and the mutants are caught 29 of 30 and 18 of 20,
 with the same three survivors as at the third freeze under new numbers.
+
+2.5 Fifth freeze
+----------------
+
+Three faults were found at the ports and mended at their causes. A full
+write buffer whose head has waited a cycle now drains first and holds the
+head's S1 candidates for that cycle, so a stream of either engine on the
+head's line no longer stops the writes that need an entry (Ifakara-QPC
+specification, section 4.5; design review, R4). The core reset no longer
+clears a raised snapshot acknowledge nor captures the counters, so the
+held set stays stable until the APB side has copied it (section 5.6). The
+APB error is loaded at every setup edge, in reset too (section 5.5). The
+testbench checks each (in the collide, reset_core and reset_apb runs) and
+fails on the RTL before the mends, the slice pipeline model has a stream
+run that fails without the drain-first flag, and the snapshot crossing
+carries an assertion that no capture comes while the APB side may copy.
+
+The RTL is frozen again at commit f0952e2 for the slice and at commit
+15a4146 for the top (the snapshot assertion only). The testbench passes at
+both levels with 100% of lines and branches covered (top 542 and 282,
+slice 239 and 119), the bench figures are unchanged, and the mutants are
+caught 28 of 30 and 17 of 20 at the top and 29 of 30 and 20 of 20 at the
+slice. Two top survivors lie in the mended logic and are listed as misses:
+21 (the receive drain hold of one bank stuck at 0, which the drain test,
+run in one slice and bank, does not reach) and 100 (the APB error's reset
+clear taken inside the access phase, which no test sets up in reset).
+

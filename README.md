@@ -17,15 +17,31 @@ passes through every slice with one register stage.
 
 ![Routed slice: macros blue, flip-flops green, other cells and fill grey](doc/figures/qpc_slice_final.png)
 
-The picture is the routed slice of run S11 after its threshold-swap ECO
-(RTL and flow of commit 5fa2247, ECO of commit 7ec84d7), drawn by
+The picture is the routed slice of run S12 after its threshold-swap ECO
+(RTL of commit f0952e2, flow and ECO of commit 3334022), drawn by
 `scripts/layout_picture.py` from its final DEF.
 The ten macros stand in five pairs along the north edge, each pair facing
 its routing channel.
 
 ## Status
 
-The design is not signed off. Revision 1 of the spine pipeline has changed
+The design is not signed off. The fifth freeze (Ifakara-QPC flow runs,
+section 2.5; slice RTL f0952e2, top RTL 15a4146) mends three faults: a
+full write buffer whose head has waited a cycle drains first and holds the
+head's S1 candidates for that cycle, so a stream on the head's line no
+longer stops writes that need an entry; the core reset no longer clears a
+raised snapshot acknowledge nor captures, so the held counters stay stable
+until copied; and the APB error is loaded at every setup edge, in reset
+too. The slice was laid out again (run S12, clean after four
+detailed-route passes, setup +3.2 ps after its threshold-swap ECO of 171
+cells). Its whole `signoff` run fails only on slack: input hold against
+the 25 ps input minimum of budget version 1 (-16.9 ps at SS, -20.1 ps at
+FF, listed in `signoff/pending`). The top of the fifth freeze has been
+built through global route on S12's views (run T21: -282.5 ps, TNS
+-346.1 ns, hold -43.0 ps at FF, 308 track units of overflow) and has not
+been routed, so the top's sign-off and flat figures below are still those
+of T12 and F2, of the RTL before revision 1. The paragraphs that follow
+describe the earlier runs. Revision 1 of the spine pipeline has changed
 the RTL of both levels: a slice announces a read in S2, before its hit is
 known, and cancels the announce one cycle later if the read pushed no
 response; each engine's port has an ingress register; the request queue has
@@ -105,8 +121,8 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
-| Core clock, routed slice | setup slack at least 0 at SS | -0.5 ps, 1 endpoint (`rx_req_mask[23]` into an input-queue register, inside the input window of budget version 1) after the threshold-swap ECO; -20.8 ps over 39 endpoints before it; S10: -22.1 ps | S11 with its ECO, `signoff` |
-| Hold, routed slice | slack at least 0 at every corner | -14.2 ps at SS (1,375 endpoints), -9.4 ps at TT, -8.4 ps at FF, all at inputs against the 25 ps input minimum of budget version 1; S10: -24.0 and -25.4 ps | S11 with its ECO, `signoff` |
+| Core clock, routed slice | setup slack at least 0 at SS | met, +3.2 ps after the threshold-swap ECO (171 cells to SLVT); -23.9 ps before it; S11: -0.5 ps | S12 with its ECO, `signoff` |
+| Hold, routed slice | slack at least 0 at every corner | -16.9 ps at SS (1,267 endpoints), -15.2 ps at TT, -20.1 ps at FF, all at inputs against the 25 ps input minimum of budget version 1; S11: -14.2 and -8.4 ps | S12 with its ECO, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -303.0 ps with the wire estimate of the router's layers (T12; T10: -334.3 ps); -196.7 ps (T8) and -232.7 ps (T9) with the former estimate of M4 and M6 | T8 to T12 |
 | Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
@@ -115,12 +131,12 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 5,241 track units, setup -523.1 ps with global-route parasitics (T10: 5,289 and -543.1 ps; T7: 4,823 and -939.8 ps) | T12 |
 | Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
-| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit fb1167c |
-| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit fb1167c |
-| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit fb1167c |
+| Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
+| Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
+| One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 43d7ce8 |
 | Held read | a read held one cycle in S1 delays later responses of its engine by at most one cycle | 1 cycle (`bench_conflict_stall_cycles`, every run) | bench, commit fb1167c |
-| Line and branch coverage | 90% | 100% lines, 100% branches at both levels | `signoff`, S10 run, and commit fb1167c for the top |
-| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `signoff --only ...,mutants`, slice at commit 3494acb, top at commit fb1167c |
+| Line and branch coverage | 90% | 100% lines, 100% branches at both levels (top 542 lines and 282 branches, slice 239 and 119) | `signoff --only ...,coverage`, commit 43d7ce8 |
+| Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 28/30 and 17/20 | `signoff --only ...,mutants`, commit 43d7ce8 |
 | Slice cells | 22,000 estimated, 44,000 limit | 31,469 synthesised; 39,674 routed in S10, taps, ties and fill aside | S11 `signoff` (synthesis), S10 final database |
 | Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
@@ -137,6 +153,23 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 | Protocol models | no error, no deadlock, each under 5 min | fill link 1.13 M states; slice pipeline four sizes; return path three sizes, up to 0.43 M states; return delay 7.94 M states; six failing variants fail as expected | `make model`, `make model-bad`, commit 4a02764 |
 
 ## Open items
+
+- Two mutant survivors of the top lie in the logic mended at the fifth
+  freeze and have no test yet (listed misses, commit 43d7ce8): 21, the
+  receive drain hold of one bank of slice 2 stuck at 0, which the drain
+  test does not reach because it runs in one slice and bank; and 100, the
+  APB error's reset clear taken in the access phase, which no test reaches
+  because no transfer is set up while `presetn` is low. The earlier
+  survivors (top 13, 91, 108; slice 13) stand as before.
+- The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
+  while the APB side may copy), because the testbench reads only ports.
+  On the RTL before the mend it fires during the reset_core run's own
+  sweep, ahead of the snapshot test.
+- The top of the fifth freeze (T20, T21) misses setup at global route by
+  282.5 ps: the broadcasts of cycle 2 to the far slices and the reorder
+  buffers' head select lead, and the middle's short register nets read
+  about 38 fF at global route (record of runs T20 and T21). Detailed
+  route, final, the top's sign-off and the flat run were not run on it.
 
 - Revised top (runs T14 to T19). The top of the fourth freeze (T16 to
   T19, views of the routed S11 after its ECO) misses setup after the tree
