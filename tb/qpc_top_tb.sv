@@ -3642,7 +3642,8 @@ module qpc_top_tb;
     int           z_read;
     int           waited;
     string        what;
-    what = $sformatf("drain, rx %s", kind == 0 ? "reads" : kind == 1 ? "writes and reads" : "writes");
+    what = $sformatf("drain, rx %s, slice %0d bank %0d", kind == 0 ? "reads" : kind == 1 ? "writes and reads" : "writes",
+                     slice, bank);
 
     // Three clean resident lines of one slice and bank
     x = fresh_qpn(slice, 10, bank);
@@ -3725,9 +3726,16 @@ module qpc_top_tb;
     drain_unanswered    = 0;
     slice = random_below(8);
     bank  = random_below(2);
-    for (int kind = 0; kind < 3; kind++)
+
+    // Read stream in every slice and bank
+    for (int place = 0; place < 16; place++)
+      drain_case(0, place / 2, place % 2);
+
+    // Mixed and write streams in one place each
+    for (int kind = 1; kind < 3; kind++)
       drain_case(kind, (slice + kind) % 8, bank);
-    note($sformatf("drain: read of Z answered within %0d cycles (bound %0d), %0d of 3 unanswered, longest rx gap %0d cycles (bound %0d)",
+
+    note($sformatf("drain: read of Z answered within %0d cycles (bound %0d), %0d of 18 unanswered, longest rx gap %0d cycles (bound %0d)",
                    drain_latency_worst, DRAIN_READ_BOUND, drain_unanswered, drain_gap_worst, DRAIN_STREAM_GAP));
   endtask
 
@@ -3932,6 +3940,42 @@ module qpc_top_tb;
     apb_expect(REG_FIELD_OWNER, FIELD_OWNER_RESET, what);
   endtask
 
+  // The setup edge falls in the reset and the access phase spans about eight
+  // edges of it, so an error loaded at setup must survive the reset.
+  task automatic held_access_case(input bit write, input logic [11:0] address, input bit error_expected,
+                                  input bit check_data, input logic [31:0] value);
+    logic [31:0] data;
+    bit          slverr;
+    bit          done;
+    real         fall;
+    string       what;
+    what = $sformatf("%s of %03h set up in an APB reset", write ? "write" : "read", address);
+    fall = $realtime + 1.1;
+    fork
+      apb_reset_at(fall, 12);
+      begin
+        wait_ns(fall + 35.0 - $realtime);
+        apb_hold_in_reset = 1'b1;
+        apb_access(write, address, 32'h0000_0000, data, slverr, done);
+        apb_hold_in_reset = 1'b0;
+      end
+    join
+    if (!done)
+      fail($sformatf("%s did not complete", what));
+    else begin
+      if (apb_done_ns < fall + 120.0)
+        fail($sformatf("%s completed during the reset", what));
+      if (slverr != error_expected)
+        fail($sformatf("%s: pslverr %0d, expected %0d", what, slverr, error_expected));
+      if (check_data && data !== value)
+        fail($sformatf("%s: read %08h, expected %08h", what, data, value));
+      note($sformatf("%s: pslverr %0d, completed %0.1f ns after the reset fell", what, slverr, apb_done_ns - fall));
+    end
+
+    apb_expect(REG_CTRL,        CTRL_RESET,        what);
+    apb_expect(REG_FIELD_OWNER, FIELD_OWNER_RESET, what);
+  endtask
+
   task automatic test_apb_error_after_reset();
     logic [31:0] data;
     real         release_ns [2];
@@ -3947,6 +3991,11 @@ module qpc_top_tb;
       first_access_case(1'b1, 12'h005, 1'b1, release_ns[phase], 1'b0, 32'd0);
       first_access_case(1'b1, 12'h00A, 1'b1, release_ns[phase], 1'b0, 32'd0);
     end
+
+    // Transfers set up in reset complete after the release
+    held_access_case(1'b0, 12'h830, 1'b1, 1'b0, 32'd0);
+    held_access_case(1'b1, 12'h830, 1'b1, 1'b0, 32'd0);
+    held_access_case(1'b0, REG_ID, 1'b0, 1'b1, ID_VALUE);
 
     // Unaligned addresses away from a reset
     apb_read(12'h005, data, 1'b1);

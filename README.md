@@ -154,13 +154,16 @@ whose views the top was built with, and T12, F2 and F3 use S10.
 
 ## Open items
 
-- Two mutant survivors of the top lie in the logic mended at the fifth
-  freeze and have no test yet (listed misses, commit 43d7ce8): 21, the
-  receive drain hold of one bank of slice 2 stuck at 0, which the drain
-  test does not reach because it runs in one slice and bank; and 100, the
-  APB error's reset clear taken in the access phase, which no test reaches
-  because no transfer is set up while `presetn` is low. The earlier
-  survivors (top 13, 91, 108; slice 13) stand as before.
+- Two mutant survivors of the top at commit 43d7ce8 lie in the logic
+  mended at the fifth freeze: 21, the receive drain hold of one bank of
+  slice 2 stuck at 0, and 100, the APB error's reset clear taken in the
+  access phase. The drain test now runs its receive-read form in every
+  slice and bank, and the reset_apb run sets up transfers while `presetn`
+  is low. Each fails on a hand-made copy of its mutant, and the bench and
+  coverage pass with unchanged figures, but the sign-off's mutant run has
+  not been repeated on these tests, so the counts above stand as measured
+  at 43d7ce8. The earlier survivors (top 13, 91, 108; slice 13) stand as
+  before.
 - The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
   while the APB side may copy), because the testbench reads only ports.
   On the RTL before the mend it fires during the reset_core run's own
