@@ -9,7 +9,7 @@ RTL_FILES := $(wildcard rtl/common/*.v) rtl/macro/fakeregfile_128x64.v $(wildcar
 # Four-state reset check (Icarus)
 check-reset:
 	mkdir -p build/xcheck
-	iverilog -g2005 -o build/xcheck/sim.vvp -s reset_xcheck_tb scripts/reset_xcheck_tb.v $(RTL_FILES)
+	iverilog -g2012 -o build/xcheck/sim.vvp -s reset_xcheck_tb scripts/reset_xcheck_tb.v $(RTL_FILES)
 	vvp -n build/xcheck/sim.vvp | tee build/xcheck/sim.log
 	grep -q "RESET XCHECK PASS" build/xcheck/sim.log
 
@@ -19,7 +19,7 @@ check-reset-bad:
 	mkdir -p build/xcheck_bad
 	sed -f tests/cases/reset_xcheck_unreset.sed rtl/top/qpc_ingress.v > build/xcheck_bad/qpc_ingress.v
 	cmp -s rtl/top/qpc_ingress.v build/xcheck_bad/qpc_ingress.v && { echo "bad case did not apply"; exit 2; } || true
-	iverilog -g2005 -o build/xcheck_bad/sim.vvp -s reset_xcheck_tb scripts/reset_xcheck_tb.v \
+	iverilog -g2012 -o build/xcheck_bad/sim.vvp -s reset_xcheck_tb scripts/reset_xcheck_tb.v \
 	  $(filter-out rtl/top/qpc_ingress.v,$(RTL_FILES)) build/xcheck_bad/qpc_ingress.v
 	vvp -n build/xcheck_bad/sim.vvp | tee build/xcheck_bad/sim.log
 	grep -q "RESET XCHECK FAIL" build/xcheck_bad/sim.log
