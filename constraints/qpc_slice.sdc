@@ -50,7 +50,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ===========================================================================
-# Port budgets of clk, version 1
+# Port budgets of clk, versions 1 and 2
 # ===========================================================================
 
 source /opt/signoff/sdc.tcl
@@ -79,11 +79,26 @@ set budget(scan)            {420  5000}
 # flop gives 26.8 ps at its smallest load), less the 5% early derate.
 set input_min 25
 
+# Input minimum of each port group in ps. Version 1 gives every input the
+# 25 ps above. Version 2 (selected) takes the groups that the top launches
+# from the earliest arrival at any slice in flat timing at the fast corner,
+# less a margin of at least 18 ps for a top that is laid out again: request
+# 75 ps, grants 80 to 97 ps, fill response 63 ps, configuration 95 ps (flat
+# run F2). Reset, payload and scan inputs keep 25 ps, because their earliest
+# flat arrivals (44, -1 and 23 ps) leave no margin to take.
+if {![info exists budget_version]} { set budget_version 2 }
+foreach group {request grant message_grant fill_response configuration reset payload_in scan} {
+  set min_in($group) $input_min
+}
+if {$budget_version == 2} {
+  array set min_in {request 55 grant 55 message_grant 55 fill_response 45 configuration 55}
+}
+
 # Engine requests from the ends of the spine
 set ports [get_ports {tx_req_valid tx_req_qpn* tx_req_write tx_req_data* tx_req_mask* tx_req_seq*
                       rx_req_valid rx_req_qpn* rx_req_write rx_req_data* rx_req_mask* rx_req_seq*}]
 set_input_delay {*}$outside -max [lindex $budget(request) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(request) $ports
 
 set ports [get_ports {tx_req_credit rx_req_credit}]
 set_output_delay {*}$outside -max [lindex $budget(credit) $shift] $ports
@@ -97,7 +112,7 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {tx_rsp_grant rx_rsp_grant}]
 set_input_delay {*}$outside -max [lindex $budget(grant) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(grant) $ports
 
 # Counter events
 set ports [get_ports {tx_hit tx_miss tx_evict rx_hit rx_miss rx_evict}]
@@ -111,16 +126,16 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {fl_req_grant}]
 set_input_delay {*}$outside -max [lindex $budget(message_grant) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(message_grant) $ports
 
 set ports [get_ports {fl_rsp_valid fl_rsp_qpn* fl_rsp_data*}]
 set_input_delay {*}$outside -max [lindex $budget(fill_response) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(fill_response) $ports
 
 # Configuration, status and reset
 set ports [get_ports {cfg_field_owner*}]
 set_input_delay {*}$outside -max [lindex $budget(configuration) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(configuration) $ports
 
 set ports [get_ports {init_done}]
 set_output_delay {*}$outside -max [lindex $budget(status) $shift] $ports
@@ -128,12 +143,12 @@ set_output_delay {*}$outside -min 0 $ports
 
 set ports [get_ports {rst_n}]
 set_input_delay {*}$outside -max [lindex $budget(reset) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(reset) $ports
 
 # Payload bus from and to the neighbouring slices
 set ports [get_ports {pl_in_data* pl_in_side*}]
 set_input_delay {*}$outside -max [lindex $budget(payload_in) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(payload_in) $ports
 
 set ports [get_ports {pl_out_data* pl_out_side*}]
 set_output_delay {*}$outside -max [lindex $budget(payload_out) $shift] $ports
@@ -142,7 +157,7 @@ set_output_delay {*}$outside -min 0 $ports
 # Scan
 set ports [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max [lindex $budget(scan) $shift] $ports
-set_input_delay {*}$outside -min $input_min $ports
+set_input_delay {*}$outside -min $min_in(scan) $ports
 
 set ports [get_ports {scan_out*}]
 set_output_delay {*}$outside -max [lindex $budget(scan) $shift] $ports

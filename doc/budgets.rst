@@ -16,11 +16,14 @@ clock arrival at the slice registers. The eight slices are copies of one
 layout, so one set serves every placement in the row, and each outside delay
 is taken from the placement that is farthest from the other end of the path.
 
-This is version 1, derived from estimates before any flat timing exists. The
-budgets are set in the slice constraints for the functional mode. In the
-shift mode every port has half the 10 ns period.
+Two versions of the set exist. Version 1 was derived from estimates before
+any flat timing existed. Version 2, which the slice constraints select,
+keeps every maximum of version 1 and raises the input minimum of the ports
+that the top launches (section 6). The budgets are set in the slice
+constraints for the functional mode. In the shift mode every port has half
+the 10 ns period.
 
-The minimum delay of every input is 25 ps in both modes. Each input is
+In version 1 the minimum delay of every input is 25 ps in both modes. Each input is
 launched by a register, at the top or in the neighbouring slice, whose clock
 the top balances to the slice's mean arrival. The earliest that such a
 register's output can change is its clock-to-output at the fast corner,
@@ -190,3 +193,44 @@ Two interfaces are tight in version 1:
 Both depend on the 1.2 mm broadcast of the top. The second version of the
 set is derived from flat timing with extracted parasitics across both levels,
 and replaces these estimates.
+
+6 Version 2
+===========
+
+Version 2 keeps the maximum delays of version 1 and takes the minimum
+delays of the inputs that the top launches from flat timing (Ifakara-QPC
+flow runs, run F2): for each port group, the earliest arrival at any of the
+eight slices at the fast corner, counted from the same mean clock arrival,
+less a margin for a top that is laid out again.
+
+The slice's own runs at version 1 miss hold at these inputs by 14 to 20 ps
+(runs S11 and S12), at the input-queue and fill registers, whose setup
+window at the slow corner is about 10 ps wide, so that a delay cell that
+mends hold breaks setup. The top's launching registers stand hundreds of
+micrometres away behind repeaters, so the earliest arrivals are far above
+25 ps.
+
+==================  ===================  =============  ==========
+Port group          Earliest in F2 (ps)  Version 1      Version 2
+==================  ===================  =============  ==========
+Engine requests     75                   25             55
+Response grants     97                   25             55
+Message grant       80                   25             55
+Fill responses      63                   25             45
+Configuration       95                   25             55
+Reset               44                   25             25
+Payload in          -1                   25             25
+Scan in             23                   25             25
+==================  ===================  =============  ==========
+
+Reset, payload and scan inputs keep 25 ps. Their earliest flat arrivals
+leave no margin, and the payload bus misses hold in flat timing itself
+(-34 ps into ``u_slice0`` in F2), which the top's clock balance between
+neighbouring slices has to mend, not the budget. Each flat run checks the
+minimum delays of version 2 against the new layout: a slice input whose
+earliest arrival falls below its minimum delay is a hold miss of flat
+timing.
+
+The variable ``budget_version`` in the slice constraints selects the
+version, 2 unless it is set before the constraints are read.
+

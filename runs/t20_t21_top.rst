@@ -104,8 +104,11 @@ check except slack, where input hold misses against the 25 ps input
 minimum of budget version 1 (-16.9 ps at SS over 1,267 of 18,278
 endpoints, -15.2 ps at TT, -20.1 ps at FF), and the pending row of the
 former setup miss, which nothing fails under any more and which is now
-removed. Its last lines were not kept, because the run was stopped after
-its gatesim check at the end of the session.
+removed. The run ended in 1,532 s with 28 checks passed and slack failed::
+
+  PASS  gatesim      22 of 22 items passed, 1213 s
+  PASS  sdc          20 of 20 items passed, 1532 s
+  SIGNOFF FAIL qpc_slice (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
 
 4 Open
 ======
