@@ -58,5 +58,9 @@ export CONTROL_LANE_SPREAD    = 20
 export PIN_BUFFER_CELL        = BUFx12f_ASAP7_75t_SL
 export PIN_BUFFER_REACH       = 20
 
+# A scan flop x1 whose output net spans more than FLOP_UPSIZE_REACH um takes
+# its x4 twin (resize.tcl): the resizer may not size scan flops.
+export FLOP_UPSIZE_REACH      = 40
+
 # Leaf squares of the scan enable tree
 export SCAN_ENABLE_PITCH      = 40

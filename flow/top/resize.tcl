@@ -541,3 +541,41 @@ foreach pin $wide {
   rsz::fully_rebuffer $pin
 }
 utl::info FLW 933 "[llength $wide] wide nets rebuffered"
+
+# ===========================================================================
+# Scan flops that drive a long net
+# ===========================================================================
+
+# SDF* cells are kept from the resizer, so that synthesis maps no scan
+# flop, and the resizer therefore never upsizes one. A register of the
+# middle's request queues drove its inverter 70 um away at the spine from
+# an SDFHx1: 39.9 fF at global route, 516 ps of slew, 243 ps from clock to
+# output and 151 ps in the inverter, the worst path of run T21 (-334.3 ps
+# with the router's layer estimate). Each x1 scan flop whose output net
+# spans more than FLOP_UPSIZE_REACH um (half-perimeter of its pins) takes
+# its x4 twin, which has the same pins; detailed placement makes room.
+set reach [um_to_dbu $::env(FLOP_UPSIZE_REACH)]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF[HL])x1_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base flavour]} continue
+  set twin [[ord::get_db] findMaster ${base}x4_$flavour]
+  if {$twin eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach pin [[$iterm getNet] getITerms] {
+      lassign [pin_xy $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $reach} {
+      $inst swapMaster $twin
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 983 "$upsized scan flops upsized to x4 for an output net over $::env(FLOP_UPSIZE_REACH) um"
