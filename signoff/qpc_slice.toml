@@ -58,14 +58,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
 # ---------------------------------------------------------------------------
-# Port budgets, version 1 (derived in the slice budget document)
+# Port budgets, version 2 (Slice port budgets, sections 1 and 6)
 # ---------------------------------------------------------------------------
 
 # Engine requests
 [[timing.port]]
 name = ["tx_req_valid", "tx_req_qpn*", "tx_req_write", "tx_req_data*", "tx_req_mask*", "tx_req_seq*", "rx_req_valid", "rx_req_qpn*", "rx_req_write", "rx_req_data*", "rx_req_mask*", "rx_req_seq*"]
 modes = ["func"]
-input_ns = [0.025, 0.685]
+input_ns = [0.055, 0.685]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -90,7 +90,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["tx_rsp_grant", "rx_rsp_grant"]
 modes = ["func"]
-input_ns = [0.025, 0.29]
+input_ns = [0.055, 0.29]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -98,7 +98,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fl_req_grant"]
 modes = ["func"]
-input_ns = [0.025, 0.59]
+input_ns = [0.055, 0.59]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -122,7 +122,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fl_rsp_valid", "fl_rsp_qpn*", "fl_rsp_data*"]
 modes = ["func"]
-input_ns = [0.025, 0.635]
+input_ns = [0.045, 0.635]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -130,7 +130,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["cfg_field_owner*"]
 modes = ["func"]
-input_ns = [0.025, 0.475]
+input_ns = [0.055, 0.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -188,11 +188,45 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Every port in shift
+# Every port in shift: half the period, with the input minimum of each
+# group as in the functional mode. The groups are named one by one, since
+# an entry after "*" could only lower a minimum.
 [[timing.port]]
-name = ["*"]
+name = ["tx_req_valid", "tx_req_qpn*", "tx_req_write", "tx_req_data*", "tx_req_mask*", "tx_req_seq*", "rx_req_valid", "rx_req_qpn*", "rx_req_write", "rx_req_data*", "rx_req_mask*", "rx_req_seq*",
+        "tx_rsp_grant", "rx_rsp_grant", "fl_req_grant", "cfg_field_owner*"]
+modes = ["shift"]
+input_ns = [0.055, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fl_rsp_valid", "fl_rsp_qpn*", "fl_rsp_data*"]
+modes = ["shift"]
+input_ns = [0.045, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n", "pl_in_data*", "pl_in_side*", "scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.025, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["tx_req_credit", "rx_req_credit",
+        "tx_rsp_announce", "tx_rsp_announce_seq*", "tx_rsp_cancel", "tx_rsp_valid", "tx_rsp_seq*", "tx_rsp_data*",
+        "rx_rsp_announce", "rx_rsp_announce_seq*", "rx_rsp_cancel", "rx_rsp_valid", "rx_rsp_seq*", "rx_rsp_data*",
+        "tx_hit", "tx_miss", "tx_evict", "rx_hit", "rx_miss", "rx_evict",
+        "fl_req_avail", "fl_req_kind", "fl_req_qpn*", "fl_req_dirty*", "fl_req_data*",
+        "init_done", "pl_out_data*", "pl_out_side*", "scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
