@@ -74,7 +74,7 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice-fi
 SLICE_ECO_RESULTS    := $(SLICE_WORK)/results/asap7/qpc_slice/eco
 SLICE_ECO_REPORTS    := $(SLICE_WORK)/reports/asap7/qpc_slice/eco
 SLICE_ECO_PARASITICS := $(CURDIR)/build/slice_eco_parasitics/parasitics
-SLICE_IN_ECO         := flow/slice/eco.tcl constraints/qpc_slice.sdc
+SLICE_IN_ECO         := flow/slice/eco.tcl flow/slice/eco_hold.tcl constraints/qpc_slice.sdc
 
 $(SLICE_ECO_PARASITICS)/SS.spef: $(SLICE_RESULTS)/6_final.gds
 	signoff run signoff/qpc_slice.toml -D variant=base --only parasitics --out $(CURDIR)/build/slice_eco_parasitics
@@ -88,6 +88,13 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,s
 	  SLICE_ECO_SLEW_LIMIT=320 SLICE_ECO_SLEW_MARGIN=8 \
 	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco.log; exit 1; }
+	SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) \
+	  SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+	  SLICE_ECO_HOLD_TARGET=3 SLICE_ECO_HOLD_SETUP_KEEP=40 SLICE_ECO_HOLD_ROUNDS=4 \
+	  SLICE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R SLICE_ECO_HOLD_ROUTE_PASSES=10 \
+	  openroad -no_init -threads 6 -exit flow/slice/eco_hold.tcl > $(SLICE_WORK)/eco_hold.log 2>&1 \
+	  || { tail -n 40 $(SLICE_WORK)/eco_hold.log; exit 1; }
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
 
