@@ -167,6 +167,9 @@ if {[llength $new_insts]} {
   check_placement -verbose
 }
 
+# The new buffers and fillers join the supply nets by the block's rules
+global_connect
+
 write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
