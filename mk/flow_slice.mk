@@ -95,6 +95,15 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,s
 	  SLICE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R SLICE_ECO_HOLD_ROUTE_PASSES=10 \
 	  openroad -no_init -threads 6 -exit flow/slice/eco_hold.tcl > $(SLICE_WORK)/eco_hold.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco_hold.log; exit 1; }
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
+	signoff run signoff/qpc_slice.toml --only parasitics --out $(CURDIR)/build/slice_eco_hold_parasitics
+	SLICE_ECO_SOURCE=$(SLICE_ECO_RESULTS)/6_final.odb SLICE_ECO_PARASITICS=$(CURDIR)/build/slice_eco_hold_parasitics/parasitics \
+	  SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) \
+	  SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLICE_ECO_SETUP_MARGIN=3 SLICE_ECO_HOLD_GUARD=2 SLICE_ECO_ROUNDS=40 \
+	  SLICE_ECO_SLEW_LIMIT=320 SLICE_ECO_SLEW_MARGIN=8 SLICE_ECO_HOLD_SWAPS=1 SLICE_ECO_HOLD_SWAP_TARGET=5 \
+	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco_final.log 2>&1 \
+	  || { tail -n 40 $(SLICE_WORK)/eco_final.log; exit 1; }
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
 

@@ -201,6 +201,106 @@ utl::info FLW 982 "$slew_pins pins near the slew limit, $slew_swaps drivers swap
 report_check_types -max_slew -violators -corner slow >> $slew_report
 
 # ===========================================================================
+# Hold swaps
+# ===========================================================================
+
+# Run again after the hold buffers, on their own extraction, the stage
+# finds the last hold misses a few picoseconds deep (run S13: -1.3 ps at SS
+# at four request-input registers, -2.3 ps at FF at three output-queue
+# registers). Each endpoint within SLICE_ECO_HOLD_SWAP_TARGET ps of a hold
+# miss at any corner (this session's clock reference differs from the
+# sign-off's by a few picoseconds) takes the slower twin (SLVT to LVT, LVT
+# to RVT) of the first cell back from it, the launching register
+# included, that has one and whose paths keep the setup margin at SS; a
+# swap that would break it goes back, and the next cell back is tried.
+proc slower_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(clk|delaybuf)} [$inst getName]]} { return "" }
+  if {[regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  }
+  if {[regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} {
+    return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  }
+  return ""
+}
+
+# Setup slack through every signal pin of the cell: a register's own data
+# pins count too, since its slower twin has a longer setup time.
+proc setup_after {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+proc min_arrival {pin} {
+  set earliest 1e9
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $arrival]} { set earliest [expr {min($earliest, $arrival)}] }
+  }
+  return $earliest
+}
+
+set hold_swaps 0
+set hold_target [expr {[info exists ::env(SLICE_ECO_HOLD_SWAP_TARGET)] ? $::env(SLICE_ECO_HOLD_SWAP_TARGET) : 0}]
+set hold_rounds [expr {[info exists ::env(SLICE_ECO_HOLD_SWAPS)] ? $::env(SLICE_ECO_ROUNDS) : 0}]
+for {set round 0} {$round < $hold_rounds} {incr round} {
+  set ends {}
+  foreach corner {slow typical fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  if {![dict size $ends]} break
+  set changed 0
+  foreach end [dict keys $ends] {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} continue
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock]} break
+      set twin [slower_twin $inst]
+      if {$twin ni {"" NULL}} {
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[setup_after $inst] < $margin} {
+          $inst swapMaster $master
+        } else {
+          incr hold_swaps
+          incr changed
+          break
+        }
+      }
+      # The launching register, tried above, ends the trace
+      if {[[$inst getMaster] isSequential]} break
+      set earliest ""
+      set earliest_arrival 1e9
+      foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+        set arrival [min_arrival $input]
+        if {$arrival < $earliest_arrival} {
+          set earliest $input
+          set earliest_arrival $arrival
+        }
+      }
+      if {$earliest eq ""} break
+      set pin $earliest
+    }
+  }
+  report_slack "hold round $round, $changed swaps"
+  if {!$changed} break
+}
+utl::info FLW 985 "$hold_swaps cells swapped to a slower threshold for hold"
+
+# ===========================================================================
 # Check and write
 # ===========================================================================
 
