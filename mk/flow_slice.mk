@@ -88,6 +88,7 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,s
 	  SLICE_ECO_SLEW_LIMIT=320 SLICE_ECO_SLEW_MARGIN=8 \
 	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
 	SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) SLICE_ECO_RESULTS=$(SLICE_ECO_RESULTS) \
 	  SLICE_ECO_REPORTS=$(SLICE_ECO_REPORTS) SLICE_SDC=$(CURDIR)/constraints/qpc_slice.sdc \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
@@ -104,7 +105,6 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_PARASITICS)/SS.spef $(call stamp,s
 	  SLICE_ECO_SLEW_LIMIT=320 SLICE_ECO_SLEW_MARGIN=8 SLICE_ECO_HOLD_SWAPS=1 SLICE_ECO_HOLD_SWAP_TARGET=5 \
 	  openroad -no_init -threads 4 -exit flow/slice/eco.tcl > $(SLICE_WORK)/eco_final.log 2>&1 \
 	  || { tail -n 40 $(SLICE_WORK)/eco_final.log; exit 1; }
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO_RESULTS)/
 	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
 
 slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
