@@ -159,6 +159,35 @@ unset_dont_use [get_lib_cells */HB*]
 if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 953 "hold repair stopped: $message"
 }
+
+# Hold cells beside their loads
+# A weak HB cell beside its driver drives the whole wire to a distant
+# register: at a fill-response input of T22, an HB4xp67 beside the port
+# buffer drove 26 fF to the fill link at the middle, 360.6 ps with
+# 620.9 ps of slew at global route, the worst path (-298.5 ps). Each HB
+# cell with one load moves beside that load, so that the stronger driver
+# before it takes the wire; a chain of HB cells gathers at its register,
+# one cell a pass. In T23 the fill-response paths left the worst, and
+# hold at FF after global route read -53.2 ps against T22's -40.3 ps,
+# since the wire no longer counts towards the cells' delay; a second hold
+# repair after the move (T23b) inserted nothing more.
+set moved {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match HB* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set box [[lindex $loads 0] getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set moved [$inst getName] 1
+  }
+}
+utl::info FLW 944 "[dict size $moved] hold cells moved beside their loads"
 detailed_placement
 check_placement
 estimate_parasitics -placement
