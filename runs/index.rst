@@ -342,6 +342,39 @@ and DRC are left blank where the run did not reach them.
      - 0 after four detailed-route passes
      - 31,384 synthesised
      - Runs T20 and T21: the top of the fifth freeze, section 3
+   * - S13
+     - slice
+     - f0952e2 (flow 67ec2e4, ECOs e785e3f)
+     - GDS, threshold swaps, hold buffers and a last swap pass (global route after its repair: 0.0 ps)
+     - -0.8 (request inputs; before the ECOs: -28.1)
+     - -0.002
+     - +0.7 ps (before the ECOs: -13.6 ps SS, -18.8 ps FF)
+     - 0 (global route)
+     - 0 after seven detailed-route passes, and seven for the hold ECO
+     - 31,374 synthesised
+     - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - T23
+     - top
+     - 15a4146 (flow ebb4f1e)
+     - global route (T22's placement; views of S13 after its threshold swaps)
+     - -216.3 (after the tree: -87.6)
+     - -330.2 (after the tree: -16.5)
+     - -53.2 ps (FF, global route)
+     - 229
+     -
+     - 102,145 own cells at global route
+     - Runs S13, T22 and T23: the fifth freeze laid out again, section 4
+   * - T22
+     - top
+     - 15a4146 (flow d4270a4)
+     - global route (views of S13's tree); detailed route stopped
+     - -298.5 (after the tree: -71.3)
+     - -374.4 (after the tree: -23.2)
+     - -40.3 ps (FF, global route)
+     - 237
+     -
+     - 101,180 own cells at global route
+     - Runs S13, T22 and T23: the fifth freeze laid out again, section 3
    * - T21
      - top
      - 15a4146 (flow 351a679)
@@ -576,4 +609,8 @@ slice. Two top survivors lie in the mended logic and are listed as misses:
 21 (the receive drain hold of one bank stuck at 0, which the drain test,
 run in one slice and bank, does not reach) and 100 (the APB error's reset
 clear taken inside the access phase, which no test sets up in reset).
+The tests added at commit cee841a (the drain test in every slice and
+bank, transfers set up while ``presetn`` is low) catch both: at commit
+d4270a4 the checks of every landing read 29 of 30 and 18 of 20 at the
+top, with 13, 91 and 108 surviving.
 
