@@ -148,7 +148,14 @@ pass's own session reads these port paths against a clock reference
 about 4 ps from the sign-off's (hold at SS +3.1 ps there, -1.3 ps in the
 sign-off), so its 3 ps setup margin did not hold for them. The pending
 row of the hold miss was replaced by one for this setup miss; with it the
-slack check alone (``--only slack``) reads OPEN. Static IR drop is
+slack check alone (``--only slack``) reads OPEN, and a second whole run
+with it and ``--record`` (ten threads) ended::
+
+  OPEN  slack        35 of 36 items passed, 138 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN qpc_slice (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace those of S10 in ``runs/signoff.csv``. Static IR drop is
 0.77% (VDD) and 0.66% (VSS) at 115.0 mW, and the mutants, bench,
 coverage, DRC, LVS and routing checks pass.
 

@@ -48,9 +48,10 @@ T22 and T23 gives this layout's details.
   `signoff/pending` still listed the hold miss that the ECOs removed and
   not the one miss that the last pass left: setup -0.8 ps at SS at five
   request-input registers against the 685 ps request budget, whose window
-  between setup and hold is a few picoseconds. With that row in place the
-  slack check reads OPEN; a whole run with it was started at the end of
-  this layout's work (record of runs S13, T22 and T23, section 2).
+  between setup and hold is a few picoseconds. A second whole run with
+  that row in `signoff/pending` (`--record`) ends in SIGNOFF OPEN with 27
+  checks passed and slack open, and its figures are now the slice's row
+  in `runs/signoff.csv` (record of runs S13, T22 and T23, section 2.3).
 - Top (run T22). Built through global route on the views of S13's tree:
   setup -71.3 ps after the tree and -298.5 ps at global route (TNS
   -374.4 ns), hold -40.3 ps at FF, 237 track units of overflow. Detailed
