@@ -353,6 +353,17 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - T24
+     - top
+     - 15a4146 (flow ebb4f1e)
+     - global route (views of S13 after its ECO passes, from synthesis on)
+     - -258.4 (after the tree: -87.6)
+     - -337.5 (after the tree: -16.5)
+     - -53.2 ps (FF, global route)
+     - 243
+     -
+     - 102,113 own cells at global route
+     - Runs S13, T22 and T23: the fifth freeze laid out again, section 4.1
    * - T23
      - top
      - 15a4146 (flow ebb4f1e)

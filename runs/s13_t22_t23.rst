@@ -234,11 +234,39 @@ delay, and the tree's hold repair finds its misses bounded by setup. The
 move stays in the flow: the setup misses of the top are structural and
 the hold misses can be taken by an ECO, as at the slice.
 
+4.1 Run T24
+-----------
+
+T24 is the top as ``make signoff-top-build`` builds it, through global
+route: ``make top-slice-views`` and ``make top-grt`` with ``SLICE_DB`` set
+to S13's final database after all three ECO passes, from synthesis on,
+on the flow of commit ebb4f1e.
+
+==================================  ====================
+Figure                              T24
+==================================  ====================
+Setup after the tree                -87.6 ps, -16.5 ns
+Hold after the tree, FF / SS        -57.9 ps / -73.8 ps
+Setup at global route               -258.4 ps, -337.5 ns
+Hold at global route, FF / SS       -53.2 ps / -67.6 ps
+Overflow                            243
+Own cells after global route        102,113
+==================================  ====================
+
+1,684 scan flops took their x4 twin and 4,077 hold cells moved. The
+three worst paths are ``u_slice4``'s receive announce through the west
+arbiter's pick into ``u_tap7/rx_grant_copy[5]`` to ``[7]``: an
+``AND2x6`` drives the nine copies (41.8 fF) and reaches them at 416.5 to
+431.8 ps of slew, 137.5 to 143.4 ps of wire. T23 met the same structure
+at -216.3 ps; the two differ in the slice views and in their own
+placement, since T24 was placed again.
+
 5 Open
 ======
 
 - Route, final stage and sign-off of the top of the fifth freeze, and
   the flat run across both levels.
 - Hold of the top at global route, -53.2 ps at FF in T23.
-- The slices' announces through the picks into the grant copies, about
-  -216 ps at global route.
+- The slices' announces through the picks into the grant copies, -216.3
+  ps (T23) to -258.4 ps (T24) at global route: the gate that drives a
+  tap's nine grant copies reaches them over about 140 ps of wire.

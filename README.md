@@ -62,7 +62,13 @@ T22 and T23 gives this layout's details.
   drives the wire to the middle (360.6 ps) and a tap's grant copies,
   reached at 423.6 ps of slew. Hold cells now move beside their loads
   at the tree, which took T23 (T22's placement, views of the routed S13)
-  to -216.3 ps at global route and hold to -53.2 ps at FF.
+  to -216.3 ps at global route and hold to -53.2 ps at FF. T24, the top
+  as `make signoff-top-build` builds it on the final S13, reads
+  -258.4 ps at global route (TNS -337.5 ns), hold -53.2 ps at FF and 243
+  track units of overflow; its worst paths are a slice's announce
+  through a return arbiter's pick into a tap's nine grant copies, which
+  one `AND2x6` reaches over about 140 ps of wire at up to 431.8 ps of
+  slew.
 - Last routed top. The top's sign-off figures in `signoff/pending` and in
   the table below are those of run T12 and flat run F2, of the RTL before
   revision 1; they stay listed until a routed top of the fifth freeze
@@ -74,13 +80,13 @@ T22 and T23 gives this layout's details.
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -0.8 ps at 5 of 18,278 endpoints, request inputs against the 685 ps budget; every internal path met; S12: +3.2 ps | S13 with its ECOs, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | met, +0.7 ps (780 hold buffers, 376 hold swaps); before the ECOs -13.6 ps at SS and -18.8 ps at FF at budget version 2; S12: -16.9 and -20.1 ps at version 1 | S13 with its ECOs, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T23, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22, T23 |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T24 and T23, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22 to T24 |
 | Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
 | Slew, routed top | at most 320 ps | 1,615 pins over at SS, 420 at TT, 351 at FF, worst 595.6 ps; T7: 9,032 pins at SS | T12, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -570.2 ps (SS), hold -59.1 ps (FF) in the functional mode; in the shift mode setup +4,136.9 ps at 10 ns and hold -59.1 ps; F1: setup -847.3 ps, hold -63.8 ps | F2, F3 |
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
-| Top global route | no overflow | 229 track units, setup -216.3 ps, hold -53.2 ps at FF with global-route parasitics (T22: 237, -298.5 and -40.3 ps) | T23 |
+| Top global route | no overflow | 243 track units, setup -258.4 ps, hold -53.2 ps at FF with global-route parasitics (T23: 229, -216.3 and -53.2 ps; T22: 237, -298.5 and -40.3 ps) | T24 |
 | Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
