@@ -113,21 +113,22 @@ T22 and T23 gives this layout's details.
 
 - Top of the fifth freeze. Not routed, so neither its sign-off nor flat
   timing has been run on it; `signoff/pending` still holds the figures of
-  T12. At global route T22 misses setup by 298.5 ps. Its worst paths
-  (record of runs S13, T22 and F4, section 3) are a hold cell (`HB4xp67`)
-  that the hold repair placed beside a fill-response port buffer, which
-  then drives the wire to the middle (360.6 ps, 620.9 ps of slew), the
-  transmit east arbiter's pick into a tap's nine grant copies (an
-  `AND2x6` whose copies it reaches at 423.6 ps of slew). The fill
-  response's input delay counts from the clock of a receive request-queue
-  register, which arrives 114 ps after that of the fill link's registers. The scan flops that drive long nets now take their x4 twin,
-  which gained 51 ps after the tree.
+  T12. At global route T24 misses setup by 258.4 ps and hold by 53.2 ps
+  at FF. Its worst paths are a slice's announce through a return
+  arbiter's pick into a tap's nine grant copies, which one `AND2x6`
+  reaches over about 140 ps of wire (record of runs S13, T22 and T23,
+  sections 3 to 4.1). Moving the hold cells beside their loads removed
+  T22's worst paths (an `HB4xp67` beside a fill-response port buffer
+  that drove the wire to the middle) and costs hold, which the tree's
+  repair cannot take back within setup. The fill response's input delay
+  counts from the clock of a receive request-queue register, which
+  arrives 114 ps after that of the fill link's registers (T22).
 - Top IR drop. The grid was redesigned after T12 (M7 pairs on the slice
   middles, M8 and M9 straps, bumps with feed points along every strap).
   The own estimate of run T13g reads 1.27% at the slices and 0.37% at the
   top cells; the sign-off's own check needs a routed top.
-- Top size. The top's own cells are 101,180 after global route (T22),
-  55,610 of them buffers, against a planned 28,000. The sign-off's size
+- Top size. The top's own cells are 102,113 after global route (T24),
+  56,543 of them buffers, against a planned 28,000. The sign-off's size
   check counts the synthesised netlist and passed on T12.
 - Payload hold across slices. Flat timing F2 found the payload bus from
   one slice into the next 34 ps short of hold at `u_slice0`. Budget
