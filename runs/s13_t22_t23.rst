@@ -202,7 +202,7 @@ slice's hold ECO had started beside it (16.8 GB). It was not started
 again: a whole route takes about three hours, and with the final stage
 and the sign-off it would not have ended within this layout's time. The
 top of the fifth freeze therefore has no routed layout, no sign-off run
-and no flat run (F4 was not made).
+and no flat run.
 
 4 Top runs T23 and T23b: hold cells beside their loads
 ======================================================
