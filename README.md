@@ -184,6 +184,7 @@ models, and SymbiYosys for the return arbiter's equivalence proof.
 | `make model` | the four Murphi protocol models (rumur) |
 | `make model-bad` | model variants with a rule removed or replaced, each of which must fail with its expected error |
 | `make slice-synth slice-floorplan slice-place slice-cts slice-route slice-final` | slice flow stages, each rerun when its inputs' content changes |
+| `make slice-eco` | the ECO passes on the routed slice, on the sign-off's extraction: threshold swaps for setup, hold buffers (`flow/slice/eco_hold.tcl`), and a last swap pass for setup and hold on a new extraction; the slice's final database and GDS are in the flow variant `eco` |
 | `make top-slice-views top-synth top-floorplan top-place top-cts top-route top-final top-gds` | top flow stages |
 | `make check-reset check-floorplan check-levels check-scan-slice check-scan-top check-views check-arbiter-equiv` | own checks, each with a `-bad` twin that must reject a bad input |
 | `make flat-timing` | flat timing across the top and its eight slices (OpenSTA) |
