@@ -43,6 +43,16 @@ export LANE_LAYERS             = return_chain       *            M6 \
                                  other_lane         *            M4
 export LANE_PLAN_SPAN          = 20
 
+# A trunk takes a row with a free track in every gcell that it crosses,
+# counting the router's own wires of every other net, within this many
+# rows of its middle load row, and leaves the share of each gcell that the
+# platform's layer adjustment keeps free (0.25). In T24 every trunk lay in
+# its middle load row: up to 45 wires crossed one M6 gcell of 9 tracks, and
+# the detailed route's first pass left 742,796 violations (T12, routed by
+# the router alone: 40,034).
+export LANE_PLAN_FILL          = 0.75
+export LANE_PLAN_ROWS          = 24
+
 # Slice pins farther than this from their driver get a drop buffer
 export SLICE_DROP_LENGTH       = 100
 
