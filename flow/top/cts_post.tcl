@@ -136,7 +136,11 @@ report_tree cts_tree
 # SLVT, which clocked that half 115 ps ahead of the west and left the worst
 # path 37 ps below the -157.8 ps that the repair had reached. The clock
 # buffers are therefore kept as built. The clock gates stay free, since the
-# repair buffers their enables.
+# repair buffers their enables. The supply pins of the tree's cells are
+# joined first: global_connect passes over a cell that is kept as built,
+# which left the 4,422 clock cells of T24 off VDD and VSS in its final
+# database.
+global_connect
 set clock_cells 0
 foreach inst [$block getInsts] {
   if {[regexp {^(clk|delaybuf)} [$inst getName]]} {
