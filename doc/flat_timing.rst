@@ -144,9 +144,11 @@ table.
 The first flat run of the routed layout is run F1 (the top of run T7 with
 the slices of run S8). Its figures, the slice clock arrivals and the
 per-port tables are in the run records (Ifakara-QPC flow runs, run F1).
-The latest are runs F2 and F3 (the top of run T12 with the slices of run
-S10), which read the top's parasitics from the flow's extraction and from
-the sign-off's, and give the same figures.
+Runs F2 and F3 (the top of run T12 with the slices of run S10) read the
+top's parasitics from the flow's extraction and from the sign-off's, and
+give the same figures. The latest is run F4, the top of run T24 with the
+slices of run S13, on the sign-off's extraction of both levels; its
+per-port tables are in ``runs/f4_flat/``.
 With ``%CORNER%`` in a file name (``FLAT_SLICE_SPEF`` or
 ``FLAT_TOP_SPEF``), each session reads the file of its corner (``SS`` or
 ``FF``).

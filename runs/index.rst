@@ -16,7 +16,7 @@ Clock-tree runs give setup after repair and hold at the fast corner after
 repair, both with estimated parasitics. Global-route runs give setup and
 hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7,
 T12) give the sign-off's figures on the routed layout with extracted
-parasitics, and F1 to F3 the figures of flat timing across both levels. Overflow
+parasitics, T24 the final stage's own, and F1 to F4 the figures of flat timing across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
 .. list-table::
@@ -353,17 +353,39 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
-   * - T24
+   * - F4
+     - flat
+     - T24 with S13
+     - flat timing (sign-off's extraction of both levels)
+     - -464.2
+     - -1,375.8
+     - -79.9 ps (FF)
+     -
+     -
+     -
+     - Run T24 routed, its sign-off and flat run F4, section 5
+   * - T25
      - top
-     - 15a4146 (flow ebb4f1e)
-     - global route (views of S13 after its ECO passes, from synthesis on)
-     - -258.4 (after the tree: -87.6)
-     - -337.5 (after the tree: -16.5)
+     - 15a4146 (flow f1cf919)
+     - global route from T24's tree, lane plan with free tracks (trial)
+     - -257.8
+     - -347.5
      - -53.2 ps (FF, global route)
-     - 243
+     - 243 (before the plan)
      -
      - 102,113 own cells at global route
-     - Runs S13, T22 and T23: the fifth freeze laid out again, section 4.1
+     - Run T24 routed, its sign-off and flat run F4, section 3
+   * - T24
+     - top
+     - 15a4146 (flow ebb4f1e; route, final and GDS d72504b)
+     - GDS (global route: -258.4 ps, after the tree -87.6 ps)
+     - -464.2 (final stage)
+     - -813.5 (final stage)
+     - -56.4 ps (FF, final stage)
+     - 243
+     - 169,692 after four detailed-route passes (flow's count); sign-off's routing, DRC and LVS not run
+     - 102,113 own
+     - Run T24 routed, its sign-off and flat run F4; Runs S13, T22 and T23, section 4.1
    * - T23
      - top
      - 15a4146 (flow ebb4f1e)

@@ -26,8 +26,9 @@ its routing channel.
 ## Status
 
 The design is not signed off. Figures below name their run; the runs are
-listed in the table of Ifakara-QPC flow runs, and the record of runs S13,
-T22 and T23 gives this layout's details.
+listed in the table of Ifakara-QPC flow runs; the records "Runs S13, T22
+and T23" and "Run T24 routed, its sign-off and flat run F4" give this
+layout's details.
 
 - RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5; slice RTL
   f0952e2, top RTL 15a4146) mends a write-buffer drain that the other
@@ -52,27 +53,28 @@ T22 and T23 gives this layout's details.
   that row in `signoff/pending` (`--record`) ends in SIGNOFF OPEN with 27
   checks passed and slack open, and its figures are now the slice's row
   in `runs/signoff.csv` (record of runs S13, T22 and T23, section 2.3).
-- Top (run T22). Built through global route on the views of S13's tree:
-  setup -71.3 ps after the tree and -298.5 ps at global route (TNS
-  -374.4 ns), hold -40.3 ps at FF, 237 track units of overflow. Detailed
-  route was started and stopped (the kernel's out-of-memory killer ended
-  it beside the slice's ECO), so the top of the fifth freeze has no routed
-  layout, no sign-off run and no flat run. The worst paths at global route
-  are a hold cell (`HB4xp67`) beside a fill-response port buffer that
-  drives the wire to the middle (360.6 ps) and a tap's grant copies,
-  reached at 423.6 ps of slew. Hold cells now move beside their loads
-  at the tree, which took T23 (T22's placement, views of the routed S13)
-  to -216.3 ps at global route and hold to -53.2 ps at FF. T24, the top
-  as `make signoff-top-build` builds it on the final S13, reads
-  -258.4 ps at global route (TNS -337.5 ns), hold -53.2 ps at FF and 243
-  track units of overflow; its worst paths are a slice's announce
-  through a return arbiter's pick into a tap's nine grant copies, which
-  one `AND2x6` reaches over about 140 ps of wire at up to 431.8 ps of
-  slew.
-- Last routed top. The top's sign-off figures in `signoff/pending` and in
-  the table below are those of run T12 and flat run F2, of the RTL before
-  revision 1; they stay listed until a routed top of the fifth freeze
-  replaces them.
+- Top (run T24). The top of the fifth freeze as `make signoff-top-build`
+  builds it on the final S13 (placement to global route at commit
+  c5981e3, detailed route, final stage and GDS at d72504b): setup
+  -87.6 ps after the tree and -258.4 ps at global route, hold -53.2 ps at
+  FF, 243 track units of overflow. Its detailed route (four passes, twelve
+  threads, 4 h 22 min, 44.2 GB) ended at 169,692 violations, against 592
+  for T12: the lane plan laid every bus's trunks in its middle load row,
+  up to 45 wires across an M6 gcell of 8.9 tracks (record of run T24,
+  sections 2 and 3). The final stage reads setup -464.2 ps at SS (TNS
+  -813.5 ns) and hold -56.4 ps at FF.
+  Flat run F4 (T24 with the slices of S13) reads the same setup and hold
+  -79.9 ps at FF. A sign-off run on T24 without the routing, DRC and LVS
+  checks fails size (44,670 synthesised cells against 42,000) and grid
+  (the 4,422 clock cells are off VDD and VSS in the database: the tree
+  marks them do-not-touch before the supply pins are joined, fixed in
+  the flow at commit 5bf20a7); its timing checks had not ended when this
+  was written.
+- Lane plan since commit f1cf919. Each trunk now takes the nearest row
+  with a free track in every gcell it crosses. Trial T25 (T24's tree,
+  global route only) reads at most 10 M6 wires a gcell (T24: 45) and
+  7,767 M6 gcells over their tracks (T24: 90,552) at the same setup
+  (-257.8 ps); it has not been routed in detail.
 
 
 | Target | Limit | Measured | Run |
@@ -84,10 +86,10 @@ T22 and T23 gives this layout's details.
 | Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
 | Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
 | Slew, routed top | at most 320 ps | 1,615 pins over at SS, 420 at TT, 351 at FF, worst 595.6 ps; T7: 9,032 pins at SS | T12, `signoff` |
-| Flat timing, top and eight slices | slack at least 0 | setup -570.2 ps (SS), hold -59.1 ps (FF) in the functional mode; in the shift mode setup +4,136.9 ps at 10 ns and hold -59.1 ps; F1: setup -847.3 ps, hold -63.8 ps | F2, F3 |
+| Flat timing, top and eight slices | slack at least 0 | setup -464.2 ps (SS), hold -79.9 ps (FF, the payload from the top's ports into `u_slice0`) in the functional mode; in the shift mode setup +4,350.0 ps at 10 ns and hold -79.9 ps; payload from slice to slice meets hold (F2: -34 ps); F2: setup -570.2 ps, hold -59.1 ps | F4 (T24 and S13) |
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 243 track units, setup -258.4 ps, hold -53.2 ps at FF with global-route parasitics (T23: 229, -216.3 and -53.2 ps; T22: 237, -298.5 and -40.3 ps) | T24 |
-| Top routing | no violation | 565 rule violations and 141 shorts by trace, no opens, 505 of the violations at the end bands' inner edges; T7: 908 and 237 | T12, `signoff` |
+| Top routing | no violation | 169,692 violations left by the detailed route after four passes (router's count; the sign-off's routing check was not run on T24); T12: 565 rule violations and 141 shorts by trace, no opens | T24 (router), T12 (`signoff`) |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 43d7ce8 |
@@ -95,7 +97,7 @@ T22 and T23 gives this layout's details.
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels (top 542 lines and 282 branches, slice 239 and 119) | `signoff --only ...,coverage`, commit 43d7ce8 |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `.ci/run` (`signoff --only ...,mutants`), commit d4270a4 |
 | Slice cells | 22,000 estimated, 44,000 limit | 31,374 synthesised | S13 `signoff` (synthesis) |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 81,265 routed, 45,014 of them buffers (T7: 69,243) | T12 |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 102,113 routed, 56,543 of them buffers; synthesised 44,670 without buffers and ties, over the sign-off's 42,000 (T12: 81,265 routed) | T24, `signoff` (size) |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
@@ -103,7 +105,7 @@ T22 and T23 gives this layout's details.
 | Static IR drop, slice | 1.0% | VDD 0.77%, VSS 0.66% at 115.0 mW | S13 with its ECOs, `signoff` |
 | Static IR drop, top | 2.0% | VDD 13.74%, VSS 13.43% at the slices' supply nodes with each slice at 115.3 mW; top cells 3.45% (VDD) and 3.05% (VSS); T7: 3.04% with the slices at 0 W | T12, `signoff` |
 | DRC and LVS, slice | clean | DRC and LVS pass | S13 with its ECOs, `signoff` |
-| DRC and LVS, top | clean | DRC: 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS: 68 shorts, at the shorts that the detailed route left; T7: 199 markers and 105 shorts | T12, `signoff` |
+| DRC and LVS, top | clean | not run on T24 (169,692 routing violations); T12: DRC 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS 68 shorts | T12, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
@@ -111,31 +113,33 @@ T22 and T23 gives this layout's details.
 
 ## Open items
 
-- Top of the fifth freeze. Not routed, so neither its sign-off nor flat
-  timing has been run on it; `signoff/pending` still holds the figures of
-  T12. At global route T24 misses setup by 258.4 ps and hold by 53.2 ps
-  at FF. Its worst paths are a slice's announce through a return
-  arbiter's pick into a tap's nine grant copies, which one `AND2x6`
-  reaches over about 140 ps of wire (record of runs S13, T22 and T23,
-  sections 3 to 4.1). Moving the hold cells beside their loads removed
-  T22's worst paths (an `HB4xp67` beside a fill-response port buffer
-  that drove the wire to the middle) and costs hold, which the tree's
-  repair cannot take back within setup. The fill response's input delay
-  counts from the clock of a receive request-queue register, which
-  arrives 114 ps after that of the fill link's registers (T22).
+- Top routing. T24's detailed route ended at 169,692 violations because
+  the lane plan of the spine buses stacked each bus's trunks in one gcell
+  row (record of run T24, section 3). The plan since commit f1cf919
+  spreads them over rows with free tracks; trial T25 shows it at global
+  route only. The next top run is a whole rebuild from the tree (the
+  supply fix of commit 5bf20a7 is at the tree) through detailed route.
+- Top timing. Setup -464.2 ps at SS in T24's final stage and in flat run
+  F4; at global route the worst paths are a slice's announce through a
+  return arbiter's pick into a tap's nine grant copies, which one
+  `AND2x6` reaches over about 140 ps of wire (record of runs S13, T22 and
+  T23, section 4.1). Hold -56.4 ps at FF in the final stage and -79.9 ps
+  in F4, at the payload from the top's ports into `u_slice0`. The fill
+  response's input delay counts from the clock of a receive
+  request-queue register, which arrives 114 ps after that of the fill
+  link's registers (T22).
+- Top grid and size. T24's final database leaves its 4,422 clock cells
+  off VDD and VSS (fixed in the flow at commit 5bf20a7, not rebuilt), and
+  the synthesised top has 44,670 cells without buffers and ties against
+  the sign-off's 42,000.
 - Top IR drop. The grid was redesigned after T12 (M7 pairs on the slice
   middles, M8 and M9 straps, bumps with feed points along every strap).
   The own estimate of run T13g reads 1.27% at the slices and 0.37% at the
-  top cells; the sign-off's own check needs a routed top.
-- Top size. The top's own cells are 102,113 after global route (T24),
-  56,543 of them buffers, against a planned 28,000. The sign-off's size
-  check counts the synthesised netlist and passed on T12.
-- Payload hold across slices. Flat timing F2 found the payload bus from
-  one slice into the next 34 ps short of hold at `u_slice0`. Budget
-  version 2 leaves the payload's input minimum at 25 ps, and the slice's
-  hold ECO now delays the payload inputs that miss against it; the flat
-  run on a routed top of the fifth freeze will tell whether that is
-  enough.
+  top cells; the final stage's own analysis of T24, with its own power of
+  0.214 W, reads 4.35% (VDD) and 4.19% (VSS).
+- Payload hold. In flat run F4 the payload meets hold from each slice
+  into the next; from the top's ports into `u_slice0` it misses by
+  79.9 ps, the worst hold of the run.
 - The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
   while the APB side may copy), because the testbench reads only ports.
   On the RTL before the mend it fires during the reset_core run's own
