@@ -154,12 +154,33 @@ equiv, rtl    pass      compared with scan_en = 0
 structure     pass
 gatesim       pass      22 of 22 items
 grid          fail      8,844 supply pins on no net: the 4,422 clock cells
+macros        pass
+parasitics    pass
+corners       pass
+crossings     pass
+placement     pass
+electrical    fail      slew: 4,404 pins over 320 ps at SS (3,098 TT, 3,052
+                        FF), worst 1.179 ns at ``u_tap3/_0527_/A2``;
+                        capacitance: 26 pins over, worst ``u_tap3/_0789_/Y``
+                        141.9 fF against 92.16 fF
+slack         open      setup -464.2 ps SS (8,370 of 39,156 endpoints,
+                        -809.2 ns), -260.1 ps TT, -141.7 ps FF; outputs
+                        -58.5 ps SS (2); hold -56.4 ps FF (271), -42.9 ps
+                        TT (55), -53.1 ps SS (26)
+others       running   clocks, power, ir, sdc, constrained, exceptions,
+                        levels, goals and record had not ended when this
+                        table was written
 ============  ========  ====================================================
 
-The other checks of the run (crossings, placement, macros, power, ir,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, levels, goals, record) had not ended when this section was
-written.
+The worst setup path at SS starts at ``u_tap3/tx_grant_copy[5]_reg``,
+whose inverter and a ``BUFx3`` drive 108.6 fF at 293.7 ps of slew into
+the tap's return-chain gate (447 ps), and runs down the transmit west
+return chain through ``u_tap2`` to ``u_tap0`` into
+``u_tx_west_return.return_data[190]_reg``. The worst hold paths are
+``u_slice3``'s status outputs into the event counters (FF, TT) and
+``rx_req_write`` into the ingress register (SS). The capacitance and the
+worst slew misses lie in ``u_tap3``; how far the routing violations
+lengthened these nets was not traced.
 
 The grid miss is the flow's: the tree's post step marks the clock cells
 do-not-touch, so that the repair keeps them as built, and the final

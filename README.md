@@ -68,8 +68,10 @@ layout's details.
   checks fails size (44,670 synthesised cells against 42,000) and grid
   (the 4,422 clock cells are off VDD and VSS in the database: the tree
   marks them do-not-touch before the supply pins are joined, fixed in
-  the flow at commit 5bf20a7); its timing checks had not ended when this
-  was written.
+  the flow at commit 5bf20a7); setup -464.2 ps at SS and hold -56.4 ps at FF are
+  open under their rows, and slew (4,404 pins at SS, worst 1.179 ns) and
+  capacitance (26 pins, worst 141.9 fF against 92.16 fF) fail in `u_tap3`;
+  its clocks, power and IR checks had not ended when this was written.
 - Lane plan since commit f1cf919. Each trunk now takes the nearest row
   with a free track in every gcell it crosses. Trial T25 (T24's tree,
   global route only) reads at most 10 M6 wires a gcell (T24: 45) and
@@ -83,9 +85,9 @@ layout's details.
 | Core clock, routed slice | setup slack at least 0 at SS | -0.8 ps at 5 of 18,278 endpoints, request inputs against the 685 ps budget; every internal path met; S12: +3.2 ps | S13 with its ECOs, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | met, +0.7 ps (780 hold buffers, 376 hold swaps); before the ECOs -13.6 ps at SS and -18.8 ps at FF at budget version 2; S12: -16.9 and -20.1 ps at version 1 | S13 with its ECOs, `signoff` |
 | Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T24 and T23, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22 to T24 |
-| Core clock, routed top | setup slack at least 0 at SS | -494.4 ps, 12,372 of 35,287 endpoints (receive broadcast to `u_slice0`); outputs -93.8 ps, 17 of 1,938; T7: -784.5 ps | T12, `signoff` |
-| Hold, routed top | slack at least 0 at every corner | -56.9 ps at SS, -49.4 ps at TT, -49.8 ps at FF, on the fill link from the slices into the arbiter's registers; T7: -34.9 ps at FF | T12, `signoff` |
-| Slew, routed top | at most 320 ps | 1,615 pins over at SS, 420 at TT, 351 at FF, worst 595.6 ps; T7: 9,032 pins at SS | T12, `signoff` |
+| Core clock, routed top | setup slack at least 0 at SS | -464.2 ps, 8,370 of 39,156 endpoints (a tap's grant copy down the transmit west return chain); outputs -58.5 ps, 2 of 1,938; T12: -494.4 ps | T24, `signoff` (169,692 routing violations) |
+| Hold, routed top | slack at least 0 at every corner | -53.1 ps at SS, -42.9 ps at TT, -56.4 ps at FF, slice status outputs into the event counters and a request port into the ingress register; T12: -56.9 ps at SS | T24, `signoff` |
+| Slew, routed top | at most 320 ps | 4,404 pins over at SS, 3,098 at TT, 3,052 at FF, worst 1.179 ns in `u_tap3`; capacitance 26 pins over, worst 141.9 fF against 92.16 fF; T12: 1,615 pins, 595.6 ps | T24, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -464.2 ps (SS), hold -79.9 ps (FF, the payload from the top's ports into `u_slice0`) in the functional mode; in the shift mode setup +4,350.0 ps at 10 ns and hold -79.9 ps; payload from slice to slice meets hold (F2: -34 ps); F2: setup -570.2 ps, hold -59.1 ps | F4 (T24 and S13) |
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
 | Top global route | no overflow | 243 track units, setup -258.4 ps, hold -53.2 ps at FF with global-route parasitics (T23: 229, -216.3 and -53.2 ps; T22: 237, -298.5 and -40.3 ps) | T24 |
