@@ -140,8 +140,8 @@ exceptions, levels, goals and record. It left out routing (about three
 hours on one core in T12), drc and lvs (a GDS with the 169,692
 violations of section 2, whose figures would describe the lane plan's
 failure and not the design), and bench, coverage and mutants, which the
-checks of every landing run. Its verdict is therefore SIGNOFF PARTIAL at
-best. The results read so far:
+checks of every landing run. The run was stopped after 57 minutes, before
+it printed a verdict. The results that it printed:
 
 ============  ========  ====================================================
 Check         Result    Figure
@@ -167,9 +167,10 @@ slack         open      setup -464.2 ps SS (8,370 of 39,156 endpoints,
                         -809.2 ns), -260.1 ps TT, -141.7 ps FF; outputs
                         -58.5 ps SS (2); hold -56.4 ps FF (271), -42.9 ps
                         TT (55), -53.1 ps SS (26)
-others       running   clocks, power, ir, sdc, constrained, exceptions,
-                        levels, goals and record had not ended when this
-                        table was written
+others        stopped   clocks, power, ir, sdc, constrained, exceptions,
+                        levels, goals and record: the run was stopped at
+                        57 min, while one timing audit ran; power had
+                        written only its clock step, ir nothing
 ============  ========  ====================================================
 
 The worst setup path at SS starts at ``u_tap3/tx_grant_copy[5]_reg``,

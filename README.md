@@ -71,7 +71,8 @@ layout's details.
   the flow at commit 5bf20a7); setup -464.2 ps at SS and hold -56.4 ps at FF are
   open under their rows, and slew (4,404 pins at SS, worst 1.179 ns) and
   capacitance (26 pins, worst 141.9 fF against 92.16 fF) fail in `u_tap3`;
-  its clocks, power and IR checks had not ended when this was written.
+  the run was stopped at 57 minutes, before its clocks, power, IR, SDC,
+  constrained, exceptions, levels, goals and record checks ended.
 - Lane plan since commit f1cf919. Each trunk now takes the nearest row
   with a free track in every gcell it crosses. Trial T25 (T24's tree,
   global route only) reads at most 10 M6 wires a gcell (T24: 45) and
