@@ -150,6 +150,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 954 "$clock_cells clock buffers kept as built"
 
+# global_connect leaves the estimate stale (EST-0104 at the repair)
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 
 # The platform bars the HB delay cells along with every *xp* cell. With
