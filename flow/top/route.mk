@@ -25,31 +25,22 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 # wire lay 10 to 15% on M2, 40 to 76% on M4 and 10 to 47% on M6 (T13a).
 export LANE_ADJUSTMENTS        = M2 0.8
 
-# Lane wires routed by plan after global route: triples of bus (as named
-# by spine_buses.tcl), load pin pattern and layer, the first match
-# counting, for every net of a bus leg that spans LANE_PLAN_SPAN um or
-# more. The router's own layer choice left the chains 55% on M4 and the
-# broadcasts 74% on M4, whatever their timing (T13a). With the 136 control
-# bits of the broadcasts alone on M6, the cut beside the middle fence held
-# 95% of its free M4 tracks (T13c). The whole broadcasts on M6 bring it to
-# 72%, with M6 at 62% at most (T13d). Other strung nets, left to the
-# router, took M2 in the lanes (T14) and go on M4.
-export LANE_LAYERS             = return_chain       *            M6 \
-                                 fill_message_chain *            M6 \
-                                 request_broadcast  *            M6 \
-                                 port_to_queue      *            M4 \
-                                 fill_response      *            M4 \
-                                 far_return_leg     *            M4 \
-                                 other_lane         *            M4
+# Lane wires routed by plan after global route (lane_plan.tcl): triples of
+# bus (as named by spine_buses.tcl), load pin pattern and layer. The plan
+# is off. With it, the detailed route's first pass ended at 742,796
+# violations (T24, trunks in the middle load row) and stood at 149,794 at
+# 30% of the pass (T26, trunks spread to free rows, 5,811 of them without
+# one), against 40,034 after the whole pass for T12, which the router
+# routed alone. On the same tree the router's own layers read -282.6 ps at
+# global route after a repair of slew and load there (T27), and the plan
+# -257.8 ps (T26).
+export LANE_LAYERS             =
 export LANE_PLAN_SPAN          = 20
 
 # A trunk takes a row with a free track in every gcell that it crosses,
 # counting the router's own wires of every other net, within this many
 # rows of its middle load row, and leaves the share of each gcell that the
-# platform's layer adjustment keeps free (0.25). In T24 every trunk lay in
-# its middle load row: up to 45 wires crossed one M6 gcell of 9 tracks, and
-# the detailed route's first pass left 742,796 violations (T12, routed by
-# the router alone: 40,034).
+# platform's layer adjustment keeps free (0.25).
 export LANE_PLAN_FILL          = 0.75
 export LANE_PLAN_ROWS          = 24
 
