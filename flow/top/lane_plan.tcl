@@ -135,24 +135,29 @@ proc net_pins {net positions} {
 # A horizontal trunk on the net's layer, and each pin joined to it by a via
 # stack, or by a jog on M5 from another row. The trunk takes the row nearest
 # to the middle load row that has a free track in every gcell it crosses,
-# up to LANE_PLAN_ROWS rows away; with none free, the least used of them.
+# up to LANE_PLAN_ROWS rows away. With none free, the net keeps the
+# router's own route, whose wires the track count then leaves out. T26
+# laid 5,811 trunks in the least used row instead, over the tracks.
 proc net_segments {layer pins rows} {
   set middle [lindex [lsort -integer $rows] [expr {[llength $rows] / 2}]]
   set xs [lsort -integer [lmap {key flag} $pins {lindex $key 0}]]
   set from [gcell_of [lindex $xs 0] x]
   set to   [gcell_of [lindex $xs end] x]
 
-  set trunk $middle
-  set least ""
+  set trunk ""
   for {set step 0} {$step <= 2 * $::env(LANE_PLAN_ROWS)} {incr step} {
     set offset [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2)}]
     set y [expr {$middle + $offset * $::lane_gcell}]
     if {$y < 0 || $y >= $::lane_count(y) * $::lane_gcell} continue
-    set excess [row_excess $layer [gcell_of $y y] $from $to]
-    if {$excess <= 0} { set trunk $y; set least ""; break }
-    if {$least eq "" || $excess < $least} { set least $excess; set trunk $y }
+    if {[row_excess $layer [gcell_of $y y] $from $to] <= 0} {
+      set trunk $y
+      break
+    }
   }
-  if {$least ne ""} { incr ::lane_full }
+  if {$trunk eq ""} {
+    incr ::lane_full
+    return {}
+  }
   use_add $layer [gcell_of $trunk y] $from $to
 
   set level [string range $layer 1 end]
@@ -214,7 +219,9 @@ proc plan_lanes {file} {
   set wire {}
   foreach entry [lsort -integer -decreasing -index 2 $candidates] {
     lassign $entry net layer reach pins rows
-    dict set plan [$net getName] [net_segments $layer $pins $rows]
+    set segments [net_segments $layer $pins $rows]
+    if {![llength $segments]} continue
+    dict set plan [$net getName] $segments
     dict incr wire $layer $reach
   }
 
@@ -259,5 +266,5 @@ proc report_lane_use {layers} {
     }
     utl::info FLW 977 [format "lane plan: %s at most %d wires a gcell, %d gcells over capacity" $layer $most $over]
   }
-  utl::info FLW 978 "lane plan: $::lane_full trunks found no row with a free track"
+  utl::info FLW 978 "lane plan: $::lane_full trunks found no row with a free track and keep the router's route"
 }

@@ -31,9 +31,10 @@ export LANE_ADJUSTMENTS        = M2 0.8
 # violations (T24, trunks in the middle load row) and stood at 149,794 at
 # 30% of the pass (T26, trunks spread to free rows, 5,811 of them without
 # one), against 40,034 after the whole pass for T12, which the router
-# routed alone. On the same tree the router's own layers read -282.6 ps at
-# global route after a repair of slew and load there (T27), and the plan
-# -257.8 ps (T26).
+# routed alone. The plan is worth about 180 ps of setup at global route
+# (T26 -257.8 ps, T28 without it -439.8 ps), the M6 buses alone within
+# their tracks 71 ps (T29), and a slew repair at global route gained
+# 157 ps on the router's own layers (T27).
 export LANE_LAYERS             =
 export LANE_PLAN_SPAN          = 20
 
