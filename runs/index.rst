@@ -16,7 +16,7 @@ Clock-tree runs give setup after repair and hold at the fast corner after
 repair, both with estimated parasitics. Global-route runs give setup and
 hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7,
 T12) give the sign-off's figures on the routed layout with extracted
-parasitics, T24 the final stage's own, and F1 to F4 the figures of flat timing across both levels. Overflow
+parasitics, T24 and T28 the final stage's own, and F1 to F5 the figures of flat timing across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
 .. list-table::
@@ -353,6 +353,61 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - F5
+     - flat
+     - T28 with S13
+     - flat timing (sign-off's extraction of both levels)
+     - -489.9
+     - -1,422.9
+     - -80.5 ps (FF)
+     -
+     -
+     -
+     - Runs T26 to T29: the lane plan and the detailed route, section 6
+   * - T29
+     - top
+     - 15a4146 (flow 3c7b9fa; plan of ce162dc on the M6 buses)
+     - global route from T28's tree (trial)
+     - -368.5
+     - -356.9
+     - -53.2 ps (FF, global route)
+     - 243 (before the plan)
+     -
+     - 102,113 own cells at global route
+     - Runs T26 to T29: the lane plan and the detailed route, section 5
+   * - T28
+     - top
+     - 15a4146 (flow 3c7b9fa, no lane plan)
+     - GDS (global route: -439.8 ps, after the tree -87.6 ps)
+     - -469.6 (final stage)
+     - -734.1 (final stage)
+     - -61.8 ps (FF, final stage)
+     - 243
+     - 61 after four detailed-route passes (router's count)
+     - 102,113 own
+     - Runs T26 to T29: the lane plan and the detailed route, sections 4 and 7
+   * - T27
+     - top
+     - 15a4146 (T24's tree, no plan, stock repair at global route)
+     - global route and its slew repair (trial); stopped in the setup repair
+     - -282.6 (after the slew repair)
+     -
+     -
+     -
+     -
+     - 722 buffers added by the repair
+     - Runs T26 to T29: the lane plan and the detailed route, section 3
+   * - T26
+     - top
+     - 15a4146 (flow 190fec0)
+     - first detailed-route pass stopped at 30%
+     - -257.8 (global route; after the tree -87.6)
+     - -347.5 (global route)
+     - -53.2 ps (FF, global route)
+     - 243 (before the plan)
+     - 149,794 at 30% of the first pass
+     - 102,113 own cells at global route
+     - Runs T26 to T29: the lane plan and the detailed route, section 2
    * - F4
      - flat
      - T24 with S13

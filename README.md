@@ -27,8 +27,8 @@ its routing channel.
 
 The design is not signed off. Figures below name their run; the runs are
 listed in the table of Ifakara-QPC flow runs; the records "Runs S13, T22
-and T23" and "Run T24 routed, its sign-off and flat run F4" give this
-layout's details.
+and T23" (slice) and "Runs T26 to T29: the lane plan and the detailed
+route" (top) give this layout's details.
 
 - RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5; slice RTL
   f0952e2, top RTL 15a4146) mends a write-buffer drain that the other
@@ -53,32 +53,24 @@ layout's details.
   that row in `signoff/pending` (`--record`) ends in SIGNOFF OPEN with 27
   checks passed and slack open, and its figures are now the slice's row
   in `runs/signoff.csv` (record of runs S13, T22 and T23, section 2.3).
-- Top (run T24). The top of the fifth freeze as `make signoff-top-build`
-  builds it on the final S13 (placement to global route at commit
-  c5981e3, detailed route, final stage and GDS at d72504b): setup
-  -87.6 ps after the tree and -258.4 ps at global route, hold -53.2 ps at
-  FF, 243 track units of overflow. Its detailed route (four passes, twelve
-  threads, 4 h 22 min, 44.2 GB) ended at 169,692 violations, against 592
-  for T12: the lane plan laid every bus's trunks in its middle load row,
-  up to 45 wires across an M6 gcell of 8.9 tracks (record of run T24,
-  sections 2 and 3). The final stage reads setup -464.2 ps at SS (TNS
-  -813.5 ns) and hold -56.4 ps at FF.
-  Flat run F4 (T24 with the slices of S13) reads the same setup and hold
-  -79.9 ps at FF. A sign-off run on T24 without the routing, DRC and LVS
-  checks fails size (44,670 synthesised cells against 42,000) and grid
-  (the 4,422 clock cells are off VDD and VSS in the database: the tree
-  marks them do-not-touch before the supply pins are joined, fixed in
-  the flow at commit 5bf20a7); setup -464.2 ps at SS and hold -56.4 ps at FF are
-  open under their rows, and slew (4,404 pins at SS, worst 1.179 ns) and
-  capacitance (26 pins, worst 141.9 fF against 92.16 fF) fail in `u_tap3`;
-  the run was stopped at 57 minutes, before its clocks, power, IR, SDC,
-  constrained, exceptions, levels, goals and record checks ended.
-- Lane plan since commit f1cf919. Each trunk now takes the nearest row
-  with a free track in every gcell it crosses. Trial T25 (T24's tree,
-  global route only) reads at most 10 M6 wires a gcell (T24: 45) and
-  7,767 M6 gcells over their tracks (T24: 90,552) at the same setup
-  (-257.8 ps); it has not been routed in detail.
-
+- Top (run T28). The top of the fifth freeze rebuilt from its clock tree
+  on the final S13 (flow of commit 3c7b9fa), with the clock cells' supply
+  pins joined and without the lane plan: setup -87.6 ps after the tree and
+  -439.8 ps at global route, 243 track units of overflow. Its detailed
+  route (four passes, twelve threads, 1 h 17 min, 36.5 GB) ends at 61
+  violations (T12: 592). The final stage reads setup -469.6 ps at SS (TNS
+  -734.1 ns) and hold -61.8 ps at FF. Flat run F5 (T28 with the slices of
+  S13) reads setup -489.9 ps and hold -80.5 ps at FF. The worst paths are
+  the receive request broadcasts from the request queue into the far
+  slices' input queues (record of runs T26 to T29).
+- Lane plan. Laid by the plan, the spine buses' trunks do not route in
+  detail: T24's first pass ended at 742,796 violations and T26's (trunks
+  spread over rows with free tracks) stood at 149,794 at 30% when it was
+  stopped. The plan is worth about 180 ps at global route (T26 -257.8 ps
+  against T28's -439.8 ps), and the M6 buses alone, laid only where a row
+  has free tracks (commit ce162dc, trial T29), 71 ps (-368.5 ps), not yet
+  routed in detail. The stock slew repair at global route gained 157 ps
+  on the router's own layers (trial T27) and is not yet in the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
