@@ -222,9 +222,9 @@ credits.
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its top grid is a mesh of
 M8 and M9 over the whole block, which the chip feeds from bumps. The bumps
-stand on a checkerboard of 40 columns 35.597 um apart (a fifth of the slice
-pitch, one column on the middle of each slice, the first at x = 32.81 um) and
-seven rows 30 um apart from y = 218.88 um down, VDD where the column and row
+stand on a checkerboard of 40 columns 35.366 um apart (a fifth of the slice
+pitch, one column on the middle of each slice, the first at x = 37.231 um) and
+nine rows 30 um apart from y = 251.82 um down, VDD where the column and row
 numbers, counted from the west column and the top row, add up to an even
 number. Each 16 um pad lands on every M9 strap of its own net that runs under
 it. The rows are counted from the top edge, where the slices stand, so a

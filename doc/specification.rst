@@ -1205,7 +1205,7 @@ the table below.
 Item                Value
 ==================  ========================================================
 Pad                 16 um square, at least 1 um inside the die
-Column pitch        35.597 um, a fifth of the slice pitch, one column on
+Column pitch        35.366 um, a fifth of the slice pitch, one column on
                     each slice middle
 Row pitch           30 um, the top row 9 um below the die's top edge, rows
                     down to the bottom edge
@@ -1215,12 +1215,13 @@ Feed points         every M9 strap of the pad's net whose centre line runs
                     under the pad, at 17 points 1 um apart along it
 ==================  ========================================================
 
-The die of 1,454.4 x 227.88 um holds 40 columns and 7 rows, 280 bumps.
+The die of 1,454.4 x 260.82 um holds 40 columns and 9 rows, 360 bumps.
 ``scripts/bump_sources.py`` writes the feed points of the sign-off from the
-database, and ``make top-ir-estimate`` estimates the drop on a top database
-with OpenROAD's solver, each slice at 115.3 mW and 50 mW over the top's
-cells. On the floorplan it gives 1.27% at the slices' pins and 0.37% at the
-top's cells, at this die and at one 21.6 um taller (record of run T13g).
+database (``make top-bump-sources``), and ``make top-ir-estimate`` estimates
+the drop on a top database with OpenROAD's solver, each slice at 115.3 mW
+and 50 mW over the top's cells. On the floorplan of run T13g (a die
+227.88 um tall, 280 bumps) it gave 1.27% at the slices' pins and 0.37% at
+the top's cells, and the same on a die 21.6 um taller.
 
 Static IR drop is limited to 3% of the supply in total, divided between the
 levels because their drops add. The shares are listed in the table below, at
