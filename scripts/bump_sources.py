@@ -74,28 +74,35 @@ def bumps(block):
 # Feed points
 # ---------------------------------------------------------------------------
 
+# Each strap as (centre x, lowest y, highest y) in um
 def m9_straps(block, net):
-    centres = set()
+    straps = {}
     for wire in block.findNet(net).getSWires():
         for box in wire.getWires():
             if not box.isVia() and box.getTechLayer().getName() == "M9":
-                centres.add(um((box.xMin() + box.xMax()) / 2, block))
-    return sorted(centres)
+                centre = um((box.xMin() + box.xMax()) / 2, block)
+                low, high = um(box.yMin(), block), um(box.yMax(), block)
+                old = straps.get(centre, (low, high))
+                straps[centre] = (min(old[0], low), max(old[1], high))
+    return sorted((centre, low, high) for centre, (low, high) in straps.items())
 
 
 # A pad's vias reach every M9 strap of its own net whose centre line runs
 # under it, so each such strap is fed along the whole height of the pad
+# where the strap runs (a pad by the die's edge reaches past the strap's end)
 def feed_points(block):
     straps = {net: m9_straps(block, net) for net in SUPPLIES}
     steps = int(PAD / 2 // FEED_STEP)
     points = {net: [] for net in SUPPLIES}
     for x, y, net in bumps(block):
-        under = [centre for centre in straps[net] if abs(centre - x) <= PAD / 2]
+        under = [strap for strap in straps[net] if abs(strap[0] - x) <= PAD / 2]
         if not under:
             raise RuntimeError(f"no {net} strap on M9 under the bump at {x:.3f} {y:.3f}")
-        for centre in under:
+        for centre, low, high in under:
             for step in range(-steps, steps + 1):
-                points[net].append((round(centre, 4), round(y + step * FEED_STEP, 4)))
+                feed = y + step * FEED_STEP
+                if low <= feed <= high:
+                    points[net].append((round(centre, 4), round(feed, 4)))
     return points
 
 
