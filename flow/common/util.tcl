@@ -55,6 +55,36 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]
 }
 
+# Each x1 scan flop whose output net spans more than reach (half-perimeter
+# of its pins, in database units) takes its x4 twin, which has the same
+# pins. Returns the number of flops swapped.
+proc upsize_long_flops {reach} {
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF[HL])x1_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base flavour]} continue
+    set twin [[ord::get_db] findMaster ${base}x4_$flavour]
+    if {$twin eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach pin [[$iterm getNet] getITerms] {
+        set box [$pin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $reach} {
+        $inst swapMaster $twin
+        incr upsized
+        break
+      }
+    }
+  }
+  return $upsized
+}
+
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} { return 1 }

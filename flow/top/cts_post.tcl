@@ -110,6 +110,13 @@ source $::env(TOP_FLOW)/slice_clock.tcl
 # the output of the middle return register and made its path to the
 # reorder buffer the worst of T5 (1.39 ns of slew).
 repair_design
+
+# The new hops also lengthen flop outputs after placement's upsizing: in
+# T28 u_rx_request_queue.head_entry[18]_reg stayed an SDFHx1 with its scan
+# hop and its spine inverter 76 um apart, 35.5 fF, 459 ps of slew and
+# 390 ps to the first repeater, the worst path of the routed top.
+set upsized [upsize_long_flops [um_to_dbu $::env(FLOP_UPSIZE_REACH)]]
+utl::info FLW 985 "$upsized scan flops upsized to x4 after the new scan hops"
 detailed_placement
 estimate_parasitics -placement
 
@@ -153,6 +160,9 @@ utl::info FLW 954 "$clock_cells clock buffers kept as built"
 # global_connect leaves the estimate stale (EST-0104 at the repair)
 estimate_parasitics -placement
 
+# Scan flops are barred for synthesis only. Free, their x2 to x4 sizes let
+# the repair upsize a launching register.
+unset_dont_use [get_lib_cells {SDFHx2_* SDFHx3_* SDFHx4_*}]
 repair_timing_helper -setup
 
 # The platform bars the HB delay cells along with every *xp* cell. With

@@ -59,8 +59,10 @@ export PIN_BUFFER_CELL        = BUFx12f_ASAP7_75t_SL
 export PIN_BUFFER_REACH       = 20
 
 # A scan flop x1 whose output net spans more than FLOP_UPSIZE_REACH um takes
-# its x4 twin (resize.tcl): the resizer may not size scan flops.
+# its x4 twin at placement and again after the tree, once the scan hops
+# are joined anew (the resizer sizes scan flops only in the tree's repair).
 export FLOP_UPSIZE_REACH      = 40
 
-# Leaf squares of the scan enable tree
+# Leaf squares of the scan enable tree, and the most loads of one buffer
 export SCAN_ENABLE_PITCH      = 40
+export SCAN_ENABLE_FANOUT     = 24

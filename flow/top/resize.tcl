@@ -510,21 +510,32 @@ set enable_port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
 set enable_buffer [[lindex [[$enable_port getNet] getITerms] 0] getInst]
 set enable_net [[$enable_buffer findITerm Y] getNet]
 
+# A square with more than SCAN_ENABLE_FANOUT loads gets one buffer for each
+# group of that many, taken in order along the row. In the middle of T28 a
+# 40 um square held up to 226 scan flops, and the BUFx24 that the flow's
+# repair put in front of them reached 1.02 ns of slew on the routed wires.
 proc cluster_buffers {net pitch cell name} {
+  set fanout $::env(SCAN_ENABLE_FANOUT)
   set squares {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [pin_xy $iterm] x y
     dict lappend squares [list [expr {$x / $pitch}] [expr {$y / $pitch}]] [list $x $y [sta::find_pin [$iterm getName]]]
   }
+  set count 0
   dict for {square loads} $squares {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-    insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {lindex $load 2}] \
-      -location [list [dbu_to_um $x] [dbu_to_um $y]] \
-      -buffer_name $name -net_name ${name}_net
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+      set group [lrange $loads $first [expr {$first + $fanout - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group {lindex $load 2}] \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+        -buffer_name $name -net_name ${name}_net
+      incr count
+    }
   }
-  return [dict size $squares]
+  return $count
 }
 
 set pitch [um_to_dbu $::env(SCAN_ENABLE_PITCH)]
@@ -554,28 +565,5 @@ utl::info FLW 933 "[llength $wide] wide nets rebuffered"
 # with the router's layer estimate). Each x1 scan flop whose output net
 # spans more than FLOP_UPSIZE_REACH um (half-perimeter of its pins) takes
 # its x4 twin, which has the same pins; detailed placement makes room.
-set reach [um_to_dbu $::env(FLOP_UPSIZE_REACH)]
-set upsized 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF[HL])x1_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base flavour]} continue
-  set twin [[ord::get_db] findMaster ${base}x4_$flavour]
-  if {$twin eq "NULL"} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach pin [[$iterm getNet] getITerms] {
-      lassign [pin_xy $pin] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $reach} {
-      $inst swapMaster $twin
-      incr upsized
-      break
-    }
-  }
-}
+set upsized [upsize_long_flops [um_to_dbu $::env(FLOP_UPSIZE_REACH)]]
 utl::info FLW 983 "$upsized scan flops upsized to x4 for an output net over $::env(FLOP_UPSIZE_REACH) um"
