@@ -77,14 +77,14 @@ route" (top) give this layout's details.
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -0.8 ps at 5 of 18,278 endpoints, request inputs against the 685 ps budget; every internal path met; S12: +3.2 ps | S13 with its ECOs, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | met, +0.7 ps (780 hold buffers, 376 hold swaps); before the ECOs -13.6 ps at SS and -18.8 ps at FF at budget version 2; S12: -16.9 and -20.1 ps at version 1 | S13 with its ECOs, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T24 and T23, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22 to T24 |
-| Core clock, routed top | setup slack at least 0 at SS | -464.2 ps, 8,370 of 39,156 endpoints (a tap's grant copy down the transmit west return chain); outputs -58.5 ps, 2 of 1,938; T12: -494.4 ps | T24, `signoff` (169,692 routing violations) |
-| Hold, routed top | slack at least 0 at every corner | -53.1 ps at SS, -42.9 ps at TT, -56.4 ps at FF, slice status outputs into the event counters and a request port into the ingress register; T12: -56.9 ps at SS | T24, `signoff` |
-| Slew, routed top | at most 320 ps | 4,404 pins over at SS, 3,098 at TT, 3,052 at FF, worst 1.179 ns in `u_tap3`; capacitance 26 pins over, worst 141.9 fF against 92.16 fF; T12: 1,615 pins, 595.6 ps | T24, `signoff` |
-| Flat timing, top and eight slices | slack at least 0 | setup -464.2 ps (SS), hold -79.9 ps (FF, the payload from the top's ports into `u_slice0`) in the functional mode; in the shift mode setup +4,350.0 ps at 10 ns and hold -79.9 ps; payload from slice to slice meets hold (F2: -34 ps); F2: setup -570.2 ps, hold -59.1 ps | F4 (T24 and S13) |
-| Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 44.7 ps at SS (2 of 3,008 port registers, mean 751.4 ps); clock-pin slew 69.8 ps at 10 of 9,380 pins (core reset synchroniser); T7: port skew 63.0 ps | T12, `signoff` |
-| Top global route | no overflow | 243 track units, setup -258.4 ps, hold -53.2 ps at FF with global-route parasitics (T23: 229, -216.3 and -53.2 ps; T22: 237, -298.5 and -40.3 ps) | T24 |
-| Top routing | no violation | 169,692 violations left by the detailed route after four passes (router's count; the sign-off's routing check was not run on T24); T12: 565 rule violations and 141 shorts by trace, no opens | T24 (router), T12 (`signoff`) |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T28 and T24, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22 to T28 |
+| Core clock, routed top | setup slack at least 0 at SS | -469.6 ps, 8,469 of 39,156 endpoints (the receive request broadcast into `u_slice0`); outputs -56.1 ps, 2 of 1,938; T24: -464.2 ps; T12: -494.4 ps | T28, `signoff` |
+| Hold, routed top | slack at least 0 at every corner | -46.6 ps at SS, -48.7 ps at TT, -61.8 ps at FF, slice status outputs into the event counters and a request port into the ingress register; T24: -56.4 ps at FF | T28, `signoff` |
+| Slew, routed top | at most 320 ps | 3,448 pins over at SS, 2,514 at TT, 2,484 at FF, worst 1.019 ns at scan-enable pins in the middle; capacitance met; T24: 4,404 pins, 1.179 ns | T28, `signoff` |
+| Flat timing, top and eight slices | slack at least 0 | setup -489.9 ps (SS), hold -80.5 ps (FF, the payload from the top's ports into `u_slice0`) in the functional mode; in the shift mode setup +4,363.6 ps at 10 ns and hold -80.5 ps; F4: setup -464.2 ps, hold -79.9 ps | F5 (T28 and S13) |
+| Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 30.6 ps at SS (1,768 port registers), met; clock-pin slew 97.4 ps at TT at 8 of 11,228 pins (grant copies of `u_tap4`); T12: 44.7 ps and 69.8 ps | T28, `signoff` |
+| Top global route | no overflow | 243 track units, setup -439.8 ps, hold -53.2 ps at FF with global-route parasitics (T24, lane plan: 243, -258.4 and -53.2 ps) | T28 |
+| Top routing | no violation | 61 violations left by the detailed route after four passes (router's count), 7 of them shorts; T24: 169,692; T12: 565 rule violations and 141 shorts by trace, no opens | T28 (router), T12 (`signoff`) |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 43d7ce8 |
@@ -92,15 +92,15 @@ route" (top) give this layout's details.
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels (top 542 lines and 282 branches, slice 239 and 119) | `signoff --only ...,coverage`, commit 43d7ce8 |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `.ci/run` (`signoff --only ...,mutants`), commit d4270a4 |
 | Slice cells | 22,000 estimated, 44,000 limit | 31,374 synthesised | S13 `signoff` (synthesis) |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 102,113 routed, 56,543 of them buffers; synthesised 44,670 without buffers and ties, over the sign-off's 42,000 (T12: 81,265 routed) | T24, `signoff` (size) |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 102,113 routed; synthesised 44,670 without buffers and ties, over the sign-off's 42,000 (T12: 81,265 routed) | T28, `signoff` (size) |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
 | Slice routing | no overflow, no violation | clean: no overflow, seven detailed-route passes, and seven more for the 780 hold buffers | S13, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.77%, VSS 0.66% at 115.0 mW | S13 with its ECOs, `signoff` |
-| Static IR drop, top | 2.0% | VDD 13.74%, VSS 13.43% at the slices' supply nodes with each slice at 115.3 mW; top cells 3.45% (VDD) and 3.05% (VSS); T7: 3.04% with the slices at 0 W | T12, `signoff` |
+| Static IR drop, top | 2.0% | VDD 1.36% (9.55 mV), VSS 1.25% (8.72 mV) with each slice at 115 mW, fed at the bumps; T12 (old grid): 13.74% | T28, `signoff` |
 | DRC and LVS, slice | clean | DRC and LVS pass | S13 with its ECOs, `signoff` |
-| DRC and LVS, top | clean | not run on T24 (169,692 routing violations); T12: DRC 10 rules, 102 markers on the 672 windows checked, 99 of them at the end bands' inner edges; LVS 68 shorts | T12, `signoff` |
+| DRC and LVS, top | clean | DRC passes on the 789 of 3,942 windows checked (stock-block rules aside); LVS 4 shorts, at the shorts that the detailed route left | T28, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
@@ -108,33 +108,27 @@ route" (top) give this layout's details.
 
 ## Open items
 
-- Top routing. T24's detailed route ended at 169,692 violations because
-  the lane plan of the spine buses stacked each bus's trunks in one gcell
-  row (record of run T24, section 3). The plan since commit f1cf919
-  spreads them over rows with free tracks; trial T25 shows it at global
-  route only. The next top run is a whole rebuild from the tree (the
-  supply fix of commit 5bf20a7 is at the tree) through detailed route.
-- Top timing. Setup -464.2 ps at SS in T24's final stage and in flat run
-  F4; at global route the worst paths are a slice's announce through a
-  return arbiter's pick into a tap's nine grant copies, which one
-  `AND2x6` reaches over about 140 ps of wire (record of runs S13, T22 and
-  T23, section 4.1). Hold -56.4 ps at FF in the final stage and -79.9 ps
-  in F4, at the payload from the top's ports into `u_slice0`. The fill
-  response's input delay counts from the clock of a receive
-  request-queue register, which arrives 114 ps after that of the fill
-  link's registers (T22).
-- Top grid and size. T24's final database leaves its 4,422 clock cells
-  off VDD and VSS (fixed in the flow at commit 5bf20a7, not rebuilt), and
-  the synthesised top has 44,670 cells without buffers and ties against
-  the sign-off's 42,000.
-- Top IR drop. The grid was redesigned after T12 (M7 pairs on the slice
-  middles, M8 and M9 straps, bumps with feed points along every strap).
-  The own estimate of run T13g reads 1.27% at the slices and 0.37% at the
-  top cells; the final stage's own analysis of T24, with its own power of
-  0.214 W, reads 4.35% (VDD) and 4.19% (VSS).
-- Payload hold. In flat run F4 the payload meets hold from each slice
+- Top timing. Setup -469.6 ps at SS on the routed T28 and -489.9 ps in
+  flat run F5, at the receive request broadcasts from the request queue
+  into the far slices. The launching register was an SDFHx1 with 390 ps
+  to its first repeater, and each 100 um repeater hop takes 73 to 111 ps
+  where the lane characterisation found about 60 ps (record of runs T26
+  to T29, section 7). Hold -61.8 ps at FF, at slice status outputs into
+  the event counters, and -80.5 ps in F5 at the payload from the top's
+  ports into `u_slice0`; the repair after the tree stops at -75 ps at a
+  request port into the ingress register.
+- Top routing. T28 left 61 router violations, among them the 7 shorts
+  behind LVS's 4 shorts. The lane plan of the M6 buses alone (trial T29)
+  gains 71 ps at global route and has not been routed in detail; the
+  stock slew repair at global route gained 157 ps (trial T27) and is not
+  in the flow.
+- Top slew and size. 3,448 pins over the slew limit at SS, the worst at
+  scan-enable pins behind one buffer for up to 226 flops, and the
+  synthesised top has 44,670 cells without buffers and ties against the
+  sign-off's 42,000.
+- Payload hold. In flat run F5 the payload meets hold from each slice
   into the next; from the top's ports into `u_slice0` it misses by
-  79.9 ps, the worst hold of the run.
+  80.5 ps, the worst hold of the run.
 - The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
   while the APB side may copy), because the testbench reads only ports.
   On the RTL before the mend it fires during the reset_core run's own
