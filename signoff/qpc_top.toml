@@ -7,10 +7,15 @@ include  = ["signoff/qpc_top.limits.toml", "signoff/qpc_top.power.toml"]
 design   = "design.json"
 patience = 4
 
+# Folder of the final database and GDS. A copy taken while the flow's
+# final report still runs is signed off with -D layout=FOLDER.
+[vars]
+layout = "build/top/results/asap7/qpc_top/base"
+
 [files]
 synth = "build/top/results/asap7/qpc_top/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/qpc_top/base/6_final.odb"
-gds   = "build/top/results/asap7/qpc_top/base/6_final.gds"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
