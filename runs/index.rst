@@ -16,7 +16,7 @@ Clock-tree runs give setup after repair and hold at the fast corner after
 repair, both with estimated parasitics. Global-route runs give setup and
 hold with global-route parasitics. Runs that reached GDS (S7 to S10, T7,
 T12) give the sign-off's figures on the routed layout with extracted
-parasitics, T24 and T28 the final stage's own, and F1 to F5 the figures of flat timing across both levels. Overflow
+parasitics, T24 and T28 the final stage's own, T31 the sign-off's, and F1 to F6 the figures of flat timing across both levels. Overflow
 and DRC are left blank where the run did not reach them.
 
 .. list-table::
@@ -353,6 +353,28 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - F6
+     - flat
+     - T31 with S13
+     - flat timing (sign-off's extraction of both levels)
+     - -413.0
+     - -1,317.3
+     - -92.7 ps (FF)
+     -
+     -
+     -
+     - Run T31: launching scan flops and the scan-enable tree, section 5
+   * - T31
+     - top
+     - 15a4146 (flow 107199b, no lane plan)
+     - GDS (global route: -359.4 ps, after the tree -85.6 ps)
+     - -384.7 (sign-off)
+     - -671.7 (sign-off)
+     - -68.9 ps (SS, sign-off; FF -54.4 ps)
+     - 439
+     - 66 after four detailed-route passes (router's count); sign-off DRC 8 markers
+     - 103,025 own
+     - Run T31: launching scan flops and the scan-enable tree
    * - F5
      - flat
      - T28 with S13

@@ -104,6 +104,11 @@ The worst path is the receive request broadcast from
      2   33.95   24.27  111.19 1115.05 v spine_repeater15564/Y (BUFx12f_ASAP7_75t_L)
      1   24.84   21.39  109.82 1224.87 v spine_repeater15565/Y (BUFx12f_ASAP7_75t_L)
 
+The routed top is shown below, drawn by ``scripts/layout_picture.py``
+from T28's final DEF.
+
+.. image:: ../doc/figures/qpc_top_t28_final.png
+
 The final stage's own report (one corner at a time, the flow's
 extraction) reads setup -469.6 ps at SS (TNS -734.1 ns) and hold
 -61.8 ps at FF and -42.4 ps at SS, with 102,113 own cells.

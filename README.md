@@ -27,8 +27,8 @@ its routing channel.
 
 The design is not signed off. Figures below name their run; the runs are
 listed in the table of Ifakara-QPC flow runs; the records "Runs S13, T22
-and T23" (slice) and "Runs T26 to T29: the lane plan and the detailed
-route" (top) give this layout's details.
+and T23" (slice) and "Run T31: launching scan flops and the scan-enable
+tree" (top) give this layout's details.
 
 - RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5; slice RTL
   f0952e2, top RTL 15a4146) mends a write-buffer drain that the other
@@ -53,16 +53,17 @@ route" (top) give this layout's details.
   that row in `signoff/pending` (`--record`) ends in SIGNOFF OPEN with 27
   checks passed and slack open, and its figures are now the slice's row
   in `runs/signoff.csv` (record of runs S13, T22 and T23, section 2.3).
-- Top (run T28). The top of the fifth freeze rebuilt from its clock tree
-  on the final S13 (flow of commit 3c7b9fa), with the clock cells' supply
-  pins joined and without the lane plan: setup -87.6 ps after the tree and
-  -439.8 ps at global route, 243 track units of overflow. Its detailed
-  route (four passes, twelve threads, 1 h 17 min, 36.5 GB) ends at 61
-  violations (T12: 592). The final stage reads setup -469.6 ps at SS (TNS
-  -734.1 ns) and hold -61.8 ps at FF. Flat run F5 (T28 with the slices of
-  S13) reads setup -489.9 ps and hold -80.5 ps at FF. The worst paths are
-  the receive request broadcasts from the request queue into the far
-  slices' input queues (record of runs T26 to T29).
+- Top (run T31). The top of the fifth freeze rebuilt from its floorplan
+  on the final S13 (flow of commit 107199b): scan flops whose output net
+  the tree's new scan hops lengthen take their x4 size, the tree's repair
+  may size scan flops, and no scan-enable buffer drives more than 24
+  flops. Setup reads -85.6 ps after the tree and -359.4 ps at global
+  route (overflow 439, T28: 243); the detailed route (four passes,
+  twelve threads, 1 h 43 min, 37.8 GB) leaves 66 violations. The sign-off reads setup -384.7 ps at SS
+  (T28: -469.6 ps) and hold -68.9 ps at SS, at one request port, and
+  slew misses fell from 3,448 pins to 1,046 (record of run T31). The
+  worst paths are still the receive request broadcasts from the request
+  queue into the far slices' input queues.
 - Lane plan. Laid by the plan, the spine buses' trunks do not route in
   detail: T24's first pass ended at 742,796 violations and T26's (trunks
   spread over rows with free tracks) stood at 149,794 at 30% when it was
@@ -77,14 +78,14 @@ route" (top) give this layout's details.
 | Core clock, slice at placement | 1.19 GHz (0.840 ns) at SS 0.63 V 100 C with 5% OCV; WNS no worse than -42 ps | -2.0 ps, TNS -0.015 ns (placement parasitics, before repair) | S5 |
 | Core clock, routed slice | setup slack at least 0 at SS | -0.8 ps at 5 of 18,278 endpoints, request inputs against the 685 ps budget; every internal path met; S12: +3.2 ps | S13 with its ECOs, `signoff` |
 | Hold, routed slice | slack at least 0 at every corner | met, +0.7 ps (780 hold buffers, 376 hold swaps); before the ECOs -13.6 ps at SS and -18.8 ps at FF at budget version 2; S12: -16.9 and -20.1 ps at version 1 | S13 with its ECOs, `signoff` |
-| Top spine paths after the clock tree | WNS no worse than -42 ps | -87.6 ps (T28 and T24, views of the routed S13); -71.3 ps (T22, views of S13's tree); T12: -303.0 ps | T22 to T28 |
-| Core clock, routed top | setup slack at least 0 at SS | -469.6 ps, 8,469 of 39,156 endpoints (the receive request broadcast into `u_slice0`); outputs -56.1 ps, 2 of 1,938; T24: -464.2 ps; T12: -494.4 ps | T28, `signoff` |
-| Hold, routed top | slack at least 0 at every corner | -46.6 ps at SS, -48.7 ps at TT, -61.8 ps at FF, slice status outputs into the event counters and a request port into the ingress register; T24: -56.4 ps at FF | T28, `signoff` |
-| Slew, routed top | at most 320 ps | 3,448 pins over at SS, 2,514 at TT, 2,484 at FF, worst 1.019 ns at scan-enable pins in the middle; capacitance met; T24: 4,404 pins, 1.179 ns | T28, `signoff` |
-| Flat timing, top and eight slices | slack at least 0 | setup -489.9 ps (SS), hold -80.5 ps (FF, the payload from the top's ports into `u_slice0`) in the functional mode; in the shift mode setup +4,363.6 ps at 10 ns and hold -80.5 ps; F4: setup -464.2 ps, hold -79.9 ps | F5 (T28 and S13) |
+| Top spine paths after the clock tree | WNS no worse than -42 ps | -85.6 ps, TNS -8.3 ns (T28: -87.6 ps, -16.5 ns); T12: -303.0 ps | T31 |
+| Core clock, routed top | setup slack at least 0 at SS | -384.7 ps, 8,130 of 39,160 endpoints (the receive request broadcast into `u_slice0`), -200.8 ps at TT, -88.6 ps at FF; outputs met; T28: -469.6 ps; T12: -494.4 ps | T31, `signoff` |
+| Hold, routed top | slack at least 0 at every corner | -68.9 ps at SS (4 endpoints), -57.9 ps at TT (5), -54.4 ps at FF (60), worst at each corner a request port into the ingress register; T28: -61.8 ps at FF (265) | T31, `signoff` |
+| Slew, routed top | at most 320 ps | 1,046 pins over at SS, 531 at TT, 449 at FF, worst 687.5 ps inside the tap `u_tap3`; capacitance met; T28: 3,448 pins, 1.019 ns at scan-enable pins | T31, `signoff` |
+| Flat timing, top and eight slices | slack at least 0 | setup -413.0 ps (SS), hold -92.7 ps (FF, a request port into the ingress register) in the functional mode; in the shift mode setup +4,346.8 ps at 10 ns and hold -92.7 ps; payload hold into `u_slice0` -62 ps, slice to slice met; F5: setup -489.9 ps, hold -80.5 ps | F6 (T31 and S13) |
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 30.6 ps at SS (1,768 port registers), met; clock-pin slew 97.4 ps at TT at 8 of 11,228 pins (grant copies of `u_tap4`); T12: 44.7 ps and 69.8 ps | T28, `signoff` |
-| Top global route | no overflow | 243 track units, setup -439.8 ps, hold -53.2 ps at FF with global-route parasitics (T24, lane plan: 243, -258.4 and -53.2 ps) | T28 |
-| Top routing | no violation | 61 violations left by the detailed route after four passes (router's count), 7 of them shorts; T24: 169,692; T12: 565 rule violations and 141 shorts by trace, no opens | T28 (router), T12 (`signoff`) |
+| Top global route | no overflow | 439 track units (200 on M2, 139 on M4, 79 on M6), setup -359.4 ps, hold -54.2 ps at FF with global-route parasitics (T28: 243, -439.8 and -53.2 ps) | T31 |
+| Top routing | no violation | 66 violations left by the detailed route after four passes (router's count), 8 of them shorts; T28: 61; T12: 565 rule violations and 141 shorts by trace, no opens | T31 (router), T12 (`signoff`) |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
 | One-QP write stream | one per cycle | 1.1905 G/s (`bench_write_stream_gps`) | bench, commit 43d7ce8 |
@@ -92,7 +93,7 @@ route" (top) give this layout's details.
 | Line and branch coverage | 90% | 100% lines, 100% branches at both levels (top 542 lines and 282 branches, slice 239 and 119) | `signoff --only ...,coverage`, commit 43d7ce8 |
 | Mutants | 85% of 30, 70% of 20 | slice 29/30 and 20/20, top 29/30 and 18/20 | `.ci/run` (`signoff --only ...,mutants`), commit d4270a4 |
 | Slice cells | 22,000 estimated, 44,000 limit | 31,374 synthesised | S13 `signoff` (synthesis) |
-| Top cells (own) | 14,000 estimated, 28,000 limit | 102,113 routed; synthesised 44,670 without buffers and ties, over the sign-off's 42,000 (T12: 81,265 routed) | T28, `signoff` (size) |
+| Top cells (own) | 14,000 estimated, 28,000 limit | 103,025 routed, 57,469 of them buffers; synthesised 44,670 without buffers and ties, over the sign-off's 42,000 (T12: 81,265 routed) | T31, `signoff` (size) |
 | Slice utilisation at start | 52% | 52.6% at the floorplan | `make check-levels`, S10 |
 | Slice channels | at most 12 um | 11.448 um, all seven | `make check-levels`, T12 |
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
@@ -100,7 +101,7 @@ route" (top) give this layout's details.
 | Static IR drop, slice | 1.0% | VDD 0.77%, VSS 0.66% at 115.0 mW | S13 with its ECOs, `signoff` |
 | Static IR drop, top | 2.0% | VDD 1.36% (9.55 mV), VSS 1.25% (8.72 mV) with each slice at 115 mW, fed at the bumps; T12 (old grid): 13.74% | T28, `signoff` |
 | DRC and LVS, slice | clean | DRC and LVS pass | S13 with its ECOs, `signoff` |
-| DRC and LVS, top | clean | DRC passes on the 789 of 3,942 windows checked (stock-block rules aside); LVS 4 shorts, at the shorts that the detailed route left | T28, `signoff` |
+| DRC and LVS, top | clean | DRC: 8 markers in 4 M4 and V4 rules on the 789 of 3,942 windows checked, at violations that the detailed route left (stock-block rules aside); LVS 5 shorts, at the shorts that the detailed route left; T28: DRC clean in its windows, LVS 4 shorts | T31, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
 | Scan shift, top | every chain shifts | 8 chains of 9,475 to 9,484 flops through the eight slices and the top, and the `pclk` chain of 248 (76,062 scan flops, 0 off a chain), PASS | `make check-scan-top` on the T12 and S10 netlists |
 | Four-state reset | no control output unknown after reset | PASS (and its bad case fails) | `make check-reset check-reset-bad`, commit 3a7bddd |
@@ -108,27 +109,26 @@ route" (top) give this layout's details.
 
 ## Open items
 
-- Top timing. Setup -469.6 ps at SS on the routed T28 and -489.9 ps in
-  flat run F5, at the receive request broadcasts from the request queue
-  into the far slices. The launching register was an SDFHx1 with 390 ps
-  to its first repeater, and each 100 um repeater hop takes 73 to 111 ps
-  where the lane characterisation found about 60 ps (record of runs T26
-  to T29, section 7). Hold -61.8 ps at FF, at slice status outputs into
-  the event counters, and -80.5 ps in F5 at the payload from the top's
-  ports into `u_slice0`; the repair after the tree stops at -75 ps at a
-  request port into the ingress register.
-- Top routing. T28 left 61 router violations, among them the 7 shorts
-  behind LVS's 4 shorts. The lane plan of the M6 buses alone (trial T29)
+- Top timing. Setup -384.7 ps at SS on the routed T31 and -413.0 ps in
+  flat run F6, at the receive request broadcasts from the request queue
+  into the far slices. Four of the eight 100 um repeater hops take 111 to
+  169 ps on the router's layers where the lane characterisation found
+  about 60 ps, and the queue's head register is clocked 344 ps after the
+  far slice's clock pin (record of run T31, section 4). Hold -68.9 ps at
+  SS and -92.7 ps in F6, all at the request port `rx_req_write` into the
+  ingress register, where the repair after the tree stops at -75 ps.
+- Top routing. T31 left 66 router violations, among them the 8 shorts
+  behind LVS's 5 shorts and the M4 and V4 spacings behind DRC's 8
+  markers. The sign-off's routing check was not run on T31. The lane plan of the M6 buses alone (trial T29)
   gains 71 ps at global route and has not been routed in detail; the
   stock slew repair at global route gained 157 ps (trial T27) and is not
   in the flow.
-- Top slew and size. 3,448 pins over the slew limit at SS, the worst at
-  scan-enable pins behind one buffer for up to 226 flops, and the
-  synthesised top has 44,670 cells without buffers and ties against the
-  sign-off's 42,000.
-- Payload hold. In flat run F5 the payload meets hold from each slice
+- Top slew and size. 1,046 pins over the slew limit at SS, the worst
+  inside the return-chain tap `u_tap3`, and the synthesised top has
+  44,670 cells without buffers and ties against the sign-off's 42,000.
+- Payload hold. In flat run F6 the payload meets hold from each slice
   into the next; from the top's ports into `u_slice0` it misses by
-  80.5 ps, the worst hold of the run.
+  62 ps.
 - The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
   while the APB side may copy), because the testbench reads only ports.
   On the RTL before the mend it fires during the reset_core run's own
