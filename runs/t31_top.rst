@@ -121,11 +121,16 @@ lvs           open      5 shorts, at the 8 shorts that the detailed route
 drc           open      8 markers in 4 rules (M4.AUX.3, M4.S.1, M4.S.2,
                         V4.S.1-2-3) on the 789 of 3,942 windows checked, at
                         two of the route's leftover violations
+ir            pass      VDD 1.24% (8.71 mV), VSS 1.22% (8.56 mV), against
+                        2.0% (T28: 1.36% and 1.25%)
 ============  ========  ====================================================
 
 Lock, design, size (open, 44,670 cells), equiv, rtl, structure, gatesim,
 crossings, placement, macros, grid, power, parasitics and corners gave
-T28's results.
+T28's results. Clocks, sdc, constrained, exceptions, levels, goals and
+record had not ended when the run was stopped at 2 h 21 min, at the end
+of the working time, in the timing audits of the shift mode, so the
+clock slew and port skew of T31 have no figure; T28's stand.
 
 The worst setup path is the receive request broadcast from
 ``u_rx_request_queue.head_entry[304]_reg`` to ``rx_req_qpn[12]`` of

@@ -99,7 +99,7 @@ tree" (top) give this layout's details.
 | SLVT share | at most 35% | slice 13.9% of 39,832 cells, top 15.1% of 82,885 cells | `make check-levels`, S10 and T12 final databases |
 | Slice routing | no overflow, no violation | clean: no overflow, seven detailed-route passes, and seven more for the 780 hold buffers | S13, `signoff` |
 | Static IR drop, slice | 1.0% | VDD 0.77%, VSS 0.66% at 115.0 mW | S13 with its ECOs, `signoff` |
-| Static IR drop, top | 2.0% | VDD 1.36% (9.55 mV), VSS 1.25% (8.72 mV) with each slice at 115 mW, fed at the bumps; T12 (old grid): 13.74% | T28, `signoff` |
+| Static IR drop, top | 2.0% | VDD 1.24% (8.71 mV), VSS 1.22% (8.56 mV) with each slice at 115 mW, fed at the bumps; T28: 1.36% and 1.25%; T12 (old grid): 13.74% | T31, `signoff` |
 | DRC and LVS, slice | clean | DRC and LVS pass | S13 with its ECOs, `signoff` |
 | DRC and LVS, top | clean | DRC: 8 markers in 4 M4 and V4 rules on the 789 of 3,942 windows checked, at violations that the detailed route left (stock-block rules aside); LVS 5 shorts, at the shorts that the detailed route left; T28: DRC clean in its windows, LVS 4 shorts | T31, `signoff` |
 | Scan shift, slice | every chain shifts | 8 chains of 1,042 to 1,043 flops, 0 scan flops off a chain, PASS | `scripts/scan_shift.sh` on the S10 netlist |
