@@ -74,7 +74,7 @@ reason = "configuration held on the APB side for the whole transfer and loaded i
 [[crossing]]
 scheme = "qualified"
 from   = ["u_snapshot_sync.held_counters[*]_reg"]
-reason = "counter snapshot held in the core until the APB side has copied it under the synchronised acknowledge"
+reason = "counter set loaded only while no acknowledge is raised and the core is out of reset, then held until the request falls; the APB side copies it only under the synchronised acknowledge, which a core reset alone never clears"
 
 # ---------------------------------------------------------------------------
 # Unread inputs

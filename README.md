@@ -30,11 +30,8 @@ listed in the table of Ifakara-QPC flow runs; the records "Runs S13, T22
 and T23" (slice) and "Run T31: launching scan flops and the scan-enable
 tree" (top) give this layout's details.
 
-- RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5; slice RTL
-  f0952e2, top RTL 15a4146) mends a write-buffer drain that the other
-  engine could hold off for ever, a counter snapshot that a core reset
-  alone could tear, and an APB error lost after an APB reset. The
-  testbench passes at both levels with every line and branch covered, and
+- RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5) is slice
+  RTL f0952e2 and top RTL 15a4146. The testbench passes at both levels with every line and branch covered, and
   the sign-off's mutant draw is caught 29 of 30 and 18 of 20 in control
   logic at the top, 29 of 30 and 20 of 20 at the slice (the checks of
   every landing, run on commit d4270a4).
@@ -131,8 +128,6 @@ tree" (top) give this layout's details.
   62 ps.
 - The snapshot check is an assertion in `qpc_snapshot_sync` (no capture
   while the APB side may copy), because the testbench reads only ports.
-  On the RTL before the mend it fires during the reset_core run's own
-  sweep, ahead of the snapshot test.
 - Four mutants of the sign-off's draw survive (top 13, 91 and 108, slice
   13), and none changes a port behaviour that the interface fixes.
   - Top 91 (`request` stuck at 0 in `!request`, `qpc_config_sync`) reloads the held
