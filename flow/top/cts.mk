@@ -41,6 +41,14 @@ export TOP_SDC                = $(QPC_ROOT)/constraints/qpc_top.sdc
 # Repair margins, clock tree and global route
 export HOLD_SLACK_MARGIN      = 10
 
+# Delay cells for the hold misses that the repair leaves (cts_post.tcl).
+# An HB4xp67 in RVT adds about 45 ps at the fast corner and 90 ps at the
+# slow one (20 ps of slew, 1.4 fF), so an endpoint keeps 100 ps of setup
+# at the slow corner to take one.
+export HOLD_DELAY_CELL        = HB4xp67_ASAP7_75t_R
+export HOLD_DELAY_ROUNDS      = 6
+export HOLD_DELAY_SETUP_KEEP  = 100
+
 # Setup repair works on the worst 5% of the failing endpoints. On all of
 # them it was still at -309 ps after 2,250 rounds and 40 minutes, with only
 # the total creeping down.

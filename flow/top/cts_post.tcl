@@ -205,6 +205,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 utl::info FLW 944 "[dict size $moved] hold cells moved beside their loads"
+estimate_parasitics -placement
+
+# Hold misses left by the repair
+# The repair leaves some endpoints short in every round. In T31 it stayed
+# at -74.6 ps at rx_req_write into u_rx_ingress/ingress_write_reg, the worst
+# hold path of the routed top at every corner. Each endpoint still missing
+# hold at either corner, whose setup at the slow corner keeps
+# HOLD_DELAY_SETUP_KEEP, gets one delay cell in front of its pin a round.
+proc setup_slack {pin} {
+  set least 1e9
+  foreach path [find_timing_paths -to $pin -path_delay max -corner slow] {
+    set least [expr {min($least, [get_property $path slack])}]
+  }
+  return $least
+}
+
+set delay_cells 0
+set short_of_setup {}
+for {set round 0} {$round < $::env(HOLD_DELAY_ROUNDS)} {incr round} {
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      dict set ends [get_full_name $pin] $pin
+    }
+  }
+  set count 0
+  dict for {name pin} $ends {
+    if {[llength [get_ports -quiet $name]]} continue
+    if {[setup_slack $pin] < $::env(HOLD_DELAY_SETUP_KEEP)} {
+      dict set short_of_setup $name 1
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin \
+      -location [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                      [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr count
+  }
+  utl::info FLW 986 "hold round $round: [dict size $ends] endpoints, $count delay cells"
+  if {!$count} break
+  incr delay_cells $count
+  estimate_parasitics -placement
+}
+utl::info FLW 987 "$delay_cells hold delay cells, [dict size $short_of_setup] endpoints left for setup"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -48,8 +48,8 @@ export LANE_PLAN_ROWS          = 24
 # Slice pins farther than this from their driver get a drop buffer
 export SLICE_DROP_LENGTH       = 100
 
-# Detailed routing stops after four passes and reports the violations
-# left, which then stand in the sign-off's routing and DRC results. On six
-# threads beside a slice route, the first pass of T7 took about 10 minutes
-# for each tenth of the die and grew to 26 GB.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router stops once a pass leaves no violation. Four passes left 61
+# (T28) and 66 (T31) violations, among them the shorts behind the LVS
+# misses, and a pass over so few takes minutes where the first takes most
+# of an hour, so the limit only stops a route that does not converge.
+export DETAILED_ROUTE_END_ITERATION = 19
