@@ -62,7 +62,9 @@ detailed_placement
 # takes the given share of a layer's tracks out of the lanes (pairs of
 # layer and share), so that long wires go up. The blocks keep their
 # tracks: the end bands, the middle fence, the receive queue and the tap
-# bands above the lanes. The fences are gone by now, so the tap bands are
+# bands above the lanes. A lane starts LANE_EDGE_MARGIN from the block on
+# either side, so that the wires leaving a block can spread over the rows
+# on M2 before they climb. The fences are gone by now, so the tap bands are
 # found below the top of the spine's rows, which end under the slice row.
 set core  [$block getCoreArea]
 if {[llength $::env(LANE_ADJUSTMENTS)]} {
@@ -80,7 +82,8 @@ if {[llength $::env(LANE_ADJUSTMENTS)]} {
                   [expr {$middle + $::env(MIDDLE_FENCE_WIDTH) / 2.0}] [expr {$queue - 30}] \
                   [expr {$queue + 30}] [expr {[$core xMax] / double($dbu) - $::env(END_FENCE_WIDTH)}]]
   foreach {west east} $edges {
-    set box [list $west $lane_low $east $lane_top]
+    set box [list [expr {$west + $::env(LANE_EDGE_MARGIN)}] $lane_low \
+                  [expr {$east - $::env(LANE_EDGE_MARGIN)}] $lane_top]
     foreach {layer share} $::env(LANE_ADJUSTMENTS) {
       set_global_routing_region_adjustment $box -layer $layer -adjustment $share
     }

@@ -9,7 +9,14 @@
 # (T6), and six rounds took it to 4,058 in 14 minutes. After the tree, ten
 # rounds left 4,823 (T7), the last four taking 35 of 56 minutes, so six
 # rounds are run. Timing was repaired after the tree.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 6 -allow_congestion -verbose
+#
+# The router lays the spine's lane wires wherever there is room, and on
+# M2 and M3 a 100 um repeater hop took up to 174 ps at SS (T32a). With
+# the worst 10% of the nets by slack routed with the layers' resistance
+# in view, every hop of the worst path took 97 to 125 ps, and global route
+# read -464.2 ps and -334.1 ns against -532.1 ps and -667.5 ns (T32b).
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 6 -allow_congestion -verbose \
+                                 -resistance_aware -critical_nets_percentage 10
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ASAP7 has no antenna rules, and the repair's own incremental route drops
@@ -24,6 +31,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/grt.tcl
 # 161.352 um, M2 cut by 80% left 198 track units of overflow, and the lane
 # wire lay 10 to 15% on M2, 40 to 76% on M4 and 10 to 47% on M6 (T13a).
 export LANE_ADJUSTMENTS        = M2 0.8
+
+# Lanes that began at the blocks' edges kept 333 of T32a's 341 track units
+# of overflow in the first two gcells west of the middle fence and east of
+# the receive queue, on every horizontal layer, where the wires leaving
+# the block had not yet spread over the rows. Lanes that start 10 um away
+# left 29 (T32d).
+export LANE_EDGE_MARGIN        = 10
 
 # Lane wires routed by plan after global route (lane_plan.tcl): triples of
 # bus (as named by spine_buses.tcl), load pin pattern and layer. The plan
