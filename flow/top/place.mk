@@ -61,7 +61,11 @@ export PIN_BUFFER_REACH       = 20
 # A scan flop x1 whose output net spans more than FLOP_UPSIZE_REACH um takes
 # its x4 twin at placement and again after the tree, once the scan hops
 # are joined anew (the resizer sizes scan flops only in the tree's repair).
-export FLOP_UPSIZE_REACH      = 40
+# At 40 um the receive queue's head registers stayed x1 with spans of 25 to
+# 30 um to their spine inverter and scan hop, and at global route drove
+# about 20 fF in 158 ps with 260 ps of slew, the start of the worst path
+# (T32d). 2,613 flops of T32 span 20 to 40 um.
+export FLOP_UPSIZE_REACH      = 20
 
 # Leaf squares of the scan enable tree, and the most loads of one buffer
 export SCAN_ENABLE_PITCH      = 40
