@@ -353,6 +353,61 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - T32d
+     - top
+     - 15a4146 (flow 396fcc3 at global route)
+     - global route from T32's tree: resistance in view, lanes 10 um from the blocks (trial)
+     - -427.4
+     - -241.6
+     - -9.9 ps (FF, global route)
+     - 29
+     -
+     - 102,077 own cells at global route
+     - Run T32: hold delay cells, lane margins and resistance in route, section 3
+   * - T32c
+     - top
+     - 15a4146 (flow 2ff552b; plan of ce162dc on the M6 buses)
+     - global route from T32's tree (trial)
+     - -320.7
+     - -505.1
+     - -18.5 ps (FF, global route)
+     - 341 (router's, plan not counted)
+     -
+     - 102,077 own cells at global route
+     - Run T32: hold delay cells, lane margins and resistance in route, section 3
+   * - T32b
+     - top
+     - 15a4146 (flow 2ff552b, resistance in view)
+     - global route from T32's tree (trial)
+     - -464.2
+     - -334.1
+     - -4.2 ps (FF, global route)
+     - 341
+     -
+     - 102,077 own cells at global route
+     - Run T32: hold delay cells, lane margins and resistance in route, section 3
+   * - T32a
+     - top
+     - 15a4146 (flow 2ff552b)
+     - global route from T32's tree (trial)
+     - -532.1
+     - -667.5
+     - -18.5 ps (FF, global route)
+     - 341
+     -
+     - 102,077 own cells at global route
+     - Run T32: hold delay cells, lane margins and resistance in route, section 3
+   * - T32
+     - top
+     - 15a4146 (flow 2ff552b; views of the slice's tree)
+     - clock tree
+     - -29.6
+     - -1.6
+     - -0.5 ps (FF)
+     -
+     -
+     - 100,604 own
+     - Run T32: hold delay cells, lane margins and resistance in route, section 2
    * - F6
      - flat
      - T31 with S13

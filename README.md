@@ -60,14 +60,27 @@ tree" (top) give this layout's details.
   (T28: -469.6 ps) and hold -68.9 ps at SS, at one request port, and
   slew misses fell from 3,448 pins to 1,046 (record of run T31). The
   worst paths are still the receive request broadcasts from the request
-  queue into the far slices' input queues.
+  queue into the far slices' input queues. T31 (flow 107199b) is the last
+  finished layout of the top.
+- Top flow after T31. Trial T32 (record "Run T32: hold delay cells, lane
+  margins and resistance in route") built the top to its tree on views of
+  the slice's tree and routed it globally five ways. Delay cells in front
+  of the endpoints that the tree's hold repair leaves took hold after the
+  tree to -0.5 ps at FF (T31: -56.7 ps). Lanes that start 10 um from the
+  blocks took the global route's overflow from 341 to 29 track units, and
+  routing the worst 10% of nets with the layers' resistance in view took
+  setup at global route from -532.1 to -427.4 ps and its total from
+  -667.5 to -241.6 ns (T32a to T32d). The detailed route now runs until
+  no violation is left, up to 20 passes, and x1 scan flops whose output
+  spans more than 20 um take their x4 twin. These changes (commits
+  2ff552b to ea7a1f5) have not yet been routed in detail.
 - Lane plan. Laid by the plan, the spine buses' trunks do not route in
   detail: T24's first pass ended at 742,796 violations and T26's (trunks
   spread over rows with free tracks) stood at 149,794 at 30% when it was
   stopped. The plan is worth about 180 ps at global route (T26 -257.8 ps
   against T28's -439.8 ps), and the M6 buses alone, laid only where a row
-  has free tracks (commit ce162dc, trial T29), 71 ps (-368.5 ps), not yet
-  routed in detail. The stock slew repair at global route gained 157 ps
+  has free tracks (commit ce162dc, trial T29), 71 ps (-368.5 ps), and
+  211 ps on T32's tree (T32c), not yet routed in detail. The stock slew repair at global route gained 157 ps
   on the router's own layers (trial T27) and is not yet in the flow.
 
 | Target | Limit | Measured | Run |
@@ -81,7 +94,7 @@ tree" (top) give this layout's details.
 | Slew, routed top | at most 320 ps | 1,046 pins over at SS, 531 at TT, 449 at FF, worst 687.5 ps inside the tap `u_tap3`; capacitance met; T28: 3,448 pins, 1.019 ns at scan-enable pins | T31, `signoff` |
 | Flat timing, top and eight slices | slack at least 0 | setup -413.0 ps (SS), hold -92.7 ps (FF, a request port into the ingress register) in the functional mode; in the shift mode setup +4,346.8 ps at 10 ns and hold -92.7 ps; payload hold into `u_slice0` -62 ps, slice to slice met; F5: setup -489.9 ps, hold -80.5 ps | F6 (T31 and S13) |
 | Top register clocks | port skew at most 42 ps, clock-pin slew at most 60 ps at TT | port skew 30.6 ps at SS (1,768 port registers), met; clock-pin slew 97.4 ps at TT at 8 of 11,228 pins (grant copies of `u_tap4`); T12: 44.7 ps and 69.8 ps | T28, `signoff` |
-| Top global route | no overflow | 439 track units (200 on M2, 139 on M4, 79 on M6), setup -359.4 ps, hold -54.2 ps at FF with global-route parasitics (T28: 243, -439.8 and -53.2 ps) | T31 |
+| Top global route | no overflow | 439 track units (200 on M2, 139 on M4, 79 on M6), setup -359.4 ps, hold -54.2 ps at FF with global-route parasitics (T28: 243, -439.8 and -53.2 ps); on views of the slice's tree 29 units (25 on M7), setup -427.4 ps, hold -9.9 ps at FF (T32d, not routed in detail) | T31, T32d |
 | Top routing | no violation | 66 violations left by the detailed route after four passes (router's count), 8 of them shorts; T28: 61; T12: 565 rule violations and 141 shorts by trace, no opens | T31 (router), T12 (`signoff`) |
 | Throughput, one QP per port | 1.19 G requests/s | 1.1905 (`bench_lookups_gps`) | bench, commit 43d7ce8 |
 | Uncontended hit latency | at most 7 cycles | 7 (`bench_hit_latency_cycles`) | bench, commit 43d7ce8 |
@@ -113,11 +126,16 @@ tree" (top) give this layout's details.
   about 60 ps, and the queue's head register is clocked 344 ps after the
   far slice's clock pin (record of run T31, section 4). Hold -68.9 ps at
   SS and -92.7 ps in F6, all at the request port `rx_req_write` into the
-  ingress register, where the repair after the tree stops at -75 ps.
-- Top routing. T31 left 66 router violations, among them the 8 shorts
-  behind LVS's 5 shorts and the M4 and V4 spacings behind DRC's 8
-  markers. The sign-off's routing check was not run on T31. The lane plan of the M6 buses alone (trial T29)
-  gains 71 ps at global route and has not been routed in detail; the
+  ingress register, where the repair after the tree stops at -75 ps. The
+  flow now puts delay cells in front of such endpoints (T32: -0.5 ps at
+  FF after the tree), which no routed top has yet.
+- Top routing. T31 left 66 router violations after the four passes that
+  the flow then allowed, among them the 8 shorts behind LVS's 5 shorts
+  and the M4 and V4 spacings behind DRC's 8 markers. The flow now routes
+  until no violation is left (up to 20 passes), not yet run on a top. The
+  sign-off's routing check was not run on T31. The lane plan of the M6
+  buses alone (trials T29 and T32c) gains 71 to 211 ps at global route
+  and has not been routed in detail; the
   stock slew repair at global route gained 157 ps (trial T27) and is not
   in the flow.
 - Top slew and size. 1,046 pins over the slew limit at SS, the worst
