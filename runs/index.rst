@@ -353,6 +353,17 @@ and DRC are left blank where the run did not reach them.
      - 0 after seven detailed-route passes, and seven for the hold ECO
      - 31,374 synthesised
      - Runs S13, T22 and T23: the fifth freeze laid out again, section 2
+   * - T32e
+     - top
+     - 15a4146 (flow 396fcc3; plan of ce162dc on the M6 buses)
+     - global route from T32's tree: T32d with the plan (trial)
+     - -351.1
+     - -126.0
+     - -9.9 ps (FF, global route)
+     - 29 (router's; plan 2 gcells over)
+     -
+     - 102,077 own cells at global route
+     - Run T32: hold delay cells, lane margins and resistance in route, section 3
    * - T32d
      - top
      - 15a4146 (flow 396fcc3 at global route)

@@ -72,7 +72,7 @@ T32a   flow of commit 2ff552b (as T31)               -532.1    -667.5      -18.5
 T32b   T32a, resistance in view for the worst 10%    -464.2    -334.1      -4.2     341
 T32c   T32a, plan of the M6 buses (commit ce162dc)   -320.7    -505.1      -18.5    341
 T32d   T32b, lanes 10 um from the blocks             -427.4    -241.6      -9.9     29
-T32e   T32d, plan of the M6 buses                    (3.4)
+T32e   T32d, plan of the M6 buses                    -351.1    -126.0      -9.9     29
 =====  ============================================  ========  ==========  =======  ========
 
 Each took 58 to 73 minutes beside the slice's detailed routes, 18 of
@@ -127,9 +127,18 @@ now takes 20 um (commit ea7a1f5). It was not tried in a run of its own.
 ------------------------
 
 The plan of the M6 buses gained 211 ps in T32c, the most of any one
-change, but it has never been routed in detail, and the router's own
-overflow figure does not count the plan's wires (record of runs T26 to
-T29, section 5). T32e was still running when this record was written.
+change, and 76 ps on top of T32d's settings in T32e, with the total down
+to -126.0 ns. The router's own overflow figure does not count the plan's
+wires (record of runs T26 to T29, section 5); the plan's report counts
+them::
+
+  [INFO FLW-0977] lane plan: M6 at most 10 wires a gcell, 2 gcells over capacity
+  [INFO FLW-0978] lane plan: 7844 trunks found no row with a free track and keep the router's route
+
+No planned route has yet been routed in detail, and T24 and T26 showed
+that a plan can leave the detailed route far from converging, so the
+plan stays off in the flow until a detailed route of T32e's settings has
+been judged.
 
 4 Open
 ======

@@ -80,7 +80,8 @@ tree" (top) give this layout's details.
   stopped. The plan is worth about 180 ps at global route (T26 -257.8 ps
   against T28's -439.8 ps), and the M6 buses alone, laid only where a row
   has free tracks (commit ce162dc, trial T29), 71 ps (-368.5 ps), and
-  211 ps on T32's tree (T32c), not yet routed in detail. The stock slew repair at global route gained 157 ps
+  211 ps on T32's tree (T32c) and 76 ps beside the lane margins and the
+  resistance setting (T32e, -351.1 ps), not yet routed in detail. The stock slew repair at global route gained 157 ps
   on the router's own layers (trial T27) and is not yet in the flow.
 
 | Target | Limit | Measured | Run |
