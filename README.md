@@ -31,8 +31,8 @@ and T23" (slice) and "Run T31: launching scan flops and the scan-enable
 tree" (top) give this layout's details.
 
 - RTL. The fifth freeze (Ifakara-QPC flow runs, section 2.5) is slice
-  RTL f0952e2 and top RTL 15a4146. The testbench passes at both levels with every line and branch covered, and
-  the sign-off's mutant draw is caught 29 of 30 and 18 of 20 in control
+  RTL f0952e2 and top RTL 15a4146. The testbench passes at both levels
+  with every line and branch covered, and the sign-off's mutant draw is caught 29 of 30 and 18 of 20 in control
   logic at the top, 29 of 30 and 20 of 20 at the slice (the checks of
   every landing, run on commit d4270a4).
 - Slice (run S13). Laid out again from an empty build directory with
