@@ -30,6 +30,12 @@ S13, T22 and T23, sections 2 and 2.1)::
   eco: after                        setup SS      3.1 ps  hold SS    -9.0  TT   -12.4  FF   -17.6 ps
   eco_hold: after                    setup SS      3.1 ps  hold SS     3.3  TT     4.8  FF    -5.7 ps
 
+Its hold ECO routed clean after seven passes, as in S13. The last swap
+pass, on the recipe's own extraction (S13 took the sign-off run's),
+swapped the same 376 cells to a slower threshold and ended at S13's hold
+figures (+5.0 ps SS, +5.8 ps TT, +2.4 ps FF). No sign-off run was made on
+the rebuilt slice.
+
 2 Clock tree and hold
 =====================
 
